@@ -1,0 +1,149 @@
+=============
+Design review
+=============
+
+Before design work the plan was checked against the requirements by working
+concrete cases through it: ordinary traffic, limits and mode changes, and the
+budgets. Every fault below was shown with a failing case. The fixes are part
+of the *Migration stream engine specification* and the *Migration stream
+engine interface*.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Two streams with source offset 0 and destination offset 32 take turns.
+       Each 512-byte chunk spreads over nine destination lines, so 16 cycles
+       of reads give 18 cycles of writes and both ports fall to 89%.
+     - high
+     - The realigner keeps a residue of up to 63 bytes per stream and merges
+       it into the stream's next chunk. The CRC is taken per chunk on the
+       source-ordered bytes and travels with the line that holds the chunk's
+       last byte. The die grows to about 260 x 173 um.
+     - ``+test=workload``, with every stream's destination offset different
+       from its source offset modulo 64 and modulo 32
+   * - R2
+     - ``rst_n`` falls in mid-traffic. The crossbar still spends its
+       completion credits into flops in reset, an ack cannot be refused, and
+       after the reset the engine restarts credits and sequence numbers while
+       the far side still counts the old ones. A rail-off has the same fault.
+     - high
+     - Each data interface has a link-state output from a strip flop, low
+       while the logic behind it is in reset or off. The far side sends
+       nothing and drops its credits while it is low. On its rise credits
+       start again and the sequence restarts at 0.
+     - ``+test=reset_clk``, ``+test=reset_pclk``, ``+test=reset_sweep``,
+       ``+test=power``, and ``+test=edges`` for an access in the first cycle
+       after each link state rises
+   * - R3
+     - With a port-to-port round trip of 500 ns and about 10 cycles in the
+       engine, a tag is held 510 cycles or more. At 511 ns port to port the
+       32 tags can no longer keep full rate.
+     - medium
+     - The requirement's round trip is read as the time a read holds its
+       window lines. The specification counts the engine's stages one by one
+       and gives the switch about 500 ns port to port.
+     - ``+test=workload`` at the port-to-port bound with completions out of
+       order, ``+test=rate511``
+   * - R4
+     - Power and drop computed at the typical corner read about 2.8% at SS,
+       0.63 V, for a grid that shows 2.4% there, which is 3.5% at 1.25 times
+       the workload. Adding 5 mW and 3 mW to the macros' Liberty power counts
+       them twice.
+     - medium
+     - Power and drop are computed at SS at both levels. The macros get
+       2.2 mW (256x128) and 0.2 mW (256x64) on top of their Liberty power.
+     - sign-off power and drop, both levels
+   * - R5
+     - The kit's SRAM models OR a write into the old word and keep their
+       contents through a power-off. After power-up a line of zeros written
+       over unknown data stays unknown, and a March test fails on a good
+       array.
+     - medium
+     - We write our own models of both macros. A write replaces the word and
+       the array goes unknown while the rail is off. They are the macro
+       models in every simulation.
+     - ``+test=power`` and ``+test=mbist`` on the final netlist
+   * - R6
+     - A strip grid with 2.1% drop meets the requirement (2.4% at the
+       workload's power) but fails the top's 1.8%, which is set for
+       ``VDDM``'s share.
+     - low
+     - No change. The drop limit binds every net of a level alike, and the
+       strip's estimated drop from one bump row is below 1.8%. A strip that
+       misses 1.8% but meets 2.4% is listed as a miss with its figure.
+     - sign-off power and drop, both levels
+
+Checked and holding: the pin count against the south edge, the strip's
+fill, the macro row and its pin channels, partition-edge and port timing at SS,
+the NAK-to-beat path against 8 cycles, the one-cycle base advance and the
+time sharing of both single-port windows.
+
+Second review
+=============
+
+The chunking, link and stream changes went through the same review. It found
+the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Case
+     - Failing case
+     - Status
+     - Fix
+     - Covered by
+   * - 1
+     - After a short reset, completions and acks sent before it reach the
+       restarted engine and match its new tags and sequence numbers.
+     - fixed
+     - The link states stay low until the far side's ``cpl_idle`` and
+       ``ack_idle`` have both been seen high after the fall.
+     - ``+test=edges``, ``+test=reset_clk``
+   * - 2
+     - A stream whose source starts late in a 512-byte block makes reads that
+       cross a 4 KB boundary or need nine window lines.
+     - fixed
+     - A stream's first read ends at the next 512-byte source boundary, and
+       every later read starts on one.
+     - ``+test=edges``
+   * - 3
+     - A stream is loaded again while lines of its previous transfer are
+       unacknowledged, and a retransmission rebuilds its address from the new
+       descriptor.
+     - fixed
+     - A stream stays busy until its last line is retired, and a descriptor
+       for a busy stream is rejected.
+     - ``+test=edges``
+   * - 4
+     - A short final chunk ends in the line that already holds the previous
+       chunk's end, so one line would need two CRCs.
+     - fixed
+     - The line is sent as two partial writes with their own sequence
+       numbers and disjoint byte ranges.
+     - ``+test=edges``
+   * - 5
+     - One failed or lost read blocks the drain order and stops every stream.
+     - fixed
+     - An error completion or a read timeout fails only that read's stream.
+       A timed-out tag is quarantined until the link next rises.
+     - ``+test=errors``
+   * - 6
+     - The strip and the partition run on separate rails. With ``VDD`` at one
+       tolerance limit and ``VDDM`` at the other, a path between them can
+       fail hold, and the per-level timing runs both at one voltage.
+     - open
+     - Needs flat timing across the boundary with the rails at opposite
+       tolerance limits, planned as a project timing script. It has not yet
+       been run.
+     - flat timing script, not yet run

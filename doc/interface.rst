@@ -1,0 +1,908 @@
+=================================
+Migration stream engine interface
+=================================
+
+The engine has 1,040 ports, all on the south edge of the die. The tables below
+list them from west to east in edge order, read requests first and
+acknowledgments last. Every input is captured by a boundary flop in the
+always-on strip and every output is driven from one, so each port is timed from
+flop to flop. How the engine works inside is described in the *Migration stream
+engine specification*.
+
+Ports
+=====
+
+.. list-table:: Pins per interface, west to east
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Interface
+     - Pins
+   * - Read requests
+     - 90
+   * - Completions
+     - 303
+   * - Core clock and reset
+     - 2
+   * - APB
+     - 84
+   * - Power manager
+     - 4
+   * - Test
+     - 40
+   * - Writes
+     - 450
+   * - Acknowledgments
+     - 67
+   * - Total
+     - 1,040
+
+Read requests
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``rreq_valid``
+     - out
+     - 1
+     - A read request in this cycle
+   * - ``rreq_tag``
+     - out
+     - 5
+     - Tag, 0 to 31
+   * - ``rreq_addr``
+     - out
+     - 64
+     - Source byte address of the first byte
+   * - ``rreq_len``
+     - out
+     - 10
+     - Length in bytes, 1 to 512
+   * - ``rreq_func``
+     - out
+     - 8
+     - The stream's function number
+   * - ``rreq_credit``
+     - in
+     - 1
+     - One pulse grants one read request credit
+   * - ``rreq_up``
+     - out
+     - 1
+     - Link state of this interface
+
+Completions
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``cpl_valid``
+     - in
+     - 1
+     - A completion beat in this cycle
+   * - ``cpl_tag``
+     - in
+     - 5
+     - Tag of the read
+   * - ``cpl_beat``
+     - in
+     - 4
+     - Bits 3:1 are the line index in the 512-byte block (source address bits
+       8:6), bit 0 the half (0 for bytes 0 to 31 of the line)
+   * - ``cpl_status``
+     - in
+     - 2
+     - 0 for success, any other value for an error completion without data
+   * - ``cpl_data``
+     - in
+     - 256
+     - Byte i is line byte 32 x half + i, and line byte j is the source byte
+       at the line's 64-byte aligned address + j
+   * - ``cpl_parity``
+     - in
+     - 32
+     - Even parity per byte, ``cpl_parity[i] = ^cpl_data[8i+7:8i]``
+   * - ``cpl_idle``
+     - in
+     - 1
+     - The far side has no completion for this engine in flight
+   * - ``cpl_credit``
+     - out
+     - 1
+     - One pulse returns one line credit
+   * - ``cpl_up``
+     - out
+     - 1
+     - Link state of this interface
+
+Core clock and reset
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.0 GHz (100 MHz in scan shift)
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asserted asynchronously
+
+APB
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low, asserted asynchronously
+   * - ``apb_psel``
+     - in
+     - 1
+     - Select
+   * - ``apb_penable``
+     - in
+     - 1
+     - Access phase
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - 1 for a write
+   * - ``apb_paddr``
+     - in
+     - 12
+     - Byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - Write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - Read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - Always 1, no wait states
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - Error response
+   * - ``irq``
+     - out
+     - 1
+     - Interrupt, level, pclk domain
+
+Power manager
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``pwr_off_req``
+     - in
+     - 1
+     - Asynchronous level, requests the migration rail off
+   * - ``pwr_good``
+     - in
+     - 1
+     - Asynchronous level, the migration rail is up and within tolerance
+   * - ``pwr_off_ack``
+     - out
+     - 1
+     - The engine is quiesced, clamped, its partition in reset and its clock
+       stopped, so the rail may go off
+   * - ``pwr_idle``
+     - out
+     - 1
+     - No stream is busy (a hint)
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``test_mode``
+     - in
+     - 1
+     - Test mode, static
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan enable
+   * - ``scan_in``
+     - in
+     - 19
+     - Chain inputs. Bits 1:0 are the strip's clk chains, bit 2 the strip's
+       pclk chain and bits 18:3 the partition's chains
+   * - ``scan_out``
+     - out
+     - 19
+     - Chain outputs, in the same order
+
+Writes
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``wr_valid``
+     - out
+     - 1
+     - A write beat in this cycle
+   * - ``wr_beat``
+     - out
+     - 1
+     - 0 for bytes 0 to 31 of the line, 1 for bytes 32 to 63
+   * - ``wr_seq``
+     - out
+     - 12
+     - Link sequence number of the line
+   * - ``wr_addr``
+     - out
+     - 64
+     - Destination address of the line's byte 0 (64-byte aligned)
+   * - ``wr_func``
+     - out
+     - 8
+     - The stream's function number
+   * - ``wr_first``
+     - out
+     - 1
+     - First write of the stream
+   * - ``wr_last``
+     - out
+     - 1
+     - Last write of the stream
+   * - ``wr_retry``
+     - out
+     - 1
+     - Retransmission
+   * - ``wr_data``
+     - out
+     - 256
+     - Data of this beat, disabled bytes 0
+   * - ``wr_be``
+     - out
+     - 32
+     - Byte enables of this beat
+   * - ``wr_parity``
+     - out
+     - 32
+     - Even parity per byte, ``wr_parity[i] = ^wr_data[8i+7:8i]``
+   * - ``wr_crc_valid``
+     - out
+     - 1
+     - The line holds the last byte of a chunk
+   * - ``wr_crc_pos``
+     - out
+     - 6
+     - Byte index in the line of that chunk's last byte
+   * - ``wr_crc``
+     - out
+     - 32
+     - CRC-32C of that chunk
+   * - ``wr_credit``
+     - in
+     - 1
+     - One pulse grants one line credit
+   * - ``wr_up``
+     - out
+     - 1
+     - Link state of this interface
+
+Acknowledgments
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``ack_valid``
+     - in
+     - 1
+     - An acknowledgment in this cycle
+   * - ``ack_data``
+     - in
+     - 64
+     - Bits 11:0 the sequence number, bits 13:12 the kind (1 ACK, 2 NAK),
+       bits 63:14 reserved and ignored
+   * - ``ack_idle``
+     - in
+     - 1
+     - The far side has no acknowledgment for this engine in flight
+   * - ``ack_up``
+     - out
+     - 1
+     - Link state of this interface
+
+Port timing
+-----------
+
+Port delays count from the mean clock arrival at the boundary flops. They hold
+in the func, off and mbist modes. In the shift mode every port has 2 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Ports
+     - Input and output delay
+     - Driver
+     - Load
+   * - ``cpl_*``, ``wr_*`` (next to the crossbar)
+     - 400 ps of 1 ns
+     - ``BUFx2_ASAP7_75t_L``
+     - 5 fF
+   * - ``rreq_*``, ``ack_*`` (far side of the switch)
+     - 550 ps of 1 ns
+     - ``BUFx2_ASAP7_75t_L``
+     - 10 fF
+   * - ``apb_*``, ``irq``
+     - 4 ns of 10 ns (pclk)
+     - ``BUFx2_ASAP7_75t_L``
+     - 10 fF
+   * - ``pwr_*``, ``rst_n``, ``presetn``
+     - asynchronous, synchronized by two flops
+     - ``BUFx2_ASAP7_75t_L``
+     - 10 fF
+   * - ``test_mode``, ``scan_en``, ``scan_*``
+     - static outside shift
+     - ``BUFx2_ASAP7_75t_L``
+     - 10 fF
+   * - ``clk``, ``pclk``
+     - clock
+     - ``BUFx4_ASAP7_75t_L``
+     -
+
+Link states and credits
+=======================
+
+The four link states rise and fall together, as set out in the *Migration
+stream engine specification*, section Link states. A transfer or credit pulse
+presented in a cycle in which its interface's link state is high is accepted.
+One presented while it is low is dropped, without a credit and without a flag.
+While the link states are low every valid and credit output is 0.
+
+The far side, while a link state is low, sends nothing on that interface and
+sets its credit count for it to zero. It raises ``cpl_idle`` once no completion
+for this engine is in flight, and ``ack_idle`` once no acknowledgment is. The
+idle inputs are read only while the link states are low. When the states rise
+the sequence numbers restart at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Interface
+     - Credit
+     - Unit
+     - Rule
+   * - Read requests
+     - ``rreq_credit`` in
+     - one request
+     - Granted by the far side after ``rreq_up`` rises. The engine counts up
+       to 63 credits.
+   * - Completions
+     - ``cpl_credit`` out
+     - one line
+     - Eight pulses in consecutive cycles after ``cpl_up`` rises, then one for
+       each line received, whether written or dropped
+   * - Writes
+     - ``wr_credit`` in
+     - one line
+     - Granted by the far side after ``wr_up`` rises. The engine counts up to
+       [to fill: counter size from the RTL] credits.
+   * - Acknowledgments
+     - none
+     -
+     - One acknowledgment can be accepted every cycle
+
+Each cycle with a credit signal high is one credit. The far side must not
+grant more credits than the engine counts.
+
+Read request timing
+===================
+
+A request is one cycle with ``rreq_valid`` high, with all its fields valid in
+that cycle. The engine sends a request only with a request credit in hand, and
+each request uses one. The read covers bytes ``rreq_addr`` to ``rreq_addr +
+rreq_len - 1``, all inside one 512-byte aligned block. It touches n lines, the
+64-byte lines that hold its first to its last byte. After a request of n lines
+the next request comes no sooner than 2n cycles later. A tag is issued again
+only after the last line of its previous read has drained.
+
+The far side returns every line that a read touches, as two beats, even where
+the read covers only part of the line. The bytes outside the read carry no
+meaning.
+
+Completion timing
+=================
+
+A line is two beats in consecutive cycles, half 0 and then half 1, with the
+same tag and line index. Lines of different reads, and of one read, may come in
+any order. The far side sends a line only while it holds a line credit and
+uses one for each line. Parity is checked on all 32 bytes of every beat, and a
+mismatch fails the read.
+
+A line with a nonzero ``cpl_status`` on either beat is an error line. It fails
+the read, uses a credit like any line, and ends the read. The far side sends no
+further line for that tag until the engine issues the tag again. After a parity
+error the far side still sends the read's other lines, and the engine accepts
+and discards them.
+
+A read fails when it is the oldest read in flight and is still not complete
+READ_TIMEOUT x 16 cycles after its request. Its tag is then not used again
+until the link states next rise. Beats for that tag are dropped and set the
+protocol-error status.
+
+Write timing
+============
+
+A line is two beats in consecutive cycles, ``wr_beat`` 0 and then 1, with
+``wr_valid`` high in both. The header fields (``wr_seq``, ``wr_addr``,
+``wr_func``, ``wr_first``, ``wr_last``, ``wr_retry`` and the three ``wr_crc``
+fields) are the same on both beats. The engine sends a line only with a write
+credit in hand, and each line, retransmissions included, uses one.
+
+``wr_be[i]`` enables byte 32 x ``wr_beat`` + i of the line. The enabled bytes of
+a line are one contiguous range, and disabled bytes are 0 in ``wr_data``. Both
+beats are sent even when one of them has no enabled byte. For example, a line
+with bytes 11 to 63 enabled has ``wr_be`` = 0xFFFFF800 on beat 0 and
+0xFFFFFFFF on beat 1.
+
+New lines carry consecutive sequence numbers (mod 4096), starting at 0 after
+``wr_up`` rises. At most 256 lines are outstanding. A retransmission has
+``wr_retry`` high and the same sequence number, address, function, flags,
+enables, data and CRC fields as the line's first send. Retransmissions are sent
+ahead of new lines, and a line that has started is always finished first.
+
+``wr_first`` marks a stream's first write and ``wr_last`` its last. A stream of
+one write has both. A stream that ends in error may end without a write marked
+last. Two writes may have the same address, when the realigner splits a line
+that would hold two chunk ends, and their byte ranges are then disjoint.
+
+``wr_crc_valid`` marks the line that holds a chunk's last byte. ``wr_crc_pos``
+is that byte's index in the line and ``wr_crc`` the chunk's CRC-32C over its
+bytes in address order, as defined in the *Migration stream engine
+specification*, section Realignment and CRC. A line holds at most one chunk
+end. When ``wr_crc_valid`` is low, ``wr_crc_pos`` and ``wr_crc`` carry no
+meaning.
+
+Acknowledgment timing
+=====================
+
+An acknowledgment is one cycle with ``ack_valid`` high. The port has no credit,
+and the engine takes one acknowledgment every cycle while ``ack_up`` is high.
+An ACK retires the one line it names and is not cumulative. A NAK asks for the
+line to be sent again. Kinds 0 and 3 are ignored and set the protocol-error
+status.
+
+If a NAK for an outstanding, unretired line is on the ack port in cycle c, the
+first beat of its retransmission is on the write port no later than cycle c +
+8, provided no other retransmission is queued and a write credit is in hand.
+The bench reports this as ``nak_latency_cycles``.
+
+If the oldest outstanding line is not retired within ACK_TIMEOUT x 16 cycles of
+the last move of the window base, it is sent again. The far side must accept a
+line sent more than once.
+
+APB timing
+==========
+
+The APB target is APB3 without wait states. A transfer is a setup cycle
+(``apb_psel`` high, ``apb_penable`` low) followed by an access cycle (both
+high). ``apb_pready`` is always 1, so every transfer takes two pclk cycles.
+The read data and the error response are taken at the end of the setup cycle
+and held through the access cycle, and a write takes effect at the end of the
+access cycle. An access to an unmapped address, one with ``apb_paddr[1:0]``
+not 0 included, ends with ``apb_pslverr``, writes nothing and reads 0. A
+write to a read-only register is ignored, and a read of a write-only register
+returns 0, both without an error.
+
+``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is nonzero, one pclk cycle
+behind the registers.
+
+Power handshake
+===============
+
+``pwr_off_req`` and ``pwr_good`` are asynchronous levels, each synchronized by
+two clk flops. ``pwr_off_ack`` and ``pwr_idle`` are driven from clk flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Step
+     - Power manager
+     - Engine
+   * - 1
+     - Raises ``pwr_off_req``
+     - Drops its link states, clamps the partition, resets it, stops its
+       clock and raises ``pwr_off_ack``
+   * - 2
+     - Switches ``VDDM`` off, which drops ``pwr_good``
+     - Stays in the off state with APB running
+   * - 3
+     - Switches ``VDDM`` on, and ``pwr_good`` rises
+     -
+   * - 4
+     - Drops ``pwr_off_req``
+     - Drops ``pwr_off_ack``, then powers the partition up once
+       ``pwr_good`` is high and ``pwr_off_req`` low, and raises the link
+       states after the idle handshake
+
+Steps 3 and 4 may come in either order. The step order and the cycles inside
+the engine are given in the *Migration stream engine specification*, section
+Power sequence. ``pwr_idle`` is high while no stream is busy. It is a hint only
+and does not hold off a request.
+
+Registers
+=========
+
+The registers are 32 bits wide at byte addresses, on pclk. Bits not listed
+read 0 and ignore writes.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 10 20 10 16 44
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D530100
+     - Block identifier
+   * - 0x004
+     - STATUS
+     - RO
+     - live
+     - Engine state
+   * - 0x008
+     - IRQ_STATUS
+     - W1C
+     - 0
+     - Events
+   * - 0x00C
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - Interrupt enables, same bits as IRQ_STATUS
+   * - 0x010
+     - STREAM_BUSY
+     - RO
+     - live
+     - One busy bit per stream
+   * - 0x014
+     - READ_TIMEOUT
+     - RW
+     - 0x0100
+     - Read timeout in units of 16 cycles
+   * - 0x018
+     - ACK_TIMEOUT
+     - RW
+     - 0x0100
+     - Ack timeout in units of 16 cycles
+   * - 0x01C
+     - MBIST_CTRL
+     - W
+     - 0
+     - MBIST start
+   * - 0x020
+     - DESC_SRC_LO
+     - RW
+     - 0
+     - Source address bits 31:0
+   * - 0x024
+     - DESC_SRC_HI
+     - RW
+     - 0
+     - Source address bits 63:32
+   * - 0x028
+     - DESC_DST_LO
+     - RW
+     - 0
+     - Destination address bits 31:0
+   * - 0x02C
+     - DESC_DST_HI
+     - RW
+     - 0
+     - Destination address bits 63:32
+   * - 0x030
+     - DESC_LEN
+     - RW
+     - 0
+     - Length in bytes
+   * - 0x034
+     - DESC_FUNC
+     - RW
+     - 0
+     - Function number in bits 7:0
+   * - 0x038
+     - DESC_GO
+     - W
+     - 0
+     - Stream number in bits 3:0, starts the descriptor transfer
+
+Addresses from 0x03C to 0xFFC are unmapped.
+
+STATUS
+------
+
+The bits pass two-flop synchronizers from clk, so they follow the engine two
+to three pclk cycles late. The bits from separate synchronizers may change in
+any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bit
+     - Field
+     - Meaning
+   * - 0
+     - link_up
+     - The link states are high
+   * - 1
+     - rail_on
+     - The partition is powered and unclamped
+   * - 2
+     - desc_pending
+     - A command (DESC_GO or an MBIST start) is still crossing to the core
+   * - 3
+     - engine_idle
+     - No stream is busy and no read or line is outstanding
+   * - 4
+     - mbist_busy
+     - MBIST is running
+   * - 5
+     - mbist_done
+     - The last MBIST run has finished. Held until the next start or
+       partition reset
+   * - 6
+     - mbist_fail
+     - The last finished run found an error. Valid with mbist_done
+
+IRQ_STATUS and IRQ_ENABLE
+-------------------------
+
+An event sets its IRQ_STATUS bit, and writing 1 clears it. An event in the
+cycle of a write that clears its bit leaves the bit set. IRQ_ENABLE has the
+same bits. Stream bits at and above ``STREAMS`` (8) read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bits
+     - Field
+     - Set when
+   * - 11:0
+     - stream_done
+     - Stream s (bit s) has gone idle after all its lines were retired
+   * - 27:16
+     - stream_error
+     - Stream s (bit 16 + s) has ended in error, after a failed read, or was
+       aborted by ``rst_n`` or a power-down. A stream that ends sets only one
+       of its two bits.
+   * - 28
+     - mbist_done
+     - An MBIST run has finished
+   * - 29
+     - protocol_error
+     - A completion or acknowledgment broke the protocol, as listed under
+       Requests that meet
+   * - 30
+     - rejected
+     - A descriptor or an MBIST start was rejected
+
+STREAM_BUSY
+-----------
+
+Bit s is high while stream s is busy, from the acceptance of its descriptor
+until its last line is retired. It reads the live state through a synchronizer.
+
+READ_TIMEOUT and ACK_TIMEOUT
+----------------------------
+
+Bits 15:0 hold the timeout in units of 16 clk cycles. The reset value 0x0100
+gives 4,096 cycles. A read timeout must exceed the read round trip, so values
+below 33 (528 cycles) can fail reads at full rate. Software changes the
+timeouts only while the engine is idle.
+
+MBIST_CTRL
+----------
+
+Writing 1 to bit 0 starts MBIST. The start crosses to the core like a
+descriptor and sets desc_pending. It is accepted only while the link states are
+high, the engine is idle and no MBIST run is going, and is otherwise ignored
+and sets IRQ_STATUS.rejected. Writing 0 has no effect.
+
+Descriptor registers
+--------------------
+
+DESC_SRC, DESC_DST, DESC_LEN and DESC_FUNC stage one descriptor for any
+stream. Writing DESC_GO with a stream number copies the staged fields, starts
+their transfer to the core and sets STATUS.desc_pending until the core has
+taken them. The core rejects the descriptor, and sets IRQ_STATUS.rejected,
+when the link states are low, the stream is busy, the stream number is
+``STREAMS`` or more, DESC_LEN is 0 or MBIST is running. Any byte alignment of
+source and destination is allowed. The source and destination ranges must not
+pass the top of the 64-bit address space.
+
+A typical start writes the four address registers, DESC_LEN, DESC_FUNC and
+then DESC_GO. The next descriptor can be staged at once, but its DESC_GO waits
+until desc_pending reads 0. The outcome shows as the stream's busy, done or
+error bit, or as IRQ_STATUS.rejected, in any order relative to desc_pending.
+
+Resets at the ports
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - What the ports show
+   * - ``rst_n`` alone
+     - The link states fall in the first clk cycle of the reset, and the
+       valid and credit outputs go to 0. Transfers in flight are lost, and
+       the far side sees no more writes or requests for them. APB keeps
+       working, STATUS.link_up and rail_on read 0, and each stream that was
+       busy sets its error bit. After the release the engine powers its
+       partition up and raises the link states after the idle handshake.
+   * - ``presetn`` alone
+     - APB registers return to their reset values, so ``irq`` falls and the
+       timeouts return to 0x0100. The data ports carry on. Done and error
+       events during the reset are lost.
+   * - Both
+     - Both of the above.
+
+The register block's reset passes a two-flop synchronizer, so it lasts until
+the second rising pclk edge at which ``presetn`` is high. A transfer whose
+setup cycle ends at or before that edge writes nothing, reads 0 and ends with
+``apb_pslverr``. A transfer that starts in the first or the second pclk cycle
+after ``presetn`` rises therefore ends with ``apb_pslverr``, and the first one
+to complete normally starts in the third. On the data ports, the first
+transfer accepted after a reset or power-up is one in the first cycle in which
+the link state is high.
+
+Requests that meet
+==================
+
+The table gives the outcome wherever two requests meet on one address or
+resource, or says that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two completion lines for one tag, different line indices
+     - The normal case for a split read. Both are written to their own
+       window lines, in either order.
+   * - A line that is already filled arrives again
+     - The second copy is dropped, sets protocol_error and returns its
+       credit. The first copy stands.
+   * - A beat for a tag that is not outstanding, or is quarantined
+     - Dropped, sets protocol_error. A whole line returns its credit.
+   * - A line outside the range that its read touches
+     - Dropped, sets protocol_error and returns its credit.
+   * - Beats that break the half 0, half 1 order in consecutive cycles
+     - The beats are dropped and set protocol_error. The credit count is
+       undefined until the link states next rise, so the far side must
+       never do this.
+   * - A line sent without a credit
+     - May be dropped. The far side must never do this.
+   * - An error line and data lines of one read
+     - The read fails. Its lines written before drain as poisoned, and no
+       byte of the read is written.
+   * - ACK and NAK for one sequence number
+     - Whichever comes first acts. A NAK after the ACK does nothing. An ACK
+       after the NAK retires the line, and the queued retransmission is
+       dropped if it has not been sent.
+   * - Two NAKs for one line, or a NAK and an ack timeout
+     - The line may be sent once or twice.
+   * - A NAK when the retransmit queue is full
+     - The NAK is dropped without a flag, and the ack timeout recovers the
+       line.
+   * - An ACK or NAK for a number that is not outstanding, or for a retired
+       line (stale or duplicate)
+     - Ignored, without a flag.
+   * - An acknowledgment of kind 0 or 3
+     - Ignored, sets protocol_error.
+   * - A retransmission and a new line ready together
+     - The retransmission goes first, after any line already started.
+   * - DESC_GO for a busy stream
+     - Rejected, sets IRQ_STATUS.rejected. The running stream carries on
+       unchanged. A running stream's descriptor cannot be written, because
+       the DESC registers are staging registers shared by all streams.
+   * - DESC_GO while desc_pending is 1
+     - Ends with ``apb_pslverr`` and is ignored. The pending transfer
+       carries on.
+   * - A write to a DESC register while desc_pending is 1
+     - Takes effect for the next DESC_GO. The pending transfer carries the
+       fields copied at its own DESC_GO.
+   * - An MBIST start while desc_pending is 1
+     - Ends with ``apb_pslverr`` and is ignored.
+   * - DESC_GO while MBIST runs
+     - Rejected, sets IRQ_STATUS.rejected.
+   * - DESC_GO or an MBIST start while the link states are low (rail off,
+       power sequence or ``rst_n``)
+     - Rejected, sets IRQ_STATUS.rejected, and desc_pending clears. Software
+       starts work only while STATUS.link_up reads 1.
+   * - An MBIST start in mid-traffic, or while MBIST runs
+     - Rejected, sets IRQ_STATUS.rejected. Traffic and the running test
+       carry on.
+   * - An event in the cycle of a write that clears its IRQ_STATUS bit
+     - The bit stays set.
+   * - READ_TIMEOUT or ACK_TIMEOUT written while traffic runs
+     - The new value applies within a few cycles. Whether a timer already
+       running uses the old or the new value is free.
+   * - A power-down request in mid-traffic
+     - The link states fall at once and everything in flight is lost. Each
+       busy stream sets its error bit. ``pwr_off_ack`` rises at the end of the
+       sequence.
+   * - ``pwr_off_req`` falls before ``pwr_off_ack`` rises
+     - The power-down finishes with ``pwr_off_ack`` low, and the engine
+       powers up again once ``pwr_good`` is high.
+   * - A power-down or ``rst_n`` during MBIST
+     - The run stops without a done event, and the MBIST status reads 0 after
+       the partition's reset.
+   * - ``rst_n`` alone, ``presetn`` alone, or both, in mid-traffic
+     - As in Resets at the ports.
