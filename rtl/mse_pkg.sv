@@ -1,7 +1,7 @@
 package mse_pkg;
 
   // Stream count, set by trial synthesis within 4 to 12
-  localparam int STREAMS = 8;
+  localparam int STREAMS = 5;
 
   // Window geometry
   localparam int TAGS = 32;
