@@ -1,0 +1,72 @@
+# Synthesis of one level: gatesyn tools/synth.tcl TOP FILE_LIST SDC OUT_DIR
+# Environment: LIB_DIR (the kit's NLDM folder), RAM_LIBS, THREADS, BLACKBOXES, KEEP_MODULES
+
+lassign $argv top file_list sdc out_dir
+file mkdir $out_dir
+set_thread_count $::env(THREADS)
+
+# Libraries: slow corner, LVT first (it gives the units and the flops), then SLVT logic, then the macros
+set lib_dir $::env(LIB_DIR)
+foreach group {SEQ INVBUF SIMPLE AO OA} {
+  read_liberty [glob $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib*]
+}
+foreach group {INVBUF SIMPLE AO OA} {
+  read_liberty [glob $lib_dir/asap7sc7p5t_${group}_SLVT_SS_nldm_*.lib*]
+}
+foreach lib $::env(RAM_LIBS) {
+  read_liberty $lib
+}
+
+# Cells kept out: the kit's weak sizes, scan flops (swapped in by the layout), DFFHQx4 (no scan twin),
+# falling-edge flops and latches, and clock gates other than the one named below
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+
+# Registers stay as written, storing the source's value
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8 -max_bits 32
+
+# Sources
+set files {}
+set list [open $file_list]
+foreach line [split [read $list] "\n"] {
+  if {[string trim $line] ne ""} {
+    lappend files [string trim $line]
+  }
+}
+close $list
+set boxes {}
+if {[info exists ::env(BLACKBOXES)]} {
+  set boxes $::env(BLACKBOXES)
+}
+foreach box $boxes {
+  read_rtl -blackbox $box
+}
+if {[info exists ::env(KEEP_MODULES)] && $::env(KEEP_MODULES) ne ""} {
+  set_keep_hierarchy -ports {*}$::env(KEEP_MODULES)
+}
+read_rtl -top $top {*}$files
+
+# Constraints of the functional mode
+set ::env(MSE_MODE) func
+read_sdc -read_dir /opt/signoff $sdc
+
+synthesize -stages $out_dir/stages
+report_results > $out_dir/results.txt
+report_results
+report_estimate > $out_dir/estimate.txt
+report_cell_usage -flat > $out_dir/cells.txt
+write_netlist -flat -paths $out_dir/synth.v
+
+# Area of the standard cells alone, which sizes the floorplan
+set cell_area 0.0
+foreach cell [get_cells *] {
+  if {![get_property $cell is_macro]} {
+    set cell_area [expr {$cell_area + [get_property $cell area]}]
+  }
+}
+set file [open $out_dir/cell_area.txt w]
+puts $file [format %.1f $cell_area]
+close $file
+write_hints $out_dir/hints
