@@ -1,0 +1,43 @@
+{
+  "top": "mse_top",
+  "files": [
+    "rtl/mse_pkg.sv",
+    "rtl/mse_sram_256x128.sv",
+    "rtl/mse_sram_256x64.sv",
+    "rtl/mse_byte_rotate.sv",
+    "rtl/mse_crc32c.sv",
+    "rtl/mse_stream_table.sv",
+    "rtl/mse_chunker.sv",
+    "rtl/mse_cpl_rx.sv",
+    "rtl/mse_reorder.sv",
+    "rtl/mse_realign.sv",
+    "rtl/mse_sender.sv",
+    "rtl/mse_ack_tracker.sv",
+    "rtl/mse_mbist.sv",
+    "rtl/mse_core.sv",
+    "rtl/mse_sync.sv",
+    "rtl/mse_reset_sync.sv",
+    "rtl/mse_icg.sv",
+    "rtl/mse_clamp.sv",
+    "rtl/mse_port_regs.sv",
+    "rtl/mse_apb_regs.sv",
+    "rtl/mse_cdc.sv",
+    "rtl/mse_pwr_ctrl.sv",
+    "rtl/mse_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": ["mse_core", "fakeram_256x128", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/mse_top/setup.tcl", "sdc": ["constraints/mse_top.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

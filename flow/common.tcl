@@ -1,0 +1,72 @@
+# Steps that every stage of the layout repeats
+
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+set block $::env(BLOCK)
+set stage $::env(STAGE)
+source flow/$block/setup.tcl
+
+# Kit views: technology, both thresholds' cells and the macros
+proc read_physical_views {} {
+  global platform macro_masters
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavor {L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+  }
+}
+
+# Liberty at the slow corner for setup and the fast one for hold; the macros have a typical view only
+proc read_timing_views {} {
+  global platform macro_masters
+  define_corners slow fast
+  foreach {corner suffix} {slow SS fast FF} {
+    foreach flavor {LVT SLVT} {
+      foreach group {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${suffix}_nldm_*.lib*]
+      }
+    }
+    foreach master $macro_masters {
+      read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+    }
+  }
+}
+
+# Constraints of the functional mode, wire values and the cells that repairs may use
+proc read_constraints {} {
+  global platform block dont_use
+  set ::env(MSE_MODE) func
+  read_sdc constraints/$block.sdc
+  source $platform/setRC.tcl
+  set_dont_use $dont_use
+}
+
+# The previous stage's database, with timing views and constraints
+proc load_stage {previous} {
+  global build
+  read_timing_views
+  read_db $build/$previous.odb
+  read_constraints
+}
+
+# Database for the next stage and DEF for sign-off
+proc save_stage {} {
+  global build stage
+  write_db $build/$stage.odb
+  write_def $build/$stage.def
+}
+
+# Setup and hold at the slow and fast corners
+proc report_stage_timing {} {
+  global build stage
+  set report $build/reports/$stage.timing.txt
+  report_checks -path_delay max -corner slow -group_path_count 5 > $report
+  report_checks -path_delay min -corner fast -group_path_count 5 >> $report
+  report_tns -max >> $report
+  report_wns -max >> $report
+  report_worst_slack -max >> $report
+  report_worst_slack -min >> $report
+  report_design_area >> $report
+}

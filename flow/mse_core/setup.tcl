@@ -1,0 +1,65 @@
+# Partition settings, by stage
+
+set macro_masters {fakeram_256x128 fakeram_256x64}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+
+# Die of the whole engine: cells of both levels and macros at 48% of a 3:2 core. The partition takes the
+# die less the strip, the channel above it and a margin.
+set utilization 0.48
+set aspect 1.5
+set strip_height 15.0
+set channel_height 5.0
+set die_margin 2.0
+
+# Macro row along the north edge, west to east: reorder window, retry window, metadata. Pairs face each
+# other across a channel of logic, backs abut, and the metadata macro faces a channel at the east edge.
+set reorder_macros {*reorder*}
+set least_channel 18.0
+set macro_halo 2.0
+
+# Pins on the south edge, in the order of the top's ports
+set pin_layer M5
+set pin_margin 2.0
+set pin_depth 1.08
+set pin_order {
+  rreq_valid rreq_tag rreq_addr rreq_len rreq_func rreq_credit
+  cpl_valid cpl_tag cpl_beat cpl_status cpl_data cpl_parity cpl_credit
+  clk rst_n
+  link_up desc_valid desc_stream desc_src desc_dst desc_len desc_func cfg_read_timeout cfg_ack_timeout mbist_start
+  stream_busy stream_error desc_reject protocol_error engine_idle mbist_busy mbist_done mbist_fail
+  test_mode scan_en scan_in scan_out
+  wr_valid wr_beat wr_seq wr_addr wr_func wr_first wr_last wr_retry wr_data wr_be wr_parity wr_crc_valid wr_crc_pos wr_crc
+  wr_credit
+  ack_valid ack_data
+}
+
+# DPU fabric: a third of M7, as vertical bands at the same die positions in both levels
+set fabric_pitch 24.0
+set fabric_width 8.0
+set fabric_offset 8.0
+
+# Grid on VDDM and VSS, ending in M8 pins for the top
+set power_net VDDM
+set ground_net VSS
+set m5_pitch 2.16
+set m6_pitch 4.32
+set m8_pitch 5.4
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Scan
+set scan_chains 16
+set scan_swaps {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Placement
+set place_density 0.62
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Clock tree and repair
+set clock_root BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew 30
+set clock_slew 60
+set setup_margin 0
+set hold_margin 5
