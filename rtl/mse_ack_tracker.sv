@@ -325,16 +325,30 @@ module mse_ack_tracker
     return n;
   endfunction
 
-  base_advance_check: assert property (@(posedge clk) disable iff (!rst_n)
-    base_q == $past(base_q) + SEQ_W'($past(retired_run(retired_q, base_q[SLOT_W-1:0], count_q))) || $past(!rst_n))
+  // The checks start after a first reset, because the partition clock can
+  // run while rst_n is still unknown and the state random. The flag goes in
+  // the antecedent, which is sampled before the edge, because disable iff
+  // reads values after it.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  base_advance_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    reset_seen |-> base_q == $past(base_q) + SEQ_W'($past(retired_run(retired_q, base_q[SLOT_W-1:0], count_q))) || $past(!rst_n))
     else $error("base did not move over the retired lines");
 
-  window_bound_check: assert property (@(posedge clk) disable iff (!rst_n)
-    count_q <= COUNT_W'(WINDOW_LINES) && next_q - base_q == SEQ_W'(count_q))
+  window_bound_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    reset_seen |-> count_q <= COUNT_W'(WINDOW_LINES) && next_q - base_q == SEQ_W'(count_q))
     else $error("window count out of step");
 
-  slot_reuse_check: assert property (@(posedge clk) disable iff (!rst_n)
-    !(send_new && (window_full || (retire && ack_slot == next_q[SLOT_W-1:0]))))
+  slot_reuse_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    reset_seen |-> !(send_new && (window_full || (retire && ack_slot == next_q[SLOT_W-1:0]))))
     else $error("slot taken while its line is outstanding");
 
 endmodule

@@ -25,7 +25,9 @@ module mse_cpl_rx
   // Reorder window
   input  logic                         write_phase,
   input  logic [TAGS-1:0]              tag_open,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [TAGS-1:0]              tag_quar,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [TAGS*3-1:0]            tag_first_line,
   input  logic [TAGS*3-1:0]            tag_last_line,
   input  logic [WINDOW_LINES-1:0]      slot_filled,
@@ -79,7 +81,6 @@ module mse_cpl_rx
   logic [2:0]            first_index;
   logic [BEAT_BITS-1:0]  first_data;
   logic                  first_usable;
-  logic                  first_quiet;
   logic                  first_status_bad;
   logic                  first_parity_bad;
 
@@ -97,7 +98,6 @@ module mse_cpl_rx
       first_index <= index;
       first_data <= cpl_data;
       first_usable <= usable;
-      first_quiet <= tag_quar[cpl_tag];
       first_status_bad <= status_bad;
       first_parity_bad <= parity_bad;
     end
@@ -110,14 +110,14 @@ module mse_cpl_rx
   assign paired = first_valid && first_tag == cpl_tag && first_index == index;
   assign accept = beat && second && paired && first_usable;
 
-  // Late lines of a timed-out read are expected, so they are dropped without a flag
+  // Protocol error on dropped beats
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       protocol_error <= 1'b0;
     end else begin
       protocol_error <= (first_valid && !(beat && second))
                      || (beat && second && !paired)
-                     || (beat && second && paired && !first_usable && !first_quiet);
+                     || (beat && second && paired && !first_usable);
     end
   end
 

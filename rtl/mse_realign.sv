@@ -303,7 +303,7 @@ module mse_realign
   logic                     current_end_held;
   logic                     current_unwritten;
   logic                     current_failed;
-  logic                     current_empty;
+  logic                     stream_failed;
 
   always_comb begin
     current_held = '0;
@@ -323,7 +323,7 @@ module mse_realign
   assign current_end_held = |(end_held & merge_select);
   assign current_unwritten = |(unwritten & merge_select);
   assign current_failed = |(failed & merge_select);
-  assign current_empty = current_start == current_fill;
+  assign stream_failed = current_failed || merge_error;
 
   // Step of the merge stage
   typedef enum logic [1:0] {
@@ -339,6 +339,9 @@ module mse_realign
   logic   do_token;
   logic   do_drop;
 
+  // A marker flushes the held bytes only if they end a chunk. In a finished
+  // stream they always do. In a failed one they are then the tail of its last
+  // good chunk, and other held bytes belong to the failed chunk.
   always_comb begin
     do_split = 1'b0;
     do_merge = 1'b0;
@@ -346,7 +349,7 @@ module mse_realign
     do_token = 1'b0;
     do_drop = 1'b0;
     if (merge_marker) begin
-      if (merge_phase == PHASE_TOKEN || current_failed || merge_error || current_empty) begin
+      if (merge_phase == PHASE_TOKEN || !current_end_held) begin
         do_token = 1'b1;
       end else begin
         do_flush = 1'b1;
@@ -406,8 +409,10 @@ module mse_realign
 
   logic        crc_from_held;
   logic        next_end_held;
+  logic        write_chunk_end;
 
   assign crc_from_held = do_split || (do_merge && current_end_held) || do_flush;
+  assign write_chunk_end = do_split || (do_merge && (current_end_held || (merge_chunk_last && merge_to_end))) || do_flush;
   assign next_end_held = merge_complete ? (merge_chunk_last && merge_wrap) : (current_end_held || merge_chunk_last);
 
   // Stream state update
@@ -496,11 +501,11 @@ module mse_realign
       sd_stream <= merge_stream;
       sd_line <= current_line;
       sd_first <= current_unwritten && !do_token;
-      sd_last <= (do_merge && merge_stream_last && merge_to_end) || do_flush;
-      sd_chunk_end <= do_split || (do_merge && (current_end_held || (merge_chunk_last && merge_to_end))) || (do_flush && current_end_held);
-      sd_crc <= crc_from_held ? current_crc : new_crc;
+      sd_last <= (do_merge && merge_stream_last && merge_to_end) || (do_flush && !stream_failed);
+      sd_chunk_end <= write_chunk_end;
+      sd_crc <= write_chunk_end ? (crc_from_held ? current_crc : new_crc) : 32'd0;
       sd_token <= do_token;
-      sd_error <= do_token && (current_failed || merge_error);
+      sd_error <= do_token && stream_failed;
     end
   end
 
