@@ -28,7 +28,8 @@ Plan review
      - The realigner keeps a residue of up to 63 bytes per stream and merges
        it into the stream's next chunk. The CRC is taken per chunk on the
        source-ordered bytes and travels with the line that holds the chunk's
-       last byte. The die grows to about 260 x 173 um.
+       last byte. The residues enlarge the die, as the specification's
+       Floorplan derives.
      - ``+test=workload``, with every stream's destination offset different
        from its source offset modulo 64 and modulo 32
    * - R2
@@ -51,7 +52,8 @@ Plan review
      - medium
      - The requirement's round trip is read as the time a read holds its
        window lines. The specification counts the engine's stages one by one
-       and gives the switch about 500 ns port to port.
+       and gives the switch the rest of the 512 cycles as its port-to-port
+       round trip.
      - ``+test=workload`` at the port-to-port bound with completions out of
        order, ``+test=rate511``
    * - R4
@@ -136,7 +138,7 @@ the cases below.
      - One failed or lost read blocks the drain order and stops every stream.
      - fixed
      - An error completion or a read timeout fails only that read's stream.
-       A timed-out tag is quarantined until the link next rises.
+       A timed-out tag is quarantined until the partition's next reset.
      - ``+test=errors``
    * - 6
      - The strip and the partition run on separate rails. With ``VDD`` at one

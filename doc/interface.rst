@@ -104,7 +104,8 @@ Completions
    * - ``cpl_status``
      - in
      - 2
-     - 0 for success, any other value for an error completion without data
+     - 0 for success, any other value for an error line, whose data is
+       ignored
    * - ``cpl_data``
      - in
      - 256
@@ -370,7 +371,8 @@ Port timing
 -----------
 
 Port delays count from the mean clock arrival at the boundary flops. They hold
-in the func, off and mbist modes. In the shift mode every port has 2 ns.
+in the func, off and mbist modes. In the shift mode every port has 2 ns and
+every output carries 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -393,11 +395,11 @@ in the func, off and mbist modes. In the shift mode every port has 2 ns.
      - ``BUFx2_ASAP7_75t_L``
      - 10 fF
    * - ``pwr_*``, ``rst_n``, ``presetn``
-     - asynchronous, synchronized by two flops
+     - asynchronous, synchronized by two flops, paths bounded to 1 ns
      - ``BUFx2_ASAP7_75t_L``
      - 10 fF
    * - ``test_mode``, ``scan_en``, ``scan_*``
-     - static outside shift
+     - 400 ps of 1 ns
      - ``BUFx2_ASAP7_75t_L``
      - 10 fF
    * - ``clk``, ``pclk``
@@ -432,24 +434,27 @@ the sequence numbers restart at 0.
      - ``rreq_credit`` in
      - one request
      - Granted by the far side after ``rreq_up`` rises. The engine counts up
-       to 63 credits.
+       to 63 credits in a 6-bit counter, and a pulse beyond that is lost.
    * - Completions
      - ``cpl_credit`` out
      - one line
      - Eight pulses in consecutive cycles after ``cpl_up`` rises, then one for
-       each line received, whether written or dropped
+       each second beat received, whether its line was kept or dropped. A
+       first beat without its second returns none.
    * - Writes
      - ``wr_credit`` in
      - one line
-     - Granted by the far side after ``wr_up`` rises. The engine counts up to
-       [to fill: counter size from the RTL] credits.
+     - Granted by the far side after ``wr_up`` rises. The engine counts them in
+       an 8-bit counter without an overflow check, so the far side must never
+       have more than 255 credits granted and unused.
    * - Acknowledgments
      - none
      -
      - One acknowledgment can be accepted every cycle
 
-Each cycle with a credit signal high is one credit. The far side must not
-grant more credits than the engine counts.
+Each cycle with a credit signal high is one credit. The time that each credit
+loop leaves to the far side at full rate is given in the *Migration stream
+engine specification*, section Credit loops.
 
 Read request timing
 ===================
@@ -463,8 +468,8 @@ the next request comes no sooner than 2n cycles later. A tag is issued again
 only after the last line of its previous read has drained.
 
 The far side returns every line that a read touches, as two beats, even where
-the read covers only part of the line. The bytes outside the read carry no
-meaning.
+the read covers only part of the line, and even after an error. The bytes
+outside the read carry no meaning.
 
 Completion timing
 =================
@@ -472,19 +477,22 @@ Completion timing
 A line is two beats in consecutive cycles, half 0 and then half 1, with the
 same tag and line index. Lines of different reads, and of one read, may come in
 any order. The far side sends a line only while it holds a line credit and
-uses one for each line. Parity is checked on all 32 bytes of every beat, and a
-mismatch fails the read.
+uses one for each line. Parity is checked on all 32 bytes of every beat.
 
-A line with a nonzero ``cpl_status`` on either beat is an error line. It fails
-the read, uses a credit like any line, and ends the read. The far side sends no
-further line for that tag until the engine issues the tag again. After a parity
-error the far side still sends the read's other lines, and the engine accepts
-and discards them.
+A line with a nonzero ``cpl_status`` or a parity mismatch on either beat fails
+its read. The read still waits for all its lines, so the far side must send
+every line of a read whatever its status. A far side that ends a read with a
+single error completion makes the read time out, and its tag is then out of
+use until the partition's next reset.
 
-A read fails when it is the oldest read in flight and is still not complete
-READ_TIMEOUT x 16 cycles after its request. Its tag is then not used again
-until the link states next rise. Beats for that tag are dropped and set the
-protocol-error status.
+A read times out when it is the oldest read in flight and is still waiting for
+a line READ_TIMEOUT x 16 cycles after its issue. Its issue is 3 cycles before
+its request is on ``rreq_valid``. With T = READ_TIMEOUT, the read fails between
+16T - 12 and 16T + 4 cycles after issue, and a read that becomes the oldest
+after that time fails within about 4 cycles. Its tag is then quarantined until
+the partition's next reset. Lines that still arrive for that tag are dropped
+and set the protocol-error status, so software can see that the timeout was
+shorter than the completer's latency.
 
 Write timing
 ============
@@ -492,8 +500,10 @@ Write timing
 A line is two beats in consecutive cycles, ``wr_beat`` 0 and then 1, with
 ``wr_valid`` high in both. The header fields (``wr_seq``, ``wr_addr``,
 ``wr_func``, ``wr_first``, ``wr_last``, ``wr_retry`` and the three ``wr_crc``
-fields) are the same on both beats. The engine sends a line only with a write
-credit in hand, and each line, retransmissions included, uses one.
+fields) are the same on both beats. While ``wr_valid`` is low, ``wr_data``,
+``wr_be`` and ``wr_parity`` are 0 and the header fields hold the last line's
+values (0 after reset). The engine sends a line only with a write credit in
+hand, and each line, retransmissions included, uses one.
 
 ``wr_be[i]`` enables byte 32 x ``wr_beat`` + i of the line. The enabled bytes of
 a line are one contiguous range, and disabled bytes are 0 in ``wr_data``. Both
@@ -529,13 +539,24 @@ line to be sent again. Kinds 0 and 3 are ignored and set the protocol-error
 status.
 
 If a NAK for an outstanding, unretired line is on the ack port in cycle c, the
-first beat of its retransmission is on the write port no later than cycle c +
-8, provided no other retransmission is queued and a write credit is in hand.
-The bench reports this as ``nak_latency_cycles``.
+first beat of its retransmission is on the write port in cycle c + 7 or c + 8,
+provided no other retransmission is queued and a write credit is in hand. The
+bench reports this as ``nak_latency_cycles``.
 
-If the oldest outstanding line is not retired within ACK_TIMEOUT x 16 cycles of
-the last move of the window base, it is sent again. The far side must accept a
-line sent more than once.
+The ack timer restarts whenever the window base moves and whenever no line is
+outstanding. With T = ACK_TIMEOUT, when a line goes out into an empty window
+and gets no answer, its first retransmission's beat 0 is on the write port 16T
++ 4 cycles after the first send's beat 0, and the next ones follow 16T or
+16T + 2 cycles apart. An ACK on the ack port exactly 16T - 4 cycles after the
+first send's beat 0 meets the timer's expiry, and no retransmission follows.
+A retransmission can still leave with its beat 0 on the write port up to 6
+cycles after the line's ACK was on the ack port. The far side must accept a
+line sent more than once and treat the copy as a duplicate.
+
+The far side must not hold a line or an acknowledgment in flight for more than
+7,600 cycles, so that an old copy never meets a reused sequence number. The
+reason is given in the *Migration stream engine specification*, section
+Protocol models.
 
 APB timing
 ==========
@@ -550,8 +571,10 @@ not 0 included, ends with ``apb_pslverr``, writes nothing and reads 0. A
 write to a read-only register is ignored, and a read of a write-only register
 returns 0, both without an error.
 
-``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is nonzero, one pclk cycle
-behind the registers.
+An event reaches IRQ_STATUS 3 to 4 pclk cycles after it happens in the
+engine. Events of one kind that happen while one of them is still crossing
+are merged into one. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is
+nonzero, one pclk cycle behind the registers.
 
 Power handshake
 ===============
@@ -582,10 +605,11 @@ two clk flops. ``pwr_off_ack`` and ``pwr_idle`` are driven from clk flops.
        ``pwr_good`` is high and ``pwr_off_req`` low, and raises the link
        states after the idle handshake
 
-Steps 3 and 4 may come in either order. The step order and the cycles inside
-the engine are given in the *Migration stream engine specification*, section
-Power sequence. ``pwr_idle`` is high while no stream is busy. It is a hint only
-and does not hold off a request.
+Steps 3 and 4 may come in either order. If ``pwr_good`` falls without a
+request, the engine powers the partition down in the same way but leaves
+``pwr_off_ack`` low. The cycles of each step are given in the *Migration
+stream engine specification*, section Power sequence. ``pwr_idle`` is high
+while no stream is busy. It is a hint only and does not hold off a request.
 
 Registers
 =========
@@ -711,7 +735,7 @@ any order.
      - MBIST is running
    * - 5
      - mbist_done
-     - The last MBIST run has finished. Held until the next start or
+     - The last MBIST run has finished. Held until the next accepted start or
        partition reset
    * - 6
      - mbist_fail
@@ -722,7 +746,7 @@ IRQ_STATUS and IRQ_ENABLE
 
 An event sets its IRQ_STATUS bit, and writing 1 clears it. An event in the
 cycle of a write that clears its bit leaves the bit set. IRQ_ENABLE has the
-same bits. Stream bits at and above ``STREAMS`` (8) read 0.
+same bits. With ``STREAMS`` = 5, stream bits 11:5 and 27:21 read 0.
 
 .. list-table::
    :header-rows: 1
@@ -737,8 +761,7 @@ same bits. Stream bits at and above ``STREAMS`` (8) read 0.
    * - 27:16
      - stream_error
      - Stream s (bit 16 + s) has ended in error, after a failed read, or was
-       aborted by ``rst_n`` or a power-down. A stream that ends sets only one
-       of its two bits.
+       aborted by ``rst_n`` or a power-down
    * - 28
      - mbist_done
      - An MBIST run has finished
@@ -750,6 +773,10 @@ same bits. Stream bits at and above ``STREAMS`` (8) read 0.
      - rejected
      - A descriptor or an MBIST start was rejected
 
+Every stream that ends sets exactly one of its two bits. The one exception
+is a load cut by ``rst_n`` within a few cycles, which reports only rejected
+(Resets at the ports).
+
 STREAM_BUSY
 -----------
 
@@ -760,9 +787,16 @@ READ_TIMEOUT and ACK_TIMEOUT
 ----------------------------
 
 Bits 15:0 hold the timeout in units of 16 clk cycles. The reset value 0x0100
-gives 4,096 cycles. A read timeout must exceed the read round trip, so values
-below 33 (528 cycles) can fail reads at full rate. Software changes the
-timeouts only while the engine is idle.
+gives 4,096 cycles. A new value reaches the core within 4 clk cycles of the
+write. Software changes the timeouts only while the engine is idle. The
+windows are given under Completion timing and Acknowledgment timing.
+
+ACK_TIMEOUT = 0 disables the ack timeout. Lines are then sent again only after
+a NAK, and a NAK dropped at a full queue is never recovered.
+
+READ_TIMEOUT = 0 does not disable the read timeout. It fails every oldest read
+that waits for a line, at once. A read timeout must exceed the read round
+trip, so values below 33 (528 cycles) can fail reads at full rate.
 
 MBIST_CTRL
 ----------
@@ -778,11 +812,18 @@ Descriptor registers
 DESC_SRC, DESC_DST, DESC_LEN and DESC_FUNC stage one descriptor for any
 stream. Writing DESC_GO with a stream number copies the staged fields, starts
 their transfer to the core and sets STATUS.desc_pending until the core has
-taken them. The core rejects the descriptor, and sets IRQ_STATUS.rejected,
-when the link states are low, the stream is busy, the stream number is
-``STREAMS`` or more, DESC_LEN is 0 or MBIST is running. Any byte alignment of
-source and destination is allowed. The source and destination ranges must not
-pass the top of the 64-bit address space.
+taken them, about five pclk cycles. Any byte alignment of source and
+destination is allowed. The source and destination ranges must not pass the
+top of the 64-bit address space.
+
+The core rejects the descriptor, without any other effect, and sets
+IRQ_STATUS.rejected in these cases:
+
+* the link states are low,
+* the stream is busy, its end in the same cycle included,
+* the stream number is ``STREAMS`` (5) or more,
+* DESC_LEN is 0, or
+* MBIST is running.
 
 A typical start writes the four address registers, DESC_LEN, DESC_FUNC and
 then DESC_GO. The next descriptor can be staged at once, but its DESC_GO waits
@@ -799,7 +840,7 @@ Resets at the ports
    * - Reset
      - What the ports show
    * - ``rst_n`` alone
-     - The link states fall in the first clk cycle of the reset, and the
+     - The link states fall at the first clk edge of the reset, and the
        valid and credit outputs go to 0. Transfers in flight are lost, and
        the far side sees no more writes or requests for them. APB keeps
        working, STATUS.link_up and rail_on read 0, and each stream that was
@@ -821,6 +862,27 @@ to complete normally starts in the third. On the data ports, the first
 transfer accepted after a reset or power-up is one in the first cycle in which
 the link state is high.
 
+A command (DESC_GO or an MBIST start) that a reset cuts while it crosses to
+the core has one of these outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Cut by
+     - Outcome
+   * - ``presetn``
+     - The command is loaded whole. Its outcome bit is lost with the reset.
+   * - ``rst_n``, before the clk side takes the command
+     - Rejected
+   * - ``rst_n``, within about 5 cycles after the clk side has taken it
+     - Rejected only
+   * - ``rst_n``, later
+     - Loaded and then aborted, so the stream reports an error. If the
+       acknowledgment had not yet reached pclk, the command is also rejected.
+   * - Both together
+     - Neither loaded nor reported
+
 Requests that meet
 ==================
 
@@ -839,19 +901,22 @@ resource, or says that the order is free.
    * - A line that is already filled arrives again
      - The second copy is dropped, sets protocol_error and returns its
        credit. The first copy stands.
-   * - A beat for a tag that is not outstanding, or is quarantined
-     - Dropped, sets protocol_error. A whole line returns its credit.
+   * - A line for a tag that is not outstanding
+     - Dropped, sets protocol_error and returns its credit.
+   * - A line for a quarantined tag
+     - Dropped, sets protocol_error and returns its credit.
    * - A line outside the range that its read touches
      - Dropped, sets protocol_error and returns its credit.
-   * - Beats that break the half 0, half 1 order in consecutive cycles
-     - The beats are dropped and set protocol_error. The credit count is
-       undefined until the link states next rise, so the far side must
-       never do this.
+   * - A first beat not followed by its second in the next cycle
+     - Dropped, sets protocol_error and returns no credit.
+   * - A second beat without its first, or with another tag or line index
+     - Dropped, sets protocol_error and returns one credit.
    * - A line sent without a credit
      - May be dropped. The far side must never do this.
    * - An error line and data lines of one read
-     - The read fails. Its lines written before drain as poisoned, and no
-       byte of the read is written.
+     - The read fails. Its lines that drained before the error line arrived
+       are written, the rest drain as poisoned, and the stream ends in
+       error.
    * - ACK and NAK for one sequence number
      - Whichever comes first acts. A NAK after the ACK does nothing. An ACK
        after the NAK retires the line, and the queued retransmission is
@@ -866,6 +931,8 @@ resource, or says that the order is free.
      - Ignored, without a flag.
    * - An acknowledgment of kind 0 or 3
      - Ignored, sets protocol_error.
+   * - An ACK that meets the ack timer's expiry on the base line
+     - No retransmission (Acknowledgment timing).
    * - A retransmission and a new line ready together
      - The retransmission goes first, after any line already started.
    * - DESC_GO for a busy stream
@@ -892,8 +959,8 @@ resource, or says that the order is free.
    * - An event in the cycle of a write that clears its IRQ_STATUS bit
      - The bit stays set.
    * - READ_TIMEOUT or ACK_TIMEOUT written while traffic runs
-     - The new value applies within a few cycles. Whether a timer already
-       running uses the old or the new value is free.
+     - Whether a timer already running uses the old or the new value is
+       free.
    * - A power-down request in mid-traffic
      - The link states fall at once and everything in flight is lost. Each
        busy stream sets its error bit. ``pwr_off_ack`` rises at the end of the

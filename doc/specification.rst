@@ -12,9 +12,9 @@ four engines, one per Gen5 x8 port group, and each is powered only while a
 migration runs.
 
 We build the engine in ASAP7 for a 1.0 GHz core clock. It holds about 50,000
-standard cells (estimate, [to fill: count from synthesis]) and nine SRAM
-macros. Ports, registers and the timing of each interface are given in the
-*Migration stream engine interface*.
+standard cells with five streams (see Stream count) and nine SRAM macros.
+Ports, registers and the timing of each interface are given in the *Migration
+stream engine interface*.
 
 Levels and power domains
 ========================
@@ -63,12 +63,12 @@ Data flow
    ack_* --> mse_ack_tracker --------------------------------> ^
 
 A stream is loaded over APB and passed to the core through a clock-crossing
-handshake. The chunker picks a busy stream round-robin and issues that
-stream's next read once a tag, the tag's eight window lines and a read-request
-credit are free. Completions come back out of order, two beats to a line, and
-are written into the reorder window at the slot given by their tag and line
-index. The reorder window drains in the order in which the reads were issued.
-The realigner shifts each line to the destination offset, merges it with the
+handshake. The chunker picks a stream round-robin and issues that stream's
+next read once the issue slot, the lowest free tag and a read-request credit
+are there. Completions come back out of order, two beats to a line, and are
+written into the reorder window at the slot given by their tag and line index.
+The reorder window drains in the order in which the reads were issued. The
+realigner shifts each line to the destination offset, merges it with the
 stream's residue and computes the chunk's CRC. The sender gives each
 destination line a sequence number, stores it with its metadata in the retry
 window and sends it. The ack tracker retires lines as ACKs arrive, moves the
@@ -81,11 +81,12 @@ window base and schedules retransmits.
    * - Unit
      - Job
    * - ``mse_stream_table``
-     - Holds each stream's source and destination address, remaining length,
-       function number and state in flops. Accepts or rejects descriptors.
+     - Holds each stream's source cursor, remaining length, function number
+       and state in flops. Accepts or rejects descriptors and sends each
+       accepted one to the realigner and the sender as a load event.
    * - ``mse_chunker``
      - Picks streams round-robin and issues tagged reads under request credits.
-       Keeps the drain order of issued reads and end markers.
+       Pushes reads and end markers into the drain order.
    * - ``mse_cpl_rx``
      - Takes completion beats, checks tag, line, status and parity, and joins
        the two beats of a line. Returns completion credits.
@@ -93,15 +94,14 @@ window base and schedules retransmits.
      - Reorder window of four 256x128 macros. Drains lines in issue order and
        times out the oldest read.
    * - ``mse_realign``
-     - Two-stage 512-bit byte shifter, per-stream residue and CRC-32C per
-       chunk.
+     - Four-register pipeline with a 512-bit byte rotator, per-stream residue
+       and CRC-32C per chunk.
    * - ``mse_sender``
-     - Assigns sequence numbers, writes lines and metadata into the retry
-       window and sends two beats per line under write credits. Retransmits
-       go first.
+     - Writes lines and metadata into the retry window and sends two beats per
+       line under write credits. Retransmits go first.
    * - ``mse_ack_tracker``
-     - Ack scoreboard, base advance, NAK decode, ack timeout, retransmit
-       queue and the stream done events.
+     - Sequence numbers, ack scoreboard, base advance, NAK decode, ack
+       timeout, retransmit queue and the stream done events.
    * - ``mse_mbist``
      - March test of all nine macros, started over APB.
 
@@ -120,7 +120,7 @@ only through their wrappers ``mse_sram_256x128``, ``mse_sram_256x64``,
      - Value
      - Meaning
    * - ``STREAMS``
-     - 8
+     - 5
      - Streams, set by trial synthesis between 4 and 12 with the rate unchanged
    * - ``TAGS``
      - 32
@@ -140,6 +140,40 @@ only through their wrappers ``mse_sram_256x128``, ``mse_sram_256x64``,
    * - ``RETRY_QUEUE``
      - 8
      - Entries of the retransmit queue
+
+Stream count
+------------
+
+The requirement plans eight streams and lets trial synthesis set the count
+between 4 and 12. We took the count whose total over both levels lies nearest
+50,000 cells. The trials below ran at SS with a 1.0 ns clock.
+
+.. list-table:: Trial synthesis at SS, 1.0 ns
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Streams
+     - ``mse_core``
+     - ``mse_top``
+     - Both levels
+   * - 4
+     -
+     -
+     - about 48,000
+   * - 5
+     - 44,089
+     - 6,097
+     - 50,186
+   * - 6
+     -
+     -
+     - about 51,800
+   * - 8
+     - 48,897
+     - 6,301
+     - 55,198
+
+Between the 5- and 8-stream trials a stream costs about 1,670 cells.
 
 Rate and the two windows
 ========================
@@ -181,10 +215,27 @@ read slot.
 
 The reorder window holds 32 tags of eight lines, 256 lines in all, which is
 512 cycles of traffic at one line every two cycles. The retry window also holds
-256 lines. New lines go to the write port straight from the sender's
-pipeline while they are written into the retry window, so the read slot is
-used only by retransmits. MBIST owns all nine macros through the BIST side of
-their wrappers, and only while it runs.
+256 lines. MBIST owns all nine macros through the BIST side of their wrappers,
+and only while it runs.
+
+The sender makes its choice in the read slot (phase 0 after reset) with this
+priority:
+
+#. A queued retransmit, if a write credit is in hand. Its slot is read in the
+   same cycle.
+#. A new line from the realigner, if a write credit is in hand and fewer than
+   256 lines are outstanding.
+#. An end-of-stream token from the realigner, which needs neither.
+
+A new line is taken and written into the retry window in the following write
+slot. Either kind of line is loaded into the sender's line register at the end
+of the write slot, so beat 0 of every line leaves the sender in phase 0 and
+beat 1 in the next cycle, and lines can follow each other without a gap.
+
+The rate falls for short streams, because each stream ends with a partial line
+and a token. Simulated on the RTL, streams of 512 to 1,024 bytes give 0.481
+lines a cycle, 2 to 4 KB give 0.495 and 8 to 16 KB give 0.4998. Eight streams
+of 64 KB at unaligned offsets give exactly 0.5 lines a cycle in and out.
 
 Chunking
 ========
@@ -200,8 +251,8 @@ The line index of a completion is source address bits 8:6, and the line's slot
 in the reorder window is tag x 8 + line index. The chunker takes the lowest
 free tag that is not quarantined. A read of n lines holds the issue slot for
 2n cycles, so full chunks leave one every 16 cycles, which is the port's rate.
-Streams are served round-robin, one read at a time, so the chunks of different
-streams interleave on both ports.
+Streams are served round-robin, so the chunks of different streams interleave
+on both ports.
 
 For example, a stream with source address 0x1_0070 and length 1,500 bytes is
 read in four chunks.
@@ -230,17 +281,20 @@ read in four chunks.
      - 76
      - 2
 
+When a stream has issued its last read, or as soon as one of its reads fails,
+the chunker pushes an end marker into the drain order. The marker uses no tag
+and no read, and no read of the stream follows it.
+
 Realignment and CRC
 ===================
 
-The realigner moves every byte up by (dst - src) mod 64 within the line. A
-chunk's bytes rarely fill whole destination lines, so the realigner keeps a
-residue of up to 63 bytes for each stream, with its byte count, and merges it
-into that stream's next chunk. A destination line is sent once its byte 63 is
-filled, or at the stream's end. Partial lines therefore occur only at a
-stream's two ends, and a full chunk gives eight destination lines at any pair
-of offsets. The residue costs about 510 flops a stream (63 bytes and a 6-bit
-count).
+The realigner moves every byte up by (dst - src) mod 64 within the line. This
+shift is fixed per stream and stored at its load. A chunk's bytes rarely fill
+whole destination lines, so the realigner keeps a residue of up to 63 bytes
+for each stream and merges it into that stream's next chunk. Partial writes
+therefore occur only at a stream's first line (starting at dst mod 64), at its
+last write, and in the split case below. A full chunk gives eight destination
+lines at any pair of offsets.
 
 Take a stream whose source starts at line offset 0 and whose destination
 starts at line offset 32. Its first chunk fills bytes 32 to 63 of the first
@@ -249,25 +303,47 @@ stream's next chunk completes the residue's line, and so on. Without the
 residue each chunk would give nine lines, 18 write cycles for 16 cycles of read
 data, and both ports would fall to 89%.
 
+The pipeline has four registers. The input register builds a 64-bit byte mask
+from the line's first and last valid byte. Two rotate stages follow, by shift
+bits 5:3 and then 2:0, and the last register is the merge step, which reads
+and writes the stream's state and loads the output register. A line can leave
+4 cycles after it is accepted at the earliest. Each merge step writes at most
+one line and does one of these:
+
+* merge: write the line if it is full, and keep the rest as residue.
+* split: write the held bytes first (see below).
+* flush, at an end marker: write what is held, marked last, then pass a token.
+* drop: discard a poisoned line.
+
+The state of a stream is 615 flops: the 504-bit residue, its start and fill,
+the shift, the 58-bit line address, a pending chunk end with its CRC, and the
+first and error flags. The residue data is not reset, and one cycle of reset
+clears the rest.
+
+Every write carries the contiguous bytes sd_start to sd_end of one destination
+line, with the other bytes 0, and each stream's writes are in address order
+without a gap. The last partial write goes out when the stream's end marker
+arrives, unless the last line fills its destination line exactly.
+
 Every chunk but a stream's last ends on a 512-byte source boundary, where the
 last byte's offset in its source line is 63. Its offset in the destination
 line is therefore
 
     K = (dst - src - 1) mod 64,
 
-the same for every such chunk of a stream. The final chunk ends at the
-stream's last byte.
+the same for every such chunk of a stream. The final chunk ends at the last
+enabled byte of the stream's last write.
 
 A destination line carries at most one chunk end. Two chunk ends can meet in
 one line only at a stream's end, when the final chunk has at most 63 - K bytes
 and so lands in the line that already holds the previous chunk's end. The
-realigner then sends the residue as a partial write first, and the final
-chunk's bytes as a second partial write of the same destination line. The two
-writes have their own sequence numbers and disjoint byte ranges.
+realigner then writes the held bytes first, ending at that chunk end, and the
+final chunk's bytes as a second partial write of the same destination line.
+The two writes have their own sequence numbers and disjoint byte ranges.
 
 For example, a stream with src = 0x1_0000, dst = 0x2_000B and a length of 532
 bytes has K = 10 and two chunks (512 and 20 bytes). It is written as ten
-lines.
+lines, followed by the token.
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +374,9 @@ lines.
      - last
      - chunk 2 at byte 30
 
+A descriptor must be loaded before its stream's first line reaches the
+realigner, and only into an idle stream, which the stream table ensures.
+
 The CRC of each chunk is CRC-32C, taken over the chunk's bytes in source
 address order. It travels with the line that holds the chunk's last byte.
 
@@ -326,6 +405,21 @@ address order. It travels with the line that holds the chunk's last byte.
 
 ``wr_crc`` carries the result as a number, bit 31 most significant, so the
 check string gives ``wr_crc`` = 0xE3069283.
+
+The CRC is computed on whole source lines. In the input stage two XOR trees
+give the data term of each 32-byte half line, with constant matrices that the
+RTL computes at elaboration. The merge stage folds them into the chunk's state
+once per line:
+
+    state = (chunk's first line ? LEAD[head] : A^512 state) xor A^256 low xor high,
+
+where A^n advances a CRC over n zero bits and LEAD[h] = A^(8(64 - h))
+0xFFFFFFFF is a table of 64 constants that starts a chunk at byte h. Bytes
+outside the chunk are 0 in the terms. A chunk that ends before byte 63 of its
+source line, which only a stream's final chunk can do, has its trailing zero
+bytes taken back out in three registered stages of two inverse steps each
+(A^-8 and A^-16, A^-32 and A^-64, A^-128 and A^-256). Its CRC is ready three
+cycles after the merge, and the end marker waits for it.
 
 Retry metadata
 ==============
@@ -383,12 +477,13 @@ zero) and one 64-bit metadata word in the 256x64 macro.
      - 59 bits used
 
 Three things are not stored. The sequence number's low eight bits are the slot,
-and the retransmit request carries all twelve. The function number comes from
-the stream table, which keeps the stream until its last line is retired. The
-chunk end position need not be stored because it follows from the line. Every
-chunk end but the stream's last lies at byte K of its line, and the last one is
-byte_end of the stream's last line. The sender thus rebuilds ``wr_crc_pos`` as
-byte_end on a line marked last and as K on any other line with chunk_end set.
+and the retransmit request carries all twelve. The sender keeps each stream's
+function number and K from its load, and a stream stays busy until its last
+line is retired, so both hold for every retransmission. The chunk end
+position follows from the line. Every chunk end but the stream's last lies at
+byte K of its line, and the last one is byte_end of the stream's last line.
+The sender therefore sends ``wr_crc_pos`` as byte_end on a line marked last and
+as K on any other line.
 
 The full destination address is rebuilt from the sender's newest line address
 for the stream and line_low. The window holds 256 lines, so a stream's
@@ -400,75 +495,197 @@ line_low = 0xF0, the line is 0x1_2305 - ((0x05 - 0xF0) mod 256) = 0x1_2305 -
 Sequence numbers and acknowledgments
 ====================================
 
-Each line sent gets the next 12-bit sequence number, starting at 0 whenever
-the link states rise. Its retry slot is the sequence number mod 256. A
-retransmission keeps the line's number. The window base is the oldest
-unretired number, and a number is outstanding from its send until the base
-passes it. A new line waits while 256 lines are outstanding (next - base = 256
-mod 4096).
+Each new line gets the next 12-bit sequence number, starting at 0 whenever the
+partition leaves reset, which comes before every rise of the link states. Its
+retry slot is the sequence number mod 256. A retransmission keeps the line's
+number. The window base is the oldest unretired number. The ack tracker counts
+the lines sent and not yet passed by the base, from 0 to 256, and a number is
+outstanding when (seq - base) mod 4096 is below that count. A new line waits
+while 256 lines are outstanding.
 
-The ack tracker keeps one retired bit per slot. An ACK for an outstanding line
-sets that line's bit, and an acknowledgment retires one line only. Each cycle
-the base moves over up to four consecutive retired lines, and the slots that it
-passes are free for new lines. Four lines a cycle let the base catch up after a
-hole. When a retransmission fills the hole in front of 255 retired lines, the
-base passes them in 64 cycles, while new lines arrive only every second cycle.
+The ack tracker keeps one retired bit per slot, all set at reset. An
+acknowledgment acts in the cycle in which it leaves the partition's input flop.
+An ACK of an outstanding, unretired line sets its bit and cancels a queued
+retransmit of it, and an acknowledgment retires one line only. Each cycle the
+base moves over up to four consecutive retired lines, never past the last line
+sent, and the slots that it passes are free for new lines. After an ACK in
+cycle c the base has moved by cycle c + 2. Four lines a cycle let the base
+catch up after a hole. When a retransmission fills the hole in front of 255
+retired lines, the base passes them in 64 cycles, while new lines arrive only
+every second cycle.
 
-A NAK for an outstanding line that is not yet retired puts its sequence number
-in the retransmit queue of eight entries. A NAK that finds the queue full is
-dropped, and the ack timeout recovers the line later. The sender takes
-retransmits ahead of new lines, at the next line boundary. It reads the line
-from the retry window, rebuilds its header and sends it with ``wr_retry`` set.
-A queue entry whose line was retired before it is sent is dropped.
+A NAK queues a retransmit only if its line is outstanding, unretired and not
+already queued, and the queue of eight has room. A NAK that finds the queue
+full is dropped, and the ack timeout recovers the line later. Retransmits leave
+in queue order. An entry whose line is retired before it is sent keeps its
+place and is dropped when it reaches the head.
 
-While lines are outstanding and the base has not moved for ACK_TIMEOUT x 16
-cycles, the base line is queued for retransmit and the timer restarts. The
-outcome of every collision on one sequence number (ACK and NAK, duplicates,
-stale numbers) is given in the *Migration stream engine interface*, section
-Requests that meet.
+The ack timer counts while lines are outstanding and restarts when the base
+moves, when the window is empty and at every expiry. At ACK_TIMEOUT x 16
+cycles it queues the base line, unless that line is retired, already queued,
+retired by an ACK in that same cycle, or the queue is full. While a NAK is
+being queued the expiry waits one cycle, because both use the queue's one
+write port. The timeout windows and the outcome of every collision on one
+sequence number are given in the *Migration stream engine interface*, sections
+Acknowledgment timing and Requests that meet.
 
 Stream lifecycle
 ================
 
 A stream is idle until a descriptor is accepted for it, and then busy. It
-issues its reads as described under Chunking. When it has issued all its bytes,
-or has failed, the chunker puts an end marker into the drain order behind its
-last read. The marker uses no tag and no read. When it leaves the reorder
-window the realigner flushes the stream's residue, and the sender records the
-stream's done point as the newest sequence number sent so far. The stream goes
-idle when the base passes the done point (at once if nothing is outstanding),
-and its done or error bit is set in IRQ_STATUS.
+issues its reads as described under Chunking, and its end marker follows them
+through the drain order. When the marker leaves the reorder window the
+realigner flushes the stream's residue and passes a token. The sender takes the
+token in a read slot, and the ack tracker records the stream's done point as
+the newest sequence number sent by then. The stream is done once (done point -
+base) mod 4096 is at least the count of outstanding lines, that is once the
+base has passed the done point, or at once if nothing is outstanding. At most
+one stream is reported done per cycle, the lowest number first, with the error
+flag that its token carried. The stream then goes idle and its done or error
+event is sent to IRQ_STATUS.
 
 A stream is therefore busy until its last line is retired. A descriptor for a
-busy stream is rejected and never merged. The rule keeps a retransmission of
-an old line from rebuilding its address and function from a new descriptor.
+busy stream is rejected and never merged. The rule keeps a retransmission of an old line from
+rebuilding its address and function from a new descriptor. The other reject
+cases are listed in the *Migration stream engine interface*, section
+Descriptor registers.
 
 Read failures
 =============
 
-A read fails on a completion with a nonzero status, on a byte parity mismatch
-or on its timeout. Only its own stream is affected.
+A read fails on a completion line with a nonzero status or a byte parity
+mismatch on either beat, or on its timeout. Only its own stream is affected.
 
-* The failed read's lines drain as poisoned lines without data, and the
-  realigner writes none of their bytes.
-* The stream issues no more reads, and its reads already in flight are
-  discarded when they drain.
-* The residue, which holds only bytes of chunks read without error, is flushed
-  at the stream's end marker, so every byte of the good chunks is written
-  with its CRC.
+A read is complete only when every line that it touches has arrived, whatever
+their status. A failed line is still written into the window, and the read
+waits for its other lines, so that no late line can land in a tag that has
+been issued again. Lines drain as soon as they are filled, in issue order, and
+the tag is freed when the drain takes the read's last line.
+
+* The failed read's lines that drain after the failure is known leave as
+  poisoned lines without data. Lines that drained before leave as data.
+* The stream issues no more reads. Its reads already issued are discarded when
+  they drain, but each still waits for its lines or its timeout before its tag
+  is freed.
+* The realigner puts the stream in error at the first poisoned line and drops
+  the stream's later lines. At the end marker it writes the held bytes, marked
+  last, if they end a chunk, so that chunk's end and CRC go out, and discards
+  them otherwise. The writes already made stand, and the token that follows
+  carries the error flag.
 * The stream goes idle with its error bit set once its last written line is
   retired. Other streams go on.
 
-A read is complete when all its lines have arrived, or when a line with a
-nonzero status has arrived. A line with a parity error marks the read failed,
-but the read still waits for its other lines, so that no late line can land in
-a tag that has been issued again. A read is drained, and its tag freed, only
-when it is complete or has timed out.
+The destination of a failed stream thus holds a prefix of its bytes, of
+undefined length, and the stream must be run again.
 
-If the oldest read in the drain order is not complete READ_TIMEOUT x 16 cycles
-after its issue, it fails and its tag is quarantined until the next rise of
-the link states. Late beats for a quarantined tag are dropped. Each
-quarantined tag lowers the number of reads in flight by one until then.
+The read timer runs from the read's issue in 16-cycle ticks, and is checked
+only while the read is the oldest in the drain order and waits for a line, so a
+stalled realigner never times a read out. A timed-out tag stays quarantined,
+as the *Migration stream engine interface* gives in section Completion timing.
+Each quarantined tag lowers the number of reads in flight by one, and if all 32
+are quarantined the busy streams stay busy until reset.
+
+Protocol models
+===============
+
+The write link's replay rules and the ack tracker's pipeline are model-checked
+in Murphi. ``make model`` runs both with the Rumur model checker, outside CI.
+Both run without error at the sizes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - Model
+     - Size
+     - States
+     - Run time
+   * - ``mse_link``
+     - 4 sequence numbers, window of 2, 6 lines, 2 messages each way on the
+       link, retransmit queue of 1
+     - 32,746
+     - about 1 s
+   * - ``mse_ack_pipeline``
+     - window of 3, 12 sequence numbers, base advance up to 2, queue of 2,
+       2 streams, line addresses mod 6
+     - 749,910 (22.9 million rules fired)
+     - about 190 s on 4 threads
+
+``mse_link`` models the messages. The sender sends new lines and
+retransmits, takes acknowledgments and runs the timeout, and the far side
+writes a line and returns an ACK or a NAK. The link may lose, duplicate or
+reorder every message. An acknowledgment that names an outstanding line but
+was sent for an older line with the same number is an error. The model checks
+that the window holds at most its size, that each slot holds its own
+outstanding line, that every retired line was delivered, that a queued
+retransmit is live, and that every line is retired in the end. Without the
+timeout the last check fails, because a lost line is never recovered.
+
+``mse_ack_pipeline`` models the ack tracker and the sender's retransmit path
+cycle by cycle, one rule firing per clock, with the retired bits, the queue,
+the line register and the done points, and with the RTL's register names. It
+checks the window count, that free slots read as retired, slot ownership, that
+every live queue entry is outstanding and unretired, the queue pointers, the
+done points, and that window and queue drain. Five of six mutants of the
+pipeline were caught, and the sixth is equivalent to the design. The model
+leaves out the timer's exact count (an expiry may come in any cycle), the
+credits (a free choice in each read slot), acknowledgments outside the window
+other than one of the line just below it, a second partial write of one line
+address, the link state and reset, acknowledgments of a bad kind, and the line
+register once its load has been checked.
+
+The models found two hazards, which became rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Hazard
+     - Counterexample
+     - Rule
+   * - Sequence lifetime
+     - Lines 0 and 1 are sent and ACKed, and the link duplicates ACK(0). One
+       ACK(0) is taken and the base reaches 2. Lines 2 and 3 are sent, 2 is
+       ACKed and the base reaches 3. Line 4 goes out with sequence number 0,
+       and the old copy of ACK(0) retires it before it is delivered.
+     - After a line's last copy the sender sends at least 3,841 new lines
+       (4,096 - 255, or 7,682 cycles) before it uses the number again. The
+       far side must therefore bound the time a message stays on the link
+       below that, as the *Migration stream engine interface* states in
+       section Acknowledgment timing.
+   * - Timeout and ACK race
+     - The ack timer expires on the base line in the cycle in which an ACK of
+       that line is decoded. The retired bit is not yet set, so the timeout
+       queues a retired line, and once the slot is reused it would send new
+       data under the old number.
+     - The timeout does not queue a line that an ACK retires in the same
+       cycle.
+
+Each counterexample, and the ACK and NAK orders that the models settle, is a
+case for the bench run ``+test=protocol``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case at the ports
+     - In ``+test=protocol``
+   * - An ACK repeated after the base has passed its line is ignored
+     - not yet
+   * - One line outstanding and no answer, and its ACK timed to meet the
+       timer's expiry (*Migration stream engine interface*, section
+       Acknowledgment timing), gives no retransmission
+     - not yet
+   * - A NAK after the ACK gives no retransmission
+     - yes
+   * - Credits withheld, a NAK, then the ACK, then a credit gives no
+       retransmission
+     - not yet (the bench sends the ACK one cycle after the NAK with credits
+       in hand, and allows one retransmission)
+   * - A new line waits while 256 lines are outstanding
+     - yes
+   * - The base never passes the last line sent
+     - by an assertion in the ack tracker
 
 Latency budgets
 ===============
@@ -479,26 +696,26 @@ Read round trip
 The reorder window holds 512 ns of traffic. The engine's own stages also hold
 window lines, so no 256-line window can keep full rate with a port-to-port
 round trip just under 512 ns. We therefore read the requirement's round trip
-as the time a read holds its window lines, from the chunker's request to the
-release of its last line. Thirty-two tags at one read every 16 cycles give
-each tag 32 x 16 = 512 cycles, so full rate holds while that time is at most
-512 cycles.
+as the time a read holds its window lines, from the chunker's issue to the
+reissue of its tag. Thirty-two tags at one read every 16 cycles give each tag
+32 x 16 = 512 cycles, so full rate holds while that time is at most 512
+cycles.
 
 The time splits into the engine's share E and the port-to-port round trip P,
 from the cycle the request is on ``rreq_valid`` to the cycle of the last beat
-of the read's last line on ``cpl_valid``. The engine's stages are counted one
-by one below.
+of the read's last line on ``cpl_valid``. The engine's stages, counted on the
+RTL, are below.
 
-.. list-table:: Engine share of the read round trip (to be counted on the RTL)
+.. list-table:: Engine share of the read round trip
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 50 30 20
 
    * - Stage
      - Unit
      - Cycles
-   * - Tag allocation and request register
+   * - Issue into the request register
      - ``mse_chunker``
-     - [to fill: count on the RTL]
+     - 1
    * - Partition output flop
      - ``mse_core`` edge
      - 1
@@ -511,66 +728,110 @@ by one below.
    * - Partition input flop
      - ``mse_core`` edge
      - 1
-   * - Line assembly (second beat joins the first)
-     - ``mse_cpl_rx``
-     - [to fill: count on the RTL]
+   * - Line register and window write
+     - ``mse_cpl_rx``, ``mse_reorder``
+     - 1
    * - Wait for the write slot
      - ``mse_reorder``
-     - [to fill: 0 or 1, count on the RTL]
-   * - Window write
+     - 0 or 1
+   * - Filled bit seen by the drain
      - ``mse_reorder``
      - 1
-   * - Wait for the read slot
-     - ``mse_reorder``
-     - [to fill: count on the RTL]
-   * - Window read
+   * - Drain decision on the last line, which frees the tag
      - ``mse_reorder``
      - 1
-   * - Tag release to the chunker
-     - ``mse_reorder``, ``mse_chunker``
-     - [to fill: count on the RTL]
+   * - Free tag seen by the chunker
+     - ``mse_chunker``
+     - 1
+   * - Reissue of the tag
+     - ``mse_chunker``
+     - 1
    * - Total E
      -
-     - [to fill: sum, about 10]
+     - 10 or 11
 
 Full rate holds while E + P <= 512 cycles, which leaves the switch a
-port-to-port round trip of 512 - E cycles, about 500 ns. Beyond that the read
-rate is 512 / (E + P). For example, with E = 10 a round trip of 511 ns gives
-512 / 521, about 98%. The bench runs the workload at P = 512 - E with
-completions out of order, and reports the rate at 511 ns as well.
+port-to-port round trip of 502 cycles. Beyond that the read rate is about
+512 / (E + P). With completions shuffled across reads, a read's lines also
+wait for older reads in the drain order, and full rate holds to 492 cycles.
+The rates below were simulated on the RTL.
 
-Completion credits
-------------------
+.. list-table:: Read rate against the port-to-port round trip
+   :header-rows: 1
+   :widths: 34 33 33
 
-Eight line credits carry one line every two cycles while a credit goes round
-in at most 16 cycles. The loop runs from a credit pulse on ``cpl_credit``
-through the far side to the line's first beat, one more cycle for the second
-beat, and through the engine until the line's credit is on ``cpl_credit``
-again. The engine's share C, from the second beat at the port to the credit at
-the port, is [to fill: C, count on the RTL] cycles, so the far side must answer
-a credit with a line's first beat within 15 - C cycles.
+   * - Completions
+     - Round trip (cycles)
+     - Read rate
+   * - In order
+     - 502
+     - 100%
+   * - In order
+     - 503
+     - 99.6%
+   * - In order
+     - 516
+     - 97.3%
+   * - Shuffled
+     - 492
+     - 100%
+   * - Shuffled
+     - 497
+     - 99.9%
+   * - Shuffled
+     - 502
+     - 99.5%
 
-Write acknowledgments
----------------------
+The bench runs the sustained workload at a round trip of 490 cycles with
+completions out of order (``+test=workload``), and reports the rate at 511
+cycles as well (``+test=rate511``).
 
-The retry window holds 256 lines, which is 512 cycles of writes at full rate.
-The write rate holds while each slot is free again within 512 cycles of its
-write. The engine's share A (from the window write to the line's first beat at
-the port, and from the ACK at the port to the slot's release) is [to fill: A,
-count on the RTL] cycles. The far side must therefore return each ACK within
-512 - A cycles of the line's first beat.
+Credit loops
+------------
+
+Each credited interface keeps full rate while a credit goes round in the time
+that its credits carry. The engine's share of each loop was counted on the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 24 30
+
+   * - Loop
+     - Engine share
+     - Credits
+     - Full rate while
+   * - Read requests
+     - 6 cycles from ``rreq_credit`` to ``rreq_valid``
+     - n, granted by the far side
+     - 6 + the far side's time from a request to its credit <= 16n
+   * - Completions
+     - 5 cycles from a line's second beat to ``cpl_credit``
+     - 8
+     - the far side sends a line's first beat within 10 cycles of a credit
+   * - Writes
+     - 7 or 8 cycles from ``wr_credit`` to the first beat on ``wr_valid``
+     - n, granted by the far side
+     - 8 + the far side's time from a first beat to its credit <= 2n
+   * - Retry window
+     - 3 cycles from the window write to the first beat, and up to 6 from the
+       ACK on the ack port to the window write that reuses the slot
+     - 256 lines
+     - the far side returns each ACK within 503 cycles of the line's first
+       beat
 
 NAK to first retransmitted beat
 -------------------------------
 
 From a NAK on the ack port to the first beat of the retransmitted line on the
 write port we allow 8 cycles without contention (no other retransmit queued
-and a write credit in hand). Four of them are the registers at the edges. The
-units get at most four, which must include the wait for the retry window's
-read slot and for the end of a line already started. The base advance takes one
-cycle by construction and has no spare stage, and a bench assertion checks it.
+and a write credit in hand). A line already being sent does not delay it,
+because the line register is loaded as the previous line's second beat
+leaves. The base advance takes one cycle by construction and has no spare
+stage, and an assertion in the ack tracker checks it. The stages below were counted on the
+RTL.
 
-.. list-table:: NAK to beat (unit cycles to be counted on the RTL)
+.. list-table:: NAK to beat
    :header-rows: 1
    :widths: 55 25 20
 
@@ -583,9 +844,18 @@ cycle by construction and has no spare stage, and a bench assertion checks it.
    * - Partition input flop
      - ``mse_core`` edge
      - 1
-   * - NAK decode, queue, read slot, window read, sender line boundary
-     - ``mse_ack_tracker``, ``mse_sender``
-     - [to fill: count on the RTL, at most 4]
+   * - NAK decode, scoreboard and queue push
+     - ``mse_ack_tracker``
+     - 1
+   * - Wait for the read slot
+     - ``mse_sender``
+     - 0 or 1
+   * - Retry window read
+     - ``mse_sender``
+     - 1
+   * - Line register loaded from the macro outputs
+     - ``mse_sender``
+     - 1
    * - Partition output flop
      - ``mse_core`` edge
      - 1
@@ -594,7 +864,10 @@ cycle by construction and has no spare stage, and a bench assertion checks it.
      - 1
    * - Total
      -
-     - at most 8
+     - 7 or 8
+
+The worst case, 8 cycles, is a NAK that reaches the ack tracker in a
+read-slot cycle.
 
 Clocks and resets
 =================
@@ -619,17 +892,20 @@ Clocks and resets
 The two clocks are asynchronous to each other. ``mse_core`` has ``clk`` alone,
 and every crossing lies in the strip. Descriptors and the MBIST start cross
 from pclk to clk by a four-phase handshake, and their fields are copied into
-pclk flops at the start and held there until the clk side has taken them. The
-timeouts cross as quasi-static values, and software changes them only while
-the engine is idle. Status and events cross from clk to pclk through two-flop
-synchronizers, and so do the power manager's asynchronous inputs into clk.
+pclk flops at the start and held there until the clk side has taken them.
+Each event crosses back to pclk by a four-phase handshake of its own. The
+timeouts cross through a synchronizer, and the clk side takes a value only
+after two equal samples, so a change never reaches the partition torn. Status
+levels and the power manager's asynchronous inputs cross through two-flop
+synchronizers.
 
 ``rst_n`` (clk) and ``presetn`` (pclk) are each asserted asynchronously and
 released through a two-flop synchronizer in the strip. These are the only flops
 with an asynchronous reset pin. All other logic uses synchronous resets taken
 from the synchronizer outputs, because ASAP7's scan flops have no reset pin.
 The partition gets its reset ``core_rst_n`` from the power controller,
-registered at the partition edge and spread by reset tree flops inside.
+registered at the partition edge and once more inside. At power-on both resets
+must be asserted together, with ``test_mode`` already at its level.
 
 .. list-table::
    :header-rows: 1
@@ -643,7 +919,7 @@ registered at the partition edge and spread by reset tree flops inside.
      - Every clk flop of the strip is reset and the power controller goes to
        its off state, which clamps the partition, gates its clock and holds
        its reset. The link states fall, and all streams, reads and unretired
-       lines are lost. Each stream that was busy sets its error bit. The APB
+       lines are lost. Each stream that was busy reports an error. The APB
        registers keep their values. After the release the power controller
        powers the partition up as in Power sequence, if ``pwr_good`` is high
        and ``pwr_off_req`` low, and the partition gets its 32-cycle reset
@@ -663,12 +939,16 @@ registered at the partition edge and spread by reset tree flops inside.
 The synchronizer releases a reset two edges after its input rises. For
 ``presetn``, four cycles give every pclk flop, the handshakes' pclk halves and
 the clk-to-pclk synchronizers included, an edge in reset with a cycle of
-margin. For ``rst_n``, the strip's deepest reset path (synchronizer, power
-controller and boundary flops, [to fill: count on the RTL] cycles) is well
-inside 32 cycles. The partition's own reset tree ([to fill: count on the RTL]
-cycles) takes no share of it, because the power-up sequence that follows holds
-``core_rst_n`` for 32 cycles with the clock running. A descriptor transfer
-caught by either reset is loaded whole or not at all.
+margin. For ``rst_n``, every clk flop of the strip takes the synchronizer's
+output directly and is reset at the first clk edge. The longest path is the
+pclk side, which sees ``rst_n`` through a two-flop pclk synchronizer and one
+more register to report the aborted streams. Thirty-two cycles span at least
+three pclk edges, so that at least two of them sample the reset cleanly. The
+partition's reset tree is 2 cycles (counted on the RTL) and takes no share of
+it, because the power-up sequence that follows holds ``core_rst_n`` for 32
+cycles with the clock running. A descriptor transfer caught by either reset is
+loaded whole or not at all, as listed in the *Migration stream engine
+interface*, section Resets at the ports.
 
 Link states
 ===========
@@ -676,23 +956,24 @@ Link states
 Each data interface has a link-state output from a strip flop (``rreq_up``,
 ``cpl_up``, ``wr_up``, ``ack_up``). In this design the four move together. The
 far side sends nothing and drops its credits while a state is low, and the
-engine drops every transfer and credit that arrives then. No port therefore
-accepts a transfer while the logic behind it is in reset.
+boundary flops mask every valid and credit bit with the link state in both
+directions. No port therefore accepts a transfer while the logic behind it is
+in reset.
 
-The states fall in the first clk cycle of ``rst_n``, and as the first step of a
+The states fall at the first clk edge of ``rst_n``, and as the first step of a
 power-down. They rise when both of these hold:
 
 * the partition is out of reset and its clamps are off, and
-* ``cpl_idle`` and ``ack_idle`` have both been high for 2 consecutive cycles
-  since the states fell.
+* the boundary flops have seen ``cpl_idle`` and ``ack_idle`` both high in 2
+  consecutive cycles since the states fell.
 
 The idle inputs tell that the far side has no completion or acknowledgment for
 this engine in flight. Waiting for them keeps a completion or ACK sent before a
-short reset from reaching the restarted engine. When the states rise, the core
-sees ``link_up`` (registered), advertises its eight completion credits, the far
-side grants request and write credits again, and the sequence numbers restart
-at 0. Request and write credit counters are held at 0 while ``link_up`` is
-low.
+short reset from reaching the restarted engine. When the idles come last, the
+link states rise 5 cycles after both are high. When the states rise, the core
+sees ``link_up`` (registered), advertises its eight completion credits, and
+the far side grants request and write credits again. Request and write credit
+counters are held at 0 while ``link_up`` is low.
 
 Power sequence
 ==============
@@ -702,62 +983,55 @@ Power sequence
 the link states low. Reset puts it there. It powers the partition up once
 ``pwr_good`` is high and ``pwr_off_req`` low, both seen through their
 synchronizers, and takes the steps below one after the other with fixed
-waits.
+waits. A request takes it down by the same steps in reverse, from whatever
+step it has reached. A fall of ``pwr_good`` without a request does the same,
+but ends without ``pwr_off_ack``.
 
-.. list-table:: Power-up
+The table counts clk edges from E1, the first edge that samples the new level
+of ``pwr_off_req`` or ``pwr_good``. The whole sequence can come one edge later
+because of the synchronizer. Edges marked at the pins are those at which the
+boundary flops change, one after the controller.
+
+.. list-table:: Power sequence, counted on the RTL
    :header-rows: 1
-   :widths: 8 72 20
+   :widths: 14 14 72
 
-   * - Step
+   * - Sequence
+     - Edge
      - Action
-     - Cycles
-   * - 1
-     - Wait for the rail to settle, clock gated
-     - 16
-   * - 2
-     - Partition clock enabled, ``core_rst_n`` held, clamps on
-     - 32
-   * - 3
-     - Clamps off, ``core_rst_n`` still held
-     - 4
-   * - 4
-     - ``core_rst_n`` released, link states low
-     - 8
-   * - 5
-     - Wait for the idle handshake (Link states), then the link states rise
-     - 2 or more
-
-A request, or a fall of ``pwr_good``, takes it down by the reverse steps, from
-whatever step it has reached.
-
-.. list-table:: Power-down
-   :header-rows: 1
-   :widths: 8 72 20
-
-   * - Step
-     - Action
-     - Cycles
-   * - 1
-     - Link states fall, partition still running
-     - 4
-   * - 2
+   * - Down
+     - E4
+     - Link states fall at the pins, partition still running
+   * -
+     - E7
      - Clamps on
-     - 4
-   * - 3
-     - ``core_rst_n`` asserted with the clock running
-     - 16
-   * - 4
+   * -
+     - E11
+     - ``core_rst_n`` asserted, clock running
+   * -
+     - E27
      - Partition clock gated
-     - 4
-   * - 5
+   * -
+     - E31
      - Off state. ``pwr_off_ack`` rises if ``pwr_off_req`` is still high, and
        ``VDDM`` may then be switched off
-     -
+   * - Up
+     - E19
+     - Partition clock enabled, ``core_rst_n`` held, clamps on
+   * -
+     - E51
+     - Clamps off, ``core_rst_n`` still held
+   * -
+     - E55
+     - ``core_rst_n`` released, link states low
+   * -
+     - E65 at the earliest
+     - Link states rise at the pins, after the idle handshake (Link states)
 
-Streams busy at the start of a power-down are aborted and set their error bits.
-``pwr_off_ack`` falls when ``pwr_off_req`` falls. The partition's reset is
-held with the clock running for 16 cycles on the way down and 32 on the way up,
-so its reset tree must take fewer than 16 cycles.
+``pwr_off_ack`` falls at E3 after ``pwr_off_req`` falls. Streams busy when the
+link states fall are aborted and report errors. The partition's reset is held
+with the clock running for 16 cycles on the way down and 32 on the way up, so
+its reset tree must take fewer than 16 cycles.
 
 While the rail is off, the clamps keep every port and strip flop known. On the
 final netlist, a four-state simulation with every partition net unknown must
@@ -801,8 +1075,10 @@ Test
 We use full scan with clock gating. ``test_mode`` opens the partition clock
 gate (the gate's test enable) and turns the clamps off. In test mode both reset
 synchronizers pass their pins straight through, so the tester controls the
-resets. Each chain stays in one
-power domain and on one clock, so no chain needs a lockup latch.
+resets. Each chain stays in one power domain and on one clock, so no chain
+needs a lockup latch. The chains are stitched in the layout, by position from
+west to east in ``scan_in`` order, with the flops of one clock gate kept
+together.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -815,104 +1091,106 @@ power domain and on one clock, so no chain needs a lockup latch.
    * - 16 in the partition
      - bits 18:3
      - clk
-     - [to fill: partition flops / 16, from synthesis]
+     - 977 in the 8-stream placement trial, to be redone at 5 streams
    * - 2 in the strip
      - bits 1:0
      - clk
-     - [to fill: from synthesis]
+     - [to fill: from scan insertion]
    * - 1 in the strip
      - bit 2
      - pclk
-     - [to fill: from synthesis]
+     - [to fill: from scan insertion]
 
 A shift at 100 MHz takes 10 ns per flop of the longest chain.
 
 MBIST tests all nine macros in parallel at 1 GHz with March C- (up w0, up r0
 w1, up r1 w0, down r0 w1, down r1 w0, up r0). The 0 word is 0x5555... and the 1
-word its inverse, so neighbouring bit lines always differ. One operation a
-cycle over 256 words gives 10 x 256 = 2,560 cycles of operations, and a run
-takes [to fill: cycles from start to done, counted on the RTL]. Software
-starts it by writing 1 to MBIST_CTRL.start, and the start is accepted only
-while the engine is idle. While it runs, ``mse_mbist`` owns every macro
-through the wrappers' BIST side. Its result stays in
-STATUS until the next start or partition reset, and the contents of both
-windows are undefined afterwards. Every stream writes each line before it reads
-it, so no window needs clearing.
+word 0xAAAA..., so neighbouring bit lines always differ. One operation a cycle
+over 256 words gives 10 x 256 = 2,560 operations, and done rises 2,563 cycles
+after the edge that accepts the start (counted on the RTL). Software starts it
+by writing 1 to MBIST_CTRL.start, and the start is accepted only while the
+engine is idle and no run is going. While it runs, ``mse_mbist`` owns every
+macro through the wrappers' BIST side. Its done and fail bits stay set until
+the next accepted start or partition reset, and the contents of both windows
+are undefined afterwards. Every stream writes each line before it reads it, so
+no window needs clearing.
 
 The kit's fakeram simulation models OR a write into the old word and keep
 their contents through a power-off, which breaks both the four-state and the
-MBIST simulations. We use our own models of both macros, in which a write
-replaces the word and the array goes unknown while the rail is off, as the
-macro models in every simulation.
+MBIST simulations. We use our own models of both macros as the macro models in
+every simulation. They behave as follows.
+
+* A write replaces the word.
+* ``rd_out`` loads one edge after a read (``ce_in`` high, ``we_in`` low) and
+  holds through writes and while ``ce_in`` is low.
+* An unknown level on ``clk`` or ``ce_in`` at either edge, or on ``we_in`` or
+  the address at an enabled rising edge, makes the whole array and ``rd_out``
+  unknown. A rail that is off shows in this way.
 
 Floorplan
 =========
 
 The die is a 3:2 rectangle with its long edge south, sized for 48% utilization,
 where utilization counts the standard cells of both levels and the macros over
-the core area. The first estimate gives about 9,700 um² of cells (the residues
-included) and 11,938 um² of macros (eight 256x128 macros of 16.72 x 84 um and
-one 256x64 of 16.72 x 42 um). The core area is then
+the core area. The figures in this section come from the 8-stream trial of the
+flow and will be redone at 5 streams. Synthesis gave 8,286 um² of cells in
+``mse_core``, 913 um² in ``mse_top`` and 11,938 um² of macros (eight 256x128
+macros of 16.72 x 84 um and one 256x64 of 16.72 x 42 um). The core area is
+then
 
-    (9,700 + 11,938) / 0.48 = 45,080 um²,
+    (8,286 + 913 + 11,938) / 0.48 = 44,035 um²,
 
-and a 3:2 rectangle of that area is sqrt(45,080 / 1.5) = 173 um tall and about
-260 um wide. The size is redone from the synthesized cell area ([to fill: from
-synthesis]).
+and a 3:2 rectangle of that area is sqrt(44,035 / 1.5) = 171.3 um tall and
+257.0 um wide.
 
-.. list-table::
+.. list-table:: Floorplan of the 8-stream trial
    :header-rows: 1
    :widths: 30 25 45
 
    * - Region
      - Size
-     - Derivation
+     - Position and derivation
    * - Die
-     - 260 x 173 um
-     - 45,080 um² at 3:2
-   * - Strip (``mse_top``)
-     - 260 x 15 um
-     - south edge, about 55 rows of 0.27 um
-   * - Channel
-     - 260 x 5 um
-     - between strip and partition
+     - 257.0 x 171.3 um
+     - 44,035 um² at 3:2
+   * - Strip and channel
+     - 257.0 x 20 um
+     - south edge, rows from 1.08 um above it, under the M5 pins
    * - Partition (``mse_core``)
-     - 256 x 151 um
-     - 2 um left at the west, east and north edges, 173 - 15 - 5 - 2 = 151
+     - 253.0 x 149.3 um
+     - at (2, 20), 2 um left at the west, east and north edges
    * - Macro row
-     - 256 x 84 um
+     - 84 um tall
      - north edge of the partition, the macros' height
-   * - Logic band
-     - 256 x 55 um
-     - south edge of the partition
-   * - Between row and band
-     - 12 um
-     - 151 - 84 - 55, macro halos and the buses leaving the macro pins
+   * - Below the macro row
+     - 65.3 um tall
+     - 149.3 - 84, logic and the buses from the macro pins
 
-The strip's 3,900 um² carries about 5,000 cells, or 1,000 um², so it is about
-a quarter full. That leaves room for the port nets to reach their flops and for
-the strip's own grid. The partition's cells (about nine tenths of the
-estimate, 8,700 um²) and the macros fill about 53% of its 38,656 um².
+After placement the partition's cells and macros filled 58% of its core area.
+The strip's 913 um² of cells leave room for the port nets to reach their flops
+and for the strip's own grid.
 
-The nine macros take 9 x 16.72 = 150 um of the row. The four reorder macros
-stand at the west and the five retry macros at the east, above the units that
-use them. The macro pins are all on one side (on M4), so the macros stand in
-facing pairs and each channel between a pair serves two pin edges. The logic
-band holds the read side at the west, the realigner in the middle and the
+The macro pins are all on one side (on M4), so the macros stand in facing
+pairs. Each pair is a mirrored macro, a 19.44 um channel and an upright macro,
+and neighbouring pairs abut back to back. The nine macros and five channels
+take 9 x 16.72 + 5 x 19.44 = 247.7 um of the partition's 253.0 um, on a
+0.432 um grid with the macros' bottom edges on the M4 track pitch. From west to east come the four reorder macros, the four retry data
+macros and the metadata macro, which faces a channel at the east edge. The
+logic band holds the read side at the west, the realigner in the middle and the
 sender and ack tracker at the east, each next to its ports.
 
-All 1,040 ports lie on the south edge in the order of the *Migration stream
-engine interface*, about one every 0.25 um, which is every fifth M5 track at
-the 48 nm pitch. The read side is in the west half, the write side in the east
-half, and APB, clocks, power and test in the middle. The partition's pins lie
-on its own south edge in the same order, so most port nets run straight north
-across the strip and the channel.
+All 1,040 ports lie on the south edge on M5 in the order of the *Migration
+stream engine interface*, least significant bit to the west, about one every
+0.25 um. The read side is in the west half, the write side in the east half,
+and APB, clocks, power and test in the middle. The partition's pins lie on its
+own south edge in the same order, so most port nets run straight north across
+the strip and the channel.
 
 Signals use M1 to M7. One third of the M7 tracks is reserved for the DPU's
-fabric buses that cross the block. They are vertical bands of 8 um in every
-24 um, at the same die positions at both levels, kept free by routing
-blockages. Each band holds 125 tracks at the 64 nm M7 pitch, and the die has
-about eleven bands. Power uses M8 and M9 at the top.
+fabric buses that cross the block. They are vertical bands from x = 8 + 24k to
+16 + 24k um, eleven on the die, at the same positions at both levels and kept
+free by routing blockages. Each band holds 125 tracks at the 64 nm M7 pitch.
+Power uses M8 and M9 at the top.
 
 Power grid and static drop
 ==========================
@@ -920,11 +1198,11 @@ Power grid and static drop
 The partition's grid is its own and ends in M8 pins, which the top's straps
 reach from M9. The strip has its own ``VDD`` grid. Bumps lie on a 50 um array.
 The row nearest the south edge lies over the strip and alternates ``VDD`` and
-``VSS``. The other rows alternate ``VDDM`` and ``VSS``. On the 260 x 173 um die
-this gives five bumps a row and four rows (at about 8, 58, 108 and 158 um from
-the south edge), so the strip is fed by one row of five bumps and the partition
-by fifteen. Sign-off feeds each rail at its bumps, as points on the straps
-under each pad.
+``VSS``. The other rows alternate ``VDDM`` and ``VSS``. On the die of the
+8-stream trial this gives five bumps a row and four rows (at about 8, 58, 108
+and 158 um from the south edge), so the strip is fed by one row of five bumps
+and the partition by fifteen. Sign-off feeds each rail at its bumps, as points
+on the straps under each pad.
 
 The requirement allows 3% static drop per rail at 1.25 times the full-rate
 workload with retransmits. Static drop is linear in current, so that is 3 /
@@ -960,3 +1238,10 @@ The requirement counts 5 mW per 256x128 macro and 3 mW per 256x64 macro, 43 mW
 in all. The fakeram Liberty already gives about 2.8 mW for each at 1 GHz, so
 sign-off adds 2.2 mW to each 256x128 macro and 0.2 mW to the 256x64 macro.
 These figures rest on the kit's abstract SRAM model and are estimates.
+
+Known deviations
+================
+
+* Short streams run below one line every two cycles, because each stream ends
+  with a partial line and a token (see Rate and the two windows). The
+  requirement's rate holds for streams of 8 KB and more.
