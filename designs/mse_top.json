@@ -27,17 +27,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mse_tb",
+    "files": [
+      "tb/mse_ref_pkg.sv",
+      "tb/mse_read_responder.sv",
+      "tb/mse_write_receiver.sv",
+      "tb/mse_test_pkg.sv",
+      "tb/mse_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=rate511",
+      "+test=reset_clk",
+      "+test=reset_pclk",
+      "+test=reset_sweep",
+      "+test=power",
+      "+test=protocol",
+      "+test=errors",
+      "+test=edges",
+      "+test=mbist",
+      "+test=apb"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": null,
-  "macros": ["mse_core", "fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "mse_core",
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/mse_top/setup.tcl", "sdc": ["constraints/mse_top.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/mse_top/setup.tcl",
+    "sdc": [
+      "constraints/mse_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
