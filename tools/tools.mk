@@ -16,3 +16,13 @@ synth = env LIB_DIR=$(PLATFORM_DIR)/lib/NLDM RAM_LIBS="$(RAM_LIBS)" THREADS=$(TH
 LAYOUT = $(PIN) laypnr -exit -no_splash -threads $(THREADS)
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
+
+# Messages that fail CI. Synthesis: a constraint that names nothing or can't be read. Layout: an object that
+# is not found or a constraint left with nothing (OpenSTA), gaps found by check_setup, an illegal macro
+# or placement, a supply shape off its grid.
+SYNTH_FAULTS := \[SDC-0[0-9]+\]
+LAYOUT_FAULTS := STA-0(349|363|366|471)|Warning: There (is|are) [0-9]+ |DPL-(0033|9520)|PSM-(0038|0039|0069|9098)|^\[ERROR
+
+# $(call equivalence,LEVEL,NETLIST,WORK_DIR): the netlist against the level's RTL (tools/eqcheck.tcl)
+EQCHECK_LIBS = $(foreach flavor,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib*)))
+equivalence = THREADS=$(THREADS) PIN="$(PIN)" BOXES="$(RAM_LIBS)" tclsh tools/eqcheck.tcl $(1) $(2) $(3) $(BUILD)/$(1)/stages $(BUILD)/$(1)/files.f $(EQCHECK_LIBS)
