@@ -45,8 +45,8 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash $(BUILD)/$(1)/files.f
 $(1)-synth: $(BUILD)/$(1)/synth.v
 endef
 
-# Layout of a level: floorplan, scan, placement, clock tree. Each stage saves a database and a DEF, and
-# reruns only when the hash of its inputs changes.
+# Layout of a level: floorplan, scan, placement, clock tree, global and detailed route, ECO and the final
+# files. Each stage saves a database and a DEF, and reruns only when the hash of its inputs changes.
 define layout_stages
 SETUP_$(1) := flow/$(1)/setup.tcl $(FLOW_COMMON) constraints/$(1).sdc
 
@@ -62,6 +62,18 @@ $(BUILD)/$(1)/3_place.hash: $(BUILD)/$(1)/2_scan.odb FORCE
 $(BUILD)/$(1)/4_cts.hash: $(BUILD)/$(1)/3_place.odb FORCE
 	$$(call stamp,$(BUILD)/$(1)/3_place.odb $$(SETUP_$(1)) flow/$(1)/clock.tcl,)
 
+$(BUILD)/$(1)/5_grt.hash: $(BUILD)/$(1)/4_cts.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/4_cts.odb $$(SETUP_$(1)) flow/global_route.tcl,)
+
+$(BUILD)/$(1)/6_route.hash: $(BUILD)/$(1)/5_grt.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/5_grt.odb $$(SETUP_$(1)) flow/detail_route.tcl,)
+
+$(BUILD)/$(1)/7_eco.hash: $(BUILD)/$(1)/6_route.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/6_route.odb $$(SETUP_$(1)) flow/$(1)/eco.tcl,)
+
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/7_eco.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/7_eco.odb $$(SETUP_$(1)) flow/final.tcl,)
+
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/1_floorplan.hash
 	$$(call layout,$(1),1_floorplan,flow/$(1)/floorplan.tcl,$$(FLOORPLAN_ENV_$(1)))
 
@@ -74,11 +86,65 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.hash
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.hash
 	$$(call layout,$(1),4_cts,flow/$(1)/clock.tcl)
 
-.PHONY: $(1)-floorplan $(1)-scan $(1)-place $(1)-cts
+$(BUILD)/$(1)/5_grt.odb: $(BUILD)/$(1)/5_grt.hash
+	$$(call layout,$(1),5_grt,flow/global_route.tcl)
+
+$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.hash
+	$$(call layout,$(1),6_route,flow/detail_route.tcl)
+
+$(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/7_eco.hash
+	$$(call layout,$(1),7_eco,flow/$(1)/eco.tcl)
+
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/final.hash
+	$$(call layout,$(1),8_final,flow/final.tcl)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/merge_gds.py
+	$$(call merge_gds,$(1))
+
+.PHONY: $(1)-floorplan $(1)-scan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds
 $(1)-floorplan: $(BUILD)/$(1)/1_floorplan.odb
 $(1)-scan: $(BUILD)/$(1)/2_scan.odb
 $(1)-place: $(BUILD)/$(1)/3_place.odb
 $(1)-cts: $(BUILD)/$(1)/4_cts.odb
+$(1)-grt: $(BUILD)/$(1)/5_grt.odb
+$(1)-route: $(BUILD)/$(1)/6_route.odb
+$(1)-eco: $(BUILD)/$(1)/7_eco.odb
+$(1)-final: $(BUILD)/$(1)/final.def
+$(1)-gds: $(BUILD)/$(1)/final.gds
+endef
+
+# Views of a hardened level for the one above: the abstract and a Liberty model for each corner, each corner
+# in a session of its own. The early set comes from the clock tree's database, the final one from the ECO's.
+define partition_views
+$(BUILD)/$(1)/model.sdc: constraints/$(1).sdc
+	grep -v '^set_driving_cell' $$< > $$@
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.def flow/abstract.tcl
+	$$(call layout,$(1),views_lef,flow/abstract.tcl,SOURCE_STAGE=final LEF=$$@)
+
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/model.sdc flow/timing_model.tcl
+	$$(call layout,$(1),views_$$*,flow/timing_model.tcl,SOURCE_STAGE=final CORNER=$$* SDC=$(BUILD)/$(1)/model.sdc LIB=$$@)
+
+$(BUILD)/$(1)/views/early/$(1).lef: $(BUILD)/$(1)/4_cts.odb flow/abstract.tcl
+	$$(call layout,$(1),views_early_lef,flow/abstract.tcl,SOURCE_STAGE=4_cts LEF=$$@)
+
+$(BUILD)/$(1)/views/early/$(1)_%.lib: $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/model.sdc flow/timing_model.tcl
+	$$(call layout,$(1),views_early_$$*,flow/timing_model.tcl,SOURCE_STAGE=4_cts CORNER=$$* SDC=$(BUILD)/$(1)/model.sdc LIB=$$@)
+
+.PHONY: $(1)-views $(1)-views-early
+$(1)-views: $(foreach view,$(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib,$(BUILD)/$(1)/views/$(view))
+$(1)-views-early: $(foreach view,$(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib,$(BUILD)/$(1)/views/early/$(view))
+endef
+
+# The GDS: the final DEF streamed by KLayout with the kit's cell layouts; the fakeram macros have none
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+KIT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+define merge_gds
+	$(PIN) klayout -zz -rd design=$(BUILD)/$(1)/final.def -rd out=$(BUILD)/$(1)/final.gds \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd empty='fakeram_.*' \
+	  -r flow/merge_gds.py > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/logs/gds.log
 endef
 
 # LAYOUT's log and run time go beside the database that the stage writes
@@ -101,18 +167,73 @@ $(BUILD)/mse_top/cell_area.txt: $(BUILD)/mse_top/synth.v
 $(eval $(call synthesis,mse_core))
 $(eval $(call synthesis,mse_top))
 $(eval $(call layout_stages,mse_core))
+$(eval $(call partition_views,mse_core))
 
-.PHONY: synth place cts early versions FORCE
+.PHONY: synth place cts route final gds views views-early image versions FORCE
 synth: mse_core-synth mse_top-synth
 place: mse_core-place
 cts: mse_core-cts
+route: mse_core-route
+final: mse_core-final
+gds: mse_core-gds
+views: mse_core-views
+views-early: mse_core-views-early
+image: doc/images/mse_core.png
+
+# Layout picture for the README, from the final DEF
+CORE_PICTURE_DEF ?= $(BUILD)/mse_core/final.def
+doc/images/mse_core.png: $(CORE_PICTURE_DEF) flow/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(BUILD)/mse_core/image.png $(PIN) openroad -no_splash -exit flow/image.tcl \
+	  > $(BUILD)/mse_core/logs/image.log 2>&1 || { tail -20 $(BUILD)/mse_core/logs/image.log; exit 1; }
+	magick $(BUILD)/mse_core/image.png -resize 900x -colors 64 $@
 
 # Constraints and taps before routing: the partition on its placed layout, the top on its netlist
 early: $(BUILD)/mse_core/3_place.odb $(BUILD)/mse_top/synth.v
 	$(PIN) signoff run signoff/mse_core.toml --early $(BUILD)/mse_core/3_place.def
 	$(PIN) signoff run signoff/mse_top.toml --early $(BUILD)/mse_top/synth.v
 
+# CI: synthesis and the partition's flow through placement, which fails on the faults that the tools report
+# (their patterns are in tools/tools.mk) and on supply pins left off their nets
+CI_SYNTH_LOGS = $(BUILD)/mse_core/synth.log $(BUILD)/mse_top/synth.log
+CI_LAYOUT_LOGS = $(foreach stage,1_floorplan 2_scan 3_place,$(BUILD)/mse_core/logs/$(stage).log) $(BUILD)/mse_core/reports/3_place.checks.txt
+define find_faults
+	@if grep -H -E '$(2)' $(1); then echo "CI: the lines above are faults"; exit 1; fi
+endef
+
+.PHONY: ci ci-flow ci-eqcheck check-floorplan check-floorplan-fails
+ci: ci-flow ci-eqcheck check-floorplan check-floorplan-fails early
+
+ci-flow: $(BUILD)/mse_core/3_place.odb
+	$(call find_faults,$(CI_SYNTH_LOGS),$(SYNTH_FAULTS))
+	$(call find_faults,$(CI_LAYOUT_LOGS),$(LAYOUT_FAULTS)|unconnected supply pin)
+	@echo "ci-flow: no faults in synthesis, floorplan, scan or placement"
+
+# Equivalence of the placed netlist (scan stitched, repaired) with the RTL, in functional mode
+ci-eqcheck: $(BUILD)/mse_core/3_place.odb
+	$(call layout,mse_core,netlist,flow/netlist.tcl,SOURCE_STAGE=3_place NETLIST=$(BUILD)/mse_core/3_place.v)
+	$(call equivalence,mse_core,$(BUILD)/mse_core/3_place.v,$(BUILD)/mse_core/equivalence)
+
+# The placed partition against its floorplan and scan targets, and a broken copy that must fail
+check-floorplan: $(BUILD)/mse_core/3_place.odb
+	$(call layout,mse_core,check_floorplan,scripts/check_floorplan.tcl,DEF=$(BUILD)/mse_core/3_place.def)
+	@tail -1 $(BUILD)/mse_core/logs/check_floorplan.log
+
+check-floorplan-fails: $(BUILD)/mse_core/3_place.odb tests/cases/floorplan_faults.tcl
+	$(call layout,mse_core,floorplan_faults,tests/cases/floorplan_faults.tcl,DEF=$(BUILD)/mse_core/3_place.def OUT=$(BUILD)/mse_core/tests/faulty_place.def)
+	@if BLOCK=mse_core STAGE=check_faulty BUILD_DIR=$(BUILD)/mse_core DEF=$(BUILD)/mse_core/tests/faulty_place.def \
+	    $(LAYOUT) -log $(BUILD)/mse_core/logs/check_faulty.log scripts/check_floorplan.tcl > /dev/null 2>&1; then \
+	  echo "check-floorplan-fails: the faulty floorplan passed"; exit 1; fi
+	@for item in $$(cat tests/cases/floorplan_faults.expected); do \
+	  grep -q -- "FAIL $$item" $(BUILD)/mse_core/logs/check_faulty.log || { echo "check-floorplan-fails: $$item not reported"; exit 1; }; \
+	done
+	@echo "check-floorplan-fails: every planted fault was reported"
+
 versions:
 	@$(TOOL_VERSIONS)
+
+# The top level's stages and the project's test command, where present
+-include flow/mse_top/top.mk
+-include tests/ci.mk
 
 FORCE:

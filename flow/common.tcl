@@ -39,6 +39,9 @@ proc read_constraints {} {
   global platform block dont_use
   set ::env(MSE_MODE) func
   read_sdc constraints/$block.sdc
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $platform/setRC.tcl
   set_dont_use $dont_use
 }
@@ -58,10 +61,20 @@ proc save_stage {} {
   write_def $build/$stage.def
 }
 
+# Parasitics of the routed wires, read for each corner on its own
+proc read_extracted {} {
+  global platform build stage
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$stage.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/$stage.spef
+  }
+}
+
 # Setup and hold at the slow and fast corners
-proc report_stage_timing {} {
+proc report_stage_timing {{step ""}} {
   global build stage
-  set report $build/reports/$stage.timing.txt
+  set report $build/reports/$stage[expr {$step eq "" ? "" : ".$step"}].timing.txt
   report_checks -path_delay max -corner slow -group_path_count 5 > $report
   report_checks -path_delay min -corner fast -group_path_count 5 >> $report
   report_tns -max >> $report

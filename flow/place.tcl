@@ -22,4 +22,19 @@ global_connect
 
 estimate_parasitics -placement
 report_stage_timing
+
+# Constraint gaps and supply pins off their nets, which CI reads
+check_setup -verbose > $build/reports/$stage.checks.txt
+set report [open $build/reports/$stage.checks.txt a]
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts $report "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+close $report
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
+
 save_stage

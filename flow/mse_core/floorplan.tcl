@@ -135,15 +135,19 @@ add_global_connection -net $power_net -inst_pattern {.*} -pin_pattern {^VDD$} -p
 add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power $power_net -ground $ground_net
-define_pdn_grid -name core_grid -voltage_domains CORE -pins M8
+define_pdn_grid -name core_grid -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
+add_pdn_stripe -grid core_grid -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
-# M7 straps: two pairs in each free 16 um between fabric bands
+
+# M7 straps: pairs spread evenly over the free width between fabric bands, with equal margins to the bands
 set free_start [expr {fmod($fabric_offset - $origin_x + $fabric_width, $fabric_pitch)}]
-foreach start {1.0 9.0} {
-  add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 3.456 -pitch $fabric_pitch -offset [expr {$free_start + $start}]
+set pair_pitch [expr {($fabric_pitch - $fabric_width) / $m7_pairs}]
+set margin [expr {($pair_pitch / 2 - $m7_width) / 2}]
+for {set pair 0} {$pair < $m7_pairs} {incr pair} {
+  add_pdn_stripe -grid core_grid -layer M7 -width $m7_width -spacing [expr {$pair_pitch / 2 - $m7_width}] \
+    -pitch $fabric_pitch -offset [expr {$free_start + $margin + $pair * $pair_pitch}]
 }
 add_pdn_stripe -grid core_grid -layer M8 -width 0.8 -spacing [expr {$m8_pitch / 2 - 0.8}] -pitch $m8_pitch -offset 2.0
 add_pdn_connect -grid core_grid -layers {M1 M2}

@@ -38,12 +38,17 @@ set fabric_pitch 24.0
 set fabric_width 8.0
 set fabric_offset 8.0
 
-# Grid on VDDM and VSS, ending in M8 pins for the top
+# Grid on VDDM and VSS, ending in M8 pins for the top. Drop comes mostly from M5 to M7, so those
+# straps are wide and dense; M8 only feeds them.
 set power_net VDDM
 set ground_net VSS
 set m5_pitch 2.16
-set m6_pitch 4.32
+set m5_width 0.216
+set m6_pitch 2.88
+set m7_pairs 4
+set m7_width 0.544
 set m8_pitch 5.4
+set grid_pin_layer M8
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
@@ -51,10 +56,13 @@ set tap_distance 25
 set scan_chains 16
 set scan_swaps {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
-# Placement
+# Placement. Signals use M2 to M7 (M1 only within the cells' pins); M8 and M9 carry power.
 set place_density 0.62
-set signal_layers M2-M7
-set clock_layers M4-M7
+set max_utilization 0.65
+set bottom_layer M2
+set top_layer M7
+set signal_layers $bottom_layer-$top_layer
+set clock_layers M4-$top_layer
 
 # Clock tree and repair
 set clock_root BUFx12f_ASAP7_75t_L
@@ -63,3 +71,22 @@ set clock_skew 30
 set clock_slew 60
 set setup_margin 0
 set hold_margin 5
+
+# Global route
+set route_adjustment 0.25
+set congestion_iterations 50
+
+# Detailed route and fill
+set route_iterations 64
+# Fillers come in both thresholds, because a gap next to an SLVT cell takes an SLVT filler
+set fill_cells {}
+foreach flavor {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
+set physical_cells [concat $tap_master $fill_cells]
+
+# ECO on the routed database: repair runs only below these slacks (ps)
+set eco_setup_margin 0
+set eco_hold_margin 0
