@@ -1,0 +1,84 @@
+Runs
+====
+
+Each row is a run of the partition's flow (``mse_core``) that decided something. WNS and hold are the
+worst setup slack at the slow corner and the worst hold slack at the fast corner, positive where they
+are met, from the flow's own reports except in the sign-off row. Overflow counts gcell edges over their
+real capacity, DRC the router's markers, and area the standard cells and macros of the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 10 8 10 10 8 12 10
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - grid-before
+     - global route
+     - +110.2
+     - 0
+     - +7.1
+     - 0
+     - not run
+     - 21,305
+     - grid.rst
+   * - grid-after
+     - global route
+     - +60.9
+     - 0
+     - +7.1
+     - 0
+     - not run
+     - 21,318
+     - grid.rst
+   * - route-fill
+     - detailed route (fill failed)
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 0
+     - 21,318
+     - route.rst
+   * - route-1
+     - final files
+     - +59.6
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 21,318
+     - route.rst
+   * - route-2
+     - final files, GDS, views
+     - +115.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 21,354
+     - route.rst
+   * - signoff-layout
+     - sign-off of layout and timing on route-2
+     - +122.4
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 21,218
+     - signoff_layout.rst
+   * - signoff-decks
+     - sign-off DRC and LVS on route-2's GDS
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 judged
+     - 21,218
+     - signoff_layout.rst
