@@ -83,6 +83,14 @@ module mse_read_responder
   cpl_line_t current = '0;
   logic [511:0] current_data = '0;
 
+  // Completion credits owed by the engine, each due 5 cycles after its line's
+  // second beat. A beat is driven here one edge before the engine takes it, so
+  // the count from the drive is one more.
+  localparam int CPL_CREDIT_CYCLES = 5 + 1;
+  longint cpl_credit_due[$];
+  longint cpl_credit_last = 0;
+  int cpl_credit_first = 0;
+
   assign rreq_credit = credit_q | credit_first;
 
   initial begin
@@ -264,6 +272,93 @@ module mse_read_responder
     end
   endfunction
 
+  // The eight credits after the link rises come in consecutive cycles. Every
+  // later one comes exactly its fixed time after its line, or in the cycle
+  // after the one before it while credits are backed up.
+  function automatic void check_cpl_credit();
+    if (cpl_credit_first > 0) begin
+      if (cpl_credit_first < mse_pkg::CPL_CREDITS && cycle != cpl_credit_last + 1)
+        fail($sformatf("completion credit %0d of the first %0d not in the cycle after the one before",
+                       mse_pkg::CPL_CREDITS - cpl_credit_first + 1, mse_pkg::CPL_CREDITS));
+      cpl_credit_first--;
+    end else if (cpl_credit_due.size() == 0) begin
+      fail("completion credit without a line to return it for");
+    end else begin
+      longint due;
+      due = cpl_credit_due.pop_front();
+      if (due < cpl_credit_last + 1) due = cpl_credit_last + 1;
+      if (cycle != due)
+        fail($sformatf("completion credit %0d cycles %s its due cycle", cycle > due ? cycle - due : due - cycle,
+                       cycle > due ? "after" : "before"));
+    end
+    cpl_credit_last = cycle;
+  endfunction
+
+  // Round robin. The pick skips the two streams already in the issue pipeline,
+  // so a stream that joins can delay another by one turn, and between two
+  // reads of a waiting stream each other stream issues at most twice.
+  function automatic void check_round_robin(transfer t);
+    foreach (transfers[i]) begin
+      transfer other;
+      other = transfers[i];
+      if (other == t || !other.waiting || other.stream == t.stream) continue;
+      if (other.load_epoch != epoch || other.reject || other.may_skip || other.aborted) continue;
+      if (other.fail_chunk >= 0 || other.next_read >= other.chunks.size()) continue;
+      other.passed_by[t.stream]++;
+      if (other.passed_by[t.stream] > 2)
+        fail($sformatf("round robin: %s issued %0d times while %s waited with reads left", t.name(),
+                       other.passed_by[t.stream], other.name()));
+    end
+    t.passed_by = '{default: 0};
+  endfunction
+
+  // While request credits come one at a time, two reads are already planned
+  // when each credit arrives. A read is therefore picked as the one two places
+  // before it issues, and goes to the first stream after the last read's, in
+  // number order, that then had reads left, skipping the two planned streams.
+  int rr_stream[$];
+  bit [15:0] rr_wanting[$];
+  bit rr_was_paced[$];
+
+  function automatic void check_paced_order(transfer t);
+    bit [15:0] wanting;
+    int n;
+    wanting = '0;
+    foreach (transfers[i]) begin
+      transfer other;
+      other = transfers[i];
+      if (!other.waiting || other.load_epoch != epoch || other.reject || other.may_skip || other.aborted) continue;
+      if (other.fail_chunk < 0 && other.next_read < other.chunks.size()) wanting[other.stream] = 1;
+    end
+    n = rr_stream.size();
+    if (rr_paced && n >= 2 && rr_was_paced[n - 2] && rr_was_paced[n - 1]) begin
+      int previous;
+      int last;
+      int expected;
+      previous = rr_stream[n - 2];
+      last = rr_stream[n - 1];
+      expected = -1;
+      for (int k = 1; k <= mse_pkg::STREAMS && expected < 0; k++) begin
+        int s;
+        s = (last + k) % mse_pkg::STREAMS;
+        if (s != previous && s != last && rr_wanting[n - 2][s]) expected = s;
+      end
+      if (expected >= 0 && t.stream != expected)
+        fail($sformatf("round robin: stream %0d read after streams %0d and %0d, expected stream %0d", t.stream,
+                       previous, last, expected));
+    end
+    prior_read_stream = last_read_stream;
+    last_read_stream = t.stream;
+    rr_stream.push_back(t.stream);
+    rr_wanting.push_back(wanting);
+    rr_was_paced.push_back(rr_paced);
+    if (rr_stream.size() > 2) begin
+      void'(rr_stream.pop_front());
+      void'(rr_wanting.pop_front());
+      void'(rr_was_paced.pop_front());
+    end
+  endfunction
+
   function automatic void check_request(output transfer t, output int chunk);
     int unsigned tag;
     tag = rreq_tag;
@@ -298,8 +393,13 @@ module mse_read_responder
     if (t.chunks[t.next_read].addr != rreq_addr || t.chunks[t.next_read].len != rreq_len)
       fail($sformatf("%s read %0d: got %h+%0d, expected %h+%0d", t.name(), t.next_read,
                      rreq_addr, rreq_len, t.chunks[t.next_read].addr, t.chunks[t.next_read].len));
+    check_round_robin(t);
+    check_paced_order(t);
     chunk = t.next_read;
-    if (t.first_read_cycle < 0) t.first_read_cycle = cycle;
+    if (t.first_read_cycle < 0) begin
+      t.first_read_cycle = cycle;
+      t.first_read_tag = tag;
+    end
     t.next_read++;
     if (t.next_read == t.chunks.size()) t.last_read_cycle = cycle;
   endfunction
@@ -402,6 +502,7 @@ module mse_read_responder
       if (cpl_credit && cpl_up) begin
         cpl_cred++;
         if (cpl_cred > mse_pkg::CPL_CREDITS) fail($sformatf("completion credits exceed %0d", mse_pkg::CPL_CREDITS));
+        check_cpl_credit();
       end
       if (rreq_credit && up) req_held++;
 
@@ -413,6 +514,8 @@ module mse_read_responder
         credit_due.delete();
         cpl_cred = 0;
         second_beat = 0;
+        cpl_credit_due.delete();
+        cpl_credit_first = 0;
         for (int i = 0; i < 32; i++) quarantined[i] = 0;
         if (anything_in_flight()) begin
           flushing = 1;
@@ -428,6 +531,8 @@ module mse_read_responder
         else if (cycle < idle_cycle + 3)
           fail($sformatf("link rose %0d cycles after cpl_idle went high", cycle - idle_cycle));
         req_to_grant = req_credits - (first_cycle_access ? 1 : 0);
+        cpl_credit_due.delete();
+        cpl_credit_first = mse_pkg::CPL_CREDITS;
       end
       up_q = up;
 
@@ -460,9 +565,10 @@ module mse_read_responder
       if (up && req_to_grant > 0) begin
         credit_next = 1;
         req_to_grant--;
-      end else if (up && credit_due.size() > 0 && credit_due[0] <= cycle) begin
+      end else if (up && credit_due.size() > 0 && credit_due[0] <= cycle && req_credit_budget != 0) begin
         credit_next = 1;
         void'(credit_due.pop_front());
+        if (req_credit_budget > 0) req_credit_budget--;
       end
       credit_q <= credit_next;
 
@@ -496,6 +602,7 @@ module mse_read_responder
       end else if (second_beat) begin
         drive_beat(1);
         second_beat = 0;
+        cpl_credit_due.push_back(cycle + CPL_CREDIT_CYCLES);
         finish_line();
       end else if (urgent.size() > 0 && cpl_cred > 0) begin
         start_line(urgent.pop_front());

@@ -152,8 +152,15 @@ package mse_ref_pkg;
     longint complete_cycle = 0;
     longint first_read_cycle = -1;
     longint last_read_cycle = -1;
+    int first_read_tag = -1;
     bit reject = 0;
     bit may_skip = 0;
+    bit idle_flagged = 0;
+
+    // Reads of each other stream since this one's last read, counted from its load
+    int load_epoch = -1;
+    bit waiting = 0;
+    int passed_by [16] = '{default: 0};
 
     // Read failure, injected by the read responder
     int inject_chunk = -1;
@@ -266,6 +273,11 @@ package mse_ref_pkg;
   int req_credits = 4;
   int req_credit_delay = 4;
   bit req_credit_batch = 0;
+  // Returned request credits still to be granted, without limit when negative
+  int req_credit_budget = -1;
+  bit rr_paced = 0;
+  int last_read_stream = -1;
+  int prior_read_stream = -1;
   int cpl_idle_hold = 20;
   bit first_cycle_access = 0;
   int release_withheld = 0;

@@ -73,6 +73,7 @@ module mse_tb;
   logic                      ack_up;
 
   longint cycle = 0;
+  bit pwr_idle_q = 1;
   mse_test test;
 
   mse_top dut (.*);
@@ -87,7 +88,7 @@ module mse_tb;
   mse_drive_if u_drive ();
 
   always @(u_drive.rst_n, u_drive.presetn, u_drive.psel, u_drive.penable, u_drive.pwrite, u_drive.paddr,
-           u_drive.pwdata, u_drive.pwr_off_req, u_drive.pwr_good) begin
+           u_drive.pwdata, u_drive.pwr_off_req, u_drive.pwr_good, u_drive.test_mode) begin
     rst_n <= u_drive.rst_n;
     presetn <= u_drive.presetn;
     apb_psel <= u_drive.psel;
@@ -97,6 +98,7 @@ module mse_tb;
     apb_pwdata <= u_drive.pwdata;
     pwr_off_req <= u_drive.pwr_off_req;
     pwr_good <= u_drive.pwr_good;
+    test_mode <= u_drive.test_mode;
   end
 
   // Clocks
@@ -163,6 +165,8 @@ module mse_tb;
       if (link_q && rreq_up !== 1'b1) link_fell();
       if (!link_q && rreq_up === 1'b1) link_rise_cycle = cycle;
       link_q = rreq_up === 1'b1;
+      if (link_q && pwr_idle === 1'b1 && !pwr_idle_q) idle_rose();
+      pwr_idle_q = pwr_idle === 1'b1;
       if (window_on) window_cycles++;
     end
     if (errors > error_limit) begin
@@ -185,6 +189,21 @@ module mse_tb;
       end
     end
     epoch++;
+  endfunction
+
+  // A stream stays busy until its last line is retired, so pwr_idle must not
+  // rise while a running stream has lines without an ACK
+  function automatic void idle_rose();
+    foreach (transfers[i]) begin
+      transfer t;
+      t = transfers[i];
+      if (t.run_epoch != epoch || t.aborted || t.reject || t.fail_chunk >= 0 || t.idle_flagged) continue;
+      if (t.acked_writes < t.writes.size()) begin
+        fail($sformatf("pwr_idle rose with %0d of %0d writes of %s acknowledged", t.acked_writes, t.writes.size(),
+                       t.name()));
+        t.idle_flagged = 1;
+      end
+    end
   endfunction
 
   function automatic void finish_run();

@@ -12,6 +12,7 @@ interface mse_drive_if;
   logic [31:0] pwdata = '0;
   logic        pwr_off_req = 1'b0;
   logic        pwr_good = 1'b1;
+  logic        test_mode = 1'b0;
 endinterface
 
 package mse_test_pkg;
@@ -175,13 +176,33 @@ package mse_test_pkg;
       apb_free_time = -1.0;
     endfunction
 
-    // Descriptors
+    // Descriptors. Address bits 63:32 are drawn for each test, and odd streams
+    // take the inverse of the even ones, so that every bit is seen both ways.
+    logic [31:0] src_high [6] = '{default: 32'h1};
+    logic [31:0] dst_high [6] = '{default: 32'h2};
+
+    function void draw_addresses(string name);
+      rng draw;
+      int unsigned key;
+      logic [31:0] src_word;
+      logic [31:0] dst_word;
+      key = seed;
+      for (int i = 0; i < name.len(); i++) key = key * 31 + int'(name[i]);
+      draw = new(key);
+      src_word = draw.next();
+      dst_word = draw.next();
+      foreach (src_high[i]) begin
+        src_high[i] = i % 2 ? ~src_word : src_word;
+        dst_high[i] = i % 2 ? ~dst_word : dst_word;
+      end
+    endfunction
+
     function logic [63:0] src_base(int stream);
-      return 64'h0000_0001_0000_0000 + 64'(stream) * 64'h0010_0000;
+      return {src_high[stream], 32'd0} + 64'(stream) * 64'h0010_0000;
     endfunction
 
     function logic [63:0] dst_base(int stream);
-      return 64'h0000_0002_0000_0000 + 64'(stream) * 64'h0010_0000;
+      return {dst_high[stream], 32'd0} + 64'(stream) * 64'h0010_0000;
     endfunction
 
     function transfer new_transfer(int stream, logic [63:0] src, logic [63:0] dst, int unsigned len);
@@ -236,6 +257,8 @@ package mse_test_pkg;
       write_descriptor(t);
       go(t.stream);
       wait_desc_done();
+      t.load_epoch = epoch;
+      t.waiting = 1;
     endtask
 
     task wait_streams(logic [31:0] mask, int max_cycles);
@@ -550,6 +573,49 @@ package mse_test_pkg;
       req_credit_batch = 0;
       wr_credit_batch = 0;
       wait_cycles(50);
+      reset_test_mode();
+    endtask
+
+    // In test mode both reset synchronizers pass their pins straight through,
+    // so each reset acts at the next edge of its clock. test_mode falls again
+    // while rst_n is still low.
+    task reset_test_mode();
+      transfer list[$];
+
+      configure(16'h0200, 16'h0010);
+      drive.test_mode = 1'b1;
+      wait_cycles(20);
+      if (seen_link !== 1'b1) fail("link states fell when test_mode rose");
+
+      @(pclk_edge);
+      #3;
+      drive.presetn = 1'b0;
+      repeat (PRESET_CYCLES) @(pclk_edge);
+      #3;
+      drive.presetn = 1'b1;
+      after_apb_reset();
+      repeat (3) @(pclk_edge);
+      expect_register(REG_READ_TIMEOUT, 32'h0000_0100);
+      expect_register(REG_IRQ_ENABLE, 32'd0);
+
+      @(clk_edge);
+      #(skew_ns);
+      drive.rst_n = 1'b0;
+      reset_cycle = now_cycle;
+      repeat (RST_CYCLES) @(clk_edge);
+      #(skew_ns);
+      if (link_fall_cycle < reset_cycle || link_fall_cycle > reset_cycle + 3)
+        fail("link states did not fall with rst_n in test mode");
+      drive.test_mode = 1'b0;
+      wait_cycles(4);
+      drive.rst_n = 1'b1;
+      wait_link(3000);
+
+      configure(16'h0100, 16'h0010);
+      make_streams(list, 2, 1024, 256);
+      load_all(list);
+      wait_streams(32'h3, 20000);
+      check_streams(list);
     endtask
 
     // presetn alone in mid-traffic, with an access in its first pclk cycle after
@@ -956,10 +1022,66 @@ package mse_test_pkg;
         manual_ack(seqs[i], 1);
       end
       wait_cycles(20);
+      expect_register(REG_STREAM_BUSY, 32'd4, 32'd4);
       manual_ack(seqs[0], 1);
       wait_streams(32'd4, 4000);
       list.push_back(t);
       check_streams(list);
+    endtask
+
+    // The ack timer expires twice on a base line that waits in the retransmit
+    // queue for a write credit, which must queue it only once. The line's slot
+    // has bit 4 set, and each round takes the next of the eight queue entries.
+    task protocol_queued_timeout();
+      transfer t;
+      transfer list[$];
+      int pad;
+      int target;
+      longint sent;
+
+      apb_write(REG_ACK_TIMEOUT, 32'h0000_0008);
+      for (int round = 0; round < mse_pkg::RETRY_QUEUE; round++) begin
+        logic [63:0] offset;
+        offset = 64'h4_0000 + 64'(round) * 64'h1000;
+        pad = (48 - next_seq % 32) % 32;
+        if (pad > 0) begin
+          t = new_transfer(0, src_base(0) + offset + 64'h800, dst_base(0) + offset + 64'h800, pad * 64);
+          list.delete();
+          list.push_back(t);
+          load(t);
+          wait_streams(32'd1, 4000);
+          check_streams(list);
+        end
+
+        wr_credit_pause = 1;
+        held_seqs.delete();
+        hold_next = wr_credits;
+        t = new_transfer(0, src_base(0) + offset, dst_base(0) + offset, 32 * 64);
+        load(t);
+        wait_held(1, 3000);
+        sent = now_cycle;
+        wait_held(wr_credits, 3000);
+        target = held_seqs[0];
+        if (target % 32 != 16) fail($sformatf("queued timeout: base seq %0d has slot bit 4 clear", target));
+        for (int i = 1; i < wr_credits; i++) manual_ack(held_seqs[i], 1);
+        held_seqs.delete();
+        while (now_cycle < sent + 5 * ack_timeout_cycles / 2) @(clk_edge);
+        #(skew_ns);
+        if (retransmissions(target) != 0) fail($sformatf("seq %0d retransmitted without a write credit", target));
+
+        wr_credit_pause = 0;
+        for (int i = 0; i < 200 && retransmissions(target) == 0; i++) @(clk_edge);
+        #(skew_ns);
+        manual_ack(target, 1);
+        wait_cycles(40);
+        if (retransmissions(target) != 1)
+          fail($sformatf("seq %0d sent %0d times after two timeouts while queued", target, retransmissions(target)));
+        list.delete();
+        list.push_back(t);
+        wait_streams(32'd1, 4000);
+        check_streams(list);
+      end
+      apb_write(REG_ACK_TIMEOUT, 32'h0000_0040);
     endtask
 
     // A full retry window. The engine stops at 256 outstanding lines, and one
@@ -988,6 +1110,37 @@ package mse_test_pkg;
       list.push_back(t);
       check_streams(list);
       if (retransmissions(seqs[0]) == 0) fail("the NAK at the window base was not answered");
+      apb_write(REG_ACK_TIMEOUT, 32'h0000_0040);
+    endtask
+
+    // A full window whose lines are acknowledged one at a time from the base,
+    // each a few cycles after the new line that the last one let out. The base
+    // thus stops at every slot in turn, with all lines after it unanswered.
+    task protocol_window_walk();
+      transfer t;
+      transfer list[$];
+      int start_lines;
+
+      apb_write(REG_ACK_TIMEOUT, 32'h0000_0100);
+      held_seqs.delete();
+      hold_next = 512;
+      start_lines = epoch_lines;
+      t = new_transfer(4 % STREAMS, src_base(4) + 64'h80, dst_base(4) + 64'h80, 512 * 64);
+      load(t);
+      wait_held(256, 3000);
+      wait_cycles(50);
+      if (epoch_lines - start_lines != 256)
+        fail($sformatf("%0d lines sent into a window of 256", epoch_lines - start_lines));
+      for (int i = 0; i < 256; i++) begin
+        manual_ack(held_seqs[i], 1);
+        wait_held(257 + i, 200);
+        wait_cycles(4);
+      end
+      for (int i = 256; i < 512; i++) manual_ack(held_seqs[i], 1);
+      held_seqs.delete();
+      wait_streams(32'd1 << (4 % STREAMS), 20000);
+      list.push_back(t);
+      check_streams(list);
       apb_write(REG_ACK_TIMEOUT, 32'h0000_0040);
     endtask
 
@@ -1031,7 +1184,9 @@ package mse_test_pkg;
       protocol_ack_orders();
       protocol_nak_overflow();
       protocol_base_advance();
+      protocol_queued_timeout();
       protocol_window_full();
+      protocol_window_walk();
       protocol_wrap();
     endtask
 
@@ -1046,40 +1201,58 @@ package mse_test_pkg;
       configure(16'h0100, 16'h0010);
       clear_irq();
 
-      // Error status, bad parity, duplicate line
-      make_streams(list, 4, 3072, 256);
+      // Error status, bad parity, duplicate line. The streams without a failed
+      // read are loaded first and are still busy when the others fail.
+      make_streams(list, STREAMS, 3072, 256);
       list[0].inject_chunk = 2;
       list[0].inject = INJECT_STATUS;
       list[1].inject_chunk = 3;
       list[1].inject = INJECT_PARITY;
+      list[2] = new_transfer(2, src_base(2) + 64'h33, dst_base(2) + 64'h1D, 16384);
       list[2].inject_chunk = 1;
       list[2].inject = INJECT_DUPLICATE;
-      list[3] = new_transfer(3, src_base(3) + 64'h145, dst_base(3) + 64'h0C, 3000);
+      list[3] = new_transfer(3, src_base(3) + 64'h145, dst_base(3) + 64'h0C, 16000);
       list[3].inject_chunk = 0;
       list[3].inject = INJECT_OUTSIDE;
-      load_all(list);
-      wait_streams(32'hF, 20000);
+      for (int i = 4; i < STREAMS; i++) list[i] = new_transfer(i, src_base(i) + 64'h2A0, dst_base(i) + 64'h11, 16384);
+      for (int i = 2; i < STREAMS; i++) load(list[i]);
+      load(list[0]);
+      load(list[1]);
+      wait_streams(STREAM_MASK, 30000);
       check_streams(list);
       expect_irq_bit(IRQ_PROTOCOL, 1);
       clear_irq();
       idle_checks();
+      for (int i = 2; i < STREAMS; i++) begin
+        for (int k = 0; k < 2; k++) begin
+          if (list[i].complete_cycle <= list[k].fail_cycle)
+            fail($sformatf("%s was not busy when %s failed", list[i].name(), list[k].name()));
+        end
+      end
 
-      // A read timeout, with the late completion dropped and the tag kept out of use
+      // A read timeout, with the late completion dropped and the tag kept out of
+      // use. One stream is loaded ahead of the failing one and the rest after it.
       apb_write(REG_READ_TIMEOUT, 32'h0000_0020);
-      make_streams(list, 3, 3072, 256);
+      make_streams(list, STREAMS, 12288, 256);
       list[0].inject_chunk = 1;
       list[0].inject = INJECT_WITHHOLD;
-      load_all(list);
+      load(list[1]);
+      load(list[0]);
+      for (int i = 2; i < STREAMS; i++) load(list[i]);
       for (int i = 0; i < 20000 && (list[0].fail_cycle < 0 || now_cycle < list[0].fail_cycle + 100); i++) @(clk_edge);
       if (list[0].fail_cycle < 0) fail("the withheld read was never issued");
       #(skew_ns);
       apb_write(REG_IRQ_STATUS, 32'd1 << IRQ_PROTOCOL);
       release_withheld = 1;
-      wait_streams(32'h7, 20000);
+      wait_streams(STREAM_MASK, 30000);
       check_streams(list);
       expect_irq_bit(IRQ_PROTOCOL, 1);
       clear_irq();
       idle_checks();
+      for (int i = 1; i < STREAMS; i++) begin
+        if (list[i].complete_cycle <= list[0].fail_cycle)
+          fail($sformatf("%s was not busy when %s timed out", list[i].name(), list[0].name()));
+      end
       apb_write(REG_READ_TIMEOUT, 32'h0000_0100);
 
       // A completion for a tag with no read is dropped and flagged, and the
@@ -1199,6 +1372,75 @@ package mse_test_pkg;
       load(t);
       wait_streams(32'd1 << reset_stream, 20000);
       check_streams(list);
+      edges_tag_in_flight();
+      edges_paced_order();
+    endtask
+
+    // Round robin with request credits given one at a time. Streams 1 to 3
+    // take turns, and stream 0 joins while the engine holds no credit, just
+    // after stream 1 is picked, so stream 2 must still come before it.
+    task edges_paced_order();
+      transfer list[$];
+      int joined;
+
+      req_credit_budget = 0;
+      for (int s = 1; s <= 3; s++)
+        list.push_back(new_transfer(s, src_base(s) + 64'h2_0000, dst_base(s) + 64'h2_0000 + s, 8192));
+      foreach (list[i]) load(list[i]);
+      wait_cycles(30);
+      rr_paced = 1;
+      joined = -1;
+      for (int round = 0; round < 40 && (joined < 0 || round < joined + 12); round++) begin
+        longint count;
+        count = reads;
+        req_credit_budget = 1;
+        for (int i = 0; i < 60 && reads == count; i++) @(clk_edge);
+        wait_cycles(24);
+        if (joined < 0 && prior_read_stream == 1 && last_read_stream == 2) begin
+          list.push_back(new_transfer(0, src_base(0) + 64'h2_0000, dst_base(0) + 64'h2_0000 + 5, 8192));
+          load(list[3]);
+          wait_cycles(30);
+          joined = round;
+        end
+      end
+      if (joined < 0) fail("paced order case not reached: streams 1 and 2 never read in turn");
+      rr_paced = 0;
+      req_credit_budget = -1;
+      wait_streams(32'hF, 20000);
+      check_streams(list);
+    endtask
+
+    // Tags 0 to 24 in flight, then a one-line read on tag 25 and, two cycles
+    // later, another read, which must not take tag 25 again. Request credits
+    // are held back until both waiting reads are planned.
+    task edges_tag_in_flight();
+      transfer list[$];
+      transfer first;
+      transfer single;
+      transfer next;
+
+      rtt_cycles = 1200;
+      req_credit_budget = 25 - req_credits;
+      first = new_transfer(0, src_base(0) + 64'h1_0000, dst_base(0) + 64'h1_0000, 25 * 512);
+      single = new_transfer(1, src_base(1) + 64'h1_01C0, dst_base(1) + 64'h1_0007, 64);
+      next = new_transfer(2, src_base(2) + 64'h1_0000, dst_base(2) + 64'h1_0003, 1024);
+      load(first);
+      for (int i = 0; i < 3000 && first.next_read < 25; i++) @(clk_edge);
+      #(skew_ns);
+      load(single);
+      load(next);
+      wait_cycles(20);
+      if (single.first_read_cycle >= 0) fail("a read was issued without a request credit");
+      req_credit_budget = -1;
+      list.push_back(first);
+      list.push_back(single);
+      list.push_back(next);
+      wait_streams(32'h7, 20000);
+      check_streams(list);
+      if (single.first_read_tag != 25 || next.first_read_cycle != single.first_read_cycle + 2)
+        fail($sformatf("tag case not reached: one-line read on tag %0d, next read %0d cycles later",
+                       single.first_read_tag, next.first_read_cycle - single.first_read_cycle));
+      rtt_cycles = 100;
     endtask
 
     // MBIST cut short by rst_n, a full run, and starts refused while MBIST or
@@ -1397,6 +1639,7 @@ package mse_test_pkg;
     endtask
 
     task run(string name);
+      draw_addresses(name);
       start_run();
       case (name)
         "workload": test_workload(490.0, "read_rate_pct", "write_rate_pct", 1);
