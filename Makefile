@@ -234,6 +234,7 @@ versions:
 
 # The top level's stages and the project's test command, where present
 -include flow/mse_top/top.mk
--include tests/ci.mk
+include tests/ci.mk
+include model/model.mk
 
 FORCE:

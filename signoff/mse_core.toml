@@ -59,3 +59,14 @@ hold = { scan_en = 0 }
 ports = ["scan_out"]
 stage = "layout"
 reason = "chains are stitched and clock gates get their test enable in the layout"
+
+# Inputs that the partition does not read
+[[allow]]
+what = "unread_input"
+names = ["ack_data[14]", "ack_data[15]", "ack_data[16]", "ack_data[17]", "ack_data[18]", "ack_data[19]", "ack_data[20]", "ack_data[21]", "ack_data[22]", "ack_data[23]", "ack_data[24]", "ack_data[25]", "ack_data[26]", "ack_data[27]", "ack_data[28]", "ack_data[29]", "ack_data[30]", "ack_data[31]", "ack_data[32]", "ack_data[33]", "ack_data[34]", "ack_data[35]", "ack_data[36]", "ack_data[37]", "ack_data[38]", "ack_data[39]", "ack_data[40]", "ack_data[41]", "ack_data[42]", "ack_data[43]", "ack_data[44]", "ack_data[45]", "ack_data[46]", "ack_data[47]", "ack_data[48]", "ack_data[49]", "ack_data[50]", "ack_data[51]", "ack_data[52]", "ack_data[53]", "ack_data[54]", "ack_data[55]", "ack_data[56]", "ack_data[57]", "ack_data[58]", "ack_data[59]", "ack_data[60]", "ack_data[61]", "ack_data[62]", "ack_data[63]"]
+reason = "bits 63 to 14 of an acknowledgment are reserved and ignored by the interface's definition"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's clock gates take their test enable from scan_en, so test mode has no load inside"

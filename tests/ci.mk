@@ -1,0 +1,42 @@
+# The project's test command: what CI runs on every landing
+
+SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
+SIGNOFF_CORES ?= 8
+
+.PHONY: test test-function
+test: test-function ci-flow ci-eqcheck check-floorplan check-floorplan-fails check-sram-models early
+	@echo "test: all steps passed"
+
+test-function:
+	signoff run signoff/mse_core.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-core
+	signoff run signoff/mse_top.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top
+
+# The macro models: ours must pass, and the kit's (which ORs writes and keeps its array) must fail
+.PHONY: check-sram-models
+check-sram-models:
+	tests/sram/check.sh sram/fakeram_256x128.v
+	! tests/sram/check.sh $(PLATFORM_DIR)/verilog/fakeram_256x128.v
+
+# Sign-off: every level from its sources to GDS, the sign-off command on each, then the project's own checks
+.PHONY: signoff own-checks check-mixed-rails check-mixed-rails-fails
+signoff: mse_core-gds mse_core-views mse_top-gds
+	signoff run signoff/mse_core.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mse_core || true
+	signoff run signoff/mse_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mse_top || true
+	$(MAKE) own-checks
+	@grep -h "^SIGNOFF" $(BUILD)/signoff/mse_core/*.log $(BUILD)/signoff/mse_top/*.log 2>/dev/null || true
+
+own-checks: check-mixed-rails check-mixed-rails-fails check-sram-models
+	tclsh scripts/vt_share.tcl $(BUILD)/mse_core/final.v
+	tclsh scripts/vt_share.tcl $(BUILD)/mse_top/final.v
+
+# Partition-boundary timing with the rails at opposite tolerance limits, and a late partition clock that must fail
+check-mixed-rails: mse_core-views mse_top-final
+	STRIP_CORNER=FF PARTITION_CORNER=SS sta -no_splash -exit scripts/top_mixed_rails.tcl > $(BUILD)/mse_top/mixed_rails_FF_SS.log 2>&1; \
+	  status=$$?; grep "^mixed rails" $(BUILD)/mse_top/mixed_rails_FF_SS.log; exit $$status
+	STRIP_CORNER=SS PARTITION_CORNER=FF sta -no_splash -exit scripts/top_mixed_rails.tcl > $(BUILD)/mse_top/mixed_rails_SS_FF.log 2>&1; \
+	  status=$$?; grep "^mixed rails" $(BUILD)/mse_top/mixed_rails_SS_FF.log; exit $$status
+
+check-mixed-rails-fails: mse_core-views mse_top-final
+	! STRIP_CORNER=TT PARTITION_CORNER=TT EXTRA_SDC=tests/cases/mixed_rails_late_partition.sdc \
+	  sta -no_splash -exit scripts/top_mixed_rails.tcl > $(BUILD)/mse_top/mixed_rails_fault.log 2>&1
+	grep -q "^mixed rails: FAIL" $(BUILD)/mse_top/mixed_rails_fault.log
