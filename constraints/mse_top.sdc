@@ -20,10 +20,14 @@ set_clock_uncertainty -setup 300 [get_clocks pclk]
 set_clock_uncertainty -hold 10 [get_clocks pclk]
 
 # Clock crossings
-# clk and pclk are asynchronous. Every crossing is a handshake in the strip that holds its data while the request
-# is synchronized, so each path is bounded to one core cycle and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# clk and pclk are asynchronous. Every crossing between their registers is a handshake in the strip that holds
+# its data while the request is synchronized, so each path is bounded to one core cycle and has no hold check.
+# The bound names registers, not clocks, because scan_en is no crossing: it is timed on clk and reaches the
+# pclk flops too, which in shift run with clk at the same 100 MHz, in phase.
+set clk_registers [all_registers -clock clk]
+set pclk_registers [all_registers -clock pclk]
+set_max_delay 1000 -ignore_clock_latency -from $clk_registers -to $pclk_registers
+set_max_delay 1000 -ignore_clock_latency -from $pclk_registers -to $clk_registers
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
@@ -102,11 +106,24 @@ set_input_delay {*}$apb_edge -min 0 $apb_inputs
 set_output_delay {*}$apb_edge -max 4000 $apb_outputs
 set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
-# Test
-set_input_delay {*}$core_edge -max $test [get_ports {test_mode scan_en scan_in[*]}]
-set_input_delay {*}$core_edge -min 0 [get_ports {test_mode scan_en scan_in[*]}]
-set_output_delay {*}$core_edge -max $test [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+# Test. The strip's pclk chain is timed on pclk, every other chain and the controls on clk.
+set pclk_chain 2
+set clk_scan_inputs [get_ports {test_mode scan_en}]
+set clk_scan_outputs {}
+for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
+  if {$chain != $pclk_chain} {
+    lappend clk_scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend clk_scan_outputs [get_ports "scan_out\[$chain\]"]
+  }
+}
+set_input_delay {*}$core_edge -max $test $clk_scan_inputs
+set_input_delay {*}$core_edge -min 0 $clk_scan_inputs
+set_output_delay {*}$core_edge -max $test $clk_scan_outputs
+set_output_delay {*}$core_edge -min 0 $clk_scan_outputs
+set_input_delay {*}$apb_edge -max $test [get_ports "scan_in\[$pclk_chain\]"]
+set_input_delay {*}$apb_edge -min 0 [get_ports "scan_in\[$pclk_chain\]"]
+set_output_delay {*}$apb_edge -max $test [get_ports "scan_out\[$pclk_chain\]"]
+set_output_delay {*}$apb_edge -min 0 [get_ports "scan_out\[$pclk_chain\]"]
 
 # Writes
 set write_outputs [get_ports {wr_valid wr_beat wr_seq[*] wr_addr[*] wr_func[*] wr_first wr_last wr_retry wr_data[*] wr_be[*] wr_parity[*] wr_crc_valid wr_crc_pos[*] wr_crc[*] wr_up}]

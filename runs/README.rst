@@ -82,3 +82,95 @@ real capacity, DRC the router's markers, and area the standard cells and macros 
      - 0 judged
      - 21,218
      - signoff_layout.rst
+
+Top level
+---------
+
+Runs of the top's flow (``mse_top``), on the partition's views from its routed database. The columns are
+as above, and area is that of the strip's standard cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 10 8 10 10 8 12 10
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - top-fence
+     - global placement (GPL-0303)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not placed
+     - top_fence.rst
+   * - top-hold-1
+     - detailed route
+     - +60.0
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 1,360
+     - top_hold.rst
+   * - top-hold-2
+     - detailed route
+     - +55.2
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 1,183
+     - top_hold.rst
+   * - top-eco
+     - ECO, final files, GDS
+     - +174.0
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 1,184
+     - top_eco.rst
+   * - top-drop
+     - final files, drop estimated with M9 straps of 3.9 um
+     - +174.0
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 1,184
+     - top_drop.rst
+   * - top-signoff-1
+     - sign-off of layout and timing on top-drop
+     - -1,517.7
+     - -800,700
+     - +4.6
+     - 0
+     - 0
+     - 1,180
+     - top_signoff.rst
+   * - top-signoff-2
+     - sign-off of layout and timing, crossings bound by register
+     - +240.1
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 1,172
+     - top_signoff.rst
+   * - top-decks
+     - sign-off DRC and LVS on top-signoff-2's GDS
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 4,535 (M4.W.3, partition vias)
+     - 1,172
+     - top_signoff.rst

@@ -1,0 +1,37 @@
+# Strip clock trees, balanced to the partition's insertion delay, then timing repair against them
+
+source flow/common.tcl
+source flow/$block/views.tcl
+load_top_stage 3_place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The trunks run on M5, whose resistance is about a third of the platform's estimate for clock wires
+set_wire_rc -clock -layer M5
+
+# One tree on clk, whose sinks include the partition's clock pin behind the power controller's gate. The
+# tree builder counts the partition's insertion delay from its timing model, so the boundary flops are
+# clocked with the partition's own edge flops. pclk gets a tree of its own.
+clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -max_skew $clock_skew -max_sink_slew $clock_slew
+
+# Port budgets against the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc constraints/$block.sdc
+set_propagated_clock [all_clocks]
+
+# Setup is repaired only where it misses, as on the global routes
+estimate_parasitics -placement
+if {[worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_clock_skew > $build/reports/$stage.skew.txt
+report_clock_skew -hold >> $build/reports/$stage.skew.txt
+report_clock_latency -include_internal_latency >> $build/reports/$stage.skew.txt
+report_stage_timing
+save_stage

@@ -1,0 +1,78 @@
+# Top-level settings, by stage
+
+# The partition is read from its own views (views.tcl); the kit gives no other macro at this level
+set macro_masters {}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+set partition mse_core
+set partition_instance u_core
+
+# Die and strip. The outline numbers are taken from the partition's settings in floorplan.tcl, so
+# that the two levels share one derivation.
+set strip_rows_from 1.08
+set site asap7sc7p5t
+
+# Ports on the south edge in the order of the RTL's port list, least significant bit to the west
+set port_source rtl/mse_top.sv
+set pin_layer M5
+set pin_margin 2.0
+
+# Strip grid on VDD and VSS
+set power_net VDD
+set ground_net VSS
+set partition_power_net VDDM
+set m5_pitch 2.16
+set m6_pitch 4.32
+set m8_width 1.6
+set m8_pitch 5.4
+set m8_offset 2.0
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Top straps on M9 over both levels, power and VSS interleaved. Both grids use the same pitch and
+# offset, so that the VSS straps of the strip and of the partition line up across the channel.
+set m9_width 3.9
+set m9_pitch 10.0
+set m9_offset 3.0
+set grid_pin_layer M9
+
+# Bumps: a 50 um array, the first row over the strip
+set bump_pitch 50.0
+set bump_first_row 8.0
+set bump_pad 16.0
+set bump_point_step 2.0
+
+# Scan: two chains on clk and one on pclk, in scan_in[0] to scan_in[2]
+set scan_chains {clk clk pclk}
+set scan_swaps {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Placement
+set place_density 0.45
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Clock tree and repair
+set clock_root BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew 30
+set clock_slew 60
+set setup_margin 0
+set hold_margin 5
+# The kit's weak sizes stay barred, except its delay cells for hold: each input flop of a port needs
+# about 40 ps at the fast corner against the tree's mean, which one of these gives in place of three buffers.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Routing
+set route_adjustment 0.25
+set route_bottom M2
+set route_top M7
+
+# ECO on the routed database: endpoints under this hold slack (ps) on extracted wires get a delay cell
+set eco_hold_margin 3
+
+# Fill: every row is filled, decaps first, in both thresholds that the rows hold
+set fill_cells {}
+foreach flavor {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
