@@ -82,6 +82,15 @@ real capacity, DRC the router's markers, and area the standard cells and macros 
      - 0 judged
      - 21,218
      - signoff_layout.rst
+   * - macro-via
+     - final files, GDS, views, vias of 72 nm M4 on the macros' rails
+     - +115.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 21,354
+     - fix_macro_via.rst
 
 Top level
 ---------
@@ -174,3 +183,12 @@ as above, and area is that of the strip's standard cells.
      - 4,535 (M4.W.3, partition vias)
      - 1,172
      - top_signoff.rst
+   * - top-boundary
+     - final files, GDS, boundary hold repair with the rails apart
+     - +219.5
+     - 0
+     - +4.6
+     - unchanged
+     - 0
+     - 1,258
+     - boundary_hold.rst

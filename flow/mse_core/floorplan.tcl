@@ -163,4 +163,53 @@ define_pdn_grid -name macro_grid -voltage_domains CORE -macro -cells $macro_mast
 add_pdn_connect -grid macro_grid -layers {M4 M5}
 pdngen
 
+# The macros' M4 rails are 96 nm tall, and pdngen draws the M4 of every via on them at the rail's full
+# height, which rule M4.W.3 bars (an even multiple of the 24 nm minimum width). Each such via is replaced
+# by one with a single row of cuts in 72 nm of M4, centred on the rail.
+set m4_height [expr {round(0.072 * $dbu)}]
+set even_width [expr {round(0.048 * $dbu)}]
+set legal_vias {}
+foreach via [$db_block getVias] {
+  set m4_box ""
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M4"} {
+      set m4_box $box
+    }
+  }
+  if {$m4_box eq ""} continue
+  set via_height [expr {[$m4_box yMax] - [$m4_box yMin]}]
+  if {$via_height <= $m4_height || $via_height % $even_width != 0} continue
+
+  set legal [odb::dbVia_create $db_block "macro_rail_via45_[dict size $legal_vias]"]
+  if {[$via hasParams]} {
+    set params [$via getViaParams]
+    $params setNumCutRows 1
+    $params setYBottomEnclosure [expr {($m4_height - [$params getYCutSize]) / 2}]
+    $legal setViaGenerateRule [$via getViaGenerateRule]
+    $legal setViaParams $params
+  } else {
+    foreach box [$via getBoxes] {
+      set low [$box yMin]
+      set high [$box yMax]
+      if {$box eq $m4_box} {
+        set middle [expr {($low + $high) / 2}]
+        set low [expr {$middle - $m4_height / 2}]
+        set high [expr {$middle + $m4_height / 2}]
+      }
+      odb::dbBox_create $legal [$box getTechLayer] [$box xMin] $low [$box xMax] $high
+    }
+  }
+  dict set legal_vias $via $legal
+}
+foreach net [list $power_net $ground_net] {
+  foreach swire [[$db_block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || ![dict exists $legal_vias [$box getBlockVia]]} continue
+      lassign [$box getViaXY] x y
+      odb::dbSBox_create $swire [dict get $legal_vias [$box getBlockVia]] $x $y [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+    }
+  }
+}
+
 save_stage

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 source flow/$block/views.tcl
-load_top_stage 6_eco
+load_top_stage 7_boundary
 set ::clock_tree_built 1
 read_sdc constraints/$block.sdc
 set_propagated_clock [all_clocks]

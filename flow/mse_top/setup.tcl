@@ -69,6 +69,12 @@ set route_top M7
 # ECO on the routed database: endpoints under this hold slack (ps) on extracted wires get a delay cell
 set eco_hold_margin 3
 
+# Partition boundary with the rails apart (boundary.tcl). Unrepaired, the worst hold slack is -7.5 ps into
+# the partition with the strip fast and -64.4 ps out of it with the strip slow. A margin of 15 ps adds about
+# 20 ps and 80 ps to those paths, and leaves room for a respin of the partition's views.
+set boundary_hold_margin 15
+set boundary_rounds 4
+
 # Fill: every row is filled, decaps first, in both thresholds that the rows hold
 set fill_cells {}
 foreach flavor {L SL} {

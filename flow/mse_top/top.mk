@@ -31,8 +31,11 @@ $(TOP_BUILD)/5_route.hash: $(TOP_BUILD)/4_cts.odb FORCE
 $(TOP_BUILD)/6_eco.hash: $(TOP_BUILD)/5_route.odb FORCE
 	$(call stamp,$(TOP_BUILD)/5_route.odb $(PARTITION_VIEW_FILES) $(SETUP_TOP) flow/mse_top/eco.tcl,)
 
-$(TOP_BUILD)/final.hash: $(TOP_BUILD)/6_eco.odb FORCE
-	$(call stamp,$(TOP_BUILD)/6_eco.odb $(SETUP_TOP) flow/mse_top/final.tcl,)
+$(TOP_BUILD)/7_boundary.hash: $(TOP_BUILD)/6_eco.odb FORCE
+	$(call stamp,$(TOP_BUILD)/6_eco.odb $(PARTITION_VIEW_FILES) $(SETUP_TOP) flow/mse_top/boundary.tcl,)
+
+$(TOP_BUILD)/final.hash: $(TOP_BUILD)/7_boundary.odb FORCE
+	$(call stamp,$(TOP_BUILD)/7_boundary.odb $(SETUP_TOP) flow/mse_top/final.tcl,)
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.hash
 	$(call layout,mse_top,1_floorplan,flow/mse_top/floorplan.tcl,$(TOP_ENV))
@@ -51,6 +54,9 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.hash
 
 $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/6_eco.hash
 	$(call layout,mse_top,6_eco,flow/mse_top/eco.tcl,$(TOP_ENV))
+
+$(TOP_BUILD)/7_boundary.odb: $(TOP_BUILD)/7_boundary.hash
+	$(call layout,mse_top,7_boundary,flow/mse_top/boundary.tcl,$(TOP_ENV))
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.hash
 	$(call layout,mse_top,final,flow/mse_top/final.tcl,$(TOP_ENV))
@@ -106,13 +112,14 @@ check-top-fails: $(TOP_BUILD)/3_place.odb tests/cases/top_floorplan_faults.tcl
 	done
 	@echo "check-top-fails: every planted fault was reported"
 
-.PHONY: mse_top-floorplan mse_top-scan mse_top-place mse_top-cts mse_top-route mse_top-eco mse_top-final mse_top-gds mse_top-image
+.PHONY: mse_top-floorplan mse_top-scan mse_top-place mse_top-cts mse_top-route mse_top-eco mse_top-boundary mse_top-final mse_top-gds mse_top-image
 mse_top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 mse_top-scan: $(TOP_BUILD)/2_scan.odb
 mse_top-place: $(TOP_BUILD)/3_place.odb
 mse_top-cts: $(TOP_BUILD)/4_cts.odb
 mse_top-route: $(TOP_BUILD)/5_route.odb
 mse_top-eco: $(TOP_BUILD)/6_eco.odb
+mse_top-boundary: $(TOP_BUILD)/7_boundary.odb
 mse_top-final: $(TOP_BUILD)/final.def
 mse_top-gds: $(TOP_BUILD)/final.gds
 mse_top-image: doc/images/mse_top.png
