@@ -8,7 +8,7 @@ RAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLD
 
 # $(call synth,LEVEL) TOP FILE_LIST SDC OUT_DIR. The top takes the partition as a black box and keeps each
 # clamp whole, so that no logic is merged across a clamp.
-SYNTH_SETTINGS_mse_top := BLACKBOXES=mse_core KEEP_MODULES=mse_clamp
+SYNTH_SETTINGS_mse_top := BLACKBOXES=mse_core KEEP_MODULES="mse_clamp mse_reset_sync"
 synth = env LIB_DIR=$(PLATFORM_DIR)/lib/NLDM RAM_LIBS="$(RAM_LIBS)" THREADS=$(THREADS) $(SYNTH_SETTINGS_$(1)) \
 	$(PIN) gatesyn tools/synth.tcl
 
