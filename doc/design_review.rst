@@ -143,9 +143,14 @@ the cases below.
    * - 6
      - The strip and the partition run on separate rails. With ``VDD`` at one
        tolerance limit and ``VDDM`` at the other, a path between them can
-       fail hold, and the per-level timing runs both at one voltage.
-     - open
-     - Needs flat timing across the boundary with the rails at opposite
-       tolerance limits, planned as a project timing script. It has not yet
-       been run.
-     - flat timing script, not yet run
+       fail hold, and the per-level timing runs both at one voltage. Timed
+       so, the routed top missed hold by 7.5 ps into the partition (strip
+       fast, partition slow) and by 64.4 ps out of it (strip slow, partition
+       fast).
+     - fixed
+     - A layout stage times the routed top with the strip and the partition
+       at opposite corners and pads the partition's pins with delay cells
+       until every boundary path has 15 ps of hold there. The constraints
+       are unchanged.
+     - the mixed-rail timing check of the top (both pairings), which also
+       fails on a planted hold fault

@@ -252,7 +252,10 @@ in the reorder window is tag x 8 + line index. The chunker takes the lowest
 free tag that is not quarantined. A read of n lines holds the issue slot for
 2n cycles, so full chunks leave one every 16 cycles, which is the port's rate.
 Streams are served round-robin, so the chunks of different streams interleave
-on both ports.
+on both ports. The pick takes three stages and skips the streams already in
+them, so when a stream becomes ready it can take its turn ahead of one that
+was waiting. Between two reads of a waiting stream, every other stream issues
+at most twice.
 
 For example, a stream with source address 0x1_0070 and length 1,500 bytes is
 read in four chunks.
@@ -1132,18 +1135,18 @@ Floorplan
 
 The die is a 3:2 rectangle with its long edge south, sized for 48% utilization,
 where utilization counts the standard cells of both levels and the macros over
-the core area. The figures in this section come from the 8-stream trial of the
-flow and will be redone at 5 streams. Synthesis gave 8,286 um² of cells in
-``mse_core``, 913 um² in ``mse_top`` and 11,938 um² of macros (eight 256x128
+the core area. Synthesis at five streams gives 7,259 um² of cells in
+``mse_core``, 872 um² in ``mse_top`` and 11,938 um² of macros (eight 256x128
 macros of 16.72 x 84 um and one 256x64 of 16.72 x 42 um). The core area is
 then
 
-    (8,286 + 913 + 11,938) / 0.48 = 44,035 um²,
+    (7,259 + 872 + 11,938) / 0.48 = 41,810 um²,
 
-and a 3:2 rectangle of that area is sqrt(44,035 / 1.5) = 171.3 um tall and
-257.0 um wide.
+and a 3:2 rectangle of that area is sqrt(1.5 x 41,810) = 250.4 um wide and
+167.0 um tall. The partition's outline is taken from that die on its row and
+site grid, and the die is then laid around the partition, so both levels agree.
 
-.. list-table:: Floorplan of the 8-stream trial
+.. list-table:: Floorplan at five streams
    :header-rows: 1
    :widths: 30 25 45
 
@@ -1151,29 +1154,29 @@ and a 3:2 rectangle of that area is sqrt(44,035 / 1.5) = 171.3 um tall and
      - Size
      - Position and derivation
    * - Die
-     - 257.0 x 171.3 um
-     - 44,035 um² at 3:2
+     - 250.4 x 166.7 um
+     - the partition plus 2 um at the west, east and north edges and 20 um at the south
    * - Strip and channel
-     - 257.0 x 20 um
-     - south edge, rows from 1.08 um above it, under the M5 pins
+     - 250.4 x 20 um
+     - south edge, a 15 um strip with rows from 1.08 um above the edge, under the M5 pins, and a 5 um channel
    * - Partition (``mse_core``)
-     - 253.0 x 149.3 um
-     - at (2, 20), 2 um left at the west, east and north edges
+     - 246.4 x 144.7 um
+     - at (2, 20)
    * - Macro row
      - 84 um tall
      - north edge of the partition, the macros' height
    * - Below the macro row
-     - 65.3 um tall
-     - 149.3 - 84, logic and the buses from the macro pins
+     - 60.7 um tall
+     - 144.7 - 84, logic and the buses from the macro pins
 
 After placement the partition's cells and macros filled 58% of its core area.
 The strip's 913 um² of cells leave room for the port nets to reach their flops
 and for the strip's own grid.
 
 The macro pins are all on one side (on M4), so the macros stand in facing
-pairs. Each pair is a mirrored macro, a 19.44 um channel and an upright macro,
+pairs. Each pair is a mirrored macro, a 19.01 um channel and an upright macro,
 and neighbouring pairs abut back to back. The nine macros and five channels
-take 9 x 16.72 + 5 x 19.44 = 247.7 um of the partition's 253.0 um, on a
+take 9 x 16.72 + 5 x 19.01 = 245.5 um of the partition's 246.4 um, on a
 0.432 um grid with the macros' bottom edges on the M4 track pitch. From west to east come the four reorder macros, the four retry data
 macros and the metadata macro, which faces a channel at the east edge. The
 logic band holds the read side at the west, the realigner in the middle and the

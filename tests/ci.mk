@@ -4,7 +4,7 @@ SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 8
 
 .PHONY: test test-function
-test: test-function ci-flow ci-eqcheck check-floorplan check-floorplan-fails check-sram-models early
+test: test-function ci-flow ci-flow-fails ci-eqcheck check-floorplan check-floorplan-fails check-sram-models early
 	@echo "test: all steps passed"
 
 test-function:
@@ -26,8 +26,8 @@ signoff: mse_core-gds mse_core-views mse_top-gds
 	@grep -h "^SIGNOFF" $(BUILD)/signoff/mse_core/*.log $(BUILD)/signoff/mse_top/*.log 2>/dev/null || true
 
 own-checks: check-mixed-rails check-mixed-rails-fails check-sram-models
-	tclsh scripts/vt_share.tcl $(BUILD)/mse_core/final.v
-	tclsh scripts/vt_share.tcl $(BUILD)/mse_top/final.v
+	tclsh scripts/vt_share.tcl $(BUILD)/mse_core/final.def
+	tclsh scripts/vt_share.tcl $(BUILD)/mse_top/final.def
 
 # Partition-boundary timing with the rails at opposite tolerance limits, and a late partition clock that must fail
 check-mixed-rails: mse_core-views mse_top-final
@@ -40,3 +40,14 @@ check-mixed-rails-fails: mse_core-views mse_top-final
 	! STRIP_CORNER=TT PARTITION_CORNER=TT EXTRA_SDC=tests/cases/mixed_rails_late_partition.sdc \
 	  sta -no_splash -exit scripts/top_mixed_rails.tcl > $(BUILD)/mse_top/mixed_rails_fault.log 2>&1
 	grep -q "^mixed rails: FAIL" $(BUILD)/mse_top/mixed_rails_fault.log
+
+# The flow check must catch a constraint that matches nothing: synthesize with one planted
+.PHONY: ci-flow-fails
+ci-flow-fails: $(BUILD)/mse_core/files.f
+	@mkdir -p $(BUILD)/ci-flow-fails
+	cat constraints/mse_core.sdc tests/cases/unmatched_constraint.sdc > $(BUILD)/ci-flow-fails/planted.sdc
+	$(call synth,mse_core) mse_core $(BUILD)/mse_core/files.f $(BUILD)/ci-flow-fails/planted.sdc $(BUILD)/ci-flow-fails \
+	  > $(BUILD)/ci-flow-fails/synth.log 2>&1
+	@if grep -q -E '$(SYNTH_FAULTS)' $(BUILD)/ci-flow-fails/synth.log; then \
+	  echo "ci-flow-fails: the planted constraint was reported"; \
+	else echo "ci-flow-fails: the planted constraint went unreported"; exit 1; fi

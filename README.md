@@ -12,7 +12,40 @@ strip on `VDD` with the APB registers, synchronizers, power controller, clamps a
 
 ## Status
 
-FIGURES
+The engine is **not signed off**. Both levels are laid out to GDS, and the sign-off command has been run on
+them group by group, not yet as one whole run per level, so no level has a SIGNOFF PASS. What is still open
+stands in `signoff/pending`. The reading of the round-trip requirement is derived in the specification's
+section *Read round trip*. In short, we read the 512 ns read round trip as the time a read holds its
+window lines; the engine's own stages take 10 to 11 cycles of it, so the
+switch may take up to 502 cycles port to port at full rate.
+
+Targets against results. The figures come from the sign-off runs recorded in `runs/` (named in the last
+column) and from the bench's workload run at the same commit.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +122 ps (`mse_core`), +240 ps (`mse_top`) | `signoff_layout.rst`, `boundary_hold.rst` |
+| Hold at FF | at least 0 | +7.5 ps (`mse_core`), +3.3 ps (`mse_top`) | same |
+| Hold with the rails at opposite limits | at least 0 | +15.1 ps into, +16.8 ps out of the partition | `boundary_hold.rst` |
+| Read rate (completion bytes) | at least 99% | 99.64% | bench `+test=workload` |
+| Write rate (write bytes, retransmits included) | at least 99% | 99.76% | bench `+test=workload` |
+| Rate at a 511 ns port-to-port round trip | reported only | 96.9% read, 96.8% write | bench `+test=rate511` |
+| NAK to first retransmitted beat | at most 8 cycles | 8 cycles | bench `+test=workload` |
+| Base advance over retired lines | up to 4 in one cycle | held by an assertion in every run | bench |
+| Cells (synthesis, both levels) | about 50,000 | 44,316 + 6,099 = 50,415 at 5 streams | `mse_core` and `mse_top` synthesis |
+| SLVT share | at most 28% of cells | 0.8% (`mse_core`), 0.1% (`mse_top`), final layouts | `scripts/vt_share.tcl` |
+| Die and utilization | 3:2 at 48% | 250.4 x 166.7 um, 48.1% | `check-top` |
+| Signal layers | M1 to M7, a third of M7 kept for fabric buses | no net above M7, bands of 8 um in every 24 um free | sign-off routing, floorplan checks |
+| Static drop, `mse_core` (`VDDM`) | 0.6% | 0.33% at 61.8 mW (SS) | `signoff_layout.rst` |
+| Static drop, `mse_top` | 1.8% per rail | `VDD` 0.35%, `VSS` 0.22%; `VDDM` not yet judged with the partition's power | `top_signoff.rst`, `top_drop.rst` |
+| DRC and LVS | no class beyond a stock block's | pass at both levels (sampled windows) | `fix_macro_via.rst` |
+| Coverage | 90% of lines and branches | 100% / 99.8% (`mse_core`), 99.1% / 98.7% (`mse_top`) | `make test` |
+| Mutants | 85% of 30, 70% of 20 in control | 26/30 and 20/20 (`mse_core`), 29/30 and 20/20 (`mse_top`) | `make test` |
+
+Estimates: power, drop and every path through an SRAM rest on the kit's typical-only fakeram views.
+
+The static-drop requirement is 3% per rail at 1.25 times the workload, which is 2.4% at the workload's own
+power; the specification shares it out as 0.6% to the partition and 1.8% to the top.
 
 ## Documents
 
