@@ -37,7 +37,7 @@ column) and from the bench's workload run at the same commit.
 | Die and utilization | 3:2 at 48% | 250.4 x 166.7 um, 48.1% | `check-top` |
 | Signal layers | M1 to M7, a third of M7 kept for fabric buses | no net above M7, bands of 8 um in every 24 um free | sign-off routing, floorplan checks |
 | Static drop, `mse_core` (`VDDM`) | 0.6% | 0.33% at 61.8 mW (SS) | `signoff_layout.rst` |
-| Static drop, `mse_top` | 1.8% per rail | `VDD` 0.35%, `VSS` 0.22%; `VDDM` not yet judged with the partition's power | `top_signoff.rst`, `top_drop.rst` |
+| Static drop, `mse_top` | 1.8% per rail | `VDD` 0.33%, `VDDM` 0.59%, `VSS` 0.66%, with the partition at 61.8 mW | sign-off power and drop of the top on the final layout |
 | DRC and LVS | no class beyond a stock block's | pass at both levels (sampled windows) | `fix_macro_via.rst` |
 | Coverage | 90% of lines and branches | 100% / 99.8% (`mse_core`), 99.1% / 98.7% (`mse_top`) | `make test` |
 | Mutants | 85% of 30, 70% of 20 in control | 26/30 and 20/20 (`mse_core`), 29/30 and 20/20 (`mse_top`) | `make test` |
