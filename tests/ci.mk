@@ -19,11 +19,14 @@ check-sram-models:
 
 # Sign-off: every level from its sources to GDS, the sign-off command on each, then the project's own checks
 .PHONY: signoff own-checks check-mixed-rails check-mixed-rails-fails
-signoff: mse_core-gds mse_core-views mse_top-gds
-	signoff run signoff/mse_core.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mse_core || true
-	signoff run signoff/mse_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mse_top || true
-	$(MAKE) own-checks
-	@grep -h "^SIGNOFF" $(BUILD)/signoff/mse_core/*.log $(BUILD)/signoff/mse_top/*.log 2>/dev/null || true
+signoff: signoff-core signoff-top own-checks
+
+.PHONY: signoff-core signoff-top
+signoff-core: mse_core-gds mse_core-views
+	signoff run signoff/mse_core.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mse_core
+
+signoff-top: signoff-core mse_top-gds
+	signoff run signoff/mse_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mse_top
 
 own-checks: check-mixed-rails check-mixed-rails-fails check-sram-models
 	tclsh scripts/vt_share.tcl $(BUILD)/mse_core/final.def

@@ -37,7 +37,7 @@ column) and from the bench's workload run at the same commit.
 | Die and utilization | 3:2 at 48% | 250.4 x 166.7 um, 48.1% | `check-top` |
 | Signal layers | M1 to M7, a third of M7 kept for fabric buses | no net above M7, bands of 8 um in every 24 um free | sign-off routing, floorplan checks |
 | Static drop, `mse_core` (`VDDM`) | 0.6% | 0.33% at 61.8 mW (SS) | `signoff_layout.rst` |
-| Static drop, `mse_top` | 1.8% per rail | `VDD` 0.33%, `VDDM` 0.59%, `VSS` 0.66%, with the partition at 61.8 mW | sign-off power and drop of the top on the final layout |
+| Static drop, `mse_top` | 1.8% per rail | `VDD` 0.33%, `VDDM` 0.59%, `VSS` 0.66%, with the partition at 61.8 mW | `top_ir.rst` |
 | DRC and LVS | no class beyond a stock block's | pass at both levels (sampled windows) | `fix_macro_via.rst` |
 | Coverage | 90% of lines and branches | 100% / 99.8% (`mse_core`), 99.1% / 98.7% (`mse_top`) | `make test` |
 | Mutants | 85% of 30, 70% of 20 in control | 26/30 and 20/20 (`mse_core`), 29/30 and 20/20 (`mse_top`) | `make test` |
@@ -76,5 +76,5 @@ The sign-off command `signoff` must be installed, together with the design tools
 `tools/README.rst`. `make test` is the test command that CI runs: the bench, coverage and mutants through
 the sign-off command at both levels, synthesis and the partition's flow through global placement,
 equivalence of that netlist with the RTL, the early constraint checks of both levels and the floorplan
-check. `make signoff` rebuilds every level from a clean checkout to GDS and runs the sign-off command and
-the project's own checks. `make model` runs the protocol models (Debian package `rumur`), outside CI.
+check. `make -k signoff` rebuilds every level from a clean checkout to GDS and runs the sign-off command
+and the project's own checks; it runs outside CI and has not yet been run end to end. `make model` runs the protocol models (Debian package `rumur`), outside CI.
