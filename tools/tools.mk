@@ -26,3 +26,6 @@ LAYOUT_FAULTS := STA-0(349|363|366|471)|Warning: There (is|are) [0-9]+ |DPL-(003
 # $(call equivalence,LEVEL,NETLIST,WORK_DIR): the netlist against the level's RTL (tools/eqcheck.tcl)
 EQCHECK_LIBS = $(foreach flavor,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib*)))
 equivalence = THREADS=$(THREADS) PIN="$(PIN)" BOXES="$(RAM_LIBS)" tclsh tools/eqcheck.tcl $(1) $(2) $(3) $(BUILD)/$(1)/stages $(BUILD)/$(1)/files.f $(EQCHECK_LIBS)
+
+# A Verilog bench compiled and run in four states: SIMULATOR FILES --top TOP
+SIMULATOR := poppy sim
