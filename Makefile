@@ -201,8 +201,8 @@ define find_faults
 	@if grep -H -E '$(2)' $(1); then echo "CI: the lines above are faults"; exit 1; fi
 endef
 
-.PHONY: ci ci-flow ci-eqcheck check-floorplan check-floorplan-fails
-ci: ci-flow ci-eqcheck check-floorplan check-floorplan-fails early
+.PHONY: ci ci-flow ci-equivalence check-floorplan check-floorplan-fails
+ci: ci-flow ci-equivalence check-floorplan check-floorplan-fails early
 
 ci-flow: $(BUILD)/mse_core/3_place.odb
 	$(call find_faults,$(CI_SYNTH_LOGS),$(SYNTH_FAULTS))
@@ -210,7 +210,7 @@ ci-flow: $(BUILD)/mse_core/3_place.odb
 	@echo "ci-flow: no faults in synthesis, floorplan, scan or placement"
 
 # Equivalence of the placed netlist (scan stitched, repaired) with the RTL, in functional mode
-ci-eqcheck: $(BUILD)/mse_core/3_place.odb
+ci-equivalence: $(BUILD)/mse_core/3_place.odb
 	$(call layout,mse_core,netlist,flow/netlist.tcl,SOURCE_STAGE=3_place NETLIST=$(BUILD)/mse_core/3_place.v)
 	$(call equivalence,mse_core,$(BUILD)/mse_core/3_place.v,$(BUILD)/mse_core/equivalence)
 

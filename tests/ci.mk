@@ -4,7 +4,7 @@ SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 8
 
 .PHONY: test test-function
-test: test-function ci-flow ci-flow-fails ci-eqcheck check-floorplan check-floorplan-fails check-sram-models early
+test: test-function ci-flow ci-flow-fails ci-equivalence check-floorplan check-floorplan-fails check-sram-models early
 	@echo "test: all steps passed"
 
 test-function:
@@ -14,8 +14,8 @@ test-function:
 # The macro models: ours must pass, and the kit's (which ORs writes and keeps its array) must fail
 .PHONY: check-sram-models
 check-sram-models:
-	tests/sram/check.sh sram/fakeram_256x128.v
-	! tests/sram/check.sh $(PLATFORM_DIR)/verilog/fakeram_256x128.v
+	SIMULATOR="$(SIMULATOR)" tests/sram/check.sh sram/fakeram_256x128.v
+	! SIMULATOR="$(SIMULATOR)" tests/sram/check.sh $(PLATFORM_DIR)/verilog/fakeram_256x128.v
 
 # Sign-off: every level from its sources to GDS, the sign-off command on each, then the project's own checks
 .PHONY: signoff own-checks check-mixed-rails check-mixed-rails-fails
