@@ -20,7 +20,7 @@ while {[gets $file line] >= 0} {
     } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master]} {
       lappend masters $master
     }
-  } elseif {[regexp {^\s*([A-Za-z][A-Za-z0-9_]*)\s+\S+\s*\($} $line -> master]} {
+  } elseif {[regexp {^\s*([A-Za-z][A-Za-z0-9_]*)\s+\S+\s*\(} $line -> master]} {
     lappend masters $master
   }
 }
@@ -46,6 +46,10 @@ foreach master $masters {
 set share [expr {$count(total) ? 100.0 * $count(SL) / $count(total) : 0.0}]
 puts [format "cells %d (LVT %d, RVT %d, SLVT %d), macros %d" $count(total) $count(L) $count(R) $count(SL) $count(macro)]
 puts [format "slvt_share_pct %.1f (limit %s)" $share $limit]
+if {$count(total) == 0} {
+  puts "FAIL: no standard cells found in $path"
+  exit 1
+}
 if {$share > $limit} {
   puts "FAIL: SLVT share over the limit"
   exit 1

@@ -179,6 +179,23 @@ module mse_tb;
     if (checks_on && presetn && $isunknown({irq, apb_pready})) fail("APB output unknown");
   end
 
+  // The multicycle from scan_en outside shift mode rests on scan_en staying low
+  // whenever test_mode is low, so every run checks that from time zero
+  always @(posedge clk) begin
+    if (test_mode !== 1'b1 && scan_en !== 1'b0) fail("scan_en high while test_mode is low");
+  end
+
+  // Planted fault for that check: +plant_scan_en=N raises scan_en for one cycle
+  initial begin : plant
+    longint plant_cycle;
+    if ($value$plusargs("plant_scan_en=%d", plant_cycle)) begin
+      wait (cycle == plant_cycle);
+      scan_en <= 1'b1;
+      @(posedge clk);
+      scan_en <= 1'b0;
+    end
+  end
+
   function automatic void link_fell();
     link_fall_cycle = cycle;
     link_falls++;

@@ -4,7 +4,7 @@ SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 8
 
 .PHONY: test test-function
-test: test-function ci-flow ci-flow-fails ci-equivalence check-floorplan check-floorplan-fails check-sram-models early
+test: test-function ci-flow ci-flow-fails ci-equivalence check-floorplan check-floorplan-fails check-sram-models check-scan-en-fails check-vt-share-fails early
 	@echo "test: all steps passed"
 
 test-function:
@@ -54,3 +54,24 @@ ci-flow-fails: $(BUILD)/mse_core/files.f
 	@if grep -q -E '$(SYNTH_FAULTS)' $(BUILD)/ci-flow-fails/synth.log; then \
 	  echo "ci-flow-fails: the planted constraint was reported"; \
 	else echo "ci-flow-fails: the planted constraint went unreported"; exit 1; fi
+
+# The bench's scan_en check must catch scan_en raised while test_mode is low
+BENCH_FILES = $(call design_files,designs/mse_top.json) sram/fakeram_256x128.v sram/fakeram_256x64.v \
+	tb/cells/ICGx1_ASAP7_75t_L.v $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/mse_top.json)
+
+.PHONY: check-scan-en-fails
+check-scan-en-fails:
+	@mkdir -p $(BUILD)/bench
+	@printf '%s\n' $(BENCH_FILES) > $(BUILD)/bench/files.f
+	! $(PIN) $(SIMULATOR) -f $(BUILD)/bench/files.f --top mse_tb +test=apb +plant_scan_en=300 > $(BUILD)/bench/plant_scan_en.log 2>&1
+	@grep -q "scan_en high while test_mode is low" $(BUILD)/bench/plant_scan_en.log || { tail -5 $(BUILD)/bench/plant_scan_en.log; exit 1; }
+	@echo "check-scan-en-fails: the planted scan_en pulse was reported"
+
+# The SLVT share check must fail on a netlist with too many SLVT cells, and on one with no cells at all
+.PHONY: check-vt-share-fails
+check-vt-share-fails:
+	! tclsh scripts/vt_share.tcl tests/cases/slvt_heavy.v
+	@mkdir -p $(BUILD)/tests
+	@echo "module empty; endmodule" > $(BUILD)/tests/empty.v
+	! tclsh scripts/vt_share.tcl $(BUILD)/tests/empty.v
+	@echo "check-vt-share-fails: both planted netlists failed"

@@ -97,5 +97,9 @@ $encoder addPoint [expr {20 * $dbu}] [expr {5 * $dbu}]
 $encoder addPoint [expr {30 * $dbu}] [expr {5 * $dbu}]
 $encoder end
 
+# utilization: the die 12 um wider than the cells and macros call for
+set die [$db_block getDieArea]
+$db_block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 12 * $dbu}] [$die yMax]]
+
 file mkdir [file dirname $::env(OUT)]
 write_def $::env(OUT)
