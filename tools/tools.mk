@@ -29,3 +29,5 @@ equivalence = THREADS=$(THREADS) PIN="$(PIN)" BOXES="$(RAM_LIBS)" tclsh tools/eq
 
 # A Verilog bench compiled and run in four states: SIMULATOR FILES --top TOP
 SIMULATOR := poppy sim
+# The same without the cells' specify blocks, for netlists run at zero delay
+SIMULATOR_NO_TIMING := -nospecify
