@@ -20,6 +20,7 @@ check-sram-models:
 # Sign-off: every level from its sources to GDS, the sign-off command on each, then the project's own checks
 .PHONY: signoff own-checks check-mixed-rails check-mixed-rails-fails
 signoff: signoff-core signoff-top own-checks
+own-checks: FLAT_SIGNOFF_DIR = $(BUILD)/signoff
 
 .PHONY: signoff-core signoff-top
 signoff-core: mse_core-gds mse_core-views
@@ -28,7 +29,9 @@ signoff-core: mse_core-gds mse_core-views
 signoff-top: signoff-core mse_top-gds
 	signoff run signoff/mse_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mse_top
 
-own-checks: check-mixed-rails check-mixed-rails-fails check-sram-models
+own-checks: check-mixed-rails check-mixed-rails-fails check-sram-models check-top check-top-fails check-scan \
+	check-scan-fails check-flat-timing check-flat-timing-fails check-port-clocks check-port-clocks-fails \
+	check-vt-share-fails
 	tclsh scripts/vt_share.tcl $(BUILD)/mse_core/final.def
 	tclsh scripts/vt_share.tcl $(BUILD)/mse_top/final.def
 
