@@ -260,7 +260,8 @@ Test
    * - ``scan_out``
      - out
      - 19
-     - Chain outputs, in the same order
+     - Chain outputs, in the same order. Bits 18:3 are low while
+       ``test_mode`` is low
 
 Writes
 ------

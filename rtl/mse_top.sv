@@ -302,11 +302,13 @@ module mse_top
                engine_idle_c, mbist_busy_c, mbist_done_c, mbist_fail_c})
   );
 
+  // The partition's chains end on flops without a reset, so their outputs are
+  // held low outside test mode as well as while the rail is off
   mse_clamp #(
     .WIDTH (CORE_CHAINS)
   ) u_clamp_scan (
     .d       (core_scan_out),
-    .clamp_n (clamp_n),
+    .clamp_n (test_mode),
     .q       (scan_out[CORE_CHAINS+STRIP_CHAINS-1:STRIP_CHAINS])
   );
 
