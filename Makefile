@@ -237,6 +237,7 @@ versions:
 include tests/ci.mk
 include tests/scan/scan.mk
 include tests/timing/timing.mk
+include tests/netlist/netlist.mk
 include model/model.mk
 
 FORCE:

@@ -17,21 +17,23 @@ check-sram-models:
 	SIMULATOR="$(SIMULATOR)" tests/sram/check.sh sram/fakeram_256x128.v
 	! SIMULATOR="$(SIMULATOR)" tests/sram/check.sh $(PLATFORM_DIR)/verilog/fakeram_256x128.v
 
-# Sign-off: every level from its sources to GDS, the sign-off command on each, then the project's own checks
+# Sign-off: every level from its sources to GDS, the sign-off command on each, then the project's own checks.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff own-checks check-mixed-rails check-mixed-rails-fails
 signoff: signoff-core signoff-top own-checks
 own-checks: FLAT_SIGNOFF_DIR = $(BUILD)/signoff
 
 .PHONY: signoff-core signoff-top
 signoff-core: mse_core-gds mse_core-views
-	signoff run signoff/mse_core.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mse_core
+	signoff run signoff/mse_core.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_core
 
 signoff-top: signoff-core mse_top-gds
-	signoff run signoff/mse_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mse_top
+	signoff run signoff/mse_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_top
 
 own-checks: check-mixed-rails check-mixed-rails-fails check-sram-models check-top check-top-fails check-scan \
 	check-scan-fails check-flat-timing check-flat-timing-fails check-port-clocks check-port-clocks-fails \
-	check-vt-share-fails
+	check-vt-share-fails check-netlist-xsim check-netlist-xsim-fails check-netlist-mbist check-netlist-mbist-fails
 	tclsh scripts/vt_share.tcl $(BUILD)/mse_core/final.def
 	tclsh scripts/vt_share.tcl $(BUILD)/mse_top/final.def
 
