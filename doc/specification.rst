@@ -43,7 +43,9 @@ regulator between migrations.
 
 Every ``mse_core`` output enters the strip through a clamp (an AND2 of ordinary
 cells behind ``mse_clamp``) that the power controller enables, so a partition
-output reads 0 while the rail is off. The strip's clock and reset are buffered
+output reads 0 while the rail is off. The clamp on the partition's scan outputs
+opens with ``test_mode`` alone, because the chains end on flops without a reset
+and would otherwise put unknown values on ``scan_out`` in functional mode. The strip's clock and reset are buffered
 only by strip cells, and no top-level net is routed through the partition with
 buffers. Every input and output of ``mse_core`` is registered at the partition
 edge, and every port bit has a boundary flop in the strip, so all top-level
@@ -1094,17 +1096,26 @@ together.
    * - 16 in the partition
      - bits 18:3
      - clk
-     - 977 in the 8-stream placement trial, to be redone at 5 streams
+     - 823 (15 chains) and 815 (``scan_in[18]``), 13,160 in all
    * - 2 in the strip
      - bits 1:0
      - clk
-     - [to fill: from scan insertion]
+     - 654 and 655
    * - 1 in the strip
      - bit 2
      - pclk
-     - [to fill: from scan insertion]
+     - 545
 
-A shift at 100 MHz takes 10 ns per flop of the longest chain.
+A shift at 100 MHz takes 10 ns per flop of the longest chain, so a full load
+takes 8.23 us. During the whole test ``test_mode`` stays high and both clocks
+run at 100 MHz in phase. ``scan_en`` must stay low whenever ``test_mode`` is
+low, which the timing of ``scan_en`` outside shift relies on. The ASAP7 scan
+flop has only an inverted output, so a chain may invert from ``scan_in`` to
+``scan_out``. The polarity follows the layout and is traced from the routed
+netlist by the scan check. The four flops of the two reset synchronizers have an
+asynchronous reset and are not scanned. The macros are not scanned either, so a
+pattern that captures their outputs needs them written first or their outputs
+masked.
 
 MBIST tests all nine macros in parallel at 1 GHz with March C- (up w0, up r0
 w1, up r1 w0, down r0 w1, down r1 w0, up r0). The 0 word is 0x5555... and the 1
@@ -1135,16 +1146,17 @@ Floorplan
 
 The die is a 3:2 rectangle with its long edge south, sized for 48% utilization,
 where utilization counts the standard cells of both levels and the macros over
-the core area. Synthesis at five streams gives 7,259 um² of cells in
-``mse_core``, 872 um² in ``mse_top`` and 11,938 um² of macros (eight 256x128
-macros of 16.72 x 84 um and one 256x64 of 16.72 x 42 um). The core area is
-then
+the core area. Synthesis of the frozen RTL at five streams gives 7,259 um² of
+cells in ``mse_core``, 815 um² in ``mse_top`` and 11,938 um² of macros (eight
+256x128 macros of 16.72 x 84 um and one 256x64 of 16.72 x 42 um). The core area
+is then
 
-    (7,259 + 872 + 11,938) / 0.48 = 41,810 um²,
+    (7,259 + 815 + 11,938) / 0.48 = 41,692 um²,
 
-and a 3:2 rectangle of that area is sqrt(1.5 x 41,810) = 250.4 um wide and
-167.0 um tall. The partition's outline is taken from that die on its row and
+and a 3:2 rectangle of that area is sqrt(1.5 x 41,692) = 250.1 um wide and
+166.7 um tall. The partition's outline is taken from that die on its row and
 site grid, and the die is then laid around the partition, so both levels agree.
+The die outline of the frozen netlist is 250.0 x 166.45 um (48.1%).
 
 .. list-table:: Floorplan at five streams
    :header-rows: 1
@@ -1154,29 +1166,30 @@ site grid, and the die is then laid around the partition, so both levels agree.
      - Size
      - Position and derivation
    * - Die
-     - 250.4 x 166.7 um
+     - 250.0 x 166.45 um
      - the partition plus 2 um at the west, east and north edges and 20 um at the south
    * - Strip and channel
-     - 250.4 x 20 um
+     - 250.0 x 20 um
      - south edge, a 15 um strip with rows from 1.08 um above the edge, under the M5 pins, and a 5 um channel
    * - Partition (``mse_core``)
-     - 246.4 x 144.7 um
+     - 246.0 x 144.45 um
      - at (2, 20)
    * - Macro row
      - 84 um tall
      - north edge of the partition, the macros' height
    * - Below the macro row
-     - 60.7 um tall
-     - 144.7 - 84, logic and the buses from the macro pins
+     - 60.45 um tall
+     - 144.45 - 84, logic and the buses from the macro pins
 
-After placement the partition's cells and macros filled 58% of its core area.
-The strip's 913 um² of cells leave room for the port nets to reach their flops
-and for the strip's own grid.
+After routing, the partition's cells and macros fill 60.5% of its core area,
+and the strip holds 1,175 um² of cells, which leaves room for the port nets to
+reach their flops and for the strip's own grid (whole sign-off runs of both
+levels).
 
 The macro pins are all on one side (on M4), so the macros stand in facing
 pairs. Each pair is a mirrored macro, a 19.01 um channel and an upright macro,
 and neighbouring pairs abut back to back. The nine macros and five channels
-take 9 x 16.72 + 5 x 19.01 = 245.5 um of the partition's 246.4 um, on a
+take 9 x 16.72 + 5 x 19.01 = 245.5 um of the partition's 246.0 um, on a
 0.432 um grid with the macros' bottom edges on the M4 track pitch. From west to east come the four reorder macros, the four retry data
 macros and the metadata macro, which faces a channel at the east edge. The
 logic band holds the read side at the west, the realigner in the middle and the
