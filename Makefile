@@ -1,6 +1,7 @@
 # Migration stream engine: synthesis, layout, views and sign-off
 
 # The kit: ASAP7 as the installed flow scripts lay it out
+FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
