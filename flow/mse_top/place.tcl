@@ -12,6 +12,21 @@ source flow/$block/chains.tcl
 # Port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
+# buffer_ports passes over outputs that the functional mode's case analysis holds constant, such as the
+# partition's scan outputs behind their test_mode clamp, so each output still driven by a gate gets one here
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+        -buffer_name output_buffer -net_name output_buffer
+    }
+  }
+}
 repair_design
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
