@@ -74,7 +74,10 @@ Plan review
      - We write our own models of both macros. A write replaces the word and
        the array goes unknown while the rail is off. They are the macro
        models in every simulation.
-     - ``+test=power`` and ``+test=mbist`` on the final netlist
+     - ``+test=power`` and ``+test=mbist`` on the routed netlists of both
+       levels, with every partition net unknown while the rail is off
+       (``make check-netlist-xsim``, ``make check-netlist-mbist``), and
+       ``make check-sram-models``, which fails on the kit's model
    * - R6
      - A strip grid with 2.1% drop meets the requirement (2.4% at the
        workload's power) but fails the top's 1.8%, which is set for
@@ -154,3 +157,28 @@ the cases below.
        are unchanged.
      - the mixed-rail timing check of the top (both pairings), which also
        fails on a planted hold fault
+
+Final-netlist runs
+==================
+
+The simulations of the routed netlists found one more case before RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Case
+     - Failing case
+     - Status
+     - Fix
+     - Covered by
+   * - 7
+     - After the first power-on reset, ``scan_out[18:3]`` is unknown in
+       functional mode, because every partition chain ends on a flop without
+       a reset and the scan clamp opened with the power controller's clamp
+       enable.
+     - fixed
+     - The scan clamp opens with ``test_mode`` alone, so the partition's
+       scan outputs are low outside test mode.
+     - ``make check-netlist-xsim``, which holds every output port known at
+       every edge from the first power-down to the end of the run

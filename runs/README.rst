@@ -91,6 +91,15 @@ real capacity, DRC the router's markers, and area the standard cells and macros 
      - 0
      - 21,354
      - fix_macro_via.rst
+   * - signoff-whole
+     - whole sign-off from a clean checkout, SIGNOFF PASS
+     - +127.3
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 21,204
+     - signoff.rst
 
 Top level
 ---------
@@ -192,3 +201,21 @@ as above, and area is that of the strip's standard cells.
      - 0
      - 1,258
      - boundary_hold.rst
+   * - top-whole-1
+     - whole sign-off from a clean checkout, electrical failed (16 unbuffered scan outputs)
+     - +237.9
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 1,196
+     - signoff.rst
+   * - top-whole-2
+     - whole sign-off with every output buffered, SIGNOFF PASS
+     - +238.0
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 1,197
+     - signoff.rst
