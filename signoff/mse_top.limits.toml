@@ -93,3 +93,10 @@ min = 99.0
 [[goal]]
 figure = "bench_nak_latency_cycles"
 max = 8
+
+# Die outline at RTL freeze: 3:2 at 48% utilization of the frozen netlist's cells of both levels and the
+# nine macros, (7,259 + 815 + 11,938) / 0.48 = 41,692 um2, drawn on the site and row grid
+[[goal]]
+figure = "die_area_um2"
+min = 41500
+max = 41700
