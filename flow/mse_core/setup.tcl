@@ -70,7 +70,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew 30
 set clock_slew 60
 set setup_margin 0
-set hold_margin 5
+set hold_margin 15
 
 # Global route
 set route_adjustment 0.25
@@ -89,4 +89,4 @@ set physical_cells [concat $tap_master $fill_cells]
 
 # ECO on the routed database: repair runs only below these slacks (ps)
 set eco_setup_margin 0
-set eco_hold_margin 0
+set eco_hold_margin 13

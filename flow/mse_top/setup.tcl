@@ -56,7 +56,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew 30
 set clock_slew 60
 set setup_margin 0
-set hold_margin 5
+set hold_margin 15
 # The kit's weak sizes stay barred, except its delay cells for hold: each input flop of a port needs
 # about 40 ps at the fast corner against the tree's mean, which one of these gives in place of three buffers.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -67,7 +67,7 @@ set route_bottom M2
 set route_top M7
 
 # ECO on the routed database: endpoints under this hold slack (ps) on extracted wires get a delay cell
-set eco_hold_margin 3
+set eco_hold_margin 13
 
 # Partition boundary with the rails apart (boundary.tcl). Unrepaired, the worst hold slack is -7.5 ps into
 # the partition with the strip fast and -64.4 ps out of it with the strip slow. A margin of 15 ps adds about
