@@ -4,7 +4,7 @@
 # partition sits at the slow one, and the other way round. We time the flat top with the strip's
 # cells at one corner and the partition's timing view at the other, in one session each, and check
 # setup and hold of every path that crosses the partition's pins. Usage:
-#   STRIP_CORNER=FF PARTITION_CORNER=SS [EXTRA_SDC=file] sta -no_splash -exit scripts/top_mixed_rails.tcl
+#   STRIP_CORNER=FF PARTITION_CORNER=SS [EXTRA_SDC=file], run by the layout tool (make check-mixed-rails)
 
 set strip_corner $::env(STRIP_CORNER)
 set partition_corner $::env(PARTITION_CORNER)

@@ -39,14 +39,14 @@ own-checks: check-mixed-rails check-mixed-rails-fails check-sram-models check-to
 
 # Partition-boundary timing with the rails at opposite tolerance limits, and a late partition clock that must fail
 check-mixed-rails: mse_core-views mse_top-final
-	STRIP_CORNER=FF PARTITION_CORNER=SS sta -no_splash -exit scripts/top_mixed_rails.tcl > $(BUILD)/mse_top/mixed_rails_FF_SS.log 2>&1; \
+	STRIP_CORNER=FF PARTITION_CORNER=SS $(LAYOUT) scripts/top_mixed_rails.tcl > $(BUILD)/mse_top/mixed_rails_FF_SS.log 2>&1; \
 	  status=$$?; grep "^mixed rails" $(BUILD)/mse_top/mixed_rails_FF_SS.log; exit $$status
-	STRIP_CORNER=SS PARTITION_CORNER=FF sta -no_splash -exit scripts/top_mixed_rails.tcl > $(BUILD)/mse_top/mixed_rails_SS_FF.log 2>&1; \
+	STRIP_CORNER=SS PARTITION_CORNER=FF $(LAYOUT) scripts/top_mixed_rails.tcl > $(BUILD)/mse_top/mixed_rails_SS_FF.log 2>&1; \
 	  status=$$?; grep "^mixed rails" $(BUILD)/mse_top/mixed_rails_SS_FF.log; exit $$status
 
 check-mixed-rails-fails: mse_core-views mse_top-final
 	! STRIP_CORNER=TT PARTITION_CORNER=TT EXTRA_SDC=tests/cases/mixed_rails_late_partition.sdc \
-	  sta -no_splash -exit scripts/top_mixed_rails.tcl > $(BUILD)/mse_top/mixed_rails_fault.log 2>&1
+	  $(LAYOUT) scripts/top_mixed_rails.tcl > $(BUILD)/mse_top/mixed_rails_fault.log 2>&1
 	grep -q "^mixed rails: FAIL" $(BUILD)/mse_top/mixed_rails_fault.log
 
 # The flow check must catch a constraint that matches nothing: synthesize with one planted
