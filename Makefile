@@ -179,7 +179,7 @@ final: mse_core-final
 gds: mse_core-gds
 views: mse_core-views
 views-early: mse_core-views-early
-image: doc/images/mse_core.png
+image: doc/images/mse_core.png doc/images/mse_top_block.png
 
 # Layout picture for the README, from the final DEF
 CORE_PICTURE_DEF ?= $(BUILD)/mse_core/final.def

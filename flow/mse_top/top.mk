@@ -94,6 +94,15 @@ doc/images/mse_top.png: $(TOP_PICTURE_DEF) flow/mse_top/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< PARTITION_LEF=$(PARTITION_LEF) IMAGE=$@ \
 	  $(PIN) openroad -no_splash -exit flow/mse_top/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1
 
+# Picture of the whole block for the README, from the merged GDS: the partition's routed layout in place,
+# the SRAM outlines drawn from their LEF
+doc/images/mse_top_block.png: $(TOP_BUILD)/final.gds flow/mse_top/picture.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(PIN) klayout -zz -rd gds=$< -rd png=$(TOP_BUILD)/block.png \
+	  -rd lefs="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef" \
+	  -r flow/mse_top/picture.py > $(TOP_BUILD)/logs/block_image.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/block_image.log; exit 1; }
+	magick $(TOP_BUILD)/block.png -resize 1000x -colors 64 $@
+
 # The placed top against its floorplan, grid, bump and scan targets
 .PHONY: check-top
 check-top: $(TOP_BUILD)/3_place.odb
