@@ -1,16 +1,23 @@
 Runs
 ====
 
-Each row is a run of the partition's flow (``mse_core``) that decided something. WNS and hold are the
-worst setup slack at the slow corner and the worst hold slack at the fast corner, positive where they
-are met, from the flow's own reports except in the sign-off row. Overflow counts gcell edges over their
-real capacity, DRC the router's markers, and area the standard cells and macros of the partition.
+Each row is a run that decided something, in the order in which they were made, and the Level column
+names the level that it ran on: the partition (``mse_core``), the top (``mse_top``, with the
+partition's views from its routed database), or both. WNS and hold are the worst setup slack at the
+slow corner and the worst hold slack at the fast corner, positive where they are met, from the flow's
+own reports except in the sign-off rows. Overflow counts gcell edges over their real capacity, DRC the
+router's markers. Area is that of the partition's standard cells and macros in an ``mse_core`` row and
+that of the strip's standard cells in an ``mse_top`` row. A figure that the run did not produce is
+marked not run or not timed, and one that the run produced but that neither this table nor its record
+kept is marked not recorded. The records do not repeat every figure of this table, for example the
+top's areas before top-boundary.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 10 8 10 10 8 12 10
+   :widths: 12 8 22 8 8 8 8 10 8 8
 
    * - Run
+     - Level
      - Stage reached
      - WNS (ps)
      - TNS (ps)
@@ -19,7 +26,18 @@ real capacity, DRC the router's markers, and area the standard cells and macros 
      - DRC
      - Area (um²)
      - Record
+   * - stream-count
+     - both
+     - synthesis of the partition at 4, 5, 6 and 8 streams and of the top at 5 and 8, SS, 1.0 ns
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - stream_count.rst
    * - grid-before
+     - ``mse_core``
      - global route
      - +110.2
      - 0
@@ -29,6 +47,7 @@ real capacity, DRC the router's markers, and area the standard cells and macros 
      - 21,305
      - grid.rst
    * - grid-after
+     - ``mse_core``
      - global route
      - +60.9
      - 0
@@ -38,6 +57,7 @@ real capacity, DRC the router's markers, and area the standard cells and macros 
      - 21,318
      - grid.rst
    * - route-fill
+     - ``mse_core``
      - detailed route (fill failed)
      - not reported
      - not reported
@@ -47,6 +67,7 @@ real capacity, DRC the router's markers, and area the standard cells and macros 
      - 21,318
      - route.rst
    * - route-1
+     - ``mse_core``
      - final files
      - +59.6
      - 0
@@ -56,6 +77,7 @@ real capacity, DRC the router's markers, and area the standard cells and macros 
      - 21,318
      - route.rst
    * - route-2
+     - ``mse_core``
      - final files, GDS, views
      - +115.4
      - 0
@@ -65,6 +87,7 @@ real capacity, DRC the router's markers, and area the standard cells and macros 
      - 21,354
      - route.rst
    * - signoff-layout
+     - ``mse_core``
      - sign-off of layout and timing on route-2
      - +122.4
      - 0
@@ -74,6 +97,7 @@ real capacity, DRC the router's markers, and area the standard cells and macros 
      - 21,218
      - signoff_layout.rst
    * - signoff-decks
+     - ``mse_core``
      - sign-off DRC and LVS on route-2's GDS
      - not timed
      - not timed
@@ -82,45 +106,8 @@ real capacity, DRC the router's markers, and area the standard cells and macros 
      - 0 judged
      - 21,218
      - signoff_layout.rst
-   * - macro-via
-     - final files, GDS, views, vias of 72 nm M4 on the macros' rails
-     - +115.4
-     - 0
-     - +8.0
-     - 0
-     - 0
-     - 21,354
-     - fix_macro_via.rst
-   * - signoff-whole
-     - whole sign-off from a clean checkout, SIGNOFF PASS
-     - +127.3
-     - 0
-     - +7.1
-     - 0
-     - 0
-     - 21,204
-     - signoff.rst
-
-Top level
----------
-
-Runs of the top's flow (``mse_top``), on the partition's views from its routed database. The columns are
-as above, and area is that of the strip's standard cells.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 14 10 8 10 10 8 12 10
-
-   * - Run
-     - Stage reached
-     - WNS (ps)
-     - TNS (ps)
-     - Hold (ps)
-     - Overflow
-     - DRC
-     - Area (um²)
-     - Record
    * - top-fence
+     - ``mse_top``
      - global placement (GPL-0303)
      - not timed
      - not timed
@@ -130,6 +117,7 @@ as above, and area is that of the strip's standard cells.
      - not placed
      - top_fence.rst
    * - top-hold-1
+     - ``mse_top``
      - detailed route
      - +60.0
      - 0
@@ -139,6 +127,7 @@ as above, and area is that of the strip's standard cells.
      - 1,360
      - top_hold.rst
    * - top-hold-2
+     - ``mse_top``
      - detailed route
      - +55.2
      - 0
@@ -148,6 +137,7 @@ as above, and area is that of the strip's standard cells.
      - 1,183
      - top_hold.rst
    * - top-eco
+     - ``mse_top``
      - ECO, final files, GDS
      - +174.0
      - 0
@@ -157,6 +147,7 @@ as above, and area is that of the strip's standard cells.
      - 1,184
      - top_eco.rst
    * - top-drop
+     - ``mse_top``
      - final files, drop estimated with M9 straps of 3.9 um
      - +174.0
      - 0
@@ -166,6 +157,7 @@ as above, and area is that of the strip's standard cells.
      - 1,184
      - top_drop.rst
    * - top-signoff-1
+     - ``mse_top``
      - sign-off of layout and timing on top-drop
      - -1,517.7
      - -800,700
@@ -175,6 +167,7 @@ as above, and area is that of the strip's standard cells.
      - 1,180
      - top_signoff.rst
    * - top-signoff-2
+     - ``mse_top``
      - sign-off of layout and timing, crossings bound by register
      - +240.1
      - 0
@@ -184,6 +177,7 @@ as above, and area is that of the strip's standard cells.
      - 1,172
      - top_signoff.rst
    * - top-decks
+     - ``mse_top``
      - sign-off DRC and LVS on top-signoff-2's GDS
      - not timed
      - not timed
@@ -192,7 +186,18 @@ as above, and area is that of the strip's standard cells.
      - 4,535 (M4.W.3, partition vias)
      - 1,172
      - top_signoff.rst
+   * - macro-via
+     - ``mse_core``
+     - final files, GDS, views, vias of 72 nm M4 on the macros' rails
+     - +115.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 21,354
+     - fix_macro_via.rst
    * - top-boundary
+     - ``mse_top``
      - final files, GDS, boundary hold repair with the rails apart
      - +219.5
      - 0
@@ -201,7 +206,40 @@ as above, and area is that of the strip's standard cells.
      - 0
      - 1,258
      - boundary_hold.rst
+   * - logic-checks
+     - both
+     - sign-off logic and gate-simulation groups on the final layouts, unread inputs and crossings
+       listed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - logic_checks.rst
+   * - top-ir
+     - ``mse_top``
+     - sign-off power and drop on top-boundary's layout, partition at 61.8 mW: ``VDD`` 0.33%,
+       ``VDDM`` 0.59%, ``VSS`` 0.66%
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - top_ir.rst
+   * - signoff-whole
+     - ``mse_core``
+     - whole sign-off from a clean checkout, SIGNOFF PASS
+     - +127.3
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 21,204
+     - signoff.rst
    * - top-whole-1
+     - ``mse_top``
      - whole sign-off from a clean checkout, electrical failed (16 unbuffered scan outputs)
      - +237.9
      - 0
@@ -211,6 +249,7 @@ as above, and area is that of the strip's standard cells.
      - 1,196
      - signoff.rst
    * - top-whole-2
+     - ``mse_top``
      - whole sign-off with every output buffered, SIGNOFF PASS
      - +238.0
      - 0
@@ -218,4 +257,14 @@ as above, and area is that of the strip's standard cells.
      - 0
      - 0
      - 1,197
+     - signoff.rst
+   * - own-checks
+     - both, flat
+     - the project's own checks on the whole sign-off build, flat timing in every mode at SS and FF
+     - +144.9
+     - 0
+     - +4.3
+     - not run
+     - not run
+     - not recorded
      - signoff.rst
