@@ -236,8 +236,10 @@ beat 1 in the next cycle, and lines can follow each other without a gap.
 
 The rate falls for short streams, because each stream ends with a partial line
 and a token. Simulated on the RTL, streams of 512 to 1,024 bytes give 0.481
-lines a cycle, 2 to 4 KB give 0.495 and 8 to 16 KB give 0.4998. Eight streams
-of 64 KB at unaligned offsets give exactly 0.5 lines a cycle in and out.
+lines a cycle, 2 to 4 KB give 0.495 and 8 to 16 KB give 0.4998. The sustained
+workload, five streams of 32 to 34 KB at unaligned offsets with NAKs and a lost
+line, gives 99.64% of full rate on the completion port and 99.76% on the write
+port (``+test=workload`` in the whole sign-off runs).
 
 Chunking
 ========
@@ -1182,7 +1184,7 @@ The die outline of the frozen netlist is 250.0 x 166.45 um (48.1%).
      - 144.45 - 84, logic and the buses from the macro pins
 
 After routing, the partition's cells and macros fill 60.5% of its core area,
-and the strip holds 1,175 um² of cells, which leaves room for the port nets to
+and the strip holds 1,197 um² of cells, which leaves room for the port nets to
 reach their flops and for the strip's own grid (whole sign-off runs of both
 levels).
 
@@ -1196,11 +1198,12 @@ logic band holds the read side at the west, the realigner in the middle and the
 sender and ack tracker at the east, each next to its ports.
 
 All 1,040 ports lie on the south edge on M5 in the order of the *Migration
-stream engine interface*, least significant bit to the west, about one every
-0.25 um. The read side is in the west half, the write side in the east half,
-and APB, clocks, power and test in the middle. The partition's pins lie on its
-own south edge in the same order, so most port nets run straight north across
-the strip and the channel.
+stream engine interface*, least significant bit to the west, each on an M5
+track. They span the partition's width less 2 um at each end, so they lie
+(246.0 - 2 x 2) / 1,039 = 0.233 um apart on average. The read side is in the
+west half, the write side in the east half, and APB, clocks, power and test in
+the middle. The partition's pins lie on its own south edge in the same order,
+so most port nets run straight north across the strip and the channel.
 
 Signals use M1 to M7. One third of the M7 tracks is reserved for the DPU's
 fabric buses that cross the block. They are vertical bands from x = 8 + 24k to
@@ -1212,13 +1215,41 @@ Power grid and static drop
 ==========================
 
 The partition's grid is its own and ends in M8 pins, which the top's straps
-reach from M9. The strip has its own ``VDD`` grid. Bumps lie on a 50 um array.
-The row nearest the south edge lies over the strip and alternates ``VDD`` and
-``VSS``. The other rows alternate ``VDDM`` and ``VSS``. On the die of the
-8-stream trial this gives five bumps a row and four rows (at about 8, 58, 108
-and 158 um from the south edge), so the strip is fed by one row of five bumps
-and the partition by fifteen. Sign-off feeds each rail at its bumps, as points
-on the straps under each pad.
+reach from M9. The strip has its own ``VDD`` grid. Bumps with 16 um pads lie on
+a 50 um array, and the frozen die holds four rows of five, counted from the
+bump map of the top. The row nearest the south edge lies over the strip and
+alternates ``VDD`` and ``VSS``, starting with ``VDD`` at the west. The other
+rows alternate ``VDDM`` and ``VSS``, shifted by one column from row to row so
+that no column carries a single net.
+
+.. list-table:: Bumps, west to east (columns at x = 25.2, 75.2, 125.2, 175.2 and 225.2 um)
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Row
+     - y (um)
+     - Nets
+   * - 0
+     - 8
+     - ``VDD``, ``VSS``, ``VDD``, ``VSS``, ``VDD``
+   * - 1
+     - 58
+     - ``VDDM``, ``VSS``, ``VDDM``, ``VSS``, ``VDDM``
+   * - 2
+     - 108
+     - ``VSS``, ``VDDM``, ``VSS``, ``VDDM``, ``VSS``
+   * - 3
+     - 158
+     - ``VDDM``, ``VSS``, ``VDDM``, ``VSS``, ``VDDM``
+
+By rail, the strip is fed by three ``VDD`` bumps, the partition by eight
+``VDDM`` bumps, and ``VSS`` has nine (two in the strip's row and seven above).
+Sign-off feeds each rail at its bumps, as points every 2 um along the M9 straps
+of its net under each pad: 42 points for ``VDD``, 144 for ``VDDM`` and 170 for
+``VSS``. The map was written while the die was 250.4 um wide, so its columns
+lie 0.19 um east of the centre line of the frozen die (250.0 um). Every source
+point still lies on a strap of its net in the frozen layout, which the top's
+floorplan check holds.
 
 The requirement allows 3% static drop per rail at 1.25 times the full-rate
 workload with retransmits. Static drop is linear in current, so that is 3 /
