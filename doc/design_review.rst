@@ -182,3 +182,42 @@ The simulations of the routed netlists found one more case before RTL freeze.
        scan outputs are low outside test mode.
      - ``make check-netlist-xsim``, which holds every output port known at
        every edge from the first power-down to the end of the run
+
+Closure findings
+================
+
+These cases were found after the plan review, while the design was being
+closed and handed over.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 9 33 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The runs table opened by calling every row a run of the partition.
+       The top's runs stood in a second table without a level, and four
+       runs with a record had no row: the top's drop with the partition's
+       power, the logic checks, the stream-count trial and the flat own
+       checks.
+     - low
+     - One table in run order with a Level column, and a row for each of the
+       four runs with the figures that its record gives (not recorded where
+       it gives none).
+     - *Runs*
+   * - The specification's Power grid and static drop counted the bumps on
+       the die of the 8-stream trial and gave no count by rail. The
+       Floorplan section kept that die's pin spacing (about 0.25 um) and a
+       strip cell area of 1,175 um² that no whole sign-off run gave, and Rate
+       and the two windows cited a run of eight streams, which the
+       five-stream RTL cannot make.
+     - low
+     - The bumps are restated from the bump map (four rows of five: 3
+       ``VDD``, 8 ``VDDM``, 9 ``VSS``), with the map's 0.19 um offset from
+       the frozen die's centre line. The pin spacing is 0.233 um, the strip
+       holds 1,197 um² (whole sign-off of the top), and the rate is that of
+       the five-stream workload at sign-off (99.64% and 99.76%).
+     - the top's floorplan check (bumps and source points), the whole
+       sign-off runs
