@@ -80,6 +80,7 @@ power; the specification shares it out as 0.6% to the partition and 1.8% to the 
 
 - `doc/specification.rst`: the plan of the block, with its floorplan, clocking, power sequence and budgets.
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet.
+- `doc/integration.rst`: what the chip needs to place, supply, clock, constrain and test each copy.
 - `doc/design_review.rst`: the faults found in the plan and the test or run that covers each.
 - `runs/`: the table of layout runs and a record of each run that decided something.
 - `tools/README.rst`: which tool runs each step, with versions.
