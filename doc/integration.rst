@@ -330,7 +330,8 @@ point still lies on a strap of its net, which the top's floorplan check holds.
      - B34 ``VDDM``
 
 Both rails are 0.7 V, and sign-off works at the SS corner, 0.63 V. Power and
-drop below were computed at SS on the bench's sustained workload.
+drop below were computed at SS on the bench's sustained workload, in the whole
+sign-off runs of the top (top-whole-2) and of the partition (signoff-whole).
 
 .. list-table:: Rails
    :header-rows: 1
@@ -877,8 +878,8 @@ What was not checked
 * The top's drop analysis draws the partition's current at its pins as one
   block. The spread of current inside the partition is counted at its own level
   only.
-* Hold has little margin: +4.3 ps at FF at the top and in flat timing, and
-  +7.1 ps in the partition alone. With the two rails at opposite tolerance
+* Hold has little margin: +4.3 ps at FF at the top (top-whole-2) and in flat
+  timing (own-checks), and +7.1 ps in the partition alone (signoff-whole). With the two rails at opposite tolerance
   limits the boundary keeps +15.6 ps into and +15.0 ps out of the partition
   (mixed-rail check of the whole sign-off build).
 * No power-aware tool has read the UPF. It gives the power controller's
