@@ -882,9 +882,9 @@ What was not checked
   timing (own-checks), and +7.1 ps in the partition alone (signoff-whole). With the two rails at opposite tolerance
   limits the boundary keeps +15.6 ps into and +15.0 ps out of the partition
   (mixed-rail check of the whole sign-off build).
-* No power-aware tool has read the UPF. It gives the power controller's
-  ``clamp_n`` as the isolation signal of all five clamp instances, while the
-  clamp on the scan outputs is enabled by ``test_mode`` (case 7 of the *Design
-  review*).
+* No power-aware tool has read the UPF. Its two isolation strategies were
+  compared by hand with the RTL: the power controller's ``clamp_n`` drives
+  the four functional clamps, and ``test_mode`` drives the clamp on the scan
+  outputs (case 7 of the *Design review*).
 * The bump map's columns lie 0.19 um east of the frozen die's centre line, as
   noted under Bumps and rails.

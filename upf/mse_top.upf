@@ -24,13 +24,22 @@ create_power_domain PD_CORE -elements {u_core} -supply {primary SS_MIGRATION}
 
 # Isolation. The kit has no isolation cell, so the project clamps every
 # partition output with an AND2 of ordinary cells in the strip (the mse_clamp
-# instances), driven low by the power controller. This strategy describes
-# those clamps, and no cell is inserted for it.
+# instances). These strategies describe those clamps, and no cell is inserted
+# for them. The power controller drives the functional clamps low while the
+# migration rail is off; the scan outputs open with test_mode alone, so they
+# stay low in functional mode whatever the rail.
 set_isolation ISO_CORE_OUT -domain PD_CORE -applies_to outputs \
+  -exclude_elements {u_core/scan_out} \
   -isolation_supply SS_AON -clamp_value 0 \
   -isolation_signal clamp_n -isolation_sense low \
   -location parent \
-  -instance {{u_clamp_rreq clamp_n} {u_clamp_cpl clamp_n} {u_clamp_wr clamp_n} {u_clamp_status clamp_n} {u_clamp_scan clamp_n}}
+  -instance {{u_clamp_rreq clamp_n} {u_clamp_cpl clamp_n} {u_clamp_wr clamp_n} {u_clamp_status clamp_n}}
+
+set_isolation ISO_CORE_SCAN -domain PD_CORE -elements {u_core/scan_out} \
+  -isolation_supply SS_AON -clamp_value 0 \
+  -isolation_signal test_mode -isolation_sense low \
+  -location parent \
+  -instance {{u_clamp_scan clamp_n}}
 
 # Power states
 add_power_state SS_AON \
