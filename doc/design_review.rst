@@ -221,3 +221,38 @@ closed and handed over.
        the five-stream workload at sign-off (99.64% and 99.76%).
      - the top's floorplan check (bumps and source points), the whole
        sign-off runs
+   * - Hold at FF was +4.3 ps at the top and in flat timing, and +7.1 ps
+       in the partition, each on a scan stitch between neighbouring flops
+       with no logic between them. A chip team that times the block again
+       with its own parasitics and clock would find no room there.
+     - medium
+     - Hold repair aims at 15 ps after the clock tree and on the global
+       routes, and at 13 ps on the extracted wires of the ECO, at both
+       levels. The stitching order stays, since flops of one leaf are what
+       keep the chains short. The partition then read +12.9 ps and the top
+       +14.0 ps, with setup above +129 ps (*Runs*, hold margin).
+     - sign-off slack at both levels and the flat timing at FF, at least
+       +10 ps
+   * - The timing check with the rails at opposite limits ran in an open
+       timing tool by name, where every other timing check runs in the
+       layout tool.
+     - low
+     - The check runs in the layout tool through the same make variable as
+       the flat timing. On one build the two tools agreed within 3 ps.
+     - ``make check-mixed-rails`` and its planted late partition clock
+   * - The README showed the partition alone, and the top's picture drew
+       the partition as a bare abstract, though the block handed over is
+       ``mse_top``.
+     - low
+     - A picture of the whole block from the merged GDS, with the
+       partition's routed layout in place and the SRAM outlines drawn from
+       their LEF, opens the README.
+     - ``make image``
+   * - The UPF named the power controller's ``clamp_n`` as the isolation
+       signal of all five clamps, while the clamp on the scan outputs opens
+       with ``test_mode`` alone since case 7.
+     - low
+     - The scan outputs have an isolation strategy of their own on
+       ``test_mode``. No power-aware tool reads the UPF, so the two
+       strategies were compared with the RTL by hand.
+     - not covered by a tool
