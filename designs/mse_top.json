@@ -74,7 +74,8 @@
       "+test=errors",
       "+test=edges",
       "+test=mbist",
-      "+test=apb"
+      "+test=apb",
+      "+test=timeout"
     ]
   },
   "spec": "doc/specification.rst",

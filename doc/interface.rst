@@ -493,7 +493,9 @@ its request is on ``rreq_valid``. With T = READ_TIMEOUT, the read fails between
 after that time fails within about 4 cycles. Its tag is then quarantined until
 the partition's next reset. Lines that still arrive for that tag are dropped
 and set the protocol-error status, so software can see that the timeout was
-shorter than the completer's latency.
+shorter than the completer's latency. The exact cycle of a timeout follows from
+the phase of the timer's tick, as given in the *Migration stream engine
+specification*, section Read failures.
 
 Write timing
 ============

@@ -590,6 +590,28 @@ as the *Migration stream engine interface* gives in section Completion timing.
 Each quarantined tag lowers the number of reads in flight by one, and if all 32
 are quarantined the busy streams stay busy until reset.
 
+The timer's ticks come from a divider in ``mse_reorder`` that starts with the
+partition's reset. Number the clk cycles from cycle 0, the first in which the
+partition is out of reset, which ends at edge E58 of the power-up sequence
+(Power sequence). The tick count then steps at the end of every cycle 16k + 15.
+A read whose request is on ``rreq_valid`` in cycle r takes the count of cycle
+r - 2, s = floor((r - 2) / 16), as its stamp. If it is the oldest read and
+still waits for a line, it fails in cycle 16 (s + T) + 3, the first write slot
+after its age has reached T = READ_TIMEOUT ticks and passed the two registers
+of the age compare. A line of the read whose beat 0 is on the completion port
+by cycle 16 (s + T) - 3 still counts, and the read completes. A line one cycle
+later is written into the window too late, and the read fails.
+
+For example, with T = 4, a read whose request is in cycle 242 has s = 15 and
+fails in cycle 307 (65 cycles after the request) unless its line started by
+cycle 301. A request in cycle 253 has s = 15 as well and fails in the same
+cycle, 54 cycles after it. With the far side idle at power-up, the link states
+rise at the pins at E65, and the bench sees them high first in cycle 8. The
+bench derives cycle 0 from that and holds every read timeout of
+``+test=timeout`` to its exact cycle, at each of the 16 phases of the tick,
+with the line on the port in the last cycle that beats the timeout and in the
+cycle after.
+
 Protocol models
 ===============
 

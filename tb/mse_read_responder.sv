@@ -565,6 +565,9 @@ module mse_read_responder
       if (up && req_to_grant > 0) begin
         credit_next = 1;
         req_to_grant--;
+      end else if (up && credit_at.size() > 0 && credit_at[0] <= cycle) begin
+        credit_next = 1;
+        void'(credit_at.pop_front());
       end else if (up && credit_due.size() > 0 && credit_due[0] <= cycle && req_credit_budget != 0) begin
         credit_next = 1;
         void'(credit_due.pop_front());
@@ -573,7 +576,7 @@ module mse_read_responder
       credit_q <= credit_next;
 
       // Late completion of a timed-out read
-      if (up && release_withheld > 0 && withheld.size() > 0) begin
+      if (up && release_withheld > 0 && withheld.size() > 0 && cycle >= release_cycle) begin
         cpl_line_t late;
         late = withheld[0];
         urgent.push_back(late);

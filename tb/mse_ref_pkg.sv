@@ -267,6 +267,29 @@ package mse_ref_pkg;
     return null;
   endfunction
 
+  // Read timer. Its ticks count from tick_origin, the first cycle with the
+  // partition out of reset, which is TICK_LEAD cycles before the link states
+  // are first seen high when the far side is idle at power-up. A tick ends
+  // every cycle 16k + 15 from there. A read takes the count of the cycle two
+  // before its request is on rreq_valid, and the oldest read fails in the
+  // write slot after its age reaches READ_TIMEOUT ticks.
+  localparam int TICK_LEAD = 8;
+  localparam int TIMEOUT_SLOT = 3;
+  localparam int CREDIT_TO_REQUEST = 7;
+  // The last cycle in which a completion beat 0 still beats the timeout, counted back from it
+  localparam int LINE_LEAD = 6;
+  longint tick_origin = -1;
+
+  function automatic int read_phase(longint request_cycle);
+    return int'((request_cycle - 2 - tick_origin) % 16);
+  endfunction
+
+  function automatic longint read_timeout_cycle(longint request_cycle, int ticks);
+    longint stamp;
+    stamp = (request_cycle - 2 - tick_origin) / 16;
+    return tick_origin + 16 * (stamp + ticks) + TIMEOUT_SLOT;
+  endfunction
+
   // Read responder settings
   int rtt_cycles = 200;
   int spread = 32;
@@ -281,6 +304,9 @@ package mse_ref_pkg;
   int cpl_idle_hold = 20;
   bit first_cycle_access = 0;
   int release_withheld = 0;
+  longint release_cycle = 0;
+  // Extra request credits, each granted at its cycle whatever the budget
+  longint credit_at[$];
   int inject_tag[$];
   int inject_line[$];
   bit quarantined[32] = '{default: 0};

@@ -1443,6 +1443,98 @@ package mse_test_pkg;
       rtt_cycles = 100;
     endtask
 
+    // One read of one line, whose line is held back until the cycle that
+    // decides its timeout. The read issues on a request credit granted so that
+    // its request falls at the given phase of the timer's tick and, for
+    // first_tick >= 0, at that tick count modulo 64. The line's beat 0 is then
+    // on the port in the last cycle that beats the timeout, or in the next.
+    task timeout_probe(int probe, int ticks, int phase, int first_tick, bit late);
+      transfer t;
+      transfer list[$];
+      logic [31:0] status;
+      longint grant;
+      longint due;
+      longint limit;
+      string what;
+      int stream;
+
+      stream = probe % STREAMS;
+      t = new_transfer(stream, src_base(stream) + 64'h3_0000 + 64'(probe) * 64'h240,
+                       dst_base(stream) + 64'h3_0000 + 64'(probe) * 64'h240 + 64'(probe % 64), 64);
+      t.inject_chunk = 0;
+      t.inject = INJECT_WITHHOLD;
+      load(t);
+
+      // A credit seen in cycle c gives a request in cycle c + CREDIT_TO_REQUEST
+      grant = now_cycle + 4;
+      while (read_phase(grant + CREDIT_TO_REQUEST) != phase ||
+             (first_tick >= 0 && (grant + CREDIT_TO_REQUEST - 2 - tick_origin) / 16 % 64 != first_tick))
+        grant++;
+      credit_at.push_back(grant);
+      limit = grant + 200;
+      while (t.first_read_cycle < 0 && now_cycle < limit) @(clk_edge);
+      if (t.first_read_cycle < 0) begin
+        fail($sformatf("timeout probe %0d: no read after its request credit", probe));
+        return;
+      end
+
+      if (read_phase(t.first_read_cycle) != phase ||
+          (first_tick >= 0 && (t.first_read_cycle - 2 - tick_origin) / 16 % 64 != first_tick))
+        fail($sformatf("timeout probe %0d: case not reached, request in cycle %0d", probe, t.first_read_cycle));
+
+      // The far side drives a beat in the cycle after it picks the line
+      due = read_timeout_cycle(t.first_read_cycle, ticks);
+      release_cycle = due - LINE_LEAD - 1 + late;
+      release_withheld = 1;
+      if (!late) begin
+        t.fail_chunk = -1;
+        t.fail_cycle = -1;
+        quarantined[t.first_read_tag] = 0;
+      end
+      what = $sformatf("timeout probe %0d: request in cycle %0d at phase %0d, tick %0d, timeout due in cycle %0d, line on the port in cycle %0d",
+                       probe, t.first_read_cycle, read_phase(t.first_read_cycle),
+                       (t.first_read_cycle - 2 - tick_origin) / 16, due, release_cycle + 1);
+      $display("%s", what);
+      wait_streams(32'd1 << stream, 3000);
+      apb_read(REG_IRQ_STATUS, status);
+      if (!late && (status[IRQ_ERROR + stream] || status[IRQ_PROTOCOL]))
+        fail($sformatf("%s: the read timed out before its line", what));
+      if (late && (status[stream] || !status[IRQ_ERROR + stream]))
+        fail($sformatf("%s: the read did not time out", what));
+      list.push_back(t);
+      check_streams(list);
+      clear_irq();
+      release_cycle = 0;
+    endtask
+
+    // Read timeouts at each phase of the timer's tick, each held to its exact
+    // cycle, and two whose wait spans a carry out of bit 5 of the tick count
+    task test_timeout();
+      int ticks;
+
+      rtt_cycles = 60;
+      spread = 0;
+      nak_every = 0;
+      ticks = 4;
+      configure(ticks, 16'h0010);
+      clear_irq();
+
+      // Restart the link with no request credit, and grant each one in a
+      // chosen cycle. The far side is idle, so the link rises at the earliest
+      // and fixes the timer's phase.
+      req_credits = 0;
+      req_credit_budget = 0;
+      reset_core(RST_CYCLES);
+      wait_link(3000);
+      tick_origin = link_rise_cycle - TICK_LEAD;
+
+      for (int probe = 0; probe < 32; probe++) timeout_probe(probe, ticks, probe % 16, -1, probe >= 16);
+      timeout_probe(32, ticks, 9, 61, 0);
+      timeout_probe(33, ticks, 2, 63, 0);
+      req_credits = 4;
+      req_credit_budget = -1;
+    endtask
+
     // MBIST cut short by rst_n, a full run, and starts refused while MBIST or
     // traffic runs
     task run_mbist(bit restart);
@@ -1653,6 +1745,7 @@ package mse_test_pkg;
         "edges": test_edges();
         "mbist": test_mbist();
         "apb": test_apb();
+        "timeout": test_timeout();
         default: fail($sformatf("unknown test %s", name));
       endcase
       idle_checks();
