@@ -778,7 +778,12 @@ same bits. With ``STREAMS`` = 5, stream bits 11:5 and 27:21 read 0.
 
 Every stream that ends sets exactly one of its two bits. The one exception
 is a load cut by ``rst_n`` within a few cycles, which reports only rejected
-(Resets at the ports).
+(Resets at the ports). Note also that the bits belong to streams, not to
+descriptors. When a stream ends and its next descriptor is loaded at once and
+runs to its last line, and ``rst_n`` then reaches pclk within four pclk cycles
+of the first end's report, the second descriptor may set neither bit, because
+the first end's report stands for both. The bench met this with ``rst_n`` up
+to 13 cycles after the second descriptor's last ACK.
 
 STREAM_BUSY
 -----------

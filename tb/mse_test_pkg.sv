@@ -309,6 +309,7 @@ package mse_test_pkg;
         end else if (t.complete) begin
           if (t.either_status) begin
             if (done && error) fail($sformatf("%s: both DONE and ERR", t.name()));
+            if (!done && !error && !events_lost) fail($sformatf("%s: neither DONE nor ERR", t.name()));
           end else if (error || (!done && !events_lost)) begin
             fail($sformatf("%s: DONE %0d ERR %0d, expected DONE", t.name(), done, error));
           end
@@ -574,6 +575,73 @@ package mse_test_pkg;
       wr_credit_batch = 0;
       wait_cycles(50);
       reset_test_mode();
+
+      // rst_n shortly after a stream's end, while its done event may still be
+      // on its way to pclk. Closer than 20 cycles after the last ACK, the
+      // first end's report may stand for both (IRQ_STATUS and IRQ_ENABLE).
+      rtt_cycles = 4;
+      spread = 0;
+      ack_min = 1;
+      ack_max = 1;
+      nak_every = 0;
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        for (int offset = 20; offset <= 38; offset += 3) end_then_reset(stream, offset);
+      end
+    endtask
+
+    // Two one-line transfers of one stream, the second loaded just after the
+    // first ends, so that the second's done event waits behind the first's
+    // handshake. The first's DONE is read and cleared, and rst_n then falls
+    // the given number of cycles after the second's last ACK. The second must
+    // report exactly one of DONE and ERR.
+    task end_then_reset(int stream, int offset);
+      transfer first;
+      transfer second;
+      transfer list[$];
+      logic [31:0] unused;
+      logic [31:0] status;
+      logic error;
+      real ack_ns;
+      int seq;
+
+      first = new_transfer(stream, src_base(stream) + 64'h5_0000 + 64'(offset) * 64'h80,
+                           dst_base(stream) + 64'h5_0000 + 64'(offset) * 64'h80, 64);
+      second = new_transfer(stream, src_base(stream) + 64'h6_0000 + 64'(offset) * 64'h80,
+                            dst_base(stream) + 64'h6_0000 + 64'(offset) * 64'h80 + 64'(offset % 64), 64);
+      hold_next = 1;
+      load(first);
+      wait_held(1, 2000);
+      seq = held_seqs.pop_front();
+      write_descriptor(second);
+
+      // The first ends 8 cycles before the GO access completes, just before
+      // the clk side takes the second
+      @(pclk_fall);
+      apb_free_time = $realtime;
+      ack_ns = $realtime + 1.5 * PCLK_NS - 8 * period_ns;
+      fork
+        begin
+          apb_access(1'b1, REG_DESC_GO, stream, unused, error);
+          status = '0;
+          for (int polls = 0; polls < 10 && !status[stream]; polls++) apb_read(REG_IRQ_STATUS, status);
+          if (!status[stream]) fail($sformatf("%s: no DONE", first.name()));
+          apb_write(REG_IRQ_STATUS, 32'd1 << stream);
+        end
+        begin
+          #(ack_ns - $realtime);
+          manual_ack(seq, 1);
+        end
+        begin
+          for (int i = 0; i < 400 && !second.complete; i++) @(clk_edge);
+          wait_cycles(offset);
+          reset_core(RST_CYCLES);
+        end
+      join
+      if (!second.complete) fail($sformatf("%s did not complete before the reset", second.name()));
+      wait_link(3000);
+      wait_desc_done();
+      list.push_back(second);
+      check_streams(list);
     endtask
 
     // In test mode both reset synchronizers pass their pins straight through,
