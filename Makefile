@@ -124,13 +124,13 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.def flow/abstract.tcl
 	$$(call layout,$(1),views_lef,flow/abstract.tcl,SOURCE_STAGE=final LEF=$$@)
 
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/model.sdc flow/timing_model.tcl
-	$$(call layout,$(1),views_$$*,flow/timing_model.tcl,SOURCE_STAGE=final CORNER=$$* SDC=$(BUILD)/$(1)/model.sdc LIB=$$@)
+	$$(call layout,$(1),views_$$*,flow/timing_model.tcl,SOURCE_STAGE=final CORNER=$$* SDC=$(BUILD)/$(1)/model.sdc LIB=$$@ $$(VIEWS_ENV_$(1)))
 
 $(BUILD)/$(1)/views/early/$(1).lef: $(BUILD)/$(1)/4_cts.odb flow/abstract.tcl
 	$$(call layout,$(1),views_early_lef,flow/abstract.tcl,SOURCE_STAGE=4_cts LEF=$$@)
 
 $(BUILD)/$(1)/views/early/$(1)_%.lib: $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/model.sdc flow/timing_model.tcl
-	$$(call layout,$(1),views_early_$$*,flow/timing_model.tcl,SOURCE_STAGE=4_cts CORNER=$$* SDC=$(BUILD)/$(1)/model.sdc LIB=$$@)
+	$$(call layout,$(1),views_early_$$*,flow/timing_model.tcl,SOURCE_STAGE=4_cts CORNER=$$* SDC=$(BUILD)/$(1)/model.sdc LIB=$$@ $$(VIEWS_ENV_$(1)))
 
 .PHONY: $(1)-views $(1)-views-early
 $(1)-views: $(foreach view,$(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib,$(BUILD)/$(1)/views/$(view))

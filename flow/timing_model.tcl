@@ -13,6 +13,12 @@ foreach flavor {LVT SLVT} {
 foreach master $macro_masters {
   read_liberty $platform/lib/NLDM/$master.lib
 }
+# A level around a hardened partition reads the partition's view at the same corner, since the scan
+# inputs and scan_en reach registers inside it
+if {[file exists flow/$block/views.tcl]} {
+  source flow/$block/views.tcl
+  read_liberty $partition_views/${partition}_$corner.lib
+}
 read_db $build/$source_stage.odb
 
 # The constraints without their driving cells, which the model would otherwise add to every arc

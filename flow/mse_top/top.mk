@@ -83,8 +83,9 @@ mse_top-bumps: $(TOP_BUILD)/1_floorplan.odb
 	  || { tail -20 $(TOP_BUILD)/logs/bumps.log; exit 1; }
 	@tail -1 $(TOP_BUILD)/logs/bumps.log
 
-# Hand-off views of the engine: its abstract and a Liberty model for each corner. Every port has a
-# boundary flop in the strip, so the model needs no view of the partition.
+# Views of the engine: its abstract and a Liberty model for each corner. The model reads the partition's
+# view at its corner, because the scan inputs and scan_en reach registers inside the partition.
+VIEWS_ENV_mse_top = $(TOP_ENV)
 $(eval $(call partition_views,mse_top))
 
 # Layout picture for the documents, from the placed or the final DEF
