@@ -235,6 +235,7 @@ versions:
 
 # The top level's stages and the project's test command, where present
 -include flow/mse_top/top.mk
+include flow/handoff.mk
 include tests/ci.mk
 include tests/scan/scan.mk
 include tests/timing/timing.mk

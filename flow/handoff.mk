@@ -1,0 +1,115 @@
+# Hand-off views of the engine for the chip team, from both levels' final databases, with their checks
+# and a manifest. The signed-off databases and GDS are read, never remade here.
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff-work
+HANDOFF_LIST := flow/handoff/views.tsv
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(shell cut -f1 $(HANDOFF_LIST)))
+HANDOFF_CORNERS := SS TT FF
+
+# $(call handoff_step,NAME,COMMAND): the command with its output in NAME's log, and its time recorded
+define handoff_step
+	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/times
+	@start=$$(date +%s); \
+	if $(2) > $(HANDOFF_WORK)/logs/$(1).log 2>&1; then status=0; else status=1; fi; \
+	seconds=$$(( $$(date +%s) - start )); echo "$(1) $$seconds" > $(HANDOFF_WORK)/times/$(1); \
+	grep -E '^(PASS|FAIL) |: (PASS|FAIL)|^(abstract|sdc|model|check_|handoff_|nets|capacitance|resistance)' $(HANDOFF_WORK)/logs/$(1).log | cut -c1-400; \
+	echo "$(1): $$seconds s"; \
+	if [ $$status -ne 0 ]; then tail -5 $(HANDOFF_WORK)/logs/$(1).log; exit 1; fi
+endef
+
+# $(call handoff_layout,NAME,SCRIPT,SETTINGS): a layout session on the top's final database
+handoff_layout = BLOCK=mse_top STAGE=$(1) BUILD_DIR=$(BUILD)/mse_top $(TOP_ENV) $(3) $(LAYOUT) $(2)
+
+# $(call handoff_planted,NAME,COMMAND,EXPECTED): the check must fail, and for its own reason
+define handoff_planted
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@if $(2) > $(HANDOFF_WORK)/logs/$(1).log 2>&1; then echo "$(1): the planted fault passed"; exit 1; fi
+	@grep -E -q '$(3)' $(HANDOFF_WORK)/logs/$(1).log || { tail -5 $(HANDOFF_WORK)/logs/$(1).log; echo "$(1): failed for another reason"; exit 1; }
+	@grep -E 'FAIL' $(HANDOFF_WORK)/logs/$(1).log | cut -c1-300
+	@echo "$(1): the planted fault failed the check"
+endef
+
+# The GDS is the top's merge, which sign-off read. It is taken by its content, so that a newer merge
+# script alone remakes nothing.
+$(HANDOFF_WORK)/gds.hash: FORCE
+	@for file in $(BUILD)/mse_top/final.gds $(BUILD)/mse_top/final.def $(BUILD)/mse_core/final.def; do \
+	  test -f $$file || { echo "$$file is missing: make mse_top-gds first"; exit 1; }; \
+	done
+	$(call stamp,$(BUILD)/mse_top/final.gds $(BUILD)/mse_top/final.def $(BUILD)/mse_core/final.def scripts/check_handoff_gds.py,)
+
+GDS_CHECK = $(PIN) klayout -zz -rd top_def=$(BUILD)/mse_top/final.def -rd partition_def=$(BUILD)/mse_core/final.def \
+	-rd empty='fakeram_.*' -r scripts/check_handoff_gds.py -rd gds=
+
+$(HANDOFF)/mse_top.gds: $(HANDOFF_WORK)/gds.hash
+	$(call handoff_step,check_gds,$(GDS_CHECK)$(BUILD)/mse_top/final.gds)
+	@mkdir -p $(@D)
+	cp $(BUILD)/mse_top/final.gds $@
+
+# Abstract, and the tool's own before its M7 and M9 blockages were cut, for the planted fault
+$(HANDOFF_WORK)/mse_top.lef: $(BUILD)/mse_top/final.def flow/handoff/abstract.tcl
+	$(call handoff_step,abstract,$(call handoff_layout,handoff_abstract,flow/handoff/abstract.tcl,RAW_LEF=$(HANDOFF_WORK)/mse_top.raw.lef LEF=$@))
+
+$(HANDOFF)/mse_top.lef: $(HANDOFF_WORK)/mse_top.lef scripts/check_abstract.tcl
+	$(call handoff_step,check_abstract,$(call handoff_layout,check_abstract,scripts/check_abstract.tcl,LEF=$<))
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Liberty: the top's own views, one corner a session (partition_views in top.mk)
+$(HANDOFF)/mse_top_%.lib: $(BUILD)/mse_top/views/mse_top_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Netlists of each level
+define handoff_netlist
+$(HANDOFF)/$(1).v $(HANDOFF)/$(1).supply.v &: $(BUILD)/$(1)/final.def flow/handoff/netlist.tcl
+	$$(call handoff_step,netlist_$(1),BLOCK=$(1) STAGE=handoff_netlist BUILD_DIR=$(BUILD)/$(1) NETLIST=$(HANDOFF)/$(1).v \
+	  SUPPLY_NETLIST=$(HANDOFF)/$(1).supply.v $(LAYOUT) flow/handoff/netlist.tcl)
+endef
+$(eval $(call handoff_netlist,mse_top))
+$(eval $(call handoff_netlist,mse_core))
+
+# Parasitics: sign-off's own extraction of each level, which its timing read. The flow's final
+# extraction is compared with it in the log.
+$(HANDOFF)/%.spef: $(BUILD)/signoff/%/parasitics/SS.spef
+	$(call handoff_step,spef_$*,python3 scripts/compare_spef.py $(BUILD)/$*/final.spef $<)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/mse_top.upf: upf/mse_top.upf
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/mse_top_bumps.csv: flow/mse_top/bumps.csv
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Planted: the tool's own abstract, whose M7 blockage covers every band
+.PHONY: handoff-lef-fails
+handoff-lef-fails: $(HANDOFF_WORK)/mse_top.lef
+	$(call handoff_planted,$@,$(call handoff_layout,check_abstract_raw,scripts/check_abstract.tcl,LEF=$(HANDOFF_WORK)/mse_top.raw.lef),^FAIL fabric_bands: .*abstract 8.000 by)
+
+# Planted: a GDS whose partition cell is empty
+.PHONY: handoff-gds-fails
+handoff-gds-fails: $(HANDOFF)/mse_top.gds tests/cases/handoff_gds_fault.py
+	$(PIN) klayout -zz -rd gds=$< -rd out=$(HANDOFF_WORK)/empty_partition.gds -r tests/cases/handoff_gds_fault.py
+	$(call handoff_planted,$@,$(GDS_CHECK)$(HANDOFF_WORK)/empty_partition.gds,^FAIL mse_core: 0 instances)
+
+# Views, each checked as it is written, then the manifest
+.PHONY: handoff handoff-views handoff-fails
+.PHONY: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-upf handoff-bumps
+handoff-gds: $(HANDOFF)/mse_top.gds
+handoff-lef: $(HANDOFF)/mse_top.lef
+handoff-lib: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mse_top_$(corner).lib)
+handoff-netlist: $(foreach level,mse_top mse_core,$(HANDOFF)/$(level).v $(HANDOFF)/$(level).supply.v)
+handoff-spef: $(HANDOFF)/mse_top.spef $(HANDOFF)/mse_core.spef
+handoff-upf: $(HANDOFF)/mse_top.upf
+handoff-bumps: $(HANDOFF)/mse_top_bumps.csv
+handoff-views: $(HANDOFF_FILES)
+
+handoff: handoff-views
+	$(call handoff_step,manifest,python3 scripts/handoff_manifest.py $(HANDOFF_LIST) $(HANDOFF) $(HANDOFF)/MANIFEST.tsv)
+	@sort -k2 -n -r $(HANDOFF_WORK)/times/* | awk '{ total += $$2; printf "  %-28s %5d s\n", $$1, $$2 } END { printf "  %-28s %5d s\n", "all steps", total }'
+
+handoff-fails: handoff-lef-fails handoff-gds-fails
+	@echo "handoff-fails: every planted fault failed its check"
