@@ -5,7 +5,10 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff-work
 HANDOFF_LIST := flow/handoff/views.tsv
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(shell cut -f1 $(HANDOFF_LIST)))
+HANDOFF_MODES := func off shift mbist
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_CHECKED_CORNERS := SS FF
+HANDOFF_SIGNOFF := $(BUILD)/signoff/mse_top
 
 # $(call handoff_step,NAME,COMMAND): the command with its output in NAME's log, and its time recorded
 define handoff_step
@@ -76,6 +79,10 @@ $(HANDOFF)/%.spef: $(BUILD)/signoff/%/parasitics/SS.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Constraints by mode, written on the final database with the hand-off parasitics
+$(HANDOFF)/mse_top_%.sdc: $(BUILD)/mse_top/final.def $(HANDOFF)/mse_top.spef flow/handoff/sdc.tcl constraints/mse_top.sdc
+	$(call handoff_step,sdc_$*,$(call handoff_layout,handoff_sdc,flow/handoff/sdc.tcl,MODE=$* SPEF=$(HANDOFF)/mse_top.spef SDC=$@))
+
 $(HANDOFF)/mse_top.upf: upf/mse_top.upf
 	@mkdir -p $(@D)
 	cp $< $@
@@ -83,6 +90,30 @@ $(HANDOFF)/mse_top.upf: upf/mse_top.upf
 $(HANDOFF)/mse_top_bumps.csv: flow/mse_top/bumps.csv
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Each SDC read alone on the hand-off netlist and parasitics, against sign-off's worst setup and hold.
+# This runs in OpenROAD, whose timer sign-off uses: the layout tool's timer put 5.9 ps more on one arc of
+# the reset synchronizer's bypass in shift mode.
+READBACK_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECKED_CORNERS),handoff-readback-$(mode)-$(corner)))
+READBACK = PARTITION_VIEWS=$(PARTITION_VIEWS) NETLIST=$(HANDOFF)/mse_top.v SPEF=$(HANDOFF)/mse_top.spef \
+	REPORT=$(HANDOFF_SIGNOFF)/report.json LAYOUT_DEF=$(BUILD)/mse_top/final.def \
+	$(PIN) openroad -no_splash -exit scripts/sdc_readback.tcl
+READBACK_INPUTS = $(HANDOFF)/mse_top.v $(HANDOFF)/mse_top.spef scripts/sdc_readback.tcl
+
+define handoff_readback
+.PHONY: handoff-readback-$(1)-$(2)
+handoff-readback-$(1)-$(2): $(HANDOFF)/mse_top_$(1).sdc $(READBACK_INPUTS)
+	$$(call handoff_step,readback_$(1)_$(2),MODE=$(1) CORNER=$(2) SDC=$(HANDOFF)/mse_top_$(1).sdc $$(READBACK))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECKED_CORNERS),$(eval $(call handoff_readback,$(mode),$(corner)))))
+
+# Planted: far-side input budgets 5 ps longer in the functional SDC, at SS
+.PHONY: handoff-readback-fails
+handoff-readback-fails: $(HANDOFF)/mse_top_func.sdc $(READBACK_INPUTS) tests/cases/handoff_sdc_fault.sed
+	@mkdir -p $(HANDOFF_WORK)
+	sed -f tests/cases/handoff_sdc_fault.sed $< > $(HANDOFF_WORK)/planted_func.sdc
+	@! cmp -s $< $(HANDOFF_WORK)/planted_func.sdc || { echo "$@: the planted edit changed nothing"; exit 1; }
+	$(call handoff_planted,$@,MODE=func CORNER=SS SDC=$(HANDOFF_WORK)/planted_func.sdc $(READBACK),^sdc read-back func SS: FAIL .setup differs)
 
 # Planted: the tool's own abstract, whose M7 blockage covers every band
 .PHONY: handoff-lef-fails
@@ -95,21 +126,27 @@ handoff-gds-fails: $(HANDOFF)/mse_top.gds tests/cases/handoff_gds_fault.py
 	$(PIN) klayout -zz -rd gds=$< -rd out=$(HANDOFF_WORK)/empty_partition.gds -r tests/cases/handoff_gds_fault.py
 	$(call handoff_planted,$@,$(GDS_CHECK)$(HANDOFF_WORK)/empty_partition.gds,^FAIL mse_core: 0 instances)
 
-# Views, each checked as it is written, then the manifest
-.PHONY: handoff handoff-views handoff-fails
-.PHONY: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-upf handoff-bumps
+# Views, their checks, then the manifest, which is written only once every check has passed
+.PHONY: handoff handoff-views handoff-checks handoff-fails
+.PHONY: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-upf handoff-bumps
 handoff-gds: $(HANDOFF)/mse_top.gds
 handoff-lef: $(HANDOFF)/mse_top.lef
 handoff-lib: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mse_top_$(corner).lib)
 handoff-netlist: $(foreach level,mse_top mse_core,$(HANDOFF)/$(level).v $(HANDOFF)/$(level).supply.v)
 handoff-spef: $(HANDOFF)/mse_top.spef $(HANDOFF)/mse_core.spef
+handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/mse_top_$(mode).sdc)
 handoff-upf: $(HANDOFF)/mse_top.upf
 handoff-bumps: $(HANDOFF)/mse_top_bumps.csv
 handoff-views: $(HANDOFF_FILES)
 
-handoff: handoff-views
+handoff-checks: handoff-views
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j 2 -O $(READBACK_RUNS) \
+	  || { echo "handoff-checks: FAIL"; exit 1; }
+	@echo "handoff-checks: every SDC gives sign-off's worst slacks"
+
+handoff: handoff-checks
 	$(call handoff_step,manifest,python3 scripts/handoff_manifest.py $(HANDOFF_LIST) $(HANDOFF) $(HANDOFF)/MANIFEST.tsv)
 	@sort -k2 -n -r $(HANDOFF_WORK)/times/* | awk '{ total += $$2; printf "  %-28s %5d s\n", $$1, $$2 } END { printf "  %-28s %5d s\n", "all steps", total }'
 
-handoff-fails: handoff-lef-fails handoff-gds-fails
+handoff-fails: handoff-lef-fails handoff-readback-fails handoff-gds-fails
 	@echo "handoff-fails: every planted fault failed its check"
