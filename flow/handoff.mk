@@ -91,6 +91,28 @@ $(HANDOFF)/mse_top_bumps.csv: flow/mse_top/bumps.csv
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The models against flat timing of both routed netlists at every port, in functional mode
+MODEL_PORTS = BUILD=$(BUILD) REPORTS=$(HANDOFF_WORK) $(LAYOUT) scripts/model_ports.tcl
+MODEL_RUNS := $(foreach corner,$(HANDOFF_CHECKED_CORNERS),handoff-model-$(corner))
+
+$(HANDOFF_WORK)/flat_ports_%.tsv: $(BUILD)/mse_top/final.def $(BUILD)/mse_core/final.def $(HANDOFF)/mse_top_func.sdc scripts/model_ports.tcl
+	$(call handoff_step,flat_ports_$*,VIEW=flat CORNER=$* SDC=$(HANDOFF)/mse_top_func.sdc TABLE=$@ $(MODEL_PORTS))
+
+$(HANDOFF_WORK)/model_ports_%.tsv: $(HANDOFF)/mse_top_%.lib $(HANDOFF)/mse_top_func.sdc scripts/model_ports.tcl
+	$(call handoff_step,model_ports_$*,VIEW=model CORNER=$* MODEL=$< SDC=$(HANDOFF)/mse_top_func.sdc TABLE=$@ $(MODEL_PORTS))
+
+.PHONY: $(MODEL_RUNS)
+$(MODEL_RUNS): handoff-model-%: $(HANDOFF_WORK)/flat_ports_%.tsv $(HANDOFF_WORK)/model_ports_%.tsv scripts/compare_model.tcl
+	$(call handoff_step,compare_model_$*,tclsh scripts/compare_model.tcl $* $(word 1,$^) $(word 2,$^) $(HANDOFF)/mse_top_func.sdc)
+
+# Planted: the SS model made from the clock tree's database, before routing
+$(HANDOFF_WORK)/early_ports_SS.tsv: $(BUILD)/mse_top/views/early/mse_top_SS.lib $(HANDOFF)/mse_top_func.sdc scripts/model_ports.tcl
+	$(call handoff_step,early_ports_SS,VIEW=model CORNER=SS MODEL=$< SDC=$(HANDOFF)/mse_top_func.sdc TABLE=$@ $(MODEL_PORTS))
+
+.PHONY: handoff-model-fails
+handoff-model-fails: $(HANDOFF_WORK)/flat_ports_SS.tsv $(HANDOFF_WORK)/early_ports_SS.tsv
+	$(call handoff_planted,$@,tclsh scripts/compare_model.tcl SS-early $^ $(HANDOFF)/mse_top_func.sdc,^model against flat SS-early: FAIL .* ps in the model against)
+
 # Each SDC read alone on the hand-off netlist and parasitics, against sign-off's worst setup and hold.
 # This runs in OpenROAD, whose timer sign-off uses: the layout tool's timer put 5.9 ps more on one arc of
 # the reset synchronizer's bypass in shift mode.
@@ -140,13 +162,13 @@ handoff-bumps: $(HANDOFF)/mse_top_bumps.csv
 handoff-views: $(HANDOFF_FILES)
 
 handoff-checks: handoff-views
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j 2 -O $(READBACK_RUNS) \
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j 2 -O $(MODEL_RUNS) $(READBACK_RUNS) \
 	  || { echo "handoff-checks: FAIL"; exit 1; }
-	@echo "handoff-checks: every SDC gives sign-off's worst slacks"
+	@echo "handoff-checks: the models match flat timing and every SDC gives sign-off's worst slacks"
 
 handoff: handoff-checks
 	$(call handoff_step,manifest,python3 scripts/handoff_manifest.py $(HANDOFF_LIST) $(HANDOFF) $(HANDOFF)/MANIFEST.tsv)
 	@sort -k2 -n -r $(HANDOFF_WORK)/times/* | awk '{ total += $$2; printf "  %-28s %5d s\n", $$1, $$2 } END { printf "  %-28s %5d s\n", "all steps", total }'
 
-handoff-fails: handoff-lef-fails handoff-readback-fails handoff-gds-fails
+handoff-fails: handoff-lef-fails handoff-model-fails handoff-readback-fails handoff-gds-fails
 	@echo "handoff-fails: every planted fault failed its check"
