@@ -1,0 +1,131 @@
+==========================================
+Migration stream engine hand-off views
+==========================================
+
+The chip places four copies of ``mse_top`` as a hard block. ``make handoff`` writes everything the chip
+team needs into ``build/handoff/``: the layout, its abstract, timing models, netlists, parasitics,
+constraints, power intent and the bump map. Every view comes from the final databases of both levels,
+which sign-off passed, and no layout stage runs again. The folder's ``MANIFEST.tsv`` names each file with
+its size, SHA-256, the make target that wrote it and a note, under the commit that built it.
+
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Contents
+   * - ``mse_top.gds``
+     - Both levels, the partition's own layout merged in. The fakeram macros have no layout in the
+       kit and stay empty cells of their own names (``fakeram_256x128``, ``fakeram_256x64``).
+   * - ``mse_top.lef``
+     - Abstract. Signal pins on M5 at the south edge, supply pins on M9, M1 to M8 blocked over the
+       block except the fabric bands on M7.
+   * - ``mse_top_SS.lib``, ``_TT``, ``_FF``
+     - Liberty models in functional mode, one corner a session, from the final database, the flow's
+       extraction and the partition's view at that corner, without input drivers.
+   * - ``mse_top.v``, ``mse_core.v``
+     - Netlists without supply pins or physical cells, for timing and simulation.
+   * - ``mse_top.supply.v``, ``mse_core.supply.v``
+     - Netlists with supply pins and every cell, taps, decaps and fill included, for LVS.
+   * - ``mse_top.spef``, ``mse_core.spef``
+     - Parasitics of each level, the partition's to be read under ``u_core``.
+   * - ``mse_top_func.sdc``, ``_off``, ``_shift``, ``_mbist``
+     - Constraints of each mode as the timer holds them on the built clock tree.
+   * - ``mse_top.upf``
+     - Power intent: ``VDD`` always on, ``VDDM`` switched at the chip's regulator, ``VSS`` shared.
+   * - ``mse_top_bumps.csv``
+     - Bump map: pad name, rail, pad centre and the source points under each pad.
+
+The fabric bands are 8 um wide and start at x = 8 um, every 24 um in die coordinates, so the chip can
+route its buses on M7 over x = 8 to 16 um, 32 to 40 um and so on up to the last band, which the east
+edge cuts at 250.024 um.
+
+Parasitics and constraints
+==========================
+
+The kit has one set of extraction rules, so each level has one SPEF for all corners. We hand off the
+sign-off run's extraction, not the flow's final one. Sign-off sets the via resistances before it
+extracts, and its timing is what the block was accepted on. Against the flow's extraction it has about
+9% less capacitance (8165 fF to 7393 fF at the top, 100254 fF to 91881 fF in the partition) and about
+1.7% more resistance. The difference in worst slack is under 1 ps at the top. The Liberty models come
+from the flow's extraction, as the partition's own views do.
+
+Each SDC is written by the timer from ``constraints/mse_top.sdc`` in its mode, after the clock tree is
+built. It needs neither this repository nor an environment variable. The port budgets count from the
+clock pin of the strip register nearest the mean clock arrival at both SS and FF, so every delay is a
+number with a ``-reference_pin``. That pin lies inside the block, so the SDC is read on the hand-off
+netlist, and at the chip the model's arcs stand in for it. ``set_driving_cell`` names the cell without
+its library, so the same file serves every corner. The MBIST SDC equals the functional one, because the
+MBIST case analysis acts inside the partition only.
+
+Checks
+======
+
+``make handoff`` runs these before it writes the manifest. ``make handoff-fails`` feeds each a planted
+fault that it must report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Check
+     - Rule
+     - Planted fault
+   * - GDS (``check_handoff_gds.py``)
+     - one top cell of the die's size; every component of both levels' DEF placed in its cell; no
+       empty cell but the two macros
+     - the partition cell emptied
+   * - Abstract (``check_abstract.tcl``)
+     - outline and pins as in the layout; the bands blocked in the layout and open on M7 in the
+       abstract; M1 to M8 blocked elsewhere
+     - the tool's abstract, blocked on M7 over the whole block
+   * - Models (``model_ports.tcl``, ``compare_model.tcl``)
+     - worst setup and hold slack at every port, SS and FF models against flat timing of both routed
+       netlists, within 10 ps
+     - an SS model made from the clock tree's database
+   * - SDC read-back (``sdc_readback.tcl``)
+     - each SDC alone on the hand-off netlist and SPEF at SS and FF gives sign-off's worst setup and
+       hold within 1 ps
+     - far-side input budgets 5 ps longer
+
+Results of the run on the signed-off build (model differences are model minus flat):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - SS
+     - FF
+   * - Models, largest setup difference
+     - +1.9 ps (``scan_en``)
+     - +1.2 ps (``scan_en``)
+   * - Models, largest hold difference
+     - -2.5 ps (``scan_in[7]``)
+     - -1.5 ps (``scan_in[11]``)
+   * - SDC read-back, setup (func, off, mbist)
+     - +0.325 ps
+     - -0.457 ps
+   * - SDC read-back, setup (shift)
+     - 0.000 ps
+     - 0.000 ps
+   * - SDC read-back, hold (every mode)
+     - 0.000 ps
+     - 0.000 ps
+
+The model planted fault differed by up to 96.5 ps (``scan_in[5]``), and the planted SDC by 4.7 ps.
+
+Limits
+======
+
+- The six asynchronous ports (``rst_n``, ``presetn``, ``pwr_good``, ``pwr_off_req``, ``pwr_off_ack``,
+  ``pwr_idle``) are bounded by ``set_max_delay -ignore_clock_latency`` and have no hold check. A Liberty
+  model holds no such bound, so the model comparison leaves them out, and the chip's constraints must
+  carry the 1 ns bound.
+- The TT model is written like the others but not compared with flat timing.
+- Library cells that both levels' layouts contain appear twice in the GDS, the partition's copies renamed
+  with a ``$1`` suffix by the merge. Each copy has the same outline and the same number of shapes on every layer as its original.
+- The models are made in functional mode only.

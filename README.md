@@ -81,6 +81,7 @@ power; the specification shares it out as 0.6% to the partition and 1.8% to the 
 - `doc/specification.rst`: the plan of the block, with its floorplan, clocking, power sequence and budgets.
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet.
 - `doc/design_review.rst`: the faults found in the plan and the test or run that covers each.
+- `doc/handoff.rst`: the views handed to the chip team, how they are checked and their limits.
 - `runs/`: the table of layout runs and a record of each run that decided something.
 - `tools/README.rst`: which tool runs each step, with versions.
 
@@ -110,3 +111,7 @@ from a clean checkout to GDS and runs the sign-off command on each level and the
 (about 40 minutes on 8 cores); it runs outside CI. `SIGNOFF_FLAGS=--record` writes the figures to
 `runs/signoff.csv`. It was run so from a clean checkout at `a4dbabf`, where the top failed one check, and
 after the fix the top and the own checks were run again on that build at `ce3ab2d` (`runs/signoff.rst`). `make model` runs the protocol models (Debian package `rumur`), outside CI.
+
+`make handoff` writes the views for the chip team into `build/handoff/` from the final databases and
+sign-off's extraction, checks them and lists them in `MANIFEST.tsv`. `make handoff-fails` runs the planted
+faults of those checks (`doc/handoff.rst`). Both need a finished `make signoff` build.
