@@ -170,5 +170,11 @@ handoff: handoff-checks
 	$(call handoff_step,manifest,python3 scripts/handoff_manifest.py $(HANDOFF_LIST) $(HANDOFF) $(HANDOFF)/MANIFEST.tsv)
 	@sort -k2 -n -r $(HANDOFF_WORK)/times/* | awk '{ total += $$2; printf "  %-28s %5d s\n", $$1, $$2 } END { printf "  %-28s %5d s\n", "all steps", total }'
 
-handoff-fails: handoff-lef-fails handoff-model-fails handoff-readback-fails handoff-gds-fails
+# Planted: a GDS in which the partition places a renamed copy of a kit cell
+.PHONY: handoff-gds-copy-fails
+handoff-gds-copy-fails: $(HANDOFF)/mse_top.gds tests/cases/handoff_gds_copy.py
+	$(PIN) klayout -zz -rd gds=$< -rd out=$(HANDOFF_WORK)/copied_cell.gds -r tests/cases/handoff_gds_copy.py
+	$(call handoff_planted,$@,$(GDS_CHECK)$(HANDOFF_WORK)/copied_cell.gds,^FAIL copies: 1 library cells come twice)
+
+handoff-fails: handoff-lef-fails handoff-model-fails handoff-readback-fails handoff-gds-fails handoff-gds-copy-fails
 	@echo "handoff-fails: every planted fault failed its check"

@@ -25,7 +25,7 @@ for path in cells.split():
     cell_layouts.append(layout)
 config.macro_layouts = cell_layouts
 
-block = pya.Layout()
+block = pya.Layout(True)
 block.read(design, options)
 top = block.top_cell()
 
@@ -39,6 +39,32 @@ for index in top.called_cells():
 if missing:
     print("cells without a layout: " + " ".join(sorted(set(missing))))
     sys.exit(1)
+
+# A partition's GDS brings its own copies of the kit's cells, which the reader renames NAME$1. Each copy
+# drawn exactly as the cell of that name is folded back into it; a copy that differs stays as it is.
+def same_drawing(first, second):
+    for layer in block.layer_indexes():
+        if not (pya.Region(first.begin_shapes_rec(layer)) ^ pya.Region(second.begin_shapes_rec(layer))).is_empty():
+            return False
+    return True
+
+folded = 0
+for cell in list(block.each_cell()):
+    match = re.fullmatch(r"(.+)\$\d+", cell.name)
+    original = block.cell(match.group(1)) if match else None
+    if original is None or not same_drawing(cell, original):
+        continue
+    for parent_index in list(cell.each_parent_cell()):
+        parent = block.cell(parent_index)
+        for instance in [instance for instance in parent.each_inst() if instance.cell_index == cell.cell_index()]:
+            instance.cell_index = original.cell_index()
+    if cell.parent_cells():
+        print("%s is still placed after folding" % cell.name)
+        sys.exit(1)
+    cell.delete()
+    folded += 1
+if folded:
+    print("folded %d copies of cells into the cells of their names" % folded)
 
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"

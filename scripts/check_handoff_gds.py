@@ -93,8 +93,10 @@ macros = {name: count for name, count in partition_masters.items() if allowed_em
 copies = [layout.cell(index).name for index in top.called_cells()
           if re.search(r"\$\d+$", layout.cell(index).name) and not layout.cell(index).name.startswith("VIA")]
 result("cells", not unexpected and sorted(macros) == empty_cells,
-       "empty cells %s, placed %s times, and no other; %d library cells come twice, renamed in the partition"
-       % (" ".join(empty_cells) or "none", " and ".join(str(count) for count in macros.values()) or "no", len(copies)))
+       "empty cells %s, placed %s times, and no other"
+       % (" ".join(empty_cells) or "none", " and ".join(str(count) for count in macros.values()) or "no"))
+result("copies", not copies, "%d library cells come twice, renamed in the partition%s"
+       % (len(copies), ": " + " ".join(sorted(copies)[:4]) if copies else ""))
 
 print("check_handoff_gds: %d failed%s" % (len(failed), " (%s)" % " ".join(failed) if failed else ""))
 sys.exit(1 if failed else 0)
