@@ -244,7 +244,7 @@ top's areas before top-boundary.
      - +237.9
      - 0
      - +4.3
-     - 0
+     - not recorded
      - 0
      - 1,196
      - signoff.rst
@@ -254,7 +254,7 @@ top's areas before top-boundary.
      - +238.0
      - 0
      - +4.3
-     - 0
+     - 2 tracks on 2 edges, routed clean
      - 0
      - 1,197
      - signoff.rst
@@ -268,3 +268,63 @@ top's areas before top-boundary.
      - not run
      - not recorded
      - signoff.rst
+   * - mutants
+     - both
+     - bench, coverage and mutants only: 27 of 30 and 30 of 30 caught
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - mutants.rst
+   * - hold-margin
+     - ``mse_core``
+     - detailed route and ECO, sign-off slack only
+     - +129.0
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 21,695
+     - hold_margin.rst
+   * - hold-margin
+     - ``mse_top``
+     - detailed route and ECO, sign-off slack only
+     - +224.8
+     - 0
+     - +14.0
+     - 2 tracks on 2 edges, routed clean
+     - 0
+     - 1,268
+     - hold_margin.rst
+   * - closure-core
+     - ``mse_core``
+     - whole sign-off from a clean checkout at ``fb509bc``, SIGNOFF PASS
+     - +129.0
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 21,695
+     - closure.rst
+   * - closure-top
+     - ``mse_top``
+     - whole sign-off from the same checkout, SIGNOFF PASS with the outline goal
+     - +224.8
+     - 0
+     - +14.0
+     - 2 tracks on 2 edges, routed clean
+     - 0
+     - 1,268
+     - closure.rst
+   * - closure-own
+     - both, flat
+     - the own checks and the hand-off views with their checks, on the same build
+     - +150.4
+     - 0
+     - +12.9
+     - not run
+     - not run
+     - not recorded
+     - closure.rst
