@@ -256,3 +256,31 @@ closed and handed over.
        ``test_mode``. No power-aware tool reads the UPF, so the two
        strategies were compared with the RTL by hand.
      - not covered by a tool
+   * - Five sampled mutants survived the bench: four in the partition and
+       one at the top. One was the reset value of the read timer's tick
+       count, which no test could see while the interface gave the read
+       timeout as a 16-cycle window.
+     - medium
+     - The specification gives the exact cycle of a read timeout, the
+       reference model predicts it, and ``+test=timeout`` holds the RTL to
+       it at all 16 tick phases. A reset sweep in ``+test=reset_clk`` kills
+       the top's survivor. Three survive in the partition, for reasons that
+       the bench's notes give cycle by cycle: a clock inversion at the
+       metadata macro (invisible at zero delay; sign-off timing fails such a
+       netlist), a constant that ``merge_phase`` never takes, and a reset
+       value that the sender never reads before it is rewritten. The RTL is
+       unchanged.
+     - sign-off ``mutants`` at both levels: 27 of 30 and 30 of 30 in the
+       closure run
+   * - The top's merged GDS held two copies of 78 kit cells, the partition's
+       renamed ``NAME$1`` by the merge.
+     - low
+     - The merge folds each copy that is drawn exactly as its original into
+       it. The hand-off GDS check fails on any copy left.
+     - ``make handoff`` and its planted renamed copy
+   * - The top's timing models were written with the partition as a black
+       box, so the partition's scan inputs had no arcs and ``scan_en`` was
+       29 ps off flat timing at SS.
+     - low
+     - Each model session reads the partition's view at its own corner.
+     - the models against flat timing in ``make handoff``, within 2.5 ps

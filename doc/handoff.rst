@@ -49,8 +49,8 @@ Parasitics and constraints
 The kit has one set of extraction rules, so each level has one SPEF for all corners. We hand off the
 sign-off run's extraction, not the flow's final one. Sign-off sets the via resistances before it
 extracts, and its timing is what the block was accepted on. Against the flow's extraction it has about
-9% less capacitance (8165 fF to 7393 fF at the top, 100254 fF to 91881 fF in the partition) and about
-1.7% more resistance. The difference in worst slack is under 1 ps at the top. The Liberty models come
+9% less capacitance (8,326 fF to 7,539 fF at the top, 101,583 fF to 93,119 fF in the partition) and
+about 1.7% more resistance (closure run). The difference in worst slack is under 1 ps at the top. The Liberty models come
 from the flow's extraction, as the partition's own views do.
 
 Each SDC is written by the timer from ``constraints/mse_top.sdc`` in its mode, after the clock tree is
@@ -76,8 +76,8 @@ fault that it must report.
      - Planted fault
    * - GDS (``check_handoff_gds.py``)
      - one top cell of the die's size; every component of both levels' DEF placed in its cell; no
-       empty cell but the two macros
-     - the partition cell emptied
+       empty cell but the two macros; no renamed copy of a kit cell
+     - the partition cell emptied; a kit cell in the partition renamed ``$1``
    * - Abstract (``check_abstract.tcl``)
      - outline and pins as in the layout; the bands blocked in the layout and open on M7 in the
        abstract; M1 to M8 blocked elsewhere
@@ -91,7 +91,8 @@ fault that it must report.
        hold within 1 ps
      - far-side input budgets 5 ps longer
 
-Results of the run on the signed-off build (model differences are model minus flat):
+Results of the closure run at commit ``fb509bc`` (model differences are model minus flat, read-back
+differences read-back minus sign-off):
 
 .. list-table::
    :header-rows: 1
@@ -101,14 +102,14 @@ Results of the run on the signed-off build (model differences are model minus fl
      - SS
      - FF
    * - Models, largest setup difference
-     - +1.9 ps (``scan_en``)
+     - +1.9 ps (``scan_in[9]``)
      - +1.2 ps (``scan_en``)
    * - Models, largest hold difference
      - -2.5 ps (``scan_in[7]``)
-     - -1.5 ps (``scan_in[11]``)
+     - -1.5 ps (``scan_in[9]``)
    * - SDC read-back, setup (func, off, mbist)
-     - +0.325 ps
-     - -0.457 ps
+     - -0.134 ps
+     - +0.052 ps
    * - SDC read-back, setup (shift)
      - 0.000 ps
      - 0.000 ps
@@ -116,7 +117,9 @@ Results of the run on the signed-off build (model differences are model minus fl
      - 0.000 ps
      - 0.000 ps
 
-The model planted fault differed by up to 96.5 ps (``scan_in[5]``), and the planted SDC by 4.7 ps.
+The model made from the clock tree's database missed flat timing by more than 10 ps in 1,432 port
+checks, and the planted SDC moved setup by 5.1 ps. Each planted GDS and the tool's own abstract failed
+their checks.
 
 Limits
 ======
@@ -126,6 +129,6 @@ Limits
   model holds no such bound, so the model comparison leaves them out, and the chip's constraints must
   carry the 1 ns bound.
 - The TT model is written like the others but not compared with flat timing.
-- Library cells that both levels' layouts contain appear twice in the GDS, the partition's copies renamed
-  with a ``$1`` suffix by the merge. Each copy has the same outline and the same number of shapes on every layer as its original.
+- The merge of the top's GDS folds the partition's copies of kit cells into the kit's cells where they
+  are drawn alike, and the GDS check fails on any copy left.
 - The models are made in functional mode only.

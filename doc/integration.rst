@@ -15,8 +15,9 @@ What the ports and registers do is specified in the *Migration stream engine
 interface*, and how the engine works inside in the *Migration stream engine
 specification*. These notes give what the chip needs to place, supply, clock,
 constrain and test the block. Unless a row names another run, a figure comes
-from the whole sign-off of the top (run top-whole-2 in *Runs*, record *Whole
-sign-off of both levels*) or from the final DEF of that build.
+from the closure run of the top (run closure-top in *Runs*, record *Closure
+and release run*) or from the final DEF of that build, whose pins and grid
+are the same as in every build since the outline was frozen.
 
 Views
 =====
@@ -83,7 +84,9 @@ power-aware tool must not insert cells for it.
 Checks of the views
 -------------------
 
-The release run checked each view as follows.
+The closure run at commit ``fb509bc`` (closure-top and closure-own in
+*Runs*) checked the views as follows. The netlists, the UPF and the TT model
+had no check of their own.
 
 .. list-table::
    :header-rows: 1
@@ -93,39 +96,35 @@ The release run checked each view as follows.
      - Check
      - Result
    * - GDS
-     - Sign-off DRC on the merged GDS
-     - to be filled from the release run
+     - Sign-off DRC and LVS on the merged GDS
+     - pass (DRC on 89 of 442 sampled windows)
    * - GDS
-     - Sign-off LVS of the merged GDS against the final netlist
-     - to be filled from the release run
+     - Every component of both DEFs placed, only the fakeram macros empty,
+       no renamed copy of a kit cell (``make handoff``)
+     - pass: 24,635 and 145,781 instances
    * - LEF
-     - Outline, pins and open fabric bands against the final DEF
-     - to be filled from the release run
+     - Outline, the 1,040 signal pins, M1 to M8 blocked, the eleven M7
+       bands open in the abstract and blocked in the layout
+     - pass
    * - Liberty
-     - Port timing of each corner's model against flat timing of the final
-       netlists with their SPEF
-     - to be filled from the release run
+     - SS and FF models against flat timing of both routed netlists at every
+       synchronous port, input setup and hold and clock to output, 10 ps
+       allowed
+     - largest difference 2.5 ps (SS), 1.5 ps (FF)
    * - Netlist
-     - Equivalence of the netlist without supply pins with the RTL
-     - to be filled from the release run
-   * - Netlist
-     - Supply pins of every cell on ``VDD`` and ``VSS``, and of ``u_core`` on
-       ``VDDM`` and ``VSS``
-     - to be filled from the release run
+     - Written from the same databases that sign-off's equivalence and LVS
+       checks passed. The hand-off files were read by the SDC read-back.
+     - not compared on their own
    * - SPEF
-     - Nets annotated when the timing tool reads it
-     - to be filled from the release run
+     - Annotation when read with the netlist
+     - no driver left unannotated
    * - SDC
-     - Each mode read back, with the same worst slack as the source
-       constraints
-     - to be filled from the release run
-   * - UPF
-     - Every element and clamp instance that it names exists in the netlist
-     - to be filled from the release run
+     - Each mode read back alone on the hand-off netlist and SPEF, against
+       sign-off's worst setup and hold at SS and FF, 1 ps allowed
+     - setup within 0.14 ps, hold equal
    * - Bump map
-     - Every source point on a strap of its net in the final DEF, and the same
-       points in the sign-off configuration
-     - to be filled from the release run
+     - Every source point on a strap of its net (the top's floorplan check)
+     - pass
 
 Outline and pins
 ================
@@ -330,8 +329,8 @@ point still lies on a strap of its net, which the top's floorplan check holds.
      - B34 ``VDDM``
 
 Both rails are 0.7 V, and sign-off works at the SS corner, 0.63 V. Power and
-drop below were computed at SS on the bench's sustained workload, in the whole
-sign-off runs of the top (top-whole-2) and of the partition (signoff-whole).
+drop below were computed at SS on the bench's sustained workload, in the
+closure runs of the top (closure-top) and of the partition (closure-core).
 
 .. list-table:: Rails
    :header-rows: 1
@@ -345,25 +344,25 @@ sign-off runs of the top (top-whole-2) and of the partition (signoff-whole).
    * - ``VDD``
      - The strip, always on
      - 3
-     - about 3.1 mW (65.4 mW in all, less the partition)
-     - 0.34% (1.8%)
+     - about 3.2 mW (66.1 mW in all, less the partition)
+     - 0.35% (1.8%)
    * - ``VDDM``
      - The partition and its SRAMs, switched off at the chip's regulator
      - 8
-     - 62.3 mW, of which the macros 43.1 mW
-     - 0.63% at the top and 0.33% in the partition, 0.96% together (2.4%
+     - 62.9 mW, of which the macros 43.1 mW
+     - 0.64% at the top and 0.33% in the partition, 0.97% together (2.4%
        shared between the levels)
    * - ``VSS``
      - Both, joined in M9 across the channel
      - 9
      -
-     - 0.48% at the top and 0.25% in the partition
+     - 0.49% at the top and 0.25% in the partition
 
 The drops count from the bumps. The requirement's 3% at 1.25 times the
 workload, 2.4% at the workload itself, is shared between the two levels of the
 block, so any drop in the chip's package and grid up to the bumps comes on top
 of it and must be budgeted by the chip. Four copies migrating at once draw
-4 x 65.4 = 262 mW at SS.
+4 x 66.1 = 264 mW at SS.
 
 Clocks
 ======
@@ -406,24 +405,24 @@ flops, so the chip needs the block's insertion delay to those flops.
      - Spread of the port registers (port-clock check, same build)
    * - ``clk``
      - SS
-     - 272.7 ps
-     - 269.3 to 276.6 ps over 913 registers
+     - 231.9 ps
+     - 229.2 to 234.2 ps over 913 registers
    * - ``clk``
      - FF
-     - 160.9 ps
-     - 158.7 to 164.0 ps
+     - 138.1 ps
+     - 136.3 to 140.2 ps
    * - ``pclk``
      - SS
-     - 89.3 ps
-     - 87.8 to 89.9 ps over 434 registers
+     - 95.9 ps
+     - 93.9 to 97.3 ps over 434 registers
    * - ``pclk``
      - FF
-     - 53.5 ps
-     - 51.7 to 54.8 ps
+     - 57.1 ps
+     - 55.2 to 58.6 ps
 
-The mean arrivals come from sign-off's clock checks in top-whole-2 and are the
+The mean arrivals come from sign-off's clock checks in closure-top and are the
 same in all four modes. The spreads come from the port-clock check
-(``make check-port-clocks``) of the whole sign-off build, which held every port
+(``make check-port-clocks``) of the same build, which held every port
 register within 30 ps of its level's mean. The Liberty models are written with
 propagated clocks, so their arcs carry these delays and the chip's timing sees
 them without further constraints.
@@ -878,10 +877,12 @@ What was not checked
 * The top's drop analysis draws the partition's current at its pins as one
   block. The spread of current inside the partition is counted at its own level
   only.
-* Hold has little margin: +4.3 ps at FF at the top (top-whole-2) and in flat
-  timing (own-checks), and +7.1 ps in the partition alone (signoff-whole). With the two rails at opposite tolerance
-  limits the boundary keeps +15.6 ps into and +15.0 ps out of the partition
-  (mixed-rail check of the whole sign-off build).
+* Hold at FF keeps +14.0 ps at the top (closure-top), +12.9 ps in the
+  partition alone (closure-core) and +12.9 ps in flat timing of both levels
+  (closure-own), with the 10 ps hold uncertainty already counted. With the
+  two rails at opposite tolerance limits the boundary keeps +16.3 ps into and
+  +18.2 ps out of the partition (mixed-rail check of the same build). The
+  chip's own parasitics and clock may take some of that margin.
 * No power-aware tool has read the UPF. Its two isolation strategies were
   compared by hand with the RTL: the power controller's ``clamp_n`` drives
   the four functional clamps, and ``test_mode`` drives the clamp on the scan
