@@ -272,7 +272,7 @@ closed and handed over.
        unchanged.
      - sign-off ``mutants`` at both levels: 27 of 30 and 30 of 30 in the
        closure run
-   * - The top's merged GDS held two copies of 78 kit cells, the partition's
+   * - The top's merged GDS held two copies of 78 cells (kit cells and vias), the partition's
        renamed ``NAME$1`` by the merge.
      - low
      - The merge folds each copy that is drawn exactly as its original into
