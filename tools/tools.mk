@@ -12,8 +12,10 @@ SYNTH_SETTINGS_mse_top := BLACKBOXES=mse_core KEEP_MODULES="mse_clamp mse_reset_
 synth = env LIB_DIR=$(PLATFORM_DIR)/lib/NLDM RAM_LIBS="$(RAM_LIBS)" THREADS=$(THREADS) $(SYNTH_SETTINGS_$(1)) \
 	$(PIN) gatesyn tools/synth.tcl
 
-# LAYOUT SCRIPT, with BLOCK and STAGE in the environment; the log goes beside the stage's database
-LAYOUT = $(PIN) laypnr -exit -no_splash -threads $(THREADS)
+# LAYOUT SCRIPT, with BLOCK and STAGE in the environment; the log goes beside the stage's database.
+# LAYOUT_INPUTS are files of the tool's own that every stage reads (its options, sourced by flow/common.tcl).
+LAYOUT_INPUTS := tools/layout_options.tcl
+LAYOUT = $(PIN) env LAYOUT_OPTIONS=tools/layout_options.tcl laypnr -exit -no_splash -threads $(THREADS)
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
 
