@@ -137,6 +137,22 @@ $(1)-views: $(foreach view,$(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib,$(BUILD)
 $(1)-views-early: $(foreach view,$(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib,$(BUILD)/$(1)/views/early/$(view))
 endef
 
+# Census of the hold repair in each level's final database: hold cells by endpoint class, stage and cell,
+# scan stitches by clock relation, and the scan flops' clock-to-QN and SI hold time at FF from the Liberty
+HOLD_CENSUS_LIB = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_*.lib*)
+HOLD_CENSUS_STAGES_mse_core := 4_cts 5_grt 7_eco
+HOLD_CENSUS_STAGES_mse_top := 4_cts 5_route 6_eco 7_boundary
+HOLD_CENSUS_CELLS_mse_top := hold* eco_hold* boundary_hold*
+define hold_census
+$(BUILD)/$(1)/hold_census/report.txt: $(BUILD)/$(1)/final.def scripts/hold_census.tcl scripts/hold_census.py
+	$$(call layout,$(1),hold_census,scripts/hold_census.tcl,SOURCE_STAGE=final OUT=$$(@D) HOLD_PATTERN="$$(or $$(HOLD_CENSUS_CELLS_$(1)),hold*)")
+	python3 scripts/hold_census.py $$(@D) $$(HOLD_CENSUS_LIB) $$(foreach stage,$$(HOLD_CENSUS_STAGES_$(1)),$$(stage)=$(BUILD)/$(1)/$$(stage).def) > $$@
+endef
+$(eval $(call hold_census,mse_core))
+$(eval $(call hold_census,mse_top))
+.PHONY: hold-census
+hold-census: $(BUILD)/mse_core/hold_census/report.txt $(BUILD)/mse_top/hold_census/report.txt
+
 # The GDS: the final DEF streamed by KLayout with the kit's cell layouts; the fakeram macros have none
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
