@@ -21,7 +21,7 @@ endef
 # Sources of a level, from its design description (DESIGN_mse_core may name another one)
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-FLOW_COMMON := flow/common.tcl
+FLOW_COMMON := flow/common.tcl $(LAYOUT_INPUTS)
 
 # Synthesis of a level
 define synthesis
@@ -61,7 +61,7 @@ $(BUILD)/$(1)/3_place.hash: $(BUILD)/$(1)/2_scan.odb FORCE
 	$$(call stamp,$(BUILD)/$(1)/2_scan.odb $$(SETUP_$(1)) flow/place.tcl flow/chains.tcl,)
 
 $(BUILD)/$(1)/4_cts.hash: $(BUILD)/$(1)/3_place.odb FORCE
-	$$(call stamp,$(BUILD)/$(1)/3_place.odb $$(SETUP_$(1)) flow/$(1)/clock.tcl,)
+	$$(call stamp,$(BUILD)/$(1)/3_place.odb $$(SETUP_$(1)) flow/$(1)/clock.tcl flow/restitch.tcl,)
 
 $(BUILD)/$(1)/5_grt.hash: $(BUILD)/$(1)/4_cts.odb FORCE
 	$$(call stamp,$(BUILD)/$(1)/4_cts.odb $$(SETUP_$(1)) flow/global_route.tcl,)

@@ -6,6 +6,12 @@ set block $::env(BLOCK)
 set stage $::env(STAGE)
 source flow/$block/setup.tcl
 
+# Options that the layout tool adds to OpenROAD's commands, where it has them (tools/)
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
+  source $::env(LAYOUT_OPTIONS)
+}
+
 # Kit views: technology, both thresholds' cells and the macros
 proc read_physical_views {} {
   global platform macro_masters

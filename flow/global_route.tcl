@@ -16,7 +16,9 @@ report_stage_timing before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_floor {*}$hold_repair_options
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

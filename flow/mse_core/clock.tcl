@@ -11,6 +11,9 @@ set_wire_rc -clock -layer M5
 # near the mean arrival, which the port budgets count from.
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -max_skew $clock_skew -max_sink_slew $clock_slew
 
+# Chains follow the tree's leaves
+source flow/restitch.tcl
+
 # Port budgets against the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc constraints/$block.sdc
@@ -18,7 +21,9 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_floor {*}$hold_repair_options
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_connect

@@ -20,7 +20,9 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $limit
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_floor {*}$hold_repair_options
+  set_dont_use $hold_cells
   detailed_placement
   global_route -end_incremental
 

@@ -70,7 +70,18 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew 30
 set clock_slew 60
 set setup_margin 0
-set hold_margin 15
+# Hold repair aims at +10 ps at the fast corner, the release's margin, plus 3 ps for the scatter of the
+# placement's estimates against extracted wires (1st percentile -2.4 ps over 6,821 scan stitches, run
+# record *Hold repair in the partition*). Ends that meet it get no more.
+set hold_margin 13
+# The kit's weak sizes stay barred, except its delay cells for hold: an input port, a macro pin or a stitch
+# across leaves needs 20 to 50 ps at the fast corner, which one of these gives in place of two to four buffers.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Hold repair keeps setup at the slow corner above this floor (ps): the release's +100 ps and 20 ps for the
+# change from the clock tree's placement estimate to the extracted result (-12.7 ps in 1.0: +140.5 to
+# +127.8). The delay cells are about twice as slow at the slow corner as at the fast one, and unbounded
+# they took an input port's setup to +101 ps.
+set hold_setup_floor 120
 
 # Global route
 set route_adjustment 0.25
@@ -88,5 +99,8 @@ foreach flavor {L SL} {
 set physical_cells [concat $tap_master $fill_cells]
 
 # ECO on the routed database: repair runs only below these slacks (ps)
+# (hold: the +10 ps margin and 1 ps for the difference between this extraction and sign-off's)
 set eco_setup_margin 0
-set eco_hold_margin 13
+set eco_hold_margin 11
+# (on extracted wires the floor needs no allowance for estimates: the release's +100 ps and 5 ps)
+set eco_hold_setup_floor 105

@@ -24,7 +24,7 @@ if {[worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_connect

@@ -56,7 +56,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew 30
 set clock_slew 60
 set setup_margin 0
-set hold_margin 15
+# Hold repair aims at +10 ps at the fast corner, the release's margin, plus 3 ps for the scatter of the
+# placement's estimates against extracted wires (1st percentile -1.7 ps, worst -3.8 ps over the strip's
+# 1,082 scan stitches; run record *Hold repair in the partition*)
+set hold_margin 13
 # The kit's weak sizes stay barred, except its delay cells for hold: each input flop of a port needs
 # about 40 ps at the fast corner against the tree's mean, which one of these gives in place of three buffers.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -67,7 +70,8 @@ set route_bottom M2
 set route_top M7
 
 # ECO on the routed database: endpoints under this hold slack (ps) on extracted wires get a delay cell
-set eco_hold_margin 13
+# (the +10 ps margin and 1 ps for the difference between this extraction and sign-off's)
+set eco_hold_margin 11
 
 # Partition boundary with the rails apart (boundary.tcl). Unrepaired, the worst hold slack is -7.5 ps into
 # the partition with the strip fast and -64.4 ps out of it with the strip slow. A margin of 15 ps adds about
