@@ -69,11 +69,18 @@ $(BUILD)/$(1)/5_grt.hash: $(BUILD)/$(1)/4_cts.odb FORCE
 $(BUILD)/$(1)/6_route.hash: $(BUILD)/$(1)/5_grt.odb FORCE
 	$$(call stamp,$(BUILD)/$(1)/5_grt.odb $$(SETUP_$(1)) flow/detail_route.tcl,)
 
-$(BUILD)/$(1)/7_eco.hash: $(BUILD)/$(1)/6_route.odb FORCE
-	$$(call stamp,$(BUILD)/$(1)/6_route.odb $$(SETUP_$(1)) flow/$(1)/eco.tcl,)
+$(BUILD)/$(1)/7_eco.hash: $(BUILD)/$(1)/6_route.rcx.hash FORCE
+	$$(call stamp,$(BUILD)/$(1)/6_route.rcx.hash $$(SETUP_$(1)) flow/$(1)/eco.tcl,)
 
-$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/7_eco.odb FORCE
-	$$(call stamp,$(BUILD)/$(1)/7_eco.odb $$(SETUP_$(1)) flow/final.tcl,)
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/7_eco.rcx.hash FORCE
+	$$(call stamp,$(BUILD)/$(1)/7_eco.rcx.hash $$(SETUP_$(1)) flow/final.tcl,)
+
+# OpenROAD's extraction of a routed stage, which the next stage reads
+$(BUILD)/$(1)/%.rcx.hash: $(BUILD)/$(1)/%.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/$$*.odb flow/extract.tcl,)
+
+$(BUILD)/$(1)/%.rcx.spef: $(BUILD)/$(1)/%.rcx.hash
+	$$(call extract,$(1),$$*)
 
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/1_floorplan.hash
 	$$(call layout,$(1),1_floorplan,flow/$(1)/floorplan.tcl,$$(FLOORPLAN_ENV_$(1)))
@@ -93,10 +100,10 @@ $(BUILD)/$(1)/5_grt.odb: $(BUILD)/$(1)/5_grt.hash
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.hash
 	$$(call layout,$(1),6_route,flow/detail_route.tcl)
 
-$(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/7_eco.hash
+$(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/7_eco.hash $(BUILD)/$(1)/6_route.rcx.spef
 	$$(call layout,$(1),7_eco,flow/$(1)/eco.tcl)
 
-$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/final.hash
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/final.hash $(BUILD)/$(1)/7_eco.rcx.spef
 	$$(call layout,$(1),8_final,flow/final.tcl)
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/merge_gds.py
@@ -162,6 +169,15 @@ define merge_gds
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd empty='fakeram_.*' \
 	  -r flow/merge_gds.py > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 	@tail -1 $(BUILD)/$(1)/logs/gds.log
+endef
+
+# $(call extract,LEVEL,STAGE): OpenROAD extracts the stage's DEF as sign-off does; the layout tool's own
+# extraction put 14% more capacitance on the partition's nets (tools/README.rst)
+define extract
+	@echo "$(1) extract $(2)"
+	@DEF=$(BUILD)/$(1)/$(2).def SPEF=$(BUILD)/$(1)/$(2).rcx.spef LEFS="$(KIT_LEFS)" \
+	  $(PIN) openroad -no_splash -exit -threads $(THREADS) -log $(BUILD)/$(1)/logs/$(2)_extract.log flow/extract.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(2)_extract.log; exit 1; }
 endef
 
 # LAYOUT's log and run time go beside the database that the stage writes

@@ -67,11 +67,16 @@ proc save_stage {} {
   write_def $build/$stage.def
 }
 
-# Parasitics of the routed wires, read for each corner on its own
-proc read_extracted {} {
+# Parasitics of the routed wires, read for each corner on its own: those that OpenROAD extracted from the
+# stage's input (flow/extract.tcl) where given, else the layout tool's own extraction
+proc read_extracted {{spef ""}} {
   global platform build stage
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/$stage.spef
+  if {$spef ne ""} {
+    file copy -force $spef $build/$stage.spef
+  } else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/$stage.spef
+  }
   foreach corner {slow fast} {
     read_spef -corner $corner $build/$stage.spef
   }

@@ -4,7 +4,8 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_stage 7_eco
 
-read_extracted
+# OpenROAD's extraction of the ECO's layout, which sign-off's equals
+read_extracted $build/7_eco.rcx.spef
 report_stage_timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/$stage.limits.txt
 report_power -corner slow > $build/reports/$stage.power.txt

@@ -5,7 +5,8 @@ set ::clock_tree_built 1
 load_stage 6_route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-read_extracted
+# OpenROAD's extraction of the routed layout, which sign-off's equals
+read_extracted $build/6_route.rcx.spef
 report_stage_timing before_eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/$stage.limits.txt
 
@@ -31,6 +32,7 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $limit
   filler_placement $fill_cells
   check_placement -verbose
   global_connect
+  # the layout tool's own extraction, for this stage's report; the final stage reads OpenROAD's
   read_extracted
 }
 

@@ -99,7 +99,8 @@ foreach flavor {L SL} {
 set physical_cells [concat $tap_master $fill_cells]
 
 # ECO on the routed database: repair runs only below these slacks (ps)
-# (hold: the +10 ps margin and 1 ps for the difference between this extraction and sign-off's)
+# (hold: the +10 ps margin and 1 ps for the wires of the cells that the ECO adds, which it sees only as
+# estimates; the ECO times on OpenROAD's extraction, which equals sign-off's)
 set eco_setup_margin 0
 set eco_hold_margin 11
 # (on extracted wires the floor needs no allowance for estimates: the release's +100 ps and 5 ps)
