@@ -52,6 +52,13 @@ proc read_constraints {} {
   set_dont_use $dont_use
 }
 
+# The buffers that placement put at the ports. Hold repair keeps them as they are: resized to a weak delay
+# cell, such a buffer drove its long wire to the port's flop slowly at SS, and setup there came out 30 ps
+# below the placement's estimate. The delay cells go in beside the flops instead.
+proc port_buffers {} {
+  get_cells -quiet {input* output*}
+}
+
 # The previous stage's database, with timing views and constraints
 proc load_stage {previous} {
   global build

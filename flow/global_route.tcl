@@ -17,8 +17,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
+set_dont_touch [port_buffers]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_floor {*}$hold_repair_options
 set_dont_use $hold_cells
+unset_dont_touch [port_buffers]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

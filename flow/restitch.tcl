@@ -1,10 +1,11 @@
 # Scan chains stitched again along the built clock tree, before hold repair. The stitches made after the
 # first placement follow columns of flops; a stitch between flops on different leaves of the tree sees
 # their skew, while one between flops on the same leaf sees almost none and meets hold on the flop's own
-# clock-to-QN. So each leaf net's flops are kept together in one chain: the leaves are taken west to east
-# by the centre of their flops and cut into columns of about equal count, one column a chain; a chain
-# climbs the west half of its column and comes down the east half, leaf by leaf, so both of its ends stay
-# near the south edge where the scan pins are. Chain i still runs from scan_in[i] to scan_out[i].
+# clock-to-QN. So each leaf net's flops are kept together: the leaves are taken west to east by the centre
+# of their flops and cut into columns of equal count, one column a chain, a leaf split only where it
+# straddles a cut. A chain climbs the west half of its column and comes down the east half, leaf by leaf,
+# so both of its ends stay near the south edge where the scan pins are. Chain i still runs from
+# scan_in[i] to scan_out[i].
 
 set db_block [ord::get_db_block]
 
@@ -78,36 +79,44 @@ proc restitch_tail {chain} {
   }
 }
 
-# Flops by leaf net
-set leaves {}
-set flop_count 0
-foreach inst [$db_block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  incr flop_count
-  dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list {*}[restitch_center $inst] $inst]
-}
-set groups {}
-dict for {leaf flops} $leaves {
-  set x 0
-  set y 0
+# Flops by leaf net, the leaves west to east by the centre of their flops and each leaf's flops west to
+# east, cut into columns of equal count (the last one shorter); a leaf that straddles a cut is split there
+proc restitch_groups {flops} {
+  set leaves {}
   foreach flop $flops {
-    set x [expr {$x + [lindex $flop 0]}]
-    set y [expr {$y + [lindex $flop 1]}]
+    dict lappend leaves [lindex $flop 3] $flop
   }
-  set n [llength $flops]
-  lappend groups [list [expr {$x / $n}] [expr {$y / $n}] $n $flops]
+  set groups {}
+  dict for {leaf members} $leaves {
+    set x 0
+    set y 0
+    foreach flop $members {
+      set x [expr {$x + [lindex $flop 0]}]
+      set y [expr {$y + [lindex $flop 1]}]
+    }
+    set n [llength $members]
+    lappend groups [list [expr {$x / $n}] [expr {$y / $n}] $n $members]
+  }
+  lsort -real -index 0 $groups
 }
-set groups [lsort -real -index 0 $groups]
 
-# Columns of about equal count, by the leaves' centres from west to east
-set columns [lrepeat $scan_chains {}]
-set before 0
-foreach group $groups {
-  set n [lindex $group 2]
-  set column [expr {min($scan_chains - 1, int(($before + $n / 2.0) * $scan_chains / $flop_count))}]
-  lset columns $column [concat [lindex $columns $column] [list $group]]
-  incr before $n
+set flops {}
+foreach inst [$db_block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops [list {*}[restitch_center $inst] $inst [[[$inst findITerm CLK] getNet] getName]]
+  }
 }
+set flop_count [llength $flops]
+set per_chain [expr {int(ceil(double($flop_count) / $scan_chains))}]
+set ordered {}
+foreach group [restitch_groups $flops] {
+  lappend ordered {*}[lsort -real -index 0 [lindex $group 3]]
+}
+set columns {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend columns [restitch_groups [lrange $ordered [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]]
+}
+set leaf_count [llength [restitch_groups $flops]]
 
 # Connections that the new order replaces
 set heads {}
@@ -173,5 +182,5 @@ foreach inst [$db_block getInsts] {
     incr removed
   }
 }
-puts "restitch: [llength $lengths] chains along [llength $groups] leaf nets, lengths $lengths,\
+puts "restitch: [llength $lengths] chains along $leaf_count leaf nets, lengths $lengths,\
   $leaf_changes stitches between leaves, $removed idle buffers removed"

@@ -22,8 +22,10 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $limit
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
   unset_dont_use $hold_cells
+  set_dont_touch [port_buffers]
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_floor {*}$hold_repair_options
   set_dont_use $hold_cells
+  unset_dont_touch [port_buffers]
   detailed_placement
   global_route -end_incremental
 
