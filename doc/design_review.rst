@@ -284,3 +284,47 @@ closed and handed over.
      - low
      - Each model session reads the partition's view at its own corner.
      - the models against flat timing in ``make handoff``, within 2.5 ps
+
+Release 1.1 findings
+====================
+
+These cases were found while the partition's hold repair was taken back
+(record *Hold repair in the partition*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 9 33 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A fifth of the partition's cells were hold cells (12,142), 4,422 of
+       them on scan stitches between flops of one clock leaf, which meet
+       the +10 ps margin on the flops' own clock-to-QN. The repair aimed
+       at 15 ps and the layout tool padded ends that met it; the chains
+       were stitched before the tree, across its leaves.
+     - medium
+     - The chains are stitched again along the built tree's leaves, hold
+       repair uses the kit's delay cells, aims at 13 ps on estimates and
+       11 ps in the ECO, and pads nothing beyond. 3,323 hold cells remain.
+       The earlier reasoning that the stitching order keeps chains short
+       held for wire, but not for hold.
+     - ``make hold-census`` on the release 1.1 build
+   * - The flow's extraction put about 14% more capacitance on the
+       partition's nets than sign-off's, so the ECO saw hold 2 to 7 ps
+       better than sign-off did; with the old padding it did not show.
+       A first run ended at +9.2 ps in sign-off.
+     - medium
+     - The partition's ECO and final stage read OpenROAD's extraction,
+       which equals sign-off's. The top's flow still uses the layout
+       tool's, and its sign-off hold came out above the flow's.
+     - sign-off slack of the partition, +10.4 ps at FF
+   * - Hold repair resized input ports' buffers to the weakest delay cell,
+       which then drove the long wire to the port's flop slowly at SS:
+       setup +88.1 ps at the final stage against +121.2 ps on the tree's
+       estimate.
+     - medium
+     - Hold repair leaves the port buffers as they are, and keeps setup
+       above a floor of +120 ps on estimates and +105 ps in the ECO.
+     - sign-off slack of the partition, +120.0 ps at SS

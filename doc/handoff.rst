@@ -47,11 +47,15 @@ Parasitics and constraints
 ==========================
 
 The kit has one set of extraction rules, so each level has one SPEF for all corners. We hand off the
-sign-off run's extraction, not the flow's final one. Sign-off sets the via resistances before it
-extracts, and its timing is what the block was accepted on. Against the flow's extraction it has about
-9% less capacitance (8,326 fF to 7,539 fF at the top, 101,583 fF to 93,119 fF in the partition) and
-about 1.7% more resistance (closure run). The difference in worst slack is under 1 ps at the top. The Liberty models come
-from the flow's extraction, as the partition's own views do.
+sign-off run's extraction. Sign-off sets the via resistances before it extracts, and its timing is what
+the block was accepted on. Since release 1.1 the partition's ECO and final stage read OpenROAD's
+extraction with the same via resistances, so the partition's own SPEF equals sign-off's (93,454 fF and
+22.19 Mohm in all, no net different, release 1.1 run). The top's flow still extracts with the layout
+tool: against it sign-off's SPEF has 9.6% less capacitance (8,241 fF to 7,453 fF) and 1.7% more
+resistance. The top's flow read its worst setup 10.1 ps above sign-off's and its worst hold 1.1 ps
+below it (+251.7 and +11.0 ps against +241.6 and +12.1 ps, release 1.1 run); we have not split that
+between the extraction and the timers. The Liberty models come from the flow's extraction of each level,
+as the partition's own views do.
 
 Each SDC is written by the timer from ``constraints/mse_top.sdc`` in its mode, after the clock tree is
 built. It needs neither this repository nor an environment variable. The port budgets count from the
@@ -91,7 +95,7 @@ fault that it must report.
        hold within 1 ps
      - far-side input budgets 5 ps longer
 
-Results of the closure run at commit ``fb509bc`` (model differences are model minus flat, read-back
+Results of the release 1.1 run at commit ``a8bc3d0`` (model differences are model minus flat, read-back
 differences read-back minus sign-off):
 
 .. list-table::
@@ -102,14 +106,14 @@ differences read-back minus sign-off):
      - SS
      - FF
    * - Models, largest setup difference
-     - +1.9 ps (``scan_in[9]``)
-     - +1.2 ps (``scan_en``)
+     - +2.0 ps (``scan_in[12]``)
+     - +1.2 ps (``scan_in[3]``)
    * - Models, largest hold difference
-     - -2.5 ps (``scan_in[7]``)
-     - -1.5 ps (``scan_in[9]``)
+     - -2.6 ps (``scan_in[3]``)
+     - -1.5 ps (``scan_in[3]``)
    * - SDC read-back, setup (func, off, mbist)
-     - -0.134 ps
-     - +0.052 ps
+     - +0.195 ps
+     - -0.227 ps
    * - SDC read-back, setup (shift)
      - 0.000 ps
      - 0.000 ps
@@ -117,8 +121,8 @@ differences read-back minus sign-off):
      - 0.000 ps
      - 0.000 ps
 
-The model made from the clock tree's database missed flat timing by more than 10 ps in 1,432 port
-checks, and the planted SDC moved setup by 5.1 ps. Each planted GDS and the tool's own abstract failed
+The model made from the clock tree's database missed flat timing by more than 10 ps in 1,469 port
+checks, and the planted SDC moved setup by 4.8 ps. Each planted GDS and the tool's own abstract failed
 their checks.
 
 Limits

@@ -15,8 +15,8 @@ What the ports and registers do is specified in the *Migration stream engine
 interface*, and how the engine works inside in the *Migration stream engine
 specification*. These notes give what the chip needs to place, supply, clock,
 constrain and test the block. Unless a row names another run, a figure comes
-from the closure run of the top (run closure-top in *Runs*, record *Closure
-and release run*) or from the final DEF of that build, whose pins and grid
+from the release 1.1 run of the top (run release-1.1-top in *Runs*, record
+*Hold repair in the partition*) or from the final DEF of that build, whose pins and grid
 are the same as in every build since the outline was frozen.
 
 Views
@@ -84,8 +84,8 @@ power-aware tool must not insert cells for it.
 Checks of the views
 -------------------
 
-The closure run at commit ``fb509bc`` (closure-top and closure-own in
-*Runs*) checked the views as follows. The netlists, the UPF and the TT model
+The release 1.1 run at commit ``a8bc3d0`` (release-1.1-top and
+release-1.1-own in *Runs*) checked the views as follows. The netlists, the UPF and the TT model
 had no check of their own.
 
 .. list-table::
@@ -101,7 +101,7 @@ had no check of their own.
    * - GDS
      - Every component of both DEFs placed, only the fakeram macros empty,
        no renamed copy of a kit cell (``make handoff``)
-     - pass: 24,635 and 145,781 instances
+     - pass: 23,554 and 137,734 instances
    * - LEF
      - Outline, the 1,040 signal pins, M1 to M8 blocked, the eleven M7
        bands open in the abstract and blocked in the layout
@@ -110,7 +110,7 @@ had no check of their own.
      - SS and FF models against flat timing of both routed netlists at every
        synchronous port, input setup and hold and clock to output, 10 ps
        allowed
-     - largest difference 2.5 ps (SS), 1.5 ps (FF)
+     - largest difference 2.6 ps (SS), 1.5 ps (FF)
    * - Netlist
      - Written from the same databases that sign-off's equivalence and LVS
        checks passed. The hand-off files were read by the SDC read-back.
@@ -121,7 +121,7 @@ had no check of their own.
    * - SDC
      - Each mode read back alone on the hand-off netlist and SPEF, against
        sign-off's worst setup and hold at SS and FF, 1 ps allowed
-     - setup within 0.14 ps, hold equal
+     - setup within 0.23 ps, hold equal
    * - Bump map
      - Every source point on a strap of its net (the top's floorplan check)
      - pass
@@ -330,7 +330,8 @@ point still lies on a strap of its net, which the top's floorplan check holds.
 
 Both rails are 0.7 V, and sign-off works at the SS corner, 0.63 V. Power and
 drop below were computed at SS on the bench's sustained workload, in the
-closure runs of the top (closure-top) and of the partition (closure-core).
+release 1.1 runs of the top (release-1.1-top) and of the partition
+(release-1.1-core).
 
 .. list-table:: Rails
    :header-rows: 1
@@ -344,25 +345,25 @@ closure runs of the top (closure-top) and of the partition (closure-core).
    * - ``VDD``
      - The strip, always on
      - 3
-     - about 3.2 mW (66.1 mW in all, less the partition)
+     - about 3.1 mW (64.8 mW in all, less the partition)
      - 0.35% (1.8%)
    * - ``VDDM``
      - The partition and its SRAMs, switched off at the chip's regulator
      - 8
-     - 62.9 mW, of which the macros 43.1 mW
-     - 0.64% at the top and 0.33% in the partition, 0.97% together (2.4%
+     - 61.7 mW, of which the macros 43.1 mW
+     - 0.63% at the top and 0.33% in the partition, 0.96% together (2.4%
        shared between the levels)
    * - ``VSS``
      - Both, joined in M9 across the channel
      - 9
      -
-     - 0.49% at the top and 0.25% in the partition
+     - 0.51% at the top and 0.25% in the partition
 
 The drops count from the bumps. The requirement's 3% at 1.25 times the
 workload, 2.4% at the workload itself, is shared between the two levels of the
 block, so any drop in the chip's package and grid up to the bumps comes on top
 of it and must be budgeted by the chip. Four copies migrating at once draw
-4 x 66.1 = 264 mW at SS.
+4 x 64.8 = 259 mW at SS.
 
 Clocks
 ======
@@ -405,22 +406,22 @@ flops, so the chip needs the block's insertion delay to those flops.
      - Spread of the port registers (port-clock check, same build)
    * - ``clk``
      - SS
-     - 231.9 ps
-     - 229.2 to 234.2 ps over 913 registers
+     - 225.6 ps
+     - 223.3 to 227.6 ps over 912 registers
    * - ``clk``
      - FF
-     - 138.1 ps
-     - 136.3 to 140.2 ps
+     - 134.0 ps
+     - 131.5 to 136.5 ps
    * - ``pclk``
      - SS
-     - 95.9 ps
-     - 93.9 to 97.3 ps over 434 registers
+     - 89.9 ps
+     - 84.7 to 92.5 ps over 434 registers
    * - ``pclk``
      - FF
-     - 57.1 ps
-     - 55.2 to 58.6 ps
+     - 52.4 ps
+     - 46.5 to 55.3 ps
 
-The mean arrivals come from sign-off's clock checks in closure-top and are the
+The mean arrivals come from sign-off's clock checks in release-1.1-top and are the
 same in all four modes. The spreads come from the port-clock check
 (``make check-port-clocks``) of the same build, which held every port
 register within 30 ps of its level's mean. The Liberty models are written with
@@ -877,11 +878,11 @@ What was not checked
 * The top's drop analysis draws the partition's current at its pins as one
   block. The spread of current inside the partition is counted at its own level
   only.
-* Hold at FF keeps +14.0 ps at the top (closure-top), +12.9 ps in the
-  partition alone (closure-core) and +12.9 ps in flat timing of both levels
-  (closure-own), with the 10 ps hold uncertainty already counted. With the
-  two rails at opposite tolerance limits the boundary keeps +16.3 ps into and
-  +18.2 ps out of the partition (mixed-rail check of the same build). The
+* Hold at FF keeps +12.1 ps at the top (release-1.1-top), +10.4 ps in the
+  partition alone (release-1.1-core) and +11.2 ps in flat timing of both
+  levels (release-1.1-own), with the 10 ps hold uncertainty already counted.
+  With the two rails at opposite tolerance limits the boundary keeps +15.1 ps
+  into and +15.5 ps out of the partition (mixed-rail check of the same build). The
   chip's own parasitics and clock may take some of that margin.
 * No power-aware tool has read the UPF. Its two isolation strategies were
   compared by hand with the RTL: the power controller's ``clamp_n`` drives

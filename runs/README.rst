@@ -328,3 +328,123 @@ top's areas before top-boundary.
      - not run
      - not recorded
      - closure.rst
+   * - census-1.0
+     - ``mse_core``
+     - 1.0 rebuilt from a clean checkout to the final files; hold census
+     - +127.8
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 21,831
+     - hold_repair.rst
+   * - census-1.0
+     - ``mse_top``
+     - 1.0 rebuilt on that partition to the final files; hold census
+     - +233.3
+     - 0
+     - +13.0
+     - 2 tracks on 2 edges, routed clean
+     - 0
+     - not recorded
+     - hold_repair.rst
+   * - hold-repair-1
+     - ``mse_core``
+     - global route judged (setup +93.1 ps), then ECO: +101.0 / +11.2 ps
+     - +93.1
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 21,059
+     - hold_repair.rst
+   * - hold-repair-2
+     - ``mse_core``
+     - ECO, on the layout tool's extraction
+     - +116.1
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 21,059
+     - hold_repair.rst
+   * - hold-repair-2
+     - ``mse_core``
+     - whole sign-off on that build: fails only ``record``; hold +9.2 ps
+     - +120.6
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 20,923
+     - hold_repair.rst
+   * - hold-repair-2
+     - ``mse_top``
+     - final files on those views, top margins 13 and 11 ps; sign-off slack only
+     - +222.9
+     - 0
+     - +11.5
+     - not recorded
+     - 0
+     - not recorded
+     - hold_repair.rst
+   * - eco-extraction
+     - ``mse_core``
+     - final files, ECO on OpenROAD's extraction
+     - +110.2
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 21,059
+     - hold_repair.rst
+   * - hold-repair-3
+     - ``mse_core``
+     - final files, chains of equal length
+     - +88.1
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - not recorded
+     - hold_repair.rst
+   * - hold-repair-4
+     - ``mse_core``
+     - final files, port buffers held from hold repair
+     - +119.5
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - not recorded
+     - hold_repair.rst
+   * - release-1.1-core
+     - ``mse_core``
+     - whole sign-off from a clean checkout at ``a8bc3d0``, SIGNOFF PASS
+     - +120.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 20,942
+     - hold_repair.rst
+   * - release-1.1-top
+     - ``mse_top``
+     - whole sign-off from the same checkout, SIGNOFF PASS with the outline goal
+     - +241.6
+     - 0
+     - +12.1
+     - 2 tracks on 2 edges, routed clean
+     - 0
+     - 1,216
+     - hold_repair.rst
+   * - release-1.1-own
+     - both, flat
+     - the own checks and the hand-off views with their checks, on the same build
+     - +119.5
+     - 0
+     - +11.2
+     - not run
+     - not run
+     - not recorded
+     - hold_repair.rst

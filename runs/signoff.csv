@@ -7,19 +7,19 @@ mse_core,bench_steady_end_ns,4649
 mse_core,bench_steady_start_ns,2149
 mse_core,bench_write_rate_511_pct,96.8
 mse_core,bench_write_rate_pct,99.76
-mse_core,cell_area_um2,9756.88
+mse_core,cell_area_um2,9004.27
 mse_core,core_area_um2,35272.5
 mse_core,die_area_um2,35538.2
 mse_core,excepted_endpoints,53904
 mse_core,exceptions,5
-mse_core,hold_slack_ns,0.012865
+mse_core,hold_slack_ns,0.010409
 mse_core,multicycles,19
 mse_core,period_ns,1
-mse_core,power_mw,62.8669
-mse_core,setup_slack_ns,0.128993
+mse_core,power_mw,61.7128
+mse_core,setup_slack_ns,0.119966
 mse_core,synth_cells,44316
-mse_core,timed_endpoints,125485
-mse_core,wire_length_um,537799
+mse_core,timed_endpoints,125487
+mse_core,wire_length_um,536777
 mse_top,bench_cycles,6508
 mse_top,bench_nak_latency_cycles,8
 mse_top,bench_read_rate_511_pct,96.88
@@ -28,17 +28,17 @@ mse_top,bench_steady_end_ns,4649
 mse_top,bench_steady_start_ns,2149
 mse_top,bench_write_rate_511_pct,96.8
 mse_top,bench_write_rate_pct,99.76
-mse_top,cell_area_um2,1267.67
+mse_top,cell_area_um2,1216.23
 mse_top,core_area_um2,3442.78
 mse_top,die_area_um2,41616.5
 mse_top,excepted_endpoints,23102
 mse_top,exceptions,13
-mse_top,hold_slack_ns,0.014044
+mse_top,hold_slack_ns,0.01211
 mse_top,max_delays_ns,1
 mse_top,multicycles,19
 mse_top,period_ns,1
-mse_top,power_mw,66.0527
-mse_top,setup_slack_ns,0.224844
+mse_top,power_mw,64.7959
+mse_top,setup_slack_ns,0.241572
 mse_top,synth_cells,5450
 mse_top,timed_endpoints,25707
-mse_top,wire_length_um,55518.8
+mse_top,wire_length_um,55281.7

@@ -12,17 +12,17 @@ what each copy needs.
 
 ![mse_top, the whole block: the partition's routed layout above, the strip along the south edge, the nine SRAM outlines in white](doc/images/mse_top_block.png)
 
-The picture is drawn from the merged GDS of the closure run (`make image`): signal layers M2 to M7, the
+The picture is drawn from the merged GDS of the release 1.1 run (`make image`): signal layers M2 to M7, the
 M8 and M9 straps left out. The gaps in the M7 routing over the partition are the fabric bands.
 
 ## Status
 
-Release 1.0 is **signed off**. One run from a clean checkout at commit `fb509bc`, `make -k signoff
+Release 1.1 is **signed off**. One run from a clean checkout at commit `a8bc3d0`, `make -k signoff
 SIGNOFF_FLAGS=--record`, gave SIGNOFF PASS for `mse_core` and then for `mse_top`, whose `levels` check
 accepted the partition's run and whose goals include the die outline. The project's own checks passed on
-the same build, and `make handoff` then built and checked the hand-off views (`runs/closure.rst`,
+the same build, and `make handoff` then built and checked the hand-off views (`runs/hold_repair.rst`,
 figures in `runs/signoff.csv`, report excerpts in `runs/excerpts/`). Nothing stands open, so there is no
-`signoff/pending` list.
+`signoff/pending` list. Releases are named by commit (section *Releases*); the repository carries no tags.
 
 **RTL freeze** is declared at commit `82de104`, the last change to `rtl/`. The die outline of the frozen
 netlist is 250.024 x 166.45 um, 3:2 at 48.1% of the synthesized cells and the macros, as derived in the
@@ -32,49 +32,90 @@ The reading of the round-trip requirement is derived in the specification's sect
 In short, we read the 512 ns read round trip as the time a read holds its window lines; the engine's own
 stages take 10 to 11 cycles of it, so the switch may take up to 502 cycles port to port at full rate.
 
-Targets against results. Every figure comes from the closure run at `fb509bc` (both levels, own checks
-and hand-off on one build), whose bench runs give the rates.
+Targets against results. Every 1.1 figure comes from the release 1.1 run at `a8bc3d0` (both levels, own
+checks and hand-off on one build), whose bench runs give the rates; the 1.0 column is release 1.0's closure
+run at `fb509bc` (`runs/closure.rst`). The bench and the RTL did not change between them.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +129.0 ps (`mse_core`), +224.8 ps (`mse_top`) | sign-off, both levels |
-| Hold at FF | at least 0, and +10 ps kept for the chip's own timing | +12.9 ps (`mse_core`), +14.0 ps (`mse_top`) | sign-off, both levels |
-| Flat timing across both levels, every mode | at least 0 | worst setup +150.4 ps (SS), worst hold +12.9 ps (FF), TNS 0 | `make check-flat-timing` |
-| Hold with the rails at opposite limits | at least 0 | +16.3 ps into, +18.2 ps out of the partition | `make check-mixed-rails` |
-| Port registers' insertion delay | within 30 ps of the level's mean | within 2.7 ps (strip) and 9.3 ps (partition) at SS | `make check-port-clocks` |
-| Read rate (completion bytes) | at least 99% | 99.64% | bench `+test=workload` |
-| Write rate (write bytes, retransmits included) | at least 99% | 99.76% | bench `+test=workload` |
-| Rate at a 511 ns port-to-port round trip | reported only | 96.9% read, 96.8% write | bench `+test=rate511` |
-| NAK to first retransmitted beat | at most 8 cycles | 8 cycles | bench `+test=workload` |
-| Read timeout | at the cycle that the specification gives | every timeout at its cycle, at all 16 tick phases | bench `+test=timeout` |
-| Base advance over retired lines | up to 4 in one cycle | held by an assertion in every run | bench |
-| Cells (synthesis, both levels) | about 50,000 | 44,316 + 5,450 = 49,766 at 5 streams | sign-off `size` |
-| Cells placed and routed | at most 90,000 and 10,000 | 60,465 (`mse_core`), 9,682 (`mse_top`) | sign-off `size` |
-| SLVT share | at most 28% of cells | 0.8% (`mse_core`), 0.1% (`mse_top`), routed | `scripts/vt_share.tcl` |
-| Die outline | 41,500 to 41,700 um², 3:2 at 48% | 41,616 um², 250.024 x 166.45 um; 55.2% after routing | sign-off `goals` |
-| Signal layers | M1 to M7, a third of M7 kept for fabric buses | no net above M7, bands of 8 um in every 24 um free, open in the abstract | sign-off routing, floorplan and abstract checks |
-| Power at SS on the workload | reported | 62.9 mW (`mse_core`, macros 43.1 mW), 66.1 mW in all | sign-off `power` |
-| Static drop, `mse_core` | 0.6% | `VDDM` 0.33%, `VSS` 0.25% | sign-off `ir` |
-| Static drop, `mse_top` | 1.8% per rail | `VDD` 0.35%, `VDDM` 0.64%, `VSS` 0.49% | sign-off `ir` |
-| DRC and LVS | no class beyond a stock block's | pass at both levels, no router violation (DRC on sampled windows) | sign-off `drc`, `lvs` |
-| Coverage | 90% of lines and branches | 100% / 99.8% (`mse_core`), 99.1% / 98.7% (`mse_top`) | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 27/30 and 20/20 (`mse_core`), 30/30 and 20/20 (`mse_top`) | sign-off `mutants` |
-| Scan shift | every chain | 19 chains shifted and captured | `make check-scan` |
-| Rail off, four states | outputs and strip flops known, traffic resumes | held at every edge, two power-ups | `make check-netlist-xsim` |
-| MBIST on the routed netlists | all nine macros | 9 of 9 pass | `make check-netlist-mbist` |
-| Liberty models against flat timing | within 10 ps at every port | within 2.5 ps at SS and FF | `make handoff` |
-| Hand-off SDC read back | sign-off's worst slacks within 1 ps | setup within 0.14 ps, hold exact, every mode at SS and FF | `make handoff` |
+| Target | Limit | 1.1 | 1.0 | Run |
+|---|---|---|---|---|
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +120.0 ps (`mse_core`), +241.6 ps (`mse_top`) | +129.0 ps, +224.8 ps | sign-off, both levels |
+| Setup margin at SS | +100 ps kept, both levels and flat | held (+119.5 ps flat) | held | as above |
+| Hold at FF | at least 0, and +10 ps kept for the chip's own timing | +10.4 ps (`mse_core`), +12.1 ps (`mse_top`) | +12.9 ps, +14.0 ps | sign-off, both levels |
+| Flat timing across both levels, every mode | at least 0 | worst setup +119.5 ps (SS), worst hold +11.2 ps (FF), TNS 0 | +150.4 ps, +12.9 ps | `make check-flat-timing` |
+| Hold with the rails at opposite limits | at least 0, +10 ps kept | +15.1 ps into, +15.5 ps out of the partition | +16.3 ps, +18.2 ps | `make check-mixed-rails` |
+| Port registers' insertion delay | within 30 ps of the level's mean | within 2.3 ps (strip) and 8.9 ps (partition) at SS | 2.7 ps, 9.3 ps | `make check-port-clocks` |
+| Read rate (completion bytes) | at least 99% | 99.64% | 99.64% | bench `+test=workload` |
+| Write rate (write bytes, retransmits included) | at least 99% | 99.76% | 99.76% | bench `+test=workload` |
+| Rate at a 511 ns port-to-port round trip | reported only | 96.9% read, 96.8% write | the same | bench `+test=rate511` |
+| NAK to first retransmitted beat | at most 8 cycles | 8 cycles | 8 cycles | bench `+test=workload` |
+| Read timeout | at the cycle that the specification gives | every timeout at its cycle, at all 16 tick phases | the same | bench `+test=timeout` |
+| Base advance over retired lines | up to 4 in one cycle | held by an assertion in every run | the same | bench |
+| Cells (synthesis, both levels) | about 50,000 | 44,316 + 5,450 = 49,766 at 5 streams | the same | sign-off `size` |
+| Cells placed and routed | at most 90,000 and 10,000 | 51,620 (`mse_core`), 8,855 (`mse_top`) | 60,465, 9,682 | sign-off `size` |
+| Hold cells, partition (release 1.1 target) | at most 6,100, half of 1.0's | 3,323 | 12,142 | `make hold-census` |
+| Hold cells, top | reported | 2,174 | 2,986 | `make hold-census` |
+| Partition utilization after routing | below 1.0's | 59.8% | 61.9% | sign-off `size` |
+| SLVT share | at most 28% of cells | 0.7% (`mse_core`), 0.1% (`mse_top`), routed | 0.8%, 0.1% | `scripts/vt_share.tcl` |
+| Die outline | 41,500 to 41,700 um², 3:2 at 48% | 41,616 um², 250.024 x 166.45 um | the same | sign-off `goals` |
+| Signal layers | M1 to M7, a third of M7 kept for fabric buses | no net above M7, bands of 8 um in every 24 um free, open in the abstract | the same | sign-off routing, floorplan and abstract checks |
+| Power at SS on the workload | reported; below 1.0's in the partition | 61.7 mW (`mse_core`, macros 43.1 mW), 64.8 mW in all | 62.9 mW, 66.1 mW | sign-off `power` |
+| Leakage at SS | below 1.0's in the partition | 1.862 mW (`mse_core`), 0.094 mW (strip) | 1.982 mW, 0.097 mW | sign-off `power` |
+| Static drop, `mse_core` | 0.6% | `VDDM` 0.33%, `VSS` 0.25% | the same | sign-off `ir` |
+| Static drop, `mse_top` | 1.8% per rail | `VDD` 0.35%, `VDDM` 0.63%, `VSS` 0.51% | 0.35%, 0.64%, 0.49% | sign-off `ir` |
+| DRC and LVS | no class beyond a stock block's | pass at both levels, no router violation (DRC on sampled windows) | the same | sign-off `drc`, `lvs` |
+| Coverage | 90% of lines and branches | 100% / 99.8% (`mse_core`), 99.1% / 98.7% (`mse_top`) | the same | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 27/30 and 20/20 (`mse_core`), 30/30 and 20/20 (`mse_top`) | the same | sign-off `mutants` |
+| Scan shift | every chain | 19 chains shifted and captured, longest 823 | the same | `make check-scan` |
+| Rail off, four states | outputs and strip flops known, traffic resumes | held at every edge, two power-ups | the same | `make check-netlist-xsim` |
+| MBIST on the routed netlists | all nine macros | 9 of 9 pass | the same | `make check-netlist-mbist` |
+| Liberty models against flat timing | within 10 ps at every port | within 2.6 ps at SS and FF | 2.5 ps | `make handoff` |
+| Hand-off SDC read back | sign-off's worst slacks within 1 ps | setup within 0.23 ps, hold exact, every mode at SS and FF | 0.14 ps, exact | `make handoff` |
 
 Estimates: power, drop and every path through an SRAM rest on the kit's typical-only fakeram views.
 
 The static-drop requirement is 3% per rail at 1.25 times the workload, which is 2.4% at the workload's own
 power; the specification shares it out as 0.6% to the partition and 1.8% to the top.
 
-## Release 1.0
+## Releases
 
-The release is tag `v1.0`. It was built and signed off at commit `fb509bc`; the commits after it up to the
-tag change only `runs/`, `doc/` and this README. `make handoff` writes these views of `mse_top` into
-`build/handoff/`, each listed with its size and SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
+A release is named by its commit; the repository holds no tags.
+
+| Release | Commit | Built and signed off at | Record |
+|---|---|---|---|
+| 1.0 | `e510bf9` | `fb509bc` | `runs/closure.rst` |
+| 1.1 | the commit that adds this section's 1.1 row, named in the release's closing note | `a8bc3d0` | `runs/hold_repair.rst` |
+
+In each release the commits after the build change only `runs/`, `doc/` and this README.
+
+### Release 1.1
+
+Release 1.1 takes back area and power that the partition's hold repair spent in 1.0, and changes nothing
+at the ports: RTL, bench, constraints, limits, outline and pin plan are as in 1.0. A census of 1.0's hold
+cells (`make hold-census`) found 4,422 of the 12,142 on scan stitches between flops on one leaf of the
+clock tree, which meet the +10 ps margin on the flops' own clock-to-QN, 2,197 on stitches across leaves,
+and most of the rest on input ports (2,488) and macro pins (1,036), which took three to six plain buffers
+each. The partition now stitches its chains again along the built tree's leaves (773 stitches cross
+leaves, 2,909 in 1.0, every chain still 823 flops or fewer), repairs hold with the kit's delay cells,
+aims at margins derived from the estimates' scatter (13 ps on estimates, 11 ps in the ECO), pads no end
+that meets them, keeps setup above a floor while it repairs and leaves the port buffers as they are, and
+its ECO times on OpenROAD's extraction, which equals sign-off's. The top takes the same margins.
+
+| Figure | 1.0 | 1.1 |
+|---|---|---|
+| Partition: hold cells | 12,142 | 3,323 |
+| Partition: cells placed | 60,465 | 51,620 |
+| Partition: utilization after routing | 61.9% | 59.8% |
+| Partition: power, leakage at SS on the workload | 62.87 mW, 1.982 mW | 61.71 mW, 1.862 mW |
+| Partition: worst setup (SS), hold (FF) | +129.0 ps, +12.9 ps | +120.0 ps, +10.4 ps |
+| Top: cells placed, hold cells | 9,682, 2,986 | 8,855, 2,174 |
+| Top: power in all | 66.05 mW | 64.80 mW |
+| Top: worst setup (SS), hold (FF) | +224.8 ps, +14.0 ps | +241.6 ps, +12.1 ps |
+| Flat: worst setup (SS), hold (FF), every mode | +150.4 ps, +12.9 ps | +119.5 ps, +11.2 ps |
+
+### Views
+
+`make handoff` writes these views of `mse_top` into `build/handoff/`, each listed with its size and
+SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
 
 | View | Files |
 |---|---|
@@ -99,7 +140,14 @@ tag change only `runs/`, `doc/` and this README. `make handoff` writes these vie
   it, and the bench's reset sweep starts at 20 cycles.
 - The NAK-to-beat latency is exactly the 8-cycle limit, with no margin.
 - A newly ready stream can be picked ahead of one that was already waiting, by at most two reads.
-- The top holds 9,682 cells against its limit of 10,000, so little room is left for more repair there.
+- The top holds 8,855 cells against its limit of 10,000. Its 391 scan stitches across leaves carry 328
+  hold cells; its chains are not stitched along the leaves as the partition's are.
+- The partition's worst hold at FF is +10.4 ps, 0.4 ps above the +10 ps kept for the chip. The layout
+  tool's timer read the partition's worst hold as +11.2 ps on the same extraction, so the ECO's 1 ps
+  allowance is spent. Its worst setup
+  fell from +129.0 to +120.0 ps, on a logic path of the realigner.
+- The top's flow still times on the layout tool's own extraction, which put about 10% more capacitance
+  on the strip's nets than sign-off's; its sign-off hold came out above the flow's.
 - The DRC deck ran on sampled windows, the kit has no antenna rules, and every figure through an SRAM
   rests on typical-only macro views. No power-aware tool has read the UPF.
 - The strip's own chains end on flops whose state follows the layout's stitching, so `scan_out[2:0]`
@@ -139,7 +187,8 @@ equivalence of that netlist with the RTL, the early constraint checks of both le
 check, and the planted faults of the SLVT and `scan_en` checks. `make -k signoff` rebuilds every level
 from a clean checkout to GDS and runs the sign-off command on each level and then the project's own checks
 (about 40 minutes on 8 cores); it runs outside CI. `SIGNOFF_FLAGS=--record` writes the figures to
-`runs/signoff.csv`. It was run so from a clean checkout at `fb509bc` (`runs/closure.rst`). `make model` runs the protocol models (Debian package `rumur`), outside CI.
+`runs/signoff.csv`. It was run so from a clean checkout at `a8bc3d0` (`runs/hold_repair.rst`); `make
+hold-census` then sums up each level's hold cells on that build. `make model` runs the protocol models (Debian package `rumur`), outside CI.
 
 `make handoff` writes the views for the chip team into `build/handoff/` from the final databases and
 sign-off's extraction, checks them and lists them in `MANIFEST.tsv`. `make handoff-fails` runs the planted
