@@ -83,9 +83,10 @@ A release is named by its commit; the repository holds no tags.
 | Release | Commit | Built and signed off at | Record |
 |---|---|---|---|
 | 1.0 | `e510bf9` | `fb509bc` | `runs/closure.rst` |
-| 1.1 | the commit that adds this section's 1.1 row, named in the release's closing note | `a8bc3d0` | `runs/hold_repair.rst` |
+| 1.1 | `58b09a4` | `a8bc3d0` | `runs/hold_repair.rst` |
 
-In each release the commits after the build change only `runs/`, `doc/` and this README.
+In each release the commits after the build change only `runs/`, `doc/` and this README; the commit
+after `58b09a4` only writes its name into this table.
 
 ### Release 1.1
 
