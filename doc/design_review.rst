@@ -328,3 +328,197 @@ These cases were found while the partition's hold repair was taken back
      - Hold repair leaves the port buffers as they are, and keeps setup
        above a floor of +120 ps on estimates and +105 ps in the ECO.
      - sign-off slack of the partition, +120.0 ps at SS
+
+Functional ECO 1 review
+=======================
+
+Change 1 of the first functional ECO lets a completion line of status 3 end
+its read, and change 2 holds the strip's three scan outputs low outside test
+mode. Both were reviewed against the ECO's RTL patch and the texts of the
+interface and the specification that come with it, by working cases through
+them from the ports. No simulation was run for this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 9 33 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A far side that reorders the lines of one read, as the interface's
+       Completion timing allows, puts line 5 of a read on the port after the
+       read's status-3 line for line 2. With that read the oldest and line 2
+       its last line, the drain frees the tag, and the chunker can issue it
+       again 7 or 8 cycles after the status-3 line's second beat, before the
+       new request is on ``rreq_valid``. Line 5 then passes the lookup as a
+       line of the new read, and its bytes go to the new read's destination
+       with a CRC taken over them, so nothing flags it. The specification's
+       Read failures says that the receiver's drop of later lines keeps them
+       out of a reissued tag, but the drop lasts only until the tag is freed.
+     - high
+     - The rule belongs to the far side and must be stated at the port.
+       Completion timing says that no line of a read may be on ``cpl_valid``
+       after beat 1 of its status-3 line, whatever the order of its other
+       lines. Requests that meet gets a row for a line of an ended read that
+       comes after its tag is issued again (taken as the new read's line,
+       never allowed). Read failures calls the drop a check only, and the
+       integration notes' table of the far side's rules carries the rule. The
+       RTL is unchanged.
+     - to be covered by: ``+test=errors``, one stream whose 8-line read is
+       ended by a status-3 line while the responder holds back line 5 and
+       sends it 1 cycle after that line and, in a second read, after the tag
+       is freed (each dropped with protocol_error, credit returned), and a
+       responder assertion in every run that no line of a read follows its
+       status-3 line
+   * - Completion timing lets a status-3 line carry any line index that its
+       read touches. A far side that has sent lines 0 to 2 of an 8-line read
+       and ends it with a status-3 line for line 0 (the request's first line)
+       sends a duplicate. The receiver drops it with protocol_error, and the
+       read waits for lines 3 to 7, which never come. It times out and its
+       tag is quarantined until reset. Thirty-two such reads stop every
+       stream.
+     - medium
+     - The status-3 line must carry the index of a line of its read that the
+       far side has not sent. The ``cpl_status`` row and Completion timing say
+       so in place of "any line index that the read touches". The RTL is
+       unchanged, because ending a read on a filled slot would need an end
+       mark without a window write.
+     - to be covered by: ``+test=errors``, a status-3 line for a line index
+       that has arrived (protocol_error, the timeout at the reference model's
+       cycle, the tag quarantined), with every other status-3 line of the
+       runs naming a line not yet sent
+   * - The two timeout rows of Requests that meet time a status-3 line
+       against cycle 16 (s + T) - 3 of its read and say that a later line
+       times the read out and quarantines its tag. Only the oldest read is
+       timed. With READ_TIMEOUT = 4, a status-3 line for the second-oldest
+       read 10 cycles after its own 16 (s + T) - 3 ends that read, which
+       leaves without a timeout once the oldest read drains. A reference
+       model built from the rows quarantines that tag and predicts another
+       tag for the next read. With READ_TIMEOUT = 0 the rows quarantine every
+       read that a status-3 line ends, where the RTL quarantines only reads
+       that were the oldest before their line came.
+     - medium
+     - The rows hold for a read that is the oldest by cycle 16 (s + T) + 3.
+       A new row gives a status-3 line for a read that is not the oldest: it
+       ends the read whenever it comes, and the read can no longer time out.
+       For a read that becomes the oldest after its timeout has passed, the
+       table gives the cycle counted from the older read's last line, or says
+       that the order is free within a stated window.
+     - to be covered by: ``+test=timeout``, a status-3 line for the
+       second-oldest read 1 cycle after its own 16 (s + T) - 3, and one for a
+       read that becomes the oldest after its timeout, at each of the 16 tick
+       phases, with READ_TIMEOUT = 4 and 0
+   * - The late timeout row says that a status-3 line whose beat 0 was looked
+       up before the timeout is taken without a flag. The lookup lies inside
+       the partition, 2 cycles behind the port, and cannot be seen at the
+       ports. By our count on the RTL, beat 0 on the port from 16 (s + T) - 2
+       to 16 (s + T) + 1 is taken without a flag, and from 16 (s + T) + 2 on
+       it is dropped with protocol_error. Data lines have the same four
+       cycles, where Completion timing says that every line for the tag
+       after the timeout is dropped and flagged.
+     - low
+     - The row and Completion timing give the port cycles.
+     - to be covered by: ``+test=timeout``, a status-3 line and a data line
+       with beat 0 at 16 (s + T) + 1 and at 16 (s + T) + 2, with
+       IRQ_STATUS.protocol_error checked after each
+   * - Completion timing says that after a line of status 1 or 2 the far
+       side must send every line of the read, and also that a status-3 line
+       may end any read. A completer that fails part of a read with one
+       error completion and then aborts the rest has no rule. The RTL ends
+       the read.
+     - low
+     - After a line of status 1 or 2, or a parity mismatch, the far side
+       sends every other line of the read or ends it with a line of
+       status 3.
+     - to be covered by: ``+test=errors``, a status-1 line and then a
+       status-3 line of one read (tag freed without a timeout, one error
+       event for the stream)
+   * - The integration notes still tell the chip team that a read ended by a
+       single error completion times out and loses its tag until reset, give
+       no rule for status 3, and say that nothing holds ``scan_out[2:0]`` low
+       outside test mode. A team that builds its completer from them either
+       maps Unsupported Request and Completer Abort to status 1 or 2 and loses
+       a tag at each, or uses status 3 without the rules of the first two
+       rows.
+     - medium
+     - The completion row of the far side's rules says: end a read early only
+       with one line of status 3, on a line not yet sent, and put no line of
+       that read on the port after it. The Test section says that all 19 scan
+       outputs are low outside test mode and gives the chain lengths after
+       the ECO.
+     - not covered by a tool. The ECO's hand-off documents are read against
+       the interface before release.
+   * - Change 2 is in no patch of the ECO. The RTL ties ``scan_out[2:0]`` to
+       0 and the strip's chains are stitched in the layout, so the three AND2
+       gates can only be added by the top's layout ECO after stitching. RTL
+       simulation shows 0 with or without them, and the equivalence check
+       runs with the scan outputs removed, so neither notices them missing.
+       The interface's ``scan_out`` row still says that only bits 18:3 are
+       low while ``test_mode`` is low.
+     - low
+     - The top's ECO script places the three AND2 gates (``test_mode`` and
+       the chain's last flop) beside the ``scan_out`` pins, and the
+       ``scan_out`` row says that every bit is low while ``test_mode`` is low.
+     - to be covered by: ``make check-netlist-xsim`` with ``scan_out[2:0]``
+       held at 0 whenever ``test_mode`` is low, seen to fail on the release
+       1.1 netlist, and the scan shift check on the ECO's top
+   * - The patch adds 34 flops to the partition (``tag_ended``, ``line_end``
+       and ``first_status_end``). Copied into the routed partition as plain
+       flops, they lie outside every chain, and a stuck ``tag_ended`` bit
+       cannot be tested. Stitched in, they change the chain lengths that the
+       specification's Test and the integration notes give (823 and 815,
+       13,160 in all) and every pattern made for release 1.1.
+     - medium
+     - The ECO swaps the new flops for scan flops and stitches them into the
+       nearest chains, with hold repair to the ECO's 11 ps. The chain tables
+       are restated from the scan check's trace.
+     - to be covered by: the scan shift check on the ECO's routed partition
+       and top (13,194 partition flops if all are stitched), and the
+       equivalence check of the ECO's partition netlist against the patched
+       RTL
+   * - If ``pending_end`` or the ``tag_ended`` term of ``tag_open`` were lost,
+       a later line of an ended read would be written into a slot that
+       drains as poisoned anyway, and if status 3 were read on beat 1 alone,
+       a far side that sets one status on both beats would not notice. No
+       data and no stream outcome changes. Only IRQ_STATUS.protocol_error,
+       or a read that is not ended, shows it, so a bench that checks data and
+       stream outcomes alone lets these mutants survive.
+     - low
+     - None in the RTL. The bench checks the protocol-error event after each
+       such line, and drives the two beats with different statuses, which
+       the interface decides.
+     - to be covered by: ``+test=errors``, a line of an ended read with
+       beat 0 at 1, 2 and 5 cycles after the status-3 line's beat 1, at both
+       write-slot phases, status 3 on beat 0 alone and on beat 1 alone, and
+       sign-off ``mutants`` on the patched lines
+
+Checked and holding: the receiver's lookup, the window's ended mark and the
+drain's probe agree cycle by cycle. The status-3 line's filled bit and the
+ended mark are set by one window write, and its failure no later, so no
+missing line drains as data. Every line that follows the status-3 line in the
+cycle or two before that write meets the receiver's pending check. An ended
+read drains one line per read slot, holds no completion credit, and its mark
+clears at the tag's next issue and at the partition's reset, so a power-down
+or ``rst_n`` with a status-3 line accepted but not yet written leaves nothing
+behind. The read round trip, the credit loops and the rate of the completion
+port gain no stage. The added logic, 34 flops and about 200 gates by our
+count (not synthesized), lies beside the lookup's existing 8-bit slot compare
+and the 256-way filled-bit select, on paths that the partition closed with
++120 ps at SS. These cases have no test yet, and each is to be covered by the
+run named:
+
+* ``+test=errors``: 32 reads in flight, each ended by a status-3 line on its
+  first line, then the same tags issued again with data. No timeout, no
+  quarantine and no protocol error, and eight completion credits in hand at
+  the end.
+* ``+test=errors``: all 32 tags quarantined, then a status-3 line for each,
+  each dropped with protocol_error and its credit returned.
+* ``+test=edges``: the tag of an ended read issued again at once as the
+  lowest free tag, its read completing with data.
+* ``+test=power`` and ``+test=reset_clk``: a status-3 line accepted but not
+  yet written when the link states fall, and one whose beat 1 is masked by
+  the fall. After power-up the tag is issued again and its read completes.
+* ``+test=timeout`` with READ_TIMEOUT = 0xFFFF: a status-3 line ends the
+  oldest read at once, without the wait of 1,048,560 cycles.
+* The ECO's sign-off slack of the partition at SS and FF.

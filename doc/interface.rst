@@ -104,8 +104,10 @@ Completions
    * - ``cpl_status``
      - in
      - 2
-     - 0 for success, any other value for an error line, whose data is
-       ignored
+     - 0 for success. 1 and 2 mark an error line, whose data is ignored. 3
+       marks an error line that also ends its read. It carries the index of
+       a line of the read that the far side has not sent, and the far side
+       sends no more lines of that read (Completion timing)
    * - ``cpl_data``
      - in
      - 256
@@ -469,8 +471,9 @@ the next request comes no sooner than 2n cycles later. A tag is issued again
 only after the last line of its previous read has drained.
 
 The far side returns every line that a read touches, as two beats, even where
-the read covers only part of the line, and even after an error. The bytes
-outside the read carry no meaning.
+the read covers only part of the line, and even after an error line of status
+1 or 2. Only a line of status 3 ends a read early (Completion timing). The
+bytes outside the read carry no meaning.
 
 Completion timing
 =================
@@ -481,10 +484,38 @@ any order. The far side sends a line only while it holds a line credit and
 uses one for each line. Parity is checked on all 32 bytes of every beat.
 
 A line with a nonzero ``cpl_status`` or a parity mismatch on either beat fails
-its read. The read still waits for all its lines, so the far side must send
-every line of a read whatever its status. A far side that ends a read with a
-single error completion makes the read time out, and its tag is then out of
-use until the partition's next reset.
+its read. A line's status is read on both beats: the line fails if either beat
+has a nonzero status, and it ends its read if either beat has status 3. The far
+side sets the same status on both beats.
+
+After a line of status 1 or 2, or a parity mismatch, the read still waits for
+all its lines, so the far side must send every other line of that read or end
+it with a line of status 3.
+
+A line of status 3 is the last line that the far side sends for its read, as a
+PCIe completer does when it ends a read with one Unsupported Request or
+Completer Abort completion. It is two beats like any other line, carries the
+index of any line of the read that the far side has not sent, uses a line
+credit and returns one. No line of the read may be on ``cpl_valid`` after beat 1
+of its status-3 line, whatever the order of its other lines. The tag can be
+issued again 7 or 8 cycles after that beat, before the new request is on
+``rreq_valid``, and a later line would then be taken as a line of the new
+read. The line
+fails its read, and every line of the read that has not arrived is then taken
+as filled and failed. The read drains as any failed read does: its lines that
+drained before the failure was known are written, the rest drain as poisoned,
+the stream ends in error, and the tag is freed once the drain has taken the
+read's last line, with no timeout. A status-3 line takes effect in the cycle in
+which a data line in its place would have been written into the window, so it
+meets the read's timeout exactly as a data line does.
+
+A line of the read that arrives after its status-3 line anyway, while the tag
+is still outstanding, is a line already filled: it is dropped, sets the
+protocol-error status and returns its credit. This check only lasts until the
+drain frees the tag. The *Requests that meet* table
+gives the other cases: a status-3 line for a line index that has already
+arrived, for a tag that is quarantined or not outstanding, and a status-3 line
+that meets the read's timeout.
 
 A read times out when it is the oldest read in flight and is still waiting for
 a line READ_TIMEOUT x 16 cycles after its issue. Its issue is 3 cycles before
@@ -925,6 +956,54 @@ resource, or says that the order is free.
      - The read fails. Its lines that drained before the error line arrived
        are written, the rest drain as poisoned, and the stream ends in
        error.
+   * - A status-3 line and the read's lines that have not arrived
+     - The read fails and ends. The missing lines are taken as filled and
+       failed and drain as poisoned; the tag is freed after the read's last
+       line, with no timeout.
+   * - A line of a read, data or error, that arrives after the read's
+       status-3 line while the tag is still outstanding
+     - Already filled: dropped, sets protocol_error and returns its credit.
+       This holds for a second status-3 line too.
+   * - A status-3 line for a line index of its read that has already
+       arrived (a duplicate)
+     - Already filled: dropped, sets protocol_error and returns its credit.
+       It does not end the read, which waits for its other lines or times
+       out.
+   * - A status-3 line for a quarantined tag, or for a tag that is not
+       outstanding
+     - Dropped, sets protocol_error and returns its credit, as any line for
+       such a tag. No read is ended.
+   * - A status-3 line outside the range that its read touches
+     - Dropped, sets protocol_error and returns its credit. It does not end
+       the read.
+   * - A status-3 line after a line of status 1 or 2 of the same read
+     - Ends the read, as on a read without errors.
+   * - A line of a read that arrives after its status-3 line, once the tag
+       has been issued again
+     - Taken as a line of the new read if its index lies in that read and
+       has not arrived. The far side must never do this.
+   * - A status-3 line of a read that is not the oldest in flight
+     - Ends the read whenever it comes. The read can no longer time out,
+       and its tag is freed when the drain reaches it.
+   * - A status-3 line of the oldest read, with beat 0 on the port by the
+       last cycle in which a data line still beats the read's timeout
+       (cycle 16 (s + T) - 3 in the *Migration stream engine
+       specification*, section Read failures)
+     - The read ends as failed, its tag is freed after the drain, and no
+       timeout occurs.
+   * - A status-3 line of the oldest read, with beat 0 on the port from
+       cycle 16 (s + T) - 2 to 16 (s + T) + 1
+     - The read times out first and its tag is quarantined until the
+       partition's reset, as without the line. The line is taken without a
+       flag and changes nothing.
+   * - A status-3 line of the oldest read, with beat 0 on the port from
+       cycle 16 (s + T) + 2 on
+     - The read has timed out. The line is dropped and sets protocol_error,
+       as any line for a quarantined tag.
+   * - A status-3 line of a read that becomes the oldest after its timeout
+       has passed, on the port within a few cycles of the older read's last
+       line
+     - The order is free: the read either ends or times out.
    * - ACK and NAK for one sequence number
      - Whichever comes first acts. A NAK after the ACK does nothing. An ACK
        after the NAK retires the line, and the queued retransmission is

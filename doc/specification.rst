@@ -564,16 +564,33 @@ A read fails on a completion line with a nonzero status or a byte parity
 mismatch on either beat, or on its timeout. Only its own stream is affected.
 
 A read is complete only when every line that it touches has arrived, whatever
-their status. A failed line is still written into the window, and the read
-waits for its other lines, so that no late line can land in a tag that has
-been issued again. Lines drain as soon as they are filled, in issue order, and
-the tag is freed when the drain takes the read's last line.
+their status, or when a line of status 3 has ended it. A failed line is still
+written into the window, and a read that failed on a line of status 1 or 2, or
+on parity, waits for its other lines, so that no late line can land in a tag
+that has been issued again. Lines drain as soon as they are filled, in issue
+order, and the tag is freed when the drain takes the read's last line.
+
+A line of status 3 ends its read: the far side sends no more lines of it. The
+window marks the read's tag as ended in the cycle in which it writes that
+line, and from then on takes every line of the read as filled and failed, so
+the drain passes the missing lines as poisoned without reading the window. The
+completion receiver drops every later line of an ended tag as a line already
+filled (protocol error, credit returned), also in the cycle or two in which
+the status-3 line is accepted but not yet written. The drop is a check only:
+once the drain has freed the tag, nothing in the engine tells a late line of
+the ended read from a line of the tag's next read, so the far side puts no line
+of a read on the port after its status-3 line (*Migration stream engine
+interface*, section Completion timing). The mark clears when the tag is issued
+again and at the partition's reset. A status-3 line that the receiver drops (a
+duplicate index, a line outside the read, a quarantined or idle tag) ends
+nothing. The *Migration stream engine interface*, section Requests that meet,
+gives each case.
 
 * The failed read's lines that drain after the failure is known leave as
   poisoned lines without data. Lines that drained before leave as data.
 * The stream issues no more reads. Its reads already issued are discarded when
-  they drain, but each still waits for its lines or its timeout before its tag
-  is freed.
+  they drain, but each still waits for its lines, its status-3 line or its
+  timeout before its tag is freed.
 * The realigner puts the stream in error at the first poisoned line and drops
   the stream's later lines. At the end marker it writes the held bytes, marked
   last, if they end a chunk, so that chunk's end and CRC go out, and discards
@@ -602,7 +619,11 @@ still waits for a line, it fails in cycle 16 (s + T) + 3, the first write slot
 after its age has reached T = READ_TIMEOUT ticks and passed the two registers
 of the age compare. A line of the read whose beat 0 is on the completion port
 by cycle 16 (s + T) - 3 still counts, and the read completes. A line one cycle
-later is written into the window too late, and the read fails.
+later is written into the window too late, and the read fails. A status-3 line
+of the oldest read meets the timeout by the same rule: by cycle 16 (s + T) - 3
+it ends the read with no timeout, and one cycle later the read times out and
+its tag is quarantined. A read that is not the oldest is not timed, so its
+status-3 line ends it whenever it comes.
 
 For example, with T = 4, a read whose request is in cycle 242 has s = 15 and
 fails in cycle 307 (65 cycles after the request) unless its line started by
