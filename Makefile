@@ -273,5 +273,6 @@ include tests/scan/scan.mk
 include tests/timing/timing.mk
 include tests/netlist/netlist.mk
 include model/model.mk
+include eco/eco.mk
 
 FORCE:

@@ -1,0 +1,98 @@
+include = "signoff/mse_core.limits.toml"
+name = "mse_core_eco1"
+design = "designs/mse_core_eco1.json"
+
+# Functional ECO 1 on release 1.1: the resynthesized patched RTL, and the ECO's routed layout
+[files]
+synth = "build/eco1/mse_core/synth.v"
+def = "build/eco1/mse_core/final.def"
+gds = "build/eco1/mse_core/final.gds"
+
+[frozen]
+start = "build/mse_core/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# the added flops, then the gates that the sweep removes (build/eco1/mse_core/removed.txt)
+except = ["u_cpl_rx.first_status_end*", "u_cpl_rx.line_end*", "u_reorder.tag_ended*",
+          "_061693_", "_061694_", "_061704_", "_061705_", "_061786_", "_061787_", "_061791_", "_061792_",
+          "_061794_", "_061795_", "_061797_", "_061798_", "_061799_", "_061800_", "_061802_", "_061804_",
+          "_061805_", "_061806_", "_061807_", "_061808_", "_061809_", "_061810_", "_061811_", "_061812_",
+          "_061813_", "_061814_", "_061999_", "remap5527", "remap5528"]
+reason = "the ECO adds 34 flops (u_reorder.tag_ended, u_cpl_rx.line_end, u_cpl_rx.first_status_end) on the clock tree's leaves, and sweeps the gates of the two changed registers' old cones"
+
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "nets_rerouted"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mse_core.sdc"]
+vars = { MSE_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mse_core.sdc"]
+vars = { MSE_MODE = "shift" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mse_core.sdc"]
+vars = { MSE_MODE = "mbist" }
+
+# Macros, with the project's own simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["sram/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sram/fakeram_256x64.v"]
+
+# Partition ports: the strip side takes 60% of the cycle, the partition 40%
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out"]
+stage = "layout"
+reason = "chains are stitched and clock gates get their test enable in the layout"
+
+# Inputs that the partition does not read
+[[allow]]
+what = "unread_input"
+names = ["ack_data[14]", "ack_data[15]", "ack_data[16]", "ack_data[17]", "ack_data[18]", "ack_data[19]", "ack_data[20]", "ack_data[21]", "ack_data[22]", "ack_data[23]", "ack_data[24]", "ack_data[25]", "ack_data[26]", "ack_data[27]", "ack_data[28]", "ack_data[29]", "ack_data[30]", "ack_data[31]", "ack_data[32]", "ack_data[33]", "ack_data[34]", "ack_data[35]", "ack_data[36]", "ack_data[37]", "ack_data[38]", "ack_data[39]", "ack_data[40]", "ack_data[41]", "ack_data[42]", "ack_data[43]", "ack_data[44]", "ack_data[45]", "ack_data[46]", "ack_data[47]", "ack_data[48]", "ack_data[49]", "ack_data[50]", "ack_data[51]", "ack_data[52]", "ack_data[53]", "ack_data[54]", "ack_data[55]", "ack_data[56]", "ack_data[57]", "ack_data[58]", "ack_data[59]", "ack_data[60]", "ack_data[61]", "ack_data[62]", "ack_data[63]"]
+reason = "bits 63 to 14 of an acknowledgment are reserved and ignored by the interface's definition"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's clock gates take their test enable from scan_en, so test mode has no load inside"
