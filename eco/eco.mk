@@ -169,3 +169,11 @@ $(ECO1_TOP)/synth.v: $(ECO1_TOP)/synth.hash
 	@grep -E '^(cells|registers|area|worst slack)' $(ECO1_TOP)/synth.log
 
 eco1-synth: $(ECO1_TOP)/synth.v
+
+# The ECO'd top's timing models for the hand-off, one corner a session
+$(ECO1_TOP)/model.sdc: constraints/mse_top.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(ECO1_TOP)/views/mse_top_%.lib: $(ECO1_TOP)/final.def $(ECO1_TOP)/model.sdc flow/timing_model.tcl
+	$(call eco_layout,mse_top,$(ECO1_TOP),views_$*,flow/timing_model.tcl,SOURCE_STAGE=final CORNER=$* SDC=$(ECO1_TOP)/model.sdc LIB=$@ $(ECO1_TOP_ENV))

@@ -41,22 +41,50 @@ def liberty_cells(paths):
                 index += 1
             body = text[start:index]
             pins = {}
-            for pin in re.finditer(r'\n\s*pin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
-                chunk = body[pin.end():pin.end() + 400]
-                direction = re.search(r'direction\s*:\s*(\w+)', chunk)
-                function = re.search(r'\bfunction\s*:\s*"([^"]*)"', chunk)
-                pins[pin.group(1)] = (direction.group(1) if direction else 'input',
-                                      function.group(1) if function else None)
-            for bus in re.finditer(r'\n\s*bus\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
-                chunk = body[bus.end():bus.end() + 400]
-                direction = re.search(r'direction\s*:\s*(\w+)', chunk)
-                pins[bus.group(1) + '[]'] = (direction.group(1) if direction else 'input', None)
+            for kind, pin, block in groups(body, ('pin', 'bus')):
+                direction = re.search(r'\bdirection\s*:\s*(\w+)', block)
+                function = re.search(r'\bfunction\s*:\s*"([^"]*)"', strip_groups(block))
+                key = pin if kind == 'pin' else pin + '[]'
+                pins[key] = (direction.group(1) if direction else 'input', function.group(1) if function else None)
             cells[name] = pins
     return cells
 
 
+def groups(text, kinds):
+    """Top-level groups of the given kinds in a Liberty body: kind, name and the text inside the braces."""
+    found = []
+    for match in re.finditer(r'\b(' + '|'.join(kinds) + r')\s*\(\s*"?([\w\[\]:]+)"?\s*\)\s*\{', text):
+        start = match.end()
+        depth = 1
+        index = start
+        while depth:
+            if text[index] == '{':
+                depth += 1
+            elif text[index] == '}':
+                depth -= 1
+            index += 1
+        found.append((match.group(1), match.group(2), text[start:index - 1]))
+    return found
+
+
+def strip_groups(block):
+    """A group's own attributes, without those of the groups nested in it."""
+    out = []
+    depth = 0
+    for char in block:
+        if char == '{':
+            depth += 1
+        elif char == '}':
+            depth -= 1
+        elif depth == 0:
+            out.append(char)
+    return ''.join(out)
+
+
 def python_function(function):
     """A Liberty function as a Python expression on the pins' signatures."""
+    if function.strip() in ('0', '1'):
+        return compile('MASK' if function.strip() == '1' else '0', function, 'eval')
     expression = function.replace('!', ' ~ ').replace('*', ' & ').replace('+', ' | ')
     expression = re.sub(r'\b([A-Za-z_]\w*)\b', r'v["\1"]', expression)
     return compile(expression.strip(), function, 'eval')
@@ -256,7 +284,7 @@ class Simulation:
             if clock and master.startswith(('BUF', 'HB')):
                 self.value[net] = clock[0]
             else:
-                self.value[net] = eval(self.compiled[key], {}, {'v': inputs}) & MASK
+                self.value[net] = eval(self.compiled[key], {'MASK': MASK}, {'v': inputs}) & MASK
             produced.append(net)
         return produced
 
@@ -284,6 +312,9 @@ def main():
     parser.add_argument('--report', required=True)
     parser.add_argument('--removed', required=True, help='names of the swept cells, one a line')
     parser.add_argument('--prefix', default='eco1_')
+    parser.add_argument('--cut', choices=['registers', 'nets'], default='registers',
+                        help='where a copied cone stops: at registers, macros and ports (buffered or not), or at any '
+                             'net that equals one of the routed netlist')
     arguments = parser.parse_args()
 
     cells = liberty_cells(arguments.liberty)
@@ -325,6 +356,11 @@ def main():
         return (net in routed.inputs, driver.startswith(('hold', 'eco_hold')), len(net), net)
 
     for net, value in old_sim.value.items():
+        if arguments.cut == 'registers':
+            driver = routed.drivers.get(net)
+            if driver is not None and not (is_register(routed.instances[driver[0]][0]) or is_macro(routed.instances[driver[0]][0])
+                                           or routed.instances[driver[0]][0].startswith('BUF')):
+                continue
         if isinstance(value, int) and (value not in by_signature or preference(net) < preference(by_signature[value])):
             by_signature[value] = net
     # Leaf nets of the routed clock tree, by the enable of the gate above them (None: no gate)
@@ -411,6 +447,8 @@ def main():
         lines.append(f'clock_leaves {{{name}}} {{' + ' '.join(f'{{{n}}}' for n in sorted(leaves[enable])) + '}')
         data = source(pins['D'])
         inst = name
+        # scan twin of the synthesized flop, as the layout swaps them (its chain is stitched when placed)
+        master = master.replace('DFFHQNx', 'SDFHx')
         lines.append(f'make_cell {{{inst}}} {master} {{CLK {{{clock_net}}} D {{{data}}} QN {{{net_of[pins["QN"]]}}}}}')
         created.append((inst, master))
     for name in changed:

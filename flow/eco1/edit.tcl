@@ -182,6 +182,46 @@ dict for {name nets} $clock_choices {
   dict set touched [$best getName] 1
   puts [format "eco: %s on %s, %.1f um from its buffer" $name [$best getName] [expr {$best_distance / 1000.0}]]
 }
+# A new scan flop joins the chain of the nearest scan flop of the routed level, just ahead of it, and takes
+# its scan enable
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $new_insts $inst] < 0} {
+    lappend scan_flops $inst
+  }
+}
+set taken {}
+foreach inst $new_insts {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set best ""
+  set best_distance 1e12
+  foreach other $scan_flops {
+    if {[dict exists $taken [$other getName]]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    set distance [expr {abs([$other_box xMin] - [$box xMin]) + abs([$other_box yMin] - [$box yMin])}]
+    if {$distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  dict set taken [$best getName] 1
+  set next_si [$best findITerm SI]
+  set chain_net [$next_si getNet]
+  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+  $next_si disconnect
+  [$inst findITerm SI] connect $chain_net
+  $next_si connect [[$inst findITerm QN] getNet]
+  foreach net [list $chain_net [[$inst findITerm SE] getNet] [[$inst findITerm QN] getNet]] {
+    dict set touched [$net getName] 1
+  }
+  puts [format "eco: %s stitched ahead of %s, %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
 foreach net_name [dict keys $touched] {
   if {[$block findNet $net_name] eq "NULL"} {
     dict unset touched $net_name
