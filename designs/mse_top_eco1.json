@@ -65,17 +65,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=rate511",
-      "+test=reset_clk",
+      "+test=rate511,end_sustained",
+      "+test=reset_clk,end_reset",
       "+test=reset_pclk",
       "+test=reset_sweep",
-      "+test=power",
+      "+test=power,end_power",
       "+test=protocol",
-      "+test=errors",
+      "+test=errors,end_order,end_prefix,end_two,end_late",
       "+test=edges",
       "+test=mbist",
       "+test=apb",
-      "+test=timeout"
+      "+test=timeout,end_timeout"
     ]
   },
   "spec": "doc/specification.rst",
