@@ -1,5 +1,6 @@
 # Hand-off views of the engine for the chip team, from both levels' final databases, with their checks
-# and a manifest. The signed-off databases and GDS are read, never remade here.
+# and a manifest. The signed-off databases and GDS are read, never remade here. They are the release's:
+# since release 1.2 those of functional ECO 1 (HANDOFF_LEVELS, with sign-off's runs named LEVEL_eco1).
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff-work
@@ -8,7 +9,10 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(shell cut -f1 $(HANDOFF_LIST)))
 HANDOFF_MODES := func off shift mbist
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_CHECKED_CORNERS := SS FF
-HANDOFF_SIGNOFF := $(BUILD)/signoff/mse_top
+HANDOFF_LEVELS ?= $(BUILD)/eco1
+HANDOFF_RUN ?= _eco1
+HANDOFF_SIGNOFF := $(BUILD)/signoff/mse_top$(HANDOFF_RUN)
+HANDOFF_ENV = PARTITION_VIEWS=$(HANDOFF_LEVELS)/mse_core/views
 
 # $(call handoff_step,NAME,COMMAND): the command with its output in NAME's log, and its time recorded
 define handoff_step
@@ -22,7 +26,7 @@ define handoff_step
 endef
 
 # $(call handoff_layout,NAME,SCRIPT,SETTINGS): a layout session on the top's final database
-handoff_layout = BLOCK=mse_top STAGE=$(1) BUILD_DIR=$(BUILD)/mse_top $(TOP_ENV) $(3) $(LAYOUT) $(2)
+handoff_layout = BLOCK=mse_top STAGE=$(1) BUILD_DIR=$(HANDOFF_LEVELS)/mse_top $(HANDOFF_ENV) $(3) $(LAYOUT) $(2)
 
 # $(call handoff_planted,NAME,COMMAND,EXPECTED): the check must fail, and for its own reason
 define handoff_planted
@@ -36,21 +40,21 @@ endef
 # The GDS is the top's merge, which sign-off read. It is taken by its content, so that a newer merge
 # script alone remakes nothing.
 $(HANDOFF_WORK)/gds.hash: FORCE
-	@for file in $(BUILD)/mse_top/final.gds $(BUILD)/mse_top/final.def $(BUILD)/mse_core/final.def; do \
+	@for file in $(HANDOFF_LEVELS)/mse_top/final.gds $(HANDOFF_LEVELS)/mse_top/final.def $(HANDOFF_LEVELS)/mse_core/final.def; do \
 	  test -f $$file || { echo "$$file is missing: make mse_top-gds first"; exit 1; }; \
 	done
-	$(call stamp,$(BUILD)/mse_top/final.gds $(BUILD)/mse_top/final.def $(BUILD)/mse_core/final.def scripts/check_handoff_gds.py,)
+	$(call stamp,$(HANDOFF_LEVELS)/mse_top/final.gds $(HANDOFF_LEVELS)/mse_top/final.def $(HANDOFF_LEVELS)/mse_core/final.def scripts/check_handoff_gds.py,)
 
-GDS_CHECK = $(PIN) klayout -zz -rd top_def=$(BUILD)/mse_top/final.def -rd partition_def=$(BUILD)/mse_core/final.def \
+GDS_CHECK = $(PIN) klayout -zz -rd top_def=$(HANDOFF_LEVELS)/mse_top/final.def -rd partition_def=$(HANDOFF_LEVELS)/mse_core/final.def \
 	-rd empty='fakeram_.*' -r scripts/check_handoff_gds.py -rd gds=
 
 $(HANDOFF)/mse_top.gds: $(HANDOFF_WORK)/gds.hash
-	$(call handoff_step,check_gds,$(GDS_CHECK)$(BUILD)/mse_top/final.gds)
+	$(call handoff_step,check_gds,$(GDS_CHECK)$(HANDOFF_LEVELS)/mse_top/final.gds)
 	@mkdir -p $(@D)
-	cp $(BUILD)/mse_top/final.gds $@
+	cp $(HANDOFF_LEVELS)/mse_top/final.gds $@
 
 # Abstract, and the tool's own before its M7 and M9 blockages were cut, for the planted fault
-$(HANDOFF_WORK)/mse_top.lef: $(BUILD)/mse_top/final.def flow/handoff/abstract.tcl
+$(HANDOFF_WORK)/mse_top.lef: $(HANDOFF_LEVELS)/mse_top/final.def flow/handoff/abstract.tcl
 	$(call handoff_step,abstract,$(call handoff_layout,handoff_abstract,flow/handoff/abstract.tcl,RAW_LEF=$(HANDOFF_WORK)/mse_top.raw.lef LEF=$@))
 
 $(HANDOFF)/mse_top.lef: $(HANDOFF_WORK)/mse_top.lef scripts/check_abstract.tcl
@@ -59,14 +63,14 @@ $(HANDOFF)/mse_top.lef: $(HANDOFF_WORK)/mse_top.lef scripts/check_abstract.tcl
 	cp $< $@
 
 # Liberty: the top's own views, one corner a session (partition_views in top.mk)
-$(HANDOFF)/mse_top_%.lib: $(BUILD)/mse_top/views/mse_top_%.lib
+$(HANDOFF)/mse_top_%.lib: $(HANDOFF_LEVELS)/mse_top/views/mse_top_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Netlists of each level
 define handoff_netlist
-$(HANDOFF)/$(1).v $(HANDOFF)/$(1).supply.v &: $(BUILD)/$(1)/final.def flow/handoff/netlist.tcl
-	$$(call handoff_step,netlist_$(1),BLOCK=$(1) STAGE=handoff_netlist BUILD_DIR=$(BUILD)/$(1) NETLIST=$(HANDOFF)/$(1).v \
+$(HANDOFF)/$(1).v $(HANDOFF)/$(1).supply.v &: $(HANDOFF_LEVELS)/$(1)/final.def flow/handoff/netlist.tcl
+	$$(call handoff_step,netlist_$(1),BLOCK=$(1) STAGE=handoff_netlist BUILD_DIR=$(HANDOFF_LEVELS)/$(1) NETLIST=$(HANDOFF)/$(1).v \
 	  SUPPLY_NETLIST=$(HANDOFF)/$(1).supply.v $(LAYOUT) flow/handoff/netlist.tcl)
 endef
 $(eval $(call handoff_netlist,mse_top))
@@ -74,13 +78,13 @@ $(eval $(call handoff_netlist,mse_core))
 
 # Parasitics: sign-off's own extraction of each level, which its timing read. The flow's final
 # extraction is compared with it in the log.
-$(HANDOFF)/%.spef: $(BUILD)/signoff/%/parasitics/SS.spef
-	$(call handoff_step,spef_$*,python3 scripts/compare_spef.py $(BUILD)/$*/final.spef $<)
+$(HANDOFF)/%.spef: $(BUILD)/signoff/%$(HANDOFF_RUN)/parasitics/SS.spef
+	$(call handoff_step,spef_$*,python3 scripts/compare_spef.py $(HANDOFF_LEVELS)/$*/final.spef $<)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Constraints by mode, written on the final database with the hand-off parasitics
-$(HANDOFF)/mse_top_%.sdc: $(BUILD)/mse_top/final.def $(HANDOFF)/mse_top.spef flow/handoff/sdc.tcl constraints/mse_top.sdc
+$(HANDOFF)/mse_top_%.sdc: $(HANDOFF_LEVELS)/mse_top/final.def $(HANDOFF)/mse_top.spef flow/handoff/sdc.tcl constraints/mse_top.sdc
 	$(call handoff_step,sdc_$*,$(call handoff_layout,handoff_sdc,flow/handoff/sdc.tcl,MODE=$* SPEF=$(HANDOFF)/mse_top.spef SDC=$@))
 
 $(HANDOFF)/mse_top.upf: upf/mse_top.upf
@@ -92,10 +96,10 @@ $(HANDOFF)/mse_top_bumps.csv: flow/mse_top/bumps.csv
 	cp $< $@
 
 # The models against flat timing of both routed netlists at every port, in functional mode
-MODEL_PORTS = BUILD=$(BUILD) REPORTS=$(HANDOFF_WORK) $(LAYOUT) scripts/model_ports.tcl
+MODEL_PORTS = BUILD=$(HANDOFF_LEVELS) REPORTS=$(HANDOFF_WORK) $(LAYOUT) scripts/model_ports.tcl
 MODEL_RUNS := $(foreach corner,$(HANDOFF_CHECKED_CORNERS),handoff-model-$(corner))
 
-$(HANDOFF_WORK)/flat_ports_%.tsv: $(BUILD)/mse_top/final.def $(BUILD)/mse_core/final.def $(HANDOFF)/mse_top_func.sdc scripts/model_ports.tcl
+$(HANDOFF_WORK)/flat_ports_%.tsv: $(HANDOFF_LEVELS)/mse_top/final.def $(HANDOFF_LEVELS)/mse_core/final.def $(HANDOFF)/mse_top_func.sdc scripts/model_ports.tcl
 	$(call handoff_step,flat_ports_$*,VIEW=flat CORNER=$* SDC=$(HANDOFF)/mse_top_func.sdc TABLE=$@ $(MODEL_PORTS))
 
 $(HANDOFF_WORK)/model_ports_%.tsv: $(HANDOFF)/mse_top_%.lib $(HANDOFF)/mse_top_func.sdc scripts/model_ports.tcl
@@ -117,8 +121,8 @@ handoff-model-fails: $(HANDOFF_WORK)/flat_ports_SS.tsv $(HANDOFF_WORK)/early_por
 # This runs in OpenROAD, whose timer sign-off uses: the layout tool's timer put 5.9 ps more on one arc of
 # the reset synchronizer's bypass in shift mode.
 READBACK_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECKED_CORNERS),handoff-readback-$(mode)-$(corner)))
-READBACK = PARTITION_VIEWS=$(PARTITION_VIEWS) NETLIST=$(HANDOFF)/mse_top.v SPEF=$(HANDOFF)/mse_top.spef \
-	REPORT=$(HANDOFF_SIGNOFF)/report.json LAYOUT_DEF=$(BUILD)/mse_top/final.def \
+READBACK = $(HANDOFF_ENV) NETLIST=$(HANDOFF)/mse_top.v SPEF=$(HANDOFF)/mse_top.spef \
+	REPORT=$(HANDOFF_SIGNOFF)/report.json LAYOUT_DEF=$(HANDOFF_LEVELS)/mse_top/final.def \
 	$(PIN) openroad -no_splash -exit scripts/sdc_readback.tcl
 READBACK_INPUTS = $(HANDOFF)/mse_top.v $(HANDOFF)/mse_top.spef scripts/sdc_readback.tcl
 

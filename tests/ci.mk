@@ -7,9 +7,10 @@ SIGNOFF_CORES ?= 8
 test: test-function ci-flow ci-flow-fails ci-equivalence check-floorplan check-floorplan-fails check-sram-models check-scan-en-fails check-vt-share-fails early
 	@echo "test: all steps passed"
 
-test-function:
-	signoff run signoff/mse_core.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-core
-	signoff run signoff/mse_top.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top
+# The bench runs on the release's RTL: release 1.1 with functional ECO 1's patches applied
+test-function: eco1-sources
+	signoff run signoff/mse_core_eco1.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-core
+	signoff run signoff/mse_top_eco1.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top
 
 # The macro models: ours must pass, and the kit's (which ORs writes and keeps its array) must fail
 .PHONY: check-sram-models
@@ -17,37 +18,49 @@ check-sram-models:
 	SIMULATOR="$(SIMULATOR)" tests/sram/check.sh sram/fakeram_256x128.v
 	! SIMULATOR="$(SIMULATOR)" tests/sram/check.sh $(PLATFORM_DIR)/verilog/fakeram_256x128.v
 
-# Sign-off: every level from its sources to GDS, the sign-off command on each, then the project's own checks.
+# Sign-off: every level from its sources to GDS, the release 1.1 base and functional ECO 1 on it, the sign-off
+# command on each of the four, one run at a time, then the project's own checks on the ECO'd design. The ECO's
+# runs follow the base's in this order; the top's levels check reads the ECO'd partition's report.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff own-checks check-mixed-rails check-mixed-rails-fails
-signoff: signoff-core signoff-top own-checks
+signoff: signoff-core signoff-top signoff-core-eco1 signoff-top-eco1 own-checks-eco1
 own-checks: FLAT_SIGNOFF_DIR = $(BUILD)/signoff
 
-.PHONY: signoff-core signoff-top
+.PHONY: signoff-core signoff-top signoff-core-eco1 signoff-top-eco1
 signoff-core: mse_core-gds mse_core-views
 	signoff run signoff/mse_core.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_core
 
 signoff-top: signoff-core mse_top-gds
 	signoff run signoff/mse_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_top
 
-own-checks: check-mixed-rails check-mixed-rails-fails check-sram-models check-top check-top-fails check-scan \
+signoff-core-eco1: eco1-core eco1-core-views eco1-synth
+	signoff run signoff/mse_core_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_core_eco1
+
+signoff-top-eco1: eco1-top eco1-synth
+	signoff run signoff/mse_top_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_top_eco1
+
+OWN_CHECKS := check-mixed-rails check-mixed-rails-fails check-sram-models check-top check-top-fails check-scan \
 	check-scan-fails check-flat-timing check-flat-timing-fails check-port-clocks check-port-clocks-fails \
 	check-vt-share-fails check-netlist-xsim check-netlist-xsim-fails check-netlist-mbist check-netlist-mbist-fails
+own-checks: $(OWN_CHECKS)
 	tclsh scripts/vt_share.tcl $(BUILD)/mse_core/final.def
 	tclsh scripts/vt_share.tcl $(BUILD)/mse_top/final.def
 
 # Partition-boundary timing with the rails at opposite tolerance limits, and a late partition clock that must fail
+MIXED_RAILS_LOGS ?= $(BUILD)/mse_top
 check-mixed-rails: mse_core-views mse_top-final
-	STRIP_CORNER=FF PARTITION_CORNER=SS $(LAYOUT) scripts/top_mixed_rails.tcl > $(BUILD)/mse_top/mixed_rails_FF_SS.log 2>&1; \
-	  status=$$?; grep "^mixed rails" $(BUILD)/mse_top/mixed_rails_FF_SS.log; exit $$status
-	STRIP_CORNER=SS PARTITION_CORNER=FF $(LAYOUT) scripts/top_mixed_rails.tcl > $(BUILD)/mse_top/mixed_rails_SS_FF.log 2>&1; \
-	  status=$$?; grep "^mixed rails" $(BUILD)/mse_top/mixed_rails_SS_FF.log; exit $$status
+	@mkdir -p $(MIXED_RAILS_LOGS)
+	BUILD=$(BUILD) STRIP_CORNER=FF PARTITION_CORNER=SS $(LAYOUT) scripts/top_mixed_rails.tcl > $(MIXED_RAILS_LOGS)/mixed_rails_FF_SS.log 2>&1; \
+	  status=$$?; grep "^mixed rails" $(MIXED_RAILS_LOGS)/mixed_rails_FF_SS.log; exit $$status
+	BUILD=$(BUILD) STRIP_CORNER=SS PARTITION_CORNER=FF $(LAYOUT) scripts/top_mixed_rails.tcl > $(MIXED_RAILS_LOGS)/mixed_rails_SS_FF.log 2>&1; \
+	  status=$$?; grep "^mixed rails" $(MIXED_RAILS_LOGS)/mixed_rails_SS_FF.log; exit $$status
 
 check-mixed-rails-fails: mse_core-views mse_top-final
-	! STRIP_CORNER=TT PARTITION_CORNER=TT EXTRA_SDC=tests/cases/mixed_rails_late_partition.sdc \
-	  $(LAYOUT) scripts/top_mixed_rails.tcl > $(BUILD)/mse_top/mixed_rails_fault.log 2>&1
-	grep -q "^mixed rails: FAIL" $(BUILD)/mse_top/mixed_rails_fault.log
+	@mkdir -p $(MIXED_RAILS_LOGS)
+	! BUILD=$(BUILD) STRIP_CORNER=TT PARTITION_CORNER=TT EXTRA_SDC=tests/cases/mixed_rails_late_partition.sdc \
+	  $(LAYOUT) scripts/top_mixed_rails.tcl > $(MIXED_RAILS_LOGS)/mixed_rails_fault.log 2>&1
+	grep -q "^mixed rails: FAIL" $(MIXED_RAILS_LOGS)/mixed_rails_fault.log
 
 # The flow check must catch a constraint that matches nothing: synthesize with one planted
 .PHONY: ci-flow-fails
