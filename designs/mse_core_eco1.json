@@ -75,7 +75,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/eco1/mse_core.tcl",
+    "config": "flow/eco1/edit.tcl",
     "sdc": [
       "constraints/mse_core.sdc"
     ]

@@ -87,7 +87,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/eco1/mse_top.tcl",
+    "config": "flow/eco1/edit.tcl",
     "sdc": [
       "constraints/mse_top.sdc"
     ]
