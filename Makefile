@@ -274,5 +274,6 @@ include tests/timing/timing.mk
 include tests/netlist/netlist.mk
 include model/model.mk
 include eco/eco.mk
+include tests/eco1.mk
 
 FORCE:

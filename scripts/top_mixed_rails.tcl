@@ -4,7 +4,7 @@
 # partition sits at the slow one, and the other way round. We time the flat top with the strip's
 # cells at one corner and the partition's timing view at the other, in one session each, and check
 # setup and hold of every path that crosses the partition's pins. Usage:
-#   STRIP_CORNER=FF PARTITION_CORNER=SS [EXTRA_SDC=file], run by the layout tool (make check-mixed-rails)
+#   STRIP_CORNER=FF PARTITION_CORNER=SS [EXTRA_SDC=file] [BUILD=folder], run by the layout tool (make check-mixed-rails)
 
 set strip_corner $::env(STRIP_CORNER)
 set partition_corner $::env(PARTITION_CORNER)
@@ -22,10 +22,14 @@ foreach flavour {LVT SLVT} {
     }
   }
 }
-read_liberty build/mse_core/views/mse_core_${partition_corner}.lib
-read_verilog build/mse_top/final.v
+set build build
+if {[info exists ::env(BUILD)]} {
+  set build $::env(BUILD)
+}
+read_liberty $build/mse_core/views/mse_core_${partition_corner}.lib
+read_verilog $build/mse_top/final.v
 link_design mse_top
-read_spef build/mse_top/final.spef
+read_spef $build/mse_top/final.spef
 
 set ::env(MSE_MODE) func
 set ::clock_tree_built 1

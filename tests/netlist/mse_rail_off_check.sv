@@ -100,6 +100,42 @@ module mse_rail_off_check;
     if (off_start.size() > 0) check_known({phase(), ", pclk"});
   end
 
+  // Outside test mode every scan output is held low. This holds from time zero and in every mode,
+  // so each edge of either clock is checked, on the values sampled before it.
+  localparam int SCAN_OUTPUTS = mse_pkg::CORE_CHAINS + mse_pkg::STRIP_CHAINS;
+  longint scan_out_edges = 0;
+  int scan_out_high = 0;
+  string first_scan_out_high = "";
+  bit [SCAN_OUTPUTS-1:0] scan_out_seen = '0;
+
+  function automatic string scan_out_bits(logic [SCAN_OUTPUTS-1:0] bits);
+    string names;
+    names = "";
+    for (int i = 0; i < SCAN_OUTPUTS; i++) begin
+      if (bits[i] !== 1'b0) names = {names, names == "" ? "" : ", ", $sformatf("scan_out[%0d]", i)};
+    end
+    return names;
+  endfunction
+
+  function automatic void scan_out_not_low(logic [SCAN_OUTPUTS-1:0] value);
+    scan_out_high++;
+    for (int i = 0; i < SCAN_OUTPUTS; i++) begin
+      if (value[i] !== 1'b0) scan_out_seen[i] = 1'b1;
+    end
+    if (first_scan_out_high == "")
+      first_scan_out_high = $sformatf("%b at cycle %0d", value, mse_tb.cycle);
+    if (scan_out_high <= REPORT_LIMIT)
+      $error("rail off: scan_out %b while test_mode is low at cycle %0d", value, mse_tb.cycle);
+  endfunction
+
+  always @(mse_tb.clk or mse_tb.pclk) begin
+    if (mse_tb.test_mode === 1'b0) scan_out_edges++;
+  end
+
+  scan_out_low: assert property (@(mse_tb.clk or mse_tb.pclk)
+                                 mse_tb.test_mode === 1'b0 |-> mse_tb.scan_out === '0)
+    else scan_out_not_low($sampled(mse_tb.scan_out));
+
   // APB reads while the rail is off, taken at the end of the access phase
   always @(posedge mse_tb.pclk) begin
     if (rail_off) begin
@@ -165,10 +201,22 @@ module mse_rail_off_check;
     $display("rail off: %0d output ports and %0d strip state elements checked between every clk and pclk edge",
              probe.OUTPUTS, probe.STRIP_STATES);
     $display("rail off: every output and strip flop checked from the first power-down to the end");
+    $display("rail off: scan_out (%0d bits) checked at %0d clock edges with test_mode low, %0d not low%s",
+             SCAN_OUTPUTS, scan_out_edges, scan_out_high,
+             scan_out_high > 0 ? {": ", scan_out_bits(scan_out_seen)} : "");
+    if (scan_out_edges == 0) problem("scan_out was never checked with test_mode low");
+    verdict = "";
     if (unknowns > 0)
-      verdict = $sformatf("FAIL: %0d unknown values, first %s", unknowns, first_unknown);
-    else if (faults > 0 || errors > 0)
-      verdict = $sformatf("FAIL: %0d check failures, %0d bench errors", faults, errors);
+      verdict = $sformatf("%0d unknown values, first %s", unknowns, first_unknown);
+    if (scan_out_high > 0)
+      verdict = {verdict, verdict == "" ? "" : "; ",
+                 $sformatf("scan_out not low at %0d clock edges with test_mode low (%s), first %s",
+                           scan_out_high, scan_out_bits(scan_out_seen), first_scan_out_high)};
+    if (faults > 0 || errors > 0)
+      verdict = {verdict, verdict == "" ? "" : "; ",
+                 $sformatf("%0d check failures, %0d bench errors", faults, errors)};
+    if (verdict != "")
+      verdict = {"FAIL: ", verdict};
     else
       verdict = $sformatf("PASS: %0d rail-off periods, longest %0d clk and %0d pclk cycles with %0d APB reads",
                           off_end.size(), off_end[longest] - off_start[longest], off_pclk[longest], off_reads[longest]);

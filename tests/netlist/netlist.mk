@@ -14,11 +14,20 @@ NETLIST_STUCK_MACRO ?= u_sender.g_data[2].u_data.u_macro
 NETLIST_STUCK_WORD ?= 77
 NETLIST_STUCK_BIT ?= 5
 
+# Planted fault of the scan_out check: one gate that holds a strip scan output low outside test mode, with
+# its test_mode pin tied high
+NETLIST_SCAN_GATE ?= eco1_scan_clamp1
+NETLIST_SCAN_GATE_PIN ?= A
+NETLIST_SCAN_GATE_BIT ?= 1
+
 NETLIST_GEN := python3 tests/netlist/netlist_bench.py
 NETLIST_ICG := tb/cells/ICGx1_ASAP7_75t_L.v
 NETLIST_MODELS := --models $(NETLIST_DIR)/cells.v --models $(NETLIST_ICG)
-NETLIST_BENCH := rtl/mse_pkg.sv \
-	$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mse_top.json"))["bench"]["files"]))')
+
+# The bench and its package, from the top's design description
+NETLIST_DESIGN ?= designs/mse_top.json
+NETLIST_BENCH := $(shell python3 -c 'import json,sys; design = json.load(open(sys.argv[1])); \
+	print(" ".join([name for name in design["files"] if name.endswith("mse_pkg.sv")] + design["bench"]["files"]))' $(NETLIST_DESIGN))
 
 # The kit's cell models without timing, for both threshold flavours of the netlists
 $(NETLIST_DIR)/cells.v: tests/netlist/netlist_bench.py
@@ -37,7 +46,7 @@ netlist_run = start=$$(date +%s); \
 	echo "$(1)/sim.log: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	grep "^$(4):" $(1)/sim.log || echo "$(4): FAIL: no verdict"
 
-.PHONY: check-netlist-xsim check-netlist-xsim-fails check-netlist-mbist check-netlist-mbist-fails
+.PHONY: check-netlist-xsim check-netlist-xsim-fails check-netlist-scan-out-fails check-netlist-mbist check-netlist-mbist-fails
 
 # The bench's power test on the netlists, with the partition forced unknown while its rail is off
 check-netlist-xsim: $(NETLIST_DEPS) $(NETLIST_DIR)/cells.v
@@ -63,6 +72,22 @@ check-netlist-xsim-fails: $(NETLIST_DEPS) $(NETLIST_DIR)/cells.v
 	    $(NETLIST_DIR)/xsim-fails/sim.log; then \
 	    echo "check-netlist-xsim-fails: the bypassed clamp on $(NETLIST_BYPASS) was reported unknown"; \
 	  else echo "check-netlist-xsim-fails: the bypassed clamp on $(NETLIST_BYPASS) went unreported"; exit 1; fi
+
+# The same with the gate on one strip scan output tied open, so that scan_out follows its chain outside test
+# mode. Release 1.1 has no such gates, so this runs on ECO 1's netlists.
+check-netlist-scan-out-fails: $(NETLIST_DEPS) $(NETLIST_DIR)/cells.v
+	@mkdir -p $(NETLIST_DIR)/scan-out-fails
+	$(NETLIST_GEN) tie-pin $(NETLIST_TOP) '$(NETLIST_SCAN_GATE)' $(NETLIST_SCAN_GATE_PIN) 1 \
+	  $(NETLIST_DIR)/scan-out-fails/mse_top_open.v
+	$(NETLIST_GEN) rail-probe $(NETLIST_DIR)/scan-out-fails/mse_top_open.v $(NETLIST_CORE) \
+	  $(NETLIST_DIR)/scan-out-fails/mse_rail_probe.sv $(NETLIST_MODELS)
+	@$(call netlist_files,$(NETLIST_DIR)/scan-out-fails/mse_top_open.v,$(NETLIST_CORE),$(NETLIST_DIR)/scan-out-fails/mse_rail_probe.sv \
+	  tests/netlist/mse_rail_off_check.sv) > $(NETLIST_DIR)/scan-out-fails/files.f
+	@$(call netlist_run,$(NETLIST_DIR)/scan-out-fails,mse_tb mse_rail_off_check,power,netlist rail-off); \
+	  if test $$status -ne 0 && grep -qE "^netlist rail-off: FAIL: .*scan_out not low .* \(scan_out\[$(NETLIST_SCAN_GATE_BIT)\]\), first" \
+	    $(NETLIST_DIR)/scan-out-fails/sim.log; then \
+	    echo "check-netlist-scan-out-fails: scan_out[$(NETLIST_SCAN_GATE_BIT)] past the open $(NETLIST_SCAN_GATE) was reported"; \
+	  else echo "check-netlist-scan-out-fails: scan_out[$(NETLIST_SCAN_GATE_BIT)] past the open $(NETLIST_SCAN_GATE) went unreported"; exit 1; fi
 
 # The bench's MBIST test on the netlists, with every macro watched at its pins
 check-netlist-mbist: $(NETLIST_DEPS) $(NETLIST_DIR)/cells.v

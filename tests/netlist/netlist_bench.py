@@ -463,6 +463,23 @@ def bypass_clamp(arguments):
     print(f'clamp {plain(clamp.name)} on {core.name}.{port}[{bit}]: pin {enables[0]} tied high')
 
 
+def tie_pin(arguments):
+    """Tie one input pin of a named cell instance to a constant."""
+    top = Netlist(arguments.top)
+    targets = [instance for instance in top.instances if plain(instance.name) == arguments.instance]
+    if len(targets) != 1:
+        sys.exit(f'{top.path}: no instance {arguments.instance}')
+    instance = targets[0]
+    if arguments.pin not in instance.pins:
+        sys.exit(f'{arguments.instance} ({instance.cell}) has no pin {arguments.pin}')
+    start, end = instance.span
+    statement = top.text[start:end]
+    changed = re.sub(r'\.' + arguments.pin + r'\s*\([^)]*\)', f".{arguments.pin}(1'b{arguments.value})", statement, count=1)
+    Path(arguments.output).write_text(top.text[:start] + changed + top.text[end:])
+    print(f'{arguments.instance} ({instance.cell}): pin {arguments.pin} on {instance.pins[arguments.pin]} '
+          f'tied to {arguments.value}')
+
+
 def stuck_bit(arguments):
     """A macro model with one cell stuck at 0, given to one macro instance of a copy of the partition."""
     core = Netlist(arguments.core)
@@ -522,6 +539,14 @@ def main():
     clamp.add_argument('output')
     clamp.add_argument('--models', action='append', required=True)
     clamp.set_defaults(run=bypass_clamp)
+
+    tie = commands.add_parser('tie-pin', help='a netlist with one input pin of a cell tied to a constant')
+    tie.add_argument('top')
+    tie.add_argument('instance')
+    tie.add_argument('pin')
+    tie.add_argument('value', choices=['0', '1'])
+    tie.add_argument('output')
+    tie.set_defaults(run=tie_pin)
 
     stuck = commands.add_parser('stuck-bit', help='a partition netlist with one faulty macro')
     stuck.add_argument('core')
