@@ -35,8 +35,17 @@ proc net_named {name} {
   return $net
 }
 
+# Names keep the database's form, in which a bus bit's brackets are escaped as the synthesized names' are
+proc db_name {name} {
+  if {[string first "\\" $name] >= 0} {
+    return $name
+  }
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc make_cell {name master_name connections} {
   global db block new_insts
+  set name [db_name $name]
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} {
     error "eco: no master $master_name"
@@ -82,7 +91,7 @@ proc remove_cell {name} {
 
 proc clock_leaves {name nets} {
   global clock_choices
-  dict set clock_choices $name $nets
+  dict set clock_choices [db_name $name] $nets
 }
 
 source $::env(EDITS)
@@ -261,6 +270,7 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# The database and DEF come before extraction, which drops the router's patches
+save_stage
 read_extracted
 report_stage_timing
-save_stage

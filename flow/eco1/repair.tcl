@@ -15,7 +15,8 @@ set hold_slack [worst_slack -min]
 set limit_faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "eco repair: setup %.1f ps, hold %.1f ps, %d slew or load faults" $setup_slack $hold_slack $limit_faults]
 
-if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $limit_faults > 0} {
+set repaired [expr {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $limit_faults > 0}]
+if {$repaired} {
   remove_fillers
   set base_cells [get_cells *]
   set before [$block getInsts]
@@ -46,8 +47,11 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $limit
   filler_placement $fill_cells
   check_placement -verbose
   global_connect
-  read_extracted
 }
 
-report_stage_timing
+# The database and DEF come before extraction, which drops the router's patches
 save_stage
+if {$repaired} {
+  read_extracted
+}
+report_stage_timing
