@@ -69,9 +69,8 @@ name = "fakeram_256x64"
 model = ["sram/fakeram_256x64.v"]
 
 # Each rail is fed at its bumps, as points on its M9 straps under each pad (flow/mse_top/bumps.csv).
-# The partition draws the power of its own sign-off run at the workload, 61.7 mW (macros included).
+# The partition draws the power of its own sign-off run at the workload (macros included).
 [power]
-macro_mw.mse_core = 61.7
 sources.VDD = [["M9", 28.000, 2.000], ["M9", 28.000, 4.000], ["M9", 28.000, 6.000], ["M9", 28.000, 8.000], ["M9", 28.000, 10.000], ["M9", 28.000, 12.000], ["M9", 28.000, 14.000], ["M9", 18.000, 2.000], ["M9", 18.000, 4.000], ["M9", 18.000, 6.000], ["M9", 18.000, 8.000], ["M9", 18.000, 10.000], ["M9", 18.000, 12.000], ["M9", 18.000, 14.000], ["M9", 128.000, 2.000], ["M9", 128.000, 4.000], ["M9", 128.000, 6.000], ["M9", 128.000, 8.000], ["M9", 128.000, 10.000], ["M9", 128.000, 12.000], ["M9", 128.000, 14.000], ["M9", 118.000, 2.000], ["M9", 118.000, 4.000], ["M9", 118.000, 6.000], ["M9", 118.000, 8.000], ["M9", 118.000, 10.000], ["M9", 118.000, 12.000], ["M9", 118.000, 14.000], ["M9", 228.000, 2.000], ["M9", 228.000, 4.000], ["M9", 228.000, 6.000], ["M9", 228.000, 8.000], ["M9", 228.000, 10.000], ["M9", 228.000, 12.000], ["M9", 228.000, 14.000], ["M9", 218.000, 2.000], ["M9", 218.000, 4.000], ["M9", 218.000, 6.000], ["M9", 218.000, 8.000], ["M9", 218.000, 10.000], ["M9", 218.000, 12.000], ["M9", 218.000, 14.000]]
 sources.VSS = [["M9", 83.000, 2.000], ["M9", 83.000, 4.000], ["M9", 83.000, 6.000], ["M9", 83.000, 8.000], ["M9", 83.000, 10.000], ["M9", 83.000, 12.000], ["M9", 83.000, 14.000], ["M9", 73.000, 2.000], ["M9", 73.000, 4.000], ["M9", 73.000, 6.000], ["M9", 73.000, 8.000], ["M9", 73.000, 10.000], ["M9", 73.000, 12.000], ["M9", 73.000, 14.000], ["M9", 83.000, 16.000], ["M9", 73.000, 16.000], ["M9", 83.000, 12.000], ["M9", 83.000, 14.000], ["M9", 83.000, 16.000], ["M9", 73.000, 12.000], ["M9", 73.000, 14.000], ["M9", 73.000, 16.000], ["M9", 183.000, 2.000], ["M9", 183.000, 4.000], ["M9", 183.000, 6.000], ["M9", 183.000, 8.000], ["M9", 183.000, 10.000], ["M9", 183.000, 12.000], ["M9", 183.000, 14.000], ["M9", 173.000, 2.000], ["M9", 173.000, 4.000], ["M9", 173.000, 6.000], ["M9", 173.000, 8.000], ["M9", 173.000, 10.000], ["M9", 173.000, 12.000], ["M9", 173.000, 14.000], ["M9", 183.000, 16.000], ["M9", 173.000, 16.000], ["M9", 183.000, 12.000], ["M9", 183.000, 14.000], ["M9", 183.000, 16.000], ["M9", 173.000, 12.000], ["M9", 173.000, 14.000], ["M9", 173.000, 16.000], ["M9", 83.000, 50.000], ["M9", 83.000, 52.000], ["M9", 83.000, 54.000], ["M9", 83.000, 56.000], ["M9", 83.000, 58.000], ["M9", 83.000, 60.000], ["M9", 83.000, 62.000], ["M9", 83.000, 64.000], ["M9", 83.000, 66.000], ["M9", 73.000, 50.000], ["M9", 73.000, 52.000], ["M9", 73.000, 54.000], ["M9", 73.000, 56.000], ["M9", 73.000, 58.000], ["M9", 73.000, 60.000], ["M9", 73.000, 62.000], ["M9", 73.000, 64.000], ["M9", 73.000, 66.000], ["M9", 183.000, 50.000], ["M9", 183.000, 52.000], ["M9", 183.000, 54.000], ["M9", 183.000, 56.000], ["M9", 183.000, 58.000], ["M9", 183.000, 60.000], ["M9", 183.000, 62.000], ["M9", 183.000, 64.000], ["M9", 183.000, 66.000], ["M9", 173.000, 50.000], ["M9", 173.000, 52.000], ["M9", 173.000, 54.000], ["M9", 173.000, 56.000], ["M9", 173.000, 58.000], ["M9", 173.000, 60.000], ["M9", 173.000, 62.000], ["M9", 173.000, 64.000], ["M9", 173.000, 66.000], ["M9", 33.000, 100.000], ["M9", 33.000, 102.000], ["M9", 33.000, 104.000], ["M9", 33.000, 106.000], ["M9", 33.000, 108.000], ["M9", 33.000, 110.000], ["M9", 33.000, 112.000], ["M9", 33.000, 114.000], ["M9", 33.000, 116.000], ["M9", 23.000, 100.000], ["M9", 23.000, 102.000], ["M9", 23.000, 104.000], ["M9", 23.000, 106.000], ["M9", 23.000, 108.000], ["M9", 23.000, 110.000], ["M9", 23.000, 112.000], ["M9", 23.000, 114.000], ["M9", 23.000, 116.000], ["M9", 133.000, 100.000], ["M9", 133.000, 102.000], ["M9", 133.000, 104.000], ["M9", 133.000, 106.000], ["M9", 133.000, 108.000], ["M9", 133.000, 110.000], ["M9", 133.000, 112.000], ["M9", 133.000, 114.000], ["M9", 133.000, 116.000], ["M9", 123.000, 100.000], ["M9", 123.000, 102.000], ["M9", 123.000, 104.000], ["M9", 123.000, 106.000], ["M9", 123.000, 108.000], ["M9", 123.000, 110.000], ["M9", 123.000, 112.000], ["M9", 123.000, 114.000], ["M9", 123.000, 116.000], ["M9", 233.000, 100.000], ["M9", 233.000, 102.000], ["M9", 233.000, 104.000], ["M9", 233.000, 106.000], ["M9", 233.000, 108.000], ["M9", 233.000, 110.000], ["M9", 233.000, 112.000], ["M9", 233.000, 114.000], ["M9", 233.000, 116.000], ["M9", 223.000, 100.000], ["M9", 223.000, 102.000], ["M9", 223.000, 104.000], ["M9", 223.000, 106.000], ["M9", 223.000, 108.000], ["M9", 223.000, 110.000], ["M9", 223.000, 112.000], ["M9", 223.000, 114.000], ["M9", 223.000, 116.000], ["M9", 83.000, 150.000], ["M9", 83.000, 152.000], ["M9", 83.000, 154.000], ["M9", 83.000, 156.000], ["M9", 83.000, 158.000], ["M9", 83.000, 160.000], ["M9", 83.000, 162.000], ["M9", 83.000, 164.000], ["M9", 83.000, 166.000], ["M9", 73.000, 150.000], ["M9", 73.000, 152.000], ["M9", 73.000, 154.000], ["M9", 73.000, 156.000], ["M9", 73.000, 158.000], ["M9", 73.000, 160.000], ["M9", 73.000, 162.000], ["M9", 73.000, 164.000], ["M9", 73.000, 166.000], ["M9", 183.000, 150.000], ["M9", 183.000, 152.000], ["M9", 183.000, 154.000], ["M9", 183.000, 156.000], ["M9", 183.000, 158.000], ["M9", 183.000, 160.000], ["M9", 183.000, 162.000], ["M9", 183.000, 164.000], ["M9", 183.000, 166.000], ["M9", 173.000, 150.000], ["M9", 173.000, 152.000], ["M9", 173.000, 154.000], ["M9", 173.000, 156.000], ["M9", 173.000, 158.000], ["M9", 173.000, 160.000], ["M9", 173.000, 162.000], ["M9", 173.000, 164.000], ["M9", 173.000, 166.000]]
 sources.VDDM = [["M9", 28.000, 50.000], ["M9", 28.000, 52.000], ["M9", 28.000, 54.000], ["M9", 28.000, 56.000], ["M9", 28.000, 58.000], ["M9", 28.000, 60.000], ["M9", 28.000, 62.000], ["M9", 28.000, 64.000], ["M9", 28.000, 66.000], ["M9", 18.000, 50.000], ["M9", 18.000, 52.000], ["M9", 18.000, 54.000], ["M9", 18.000, 56.000], ["M9", 18.000, 58.000], ["M9", 18.000, 60.000], ["M9", 18.000, 62.000], ["M9", 18.000, 64.000], ["M9", 18.000, 66.000], ["M9", 128.000, 50.000], ["M9", 128.000, 52.000], ["M9", 128.000, 54.000], ["M9", 128.000, 56.000], ["M9", 128.000, 58.000], ["M9", 128.000, 60.000], ["M9", 128.000, 62.000], ["M9", 128.000, 64.000], ["M9", 128.000, 66.000], ["M9", 118.000, 50.000], ["M9", 118.000, 52.000], ["M9", 118.000, 54.000], ["M9", 118.000, 56.000], ["M9", 118.000, 58.000], ["M9", 118.000, 60.000], ["M9", 118.000, 62.000], ["M9", 118.000, 64.000], ["M9", 118.000, 66.000], ["M9", 228.000, 50.000], ["M9", 228.000, 52.000], ["M9", 228.000, 54.000], ["M9", 228.000, 56.000], ["M9", 228.000, 58.000], ["M9", 228.000, 60.000], ["M9", 228.000, 62.000], ["M9", 228.000, 64.000], ["M9", 228.000, 66.000], ["M9", 218.000, 50.000], ["M9", 218.000, 52.000], ["M9", 218.000, 54.000], ["M9", 218.000, 56.000], ["M9", 218.000, 58.000], ["M9", 218.000, 60.000], ["M9", 218.000, 62.000], ["M9", 218.000, 64.000], ["M9", 218.000, 66.000], ["M9", 78.000, 100.000], ["M9", 78.000, 102.000], ["M9", 78.000, 104.000], ["M9", 78.000, 106.000], ["M9", 78.000, 108.000], ["M9", 78.000, 110.000], ["M9", 78.000, 112.000], ["M9", 78.000, 114.000], ["M9", 78.000, 116.000], ["M9", 68.000, 100.000], ["M9", 68.000, 102.000], ["M9", 68.000, 104.000], ["M9", 68.000, 106.000], ["M9", 68.000, 108.000], ["M9", 68.000, 110.000], ["M9", 68.000, 112.000], ["M9", 68.000, 114.000], ["M9", 68.000, 116.000], ["M9", 178.000, 100.000], ["M9", 178.000, 102.000], ["M9", 178.000, 104.000], ["M9", 178.000, 106.000], ["M9", 178.000, 108.000], ["M9", 178.000, 110.000], ["M9", 178.000, 112.000], ["M9", 178.000, 114.000], ["M9", 178.000, 116.000], ["M9", 168.000, 100.000], ["M9", 168.000, 102.000], ["M9", 168.000, 104.000], ["M9", 168.000, 106.000], ["M9", 168.000, 108.000], ["M9", 168.000, 110.000], ["M9", 168.000, 112.000], ["M9", 168.000, 114.000], ["M9", 168.000, 116.000], ["M9", 28.000, 150.000], ["M9", 28.000, 152.000], ["M9", 28.000, 154.000], ["M9", 28.000, 156.000], ["M9", 28.000, 158.000], ["M9", 28.000, 160.000], ["M9", 28.000, 162.000], ["M9", 28.000, 164.000], ["M9", 28.000, 166.000], ["M9", 18.000, 150.000], ["M9", 18.000, 152.000], ["M9", 18.000, 154.000], ["M9", 18.000, 156.000], ["M9", 18.000, 158.000], ["M9", 18.000, 160.000], ["M9", 18.000, 162.000], ["M9", 18.000, 164.000], ["M9", 18.000, 166.000], ["M9", 128.000, 150.000], ["M9", 128.000, 152.000], ["M9", 128.000, 154.000], ["M9", 128.000, 156.000], ["M9", 128.000, 158.000], ["M9", 128.000, 160.000], ["M9", 128.000, 162.000], ["M9", 128.000, 164.000], ["M9", 128.000, 166.000], ["M9", 118.000, 150.000], ["M9", 118.000, 152.000], ["M9", 118.000, 154.000], ["M9", 118.000, 156.000], ["M9", 118.000, 158.000], ["M9", 118.000, 160.000], ["M9", 118.000, 162.000], ["M9", 118.000, 164.000], ["M9", 118.000, 166.000], ["M9", 228.000, 150.000], ["M9", 228.000, 152.000], ["M9", 228.000, 154.000], ["M9", 228.000, 156.000], ["M9", 228.000, 158.000], ["M9", 228.000, 160.000], ["M9", 228.000, 162.000], ["M9", 228.000, 164.000], ["M9", 228.000, 166.000], ["M9", 218.000, 150.000], ["M9", 218.000, 152.000], ["M9", 218.000, 154.000], ["M9", 218.000, 156.000], ["M9", 218.000, 158.000], ["M9", 218.000, 160.000], ["M9", 218.000, 162.000], ["M9", 218.000, 164.000], ["M9", 218.000, 166.000]]
