@@ -638,9 +638,10 @@ cycle after.
 Protocol models
 ===============
 
-The write link's replay rules and the ack tracker's pipeline are model-checked
-in Murphi. ``make model`` runs both with the Rumur model checker, outside CI.
-Both run without error at the sizes below.
+The write link's replay rules, the ack tracker's pipeline and the life of a
+read tag are model-checked in Murphi. ``make model`` runs the three with the
+Rumur model checker, outside CI. All three run without error at the sizes
+below.
 
 .. list-table::
    :header-rows: 1
@@ -660,6 +661,10 @@ Both run without error at the sizes below.
        2 streams, line addresses mod 6
      - 749,910 (22.9 million rules fired)
      - about 190 s on 4 threads
+   * - ``mse_read_tag``
+     - 2 tags, reads of 2 lines, 4 reads, 1 stray line from the far side
+     - 2,744,304 (8.7 million rules fired)
+     - about 120 s on 4 threads sharing 2 cores
 
 ``mse_link`` models the messages. The sender sends new lines and
 retransmits, takes acknowledgments and runs the timeout, and the far side
@@ -683,6 +688,46 @@ credits (a free choice in each read slot), acknowledgments outside the window
 other than one of the line just below it, a second partial write of one line
 address, the link state and reset, acknowledgments of a bad kind, and the line
 register once its load has been checked.
+
+``mse_read_tag`` models the completion receiver and the reorder window in the
+same way: the lookup on beat 0, the line register and its write slot, the
+filled bits, each tag's busy, failed, ended and quarantine marks, the drain's
+probe, and the release and issue of tags. Every read touches both lines, so a
+line of one read always falls inside the tag's next read. The far side sends
+each line of a read once, in any order and after any delay, with status 0, a
+failing status or status 3, and nothing after the status-3 line. Beyond these
+rules it may send one stray line, a duplicate or a line after the status-3
+line, until the tag is issued again. The timer may expire at any write slot in
+which the head read waits, and a freed tag may be issued again in the next
+cycle, two cycles sooner than the chunker can. The model checks that no line
+is written into the window after its tag has been issued again, that a stray
+line is never taken, and that a line within the rules is always taken unless
+its tag is quarantined. It also checks that lines drain in issue order and
+leave as data only if they arrived with status 0, that a read whose status-3
+line was written two cycles before the drain looks at it is not timed out, and
+that from every state all reads can still drain or every tag end quarantined.
+It leaves out streams, end markers and discards, the settle count before a
+timeout, credits, broken beat pairs and lines outside a read. Of twelve mutants
+of the receiver, the window and the drain, eleven were caught. The twelfth pops
+the drain order while the head waits, which changes nothing with two tags and
+no end markers.
+
+The model finds no error in the patched RTL. Two switches each take out one
+of the receiver's drops for an ended read. Without the check of a status-3
+line that waits for its write slot (``PENDING_END_RULE``), a line of the same
+tag whose beat 0 follows the status-3 line's beat 1 at once is taken. Without
+the drop of lines for an ended tag (``ENDED_DROP_RULE``), a line 2 cycles
+after that beat is taken, and a line that comes in the cycle in which the
+drain frees the tag is written into the tag's next read if the tag is issued
+again in the next cycle. The chunker issues a freed tag 3 cycles after the
+release at the earliest, and such a line is written 2 cycles after it, so in
+the RTL the drop only adds the protocol error, as Read failures says. The
+model still passes with the issue 2 cycles after the release, because an issue
+and a write in the same cycle leave the slot empty. Both counterexamples are
+cases of ``+test=end_late``, which sends a data line in the cycle after the
+status-3 line and one 8 cycles after it. The bench does not choose the
+write-slot phase of the status-3 line, and sends no line in the cycles between
+those two.
 
 The models found two hazards, which became rules.
 

@@ -1,9 +1,9 @@
-# Protocol models of the write link and the ack tracker pipeline
+# Protocol models of the write link, the ack tracker pipeline and the read tag
 
 MODEL_DIR ?= model
 MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 4
-MODELS := mse_link mse_ack_pipeline
+MODELS := mse_link mse_ack_pipeline mse_read_tag
 
 RUMUR ?= rumur
 MODEL_CC ?= gcc
