@@ -781,9 +781,9 @@ During the whole test ``test_mode`` stays high, which opens the partition's
 clock gate and its clamps, and both clocks run at 100 MHz in phase.
 ``scan_en`` is high while shifting and must stay low whenever ``test_mode`` is
 low. At 10 ns a flop, a full load of the longest chain takes 8.23 us. Outside
-test mode ``scan_out[18:3]`` is held low. ``scan_out[2:0]`` carries the last
-flops of the strip's chains, which were known in every simulation, but nothing
-holds them low, so the chip must not use them outside test.
+test mode all 19 bits of ``scan_out`` are held low: the partition's chains by
+the strip's clamp, and since release 1.2 the strip's three chains by an AND
+gate on ``test_mode`` ahead of each port.
 
 MBIST runs over APB at 1 GHz and tests all nine macros in parallel with March
 C-. It needs the link states high and the engine idle.
@@ -839,9 +839,12 @@ the section of the interface named in the last column.
    * - Completions
      - Send a line only with a credit in hand, as two beats in consecutive
        cycles. Return every line that a read touches, as two beats, even where
-       the read covers part of the line and even after an error. A read ended
-       by a single error completion times out, and its tag stays out of use
-       until the partition's next reset.
+       the read covers part of the line and even after an error line of
+       status 1 or 2. To end a failed read early, send one line of status 3
+       on a line index not yet sent, and no line of that read after it; the
+       read then fails without a timeout and its tag comes back. A read that
+       is left short without a status-3 line times out, and its tag stays out
+       of use until the partition's next reset.
      - Completion timing
    * - Writes
      - Grant write credits after ``wr_up`` rises, never more than 255 granted

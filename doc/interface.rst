@@ -262,7 +262,7 @@ Test
    * - ``scan_out``
      - out
      - 19
-     - Chain outputs, in the same order. Bits 18:3 are low while
+     - Chain outputs, in the same order. All 19 bits are low while
        ``test_mode`` is low
 
 Writes
