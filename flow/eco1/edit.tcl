@@ -191,11 +191,54 @@ dict for {name nets} $clock_choices {
   dict set touched [$best getName] 1
   puts [format "eco: %s on %s, %.1f um from its buffer" $name [$best getName] [expr {$best_distance / 1000.0}]]
 }
-# A new scan flop joins the chain of the nearest scan flop of the routed level, just ahead of it, and takes
-# its scan enable
+# The chains as the routed level has them: from each scan input, through buffers, inverters and delay
+# cells, to the next flop's scan input
+proc next_scan_input {net} {
+  set nets [list $net]
+  set found {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[string match {BUF*} $master] || [string match {HB*} $master] || [string match {INV*} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set chain_of {}
+set chain_length {}
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in*} [$bterm getName]]} {
+    continue
+  }
+  set chain [$bterm getName]
+  set length 0
+  set net [$bterm getNet]
+  while {[llength [set flops [next_scan_input $net]]] == 1} {
+    set flop [lindex $flops 0]
+    dict set chain_of [$flop getName] $chain
+    incr length
+    set net [[$flop findITerm QN] getNet]
+  }
+  dict set chain_length $chain $length
+}
+puts "eco: chains before the ECO: [dict values $chain_length]"
+
+# A new scan flop joins a chain just ahead of one of the 40 nearest flops of the routed level, the one on
+# the shortest chain, and takes that flop's scan enable, so the chains stay near equal
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $new_insts $inst] < 0} {
+  if {[dict exists $chain_of [$inst getName]]} {
     lappend scan_flops $inst
   }
 }
@@ -205,20 +248,25 @@ foreach inst $new_insts {
     continue
   }
   set box [$inst getBBox]
-  set best ""
-  set best_distance 1e12
+  set near {}
   foreach other $scan_flops {
-    if {[dict exists $taken [$other getName]]} {
-      continue
+    if {![dict exists $taken [$other getName]]} {
+      set other_box [$other getBBox]
+      lappend near [list [expr {abs([$other_box xMin] - [$box xMin]) + abs([$other_box yMin] - [$box yMin])}] $other]
     }
-    set other_box [$other getBBox]
-    set distance [expr {abs([$other_box xMin] - [$box xMin]) + abs([$other_box yMin] - [$box yMin])}]
-    if {$distance < $best_distance} {
+  }
+  set best ""
+  foreach candidate [lrange [lsort -integer -index 0 $near] 0 39] {
+    lassign $candidate distance other
+    set chain [dict get $chain_of [$other getName]]
+    if {$best eq "" || [dict get $chain_length $chain] < [dict get $chain_length $best_chain]} {
       set best $other
+      set best_chain $chain
       set best_distance $distance
     }
   }
   dict set taken [$best getName] 1
+  dict incr chain_length $best_chain
   set next_si [$best findITerm SI]
   set chain_net [$next_si getNet]
   [$inst findITerm SE] connect [[$best findITerm SE] getNet]
@@ -228,8 +276,10 @@ foreach inst $new_insts {
   foreach net [list $chain_net [[$inst findITerm SE] getNet] [[$inst findITerm QN] getNet]] {
     dict set touched [$net getName] 1
   }
-  puts [format "eco: %s stitched ahead of %s, %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  puts [format "eco: %s stitched into %s ahead of %s, %.1f um away" [$inst getName] $best_chain [$best getName] \
+    [expr {$best_distance / 1000.0}]]
 }
+puts "eco: chains after the ECO: [dict values $chain_length]"
 
 foreach net_name [dict keys $touched] {
   if {[$block findNet $net_name] eq "NULL"} {
