@@ -336,7 +336,9 @@ Change 1 of the first functional ECO lets a completion line of status 3 end
 its read, and change 2 holds the strip's three scan outputs low outside test
 mode. Both were reviewed against the ECO's RTL patch and the texts of the
 interface and the specification that come with it, by working cases through
-them from the ports. No simulation was run for this review.
+them from the ports. No simulation was run for this review. The last column
+gives the test or run that now covers each row, as release 1.2's run made
+them, and says where a case is left open.
 
 .. list-table::
    :header-rows: 1
@@ -365,12 +367,14 @@ them from the ports. No simulation was run for this review.
        never allowed). Read failures calls the drop a check only, and the
        integration notes' table of the far side's rules carries the rule. The
        RTL is unchanged.
-     - to be covered by: ``+test=errors``, one stream whose 8-line read is
-       ended by a status-3 line while the responder holds back line 5 and
-       sends it 1 cycle after that line and, in a second read, after the tag
-       is freed (each dropped with protocol_error, credit returned), and a
-       responder assertion in every run that no line of a read follows its
-       status-3 line
+     - ``+test=end_late``: a line of an ended read 0 to 8 cycles after its
+       status-3 line, at both write-slot phases, each dropped with
+       protocol_error and its credit returned, and the tag's next read
+       completing with its own data. The read-tag model (specification,
+       Protocol models) shows that with the chunker's reissue delay no late
+       line within the rules reaches a reissued tag. A line after the tag is
+       issued again is outside the rules and not tested, since the engine
+       cannot tell it apart.
    * - Completion timing lets a status-3 line carry any line index that its
        read touches. A far side that has sent lines 0 to 2 of an 8-line read
        and ends it with a status-3 line for line 0 (the request's first line)
@@ -384,10 +388,10 @@ them from the ports. No simulation was run for this review.
        so in place of "any line index that the read touches". The RTL is
        unchanged, because ending a read on a filled slot would need an end
        mark without a window write.
-     - to be covered by: ``+test=errors``, a status-3 line for a line index
-       that has arrived (protocol_error, the timeout at the reference model's
-       cycle, the tag quarantined), with every other status-3 line of the
-       runs naming a line not yet sent
+     - ``+test=end_late``: a status-3 line on an index that has arrived is
+       dropped with protocol_error, and the read goes on with its other
+       lines. Every other status-3 line of the bench names a line not yet
+       sent.
    * - The two timeout rows of Requests that meet time a status-3 line
        against cycle 16 (s + T) - 3 of its read and say that a later line
        times the read out and quarantines its tag. Only the oldest read is
@@ -405,10 +409,12 @@ them from the ports. No simulation was run for this review.
        For a read that becomes the oldest after its timeout has passed, the
        table gives the cycle counted from the older read's last line, or says
        that the order is free within a stated window.
-     - to be covered by: ``+test=timeout``, a status-3 line for the
-       second-oldest read 1 cycle after its own 16 (s + T) - 3, and one for a
-       read that becomes the oldest after its timeout, at each of the 16 tick
-       phases, with READ_TIMEOUT = 4 and 0
+     - ``+test=end_timeout``: the oldest read's status-3 line in the last
+       cycle that beats the timeout and in the next, at each of the 16 tick
+       phases, and a younger read's status-3 line 1 to 10 cycles after its
+       own 16 (s + T) - 3 while an older read of another stream waits
+       (READ_TIMEOUT = 4): the younger read ends and its tag comes back.
+       Open: READ_TIMEOUT = 0.
    * - The late timeout row says that a status-3 line whose beat 0 was looked
        up before the timeout is taken without a flag. The lookup lies inside
        the partition, 2 cycles behind the port, and cannot be seen at the
@@ -419,9 +425,10 @@ them from the ports. No simulation was run for this review.
        after the timeout is dropped and flagged.
      - low
      - The row and Completion timing give the port cycles.
-     - to be covered by: ``+test=timeout``, a status-3 line and a data line
-       with beat 0 at 16 (s + T) + 1 and at 16 (s + T) + 2, with
-       IRQ_STATUS.protocol_error checked after each
+     - ``+test=end_timeout`` (status-3 lines) and ``+test=timeout`` (data
+       lines) judge beat 0 at 16 (s + T) - 2 and + 1 (no flag, tag
+       quarantined) and at + 2 (protocol_error), at each of the 16 tick
+       phases. The RTL gives exactly the rows' cycles.
    * - Completion timing says that after a line of status 1 or 2 the far
        side must send every line of the read, and also that a status-3 line
        may end any read. A completer that fails part of a read with one
@@ -431,9 +438,10 @@ them from the ports. No simulation was run for this review.
      - After a line of status 1 or 2, or a parity mismatch, the far side
        sends every other line of the read or ends it with a line of
        status 3.
-     - to be covered by: ``+test=errors``, a status-1 line and then a
-       status-3 line of one read (tag freed without a timeout, one error
-       event for the stream)
+     - ``+test=end_order``: a status-1, a status-2 and a bad-parity line,
+       each followed by a status-3 line of the same read. Each read ends
+       without a timeout, its stream ends in error once, and no protocol
+       error is raised.
    * - The integration notes still tell the chip team that a read ended by a
        single error completion times out and loses its tag until reset, give
        no rule for status 3, and say that nothing holds ``scan_out[2:0]`` low
@@ -447,8 +455,8 @@ them from the ports. No simulation was run for this review.
        that read on the port after it. The Test section says that all 19 scan
        outputs are low outside test mode and gives the chain lengths after
        the ECO.
-     - not covered by a tool. The ECO's hand-off documents are read against
-       the interface before release.
+     - Not covered by a tool. The integration notes now carry both rules and
+       the chain lengths after the ECO.
    * - Change 2 is in no patch of the ECO. The RTL ties ``scan_out[2:0]`` to
        0 and the strip's chains are stitched in the layout, so the three AND2
        gates can only be added by the top's layout ECO after stitching. RTL
@@ -460,9 +468,13 @@ them from the ports. No simulation was run for this review.
      - The top's ECO script places the three AND2 gates (``test_mode`` and
        the chain's last flop) beside the ``scan_out`` pins, and the
        ``scan_out`` row says that every bit is low while ``test_mode`` is low.
-     - to be covered by: ``make check-netlist-xsim`` with ``scan_out[2:0]``
-       held at 0 whenever ``test_mode`` is low, seen to fail on the release
-       1.1 netlist, and the scan shift check on the ECO's top
+     - The top's ECO script adds the gates. ``make own-checks-eco1``: the
+       four-state rail-off run asserts all 19 bits low at every edge while
+       ``test_mode`` is low (release 1.1's netlists fail it, and
+       ``check-netlist-scan-out-fails`` holds one new gate open and fails),
+       and the scan shift passes through the three gates. Sign-off
+       ``equiv`` of the ECO'd top compares ``scan_out`` with ``test_mode``
+       held at 0.
    * - The patch adds 34 flops to the partition (``tag_ended``, ``line_end``
        and ``first_status_end``). Copied into the routed partition as plain
        flops, they lie outside every chain, and a stuck ``tag_ended`` bit
@@ -473,10 +485,12 @@ them from the ports. No simulation was run for this review.
      - The ECO swaps the new flops for scan flops and stitches them into the
        nearest chains, with hold repair to the ECO's 11 ps. The chain tables
        are restated from the scan check's trace.
-     - to be covered by: the scan shift check on the ECO's routed partition
-       and top (13,194 partition flops if all are stitched), and the
-       equivalence check of the ECO's partition netlist against the patched
-       RTL
+     - The 34 flops are scan flops, each stitched ahead of a flop of the
+       routed partition, the one on the shortest chain among the 40
+       nearest (chains of 815 to 832 flops, 823 before).
+       ``make own-checks-eco1`` shifts every chain (13,194 partition
+       flops), and sign-off ``equiv`` proves the ECO'd partition against
+       the patched RTL.
    * - If ``pending_end`` or the ``tag_ended`` term of ``tag_open`` were lost,
        a later line of an ended read would be written into a slot that
        drains as poisoned anyway, and if status 3 were read on beat 1 alone,
@@ -488,10 +502,11 @@ them from the ports. No simulation was run for this review.
      - None in the RTL. The bench checks the protocol-error event after each
        such line, and drives the two beats with different statuses, which
        the interface decides.
-     - to be covered by: ``+test=errors``, a line of an ended read with
-       beat 0 at 1, 2 and 5 cycles after the status-3 line's beat 1, at both
-       write-slot phases, status 3 on beat 0 alone and on beat 1 alone, and
-       sign-off ``mutants`` on the patched lines
+     - ``+test=end_late`` checks the protocol-error event after each late
+       line, 0 to 8 cycles after the status-3 line at both phases, and fails
+       with either check of the receiver removed. ``+test=end_order`` sends
+       status 3 on beat 0 alone and on beat 1 alone. Sign-off ``mutants``
+       samples the patched RTL.
 
 Checked and holding: the receiver's lookup, the window's ended mark and the
 drain's probe agree cycle by cycle. The status-3 line's filled bit and the
@@ -505,20 +520,22 @@ behind. The read round trip, the credit loops and the rate of the completion
 port gain no stage. The added logic, 34 flops and about 200 gates by our
 count (not synthesized), lies beside the lookup's existing 8-bit slot compare
 and the 256-way filled-bit select, on paths that the partition closed with
-+120 ps at SS. These cases have no test yet, and each is to be covered by the
-run named:
++120 ps at SS. These cases are covered as follows, two of them in part:
 
-* ``+test=errors``: 32 reads in flight, each ended by a status-3 line on its
-  first line, then the same tags issued again with data. No timeout, no
-  quarantine and no protocol error, and eight completion credits in hand at
-  the end.
-* ``+test=errors``: all 32 tags quarantined, then a status-3 line for each,
-  each dropped with protocol_error and its credit returned.
-* ``+test=edges``: the tag of an ended read issued again at once as the
-  lowest free tag, its read completing with data.
-* ``+test=power`` and ``+test=reset_clk``: a status-3 line accepted but not
-  yet written when the link states fall, and one whose beat 1 is masked by
-  the fall. After power-up the tag is issued again and its read completes.
-* ``+test=timeout`` with READ_TIMEOUT = 0xFFFF: a status-3 line ends the
-  oldest read at once, without the wait of 1,048,560 cycles.
-* The ECO's sign-off slack of the partition at SS and FF.
+* ``+test=end_sustained``: sustained traffic with status-3 reads, every tag
+  back and no timeout. Each status-3 test also ends with a stream of 32 reads
+  that must use every tag not quarantined.
+* ``+test=end_late``: a status-3 line for a quarantined tag is dropped with
+  protocol_error and its credit returned. One tag is quarantined there, not
+  all 32.
+* ``+test=end_late`` and ``+test=end_timeout``: the tag of an ended read is
+  issued again as the lowest free tag, and its read completes with its data.
+* ``+test=end_reset`` and ``+test=end_power``: ``rst_n`` and a power-down
+  with the link falling from before a status-3 line's beat 0 to after its
+  write, an access in the first cycle after, then a status-3 read and a good
+  stream.
+* The status-3 tests run with READ_TIMEOUT = 4,096 cycles, and each ended
+  read must go idle within its round trip and 600 cycles. READ_TIMEOUT =
+  0xFFFF was not run.
+* The ECO's sign-off slack of the partition and the top at SS and FF
+  (release 1.2's run, run record *Functional ECO 1*).
