@@ -4,8 +4,9 @@ Migration stream engine hand-off views
 
 The chip places four copies of ``mse_top`` as a hard block. ``make handoff`` writes everything the chip
 team needs into ``build/handoff/``: the layout, its abstract, timing models, netlists, parasitics,
-constraints, power intent and the bump map. Every view comes from the final databases of both levels,
-which sign-off passed, and no layout stage runs again. The folder's ``MANIFEST.tsv`` names each file with
+constraints, power intent and the bump map. Every view comes from the final databases of both levels
+after functional ECO 1 (``build/eco1/``), which sign-off passed as ``mse_core_eco1`` and
+``mse_top_eco1``, and no layout stage runs again. The folder's ``MANIFEST.tsv`` names each file with
 its size, SHA-256, the make target that wrote it and a note, under the commit that built it.
 
 Views
@@ -48,14 +49,11 @@ Parasitics and constraints
 
 The kit has one set of extraction rules, so each level has one SPEF for all corners. We hand off the
 sign-off run's extraction. Sign-off sets the via resistances before it extracts, and its timing is what
-the block was accepted on. Since release 1.1 the partition's ECO and final stage read OpenROAD's
-extraction with the same via resistances, so the partition's own SPEF equals sign-off's (93,454 fF and
-22.19 Mohm in all, no net different, release 1.1 run). The top's flow still extracts with the layout
-tool: against it sign-off's SPEF has 9.6% less capacitance (8,241 fF to 7,453 fF) and 1.7% more
-resistance. The top's flow read its worst setup 10.1 ps above sign-off's and its worst hold 1.1 ps
-below it (+251.7 and +11.0 ps against +241.6 and +12.1 ps, release 1.1 run); we have not split that
-between the extraction and the timers. The Liberty models come from the flow's extraction of each level,
-as the partition's own views do.
+the block was accepted on. The ECO's final steps read OpenROAD's extraction with the same via
+resistances at both levels, so each level's own SPEF equals sign-off's: 94,574 fF and 22.42 Mohm in the
+partition, 7,452 fF and 2.49 Mohm in the top, no net different (release 1.2 run). In release 1.1 the
+top's flow still extracted with the layout tool, whose SPEF had 10.6% more capacitance than sign-off's.
+The Liberty models come from the flow's extraction of each level, as the partition's own views do.
 
 Each SDC is written by the timer from ``constraints/mse_top.sdc`` in its mode, after the clock tree is
 built. It needs neither this repository nor an environment variable. The port budgets count from the
@@ -95,7 +93,7 @@ fault that it must report.
        hold within 1 ps
      - far-side input budgets 5 ps longer
 
-Results of the release 1.1 run at commit ``a8bc3d0`` (model differences are model minus flat, read-back
+Results of the release 1.2 run at commit ``c4ee335`` (model differences are model minus flat, read-back
 differences read-back minus sign-off):
 
 .. list-table::
@@ -106,14 +104,14 @@ differences read-back minus sign-off):
      - SS
      - FF
    * - Models, largest setup difference
-     - +2.0 ps (``scan_in[12]``)
+     - +2.0 ps (``scan_in[3]``)
      - +1.2 ps (``scan_in[3]``)
    * - Models, largest hold difference
-     - -2.6 ps (``scan_in[3]``)
+     - -2.6 ps (``scan_in[5]``)
      - -1.5 ps (``scan_in[3]``)
    * - SDC read-back, setup (func, off, mbist)
-     - +0.195 ps
-     - -0.227 ps
+     - +0.034 ps
+     - -0.219 ps
    * - SDC read-back, setup (shift)
      - 0.000 ps
      - 0.000 ps
@@ -121,8 +119,8 @@ differences read-back minus sign-off):
      - 0.000 ps
      - 0.000 ps
 
-The model made from the clock tree's database missed flat timing by more than 10 ps in 1,469 port
-checks, and the planted SDC moved setup by 4.8 ps. Each planted GDS and the tool's own abstract failed
+The model made from release 1.1's clock tree database missed flat timing by more than 10 ps in 1,439 port
+checks, and the planted SDC moved setup by 5.0 ps. Each planted GDS and the tool's own abstract failed
 their checks.
 
 Limits

@@ -15,8 +15,8 @@ What the ports and registers do is specified in the *Migration stream engine
 interface*, and how the engine works inside in the *Migration stream engine
 specification*. These notes give what the chip needs to place, supply, clock,
 constrain and test the block. Unless a row names another run, a figure comes
-from the release 1.1 run of the top (run release-1.1-top in *Runs*, record
-*Hold repair in the partition*) or from the final DEF of that build, whose pins and grid
+from the release 1.2 run of the ECO'd top (run release-1.2-top in *Runs*, record
+*Functional ECO 1*) or from the final DEF of that build, whose pins and grid
 are the same as in every build since the outline was frozen.
 
 Views
@@ -84,8 +84,8 @@ power-aware tool must not insert cells for it.
 Checks of the views
 -------------------
 
-The release 1.1 run at commit ``a8bc3d0`` (release-1.1-top and
-release-1.1-own in *Runs*) checked the views as follows. The netlists, the UPF and the TT model
+The release 1.2 run at commit ``c4ee335`` (release-1.2-top and
+release-1.2-own in *Runs*) checked the views as follows. The netlists, the UPF and the TT model
 had no check of their own.
 
 .. list-table::
@@ -101,7 +101,7 @@ had no check of their own.
    * - GDS
      - Every component of both DEFs placed, only the fakeram macros empty,
        no renamed copy of a kit cell (``make handoff``)
-     - pass: 23,554 and 137,734 instances
+     - pass: 23,559 and 137,826 instances
    * - LEF
      - Outline, the 1,040 signal pins, M1 to M8 blocked, the eleven M7
        bands open in the abstract and blocked in the layout
@@ -330,8 +330,8 @@ point still lies on a strap of its net, which the top's floorplan check holds.
 
 Both rails are 0.7 V, and sign-off works at the SS corner, 0.63 V. Power and
 drop below were computed at SS on the bench's sustained workload, in the
-release 1.1 runs of the top (release-1.1-top) and of the partition
-(release-1.1-core).
+release 1.2 runs of the ECO'd top (release-1.2-top) and partition
+(release-1.2-core).
 
 .. list-table:: Rails
    :header-rows: 1
@@ -345,12 +345,12 @@ release 1.1 runs of the top (release-1.1-top) and of the partition
    * - ``VDD``
      - The strip, always on
      - 3
-     - about 3.1 mW (64.8 mW in all, less the partition)
+     - about 3.1 mW (64.9 mW in all, less the partition)
      - 0.35% (1.8%)
    * - ``VDDM``
      - The partition and its SRAMs, switched off at the chip's regulator
      - 8
-     - 61.7 mW, of which the macros 43.1 mW
+     - 61.8 mW, of which the macros 43.1 mW
      - 0.63% at the top and 0.33% in the partition, 0.96% together (2.4%
        shared between the levels)
    * - ``VSS``
@@ -363,7 +363,7 @@ The drops count from the bumps. The requirement's 3% at 1.25 times the
 workload, 2.4% at the workload itself, is shared between the two levels of the
 block, so any drop in the chip's package and grid up to the bumps comes on top
 of it and must be budgeted by the chip. Four copies migrating at once draw
-4 x 64.8 = 259 mW at SS.
+4 x 64.9 = 260 mW at SS.
 
 Clocks
 ======
@@ -761,7 +761,15 @@ chain.
      - strip
      - pclk
      - 545
-   * - bits 3 to 17
+   * - bits 3 and 6
+     - partition
+     - clk
+     - 831 each
+   * - bits 4 and 5
+     - partition
+     - clk
+     - 832 each
+   * - bits 7 to 17
      - partition
      - clk
      - 823 each
@@ -770,7 +778,9 @@ chain.
      - clk
      - 815
 
-That is 13,160 flops in the partition and 1,854 in the strip. The four flops of
+That is 13,194 flops in the partition and 1,854 in the strip. Release 1.2's
+ECO added the partition's 34 newest flops to bits 3 to 6, so the patterns
+made for release 1.1 no longer fit. The four flops of
 the two reset synchronizers have an asynchronous reset and are not scanned,
 and neither are the SRAM macros, so a pattern that captures their outputs must
 write them first or mask them. The ASAP7 scan flop has only an inverted output,
@@ -780,7 +790,7 @@ the layout and must be taken from the hand-off netlist.
 During the whole test ``test_mode`` stays high, which opens the partition's
 clock gate and its clamps, and both clocks run at 100 MHz in phase.
 ``scan_en`` is high while shifting and must stay low whenever ``test_mode`` is
-low. At 10 ns a flop, a full load of the longest chain takes 8.23 us. Outside
+low. At 10 ns a flop, a full load of the longest chain takes 8.32 us. Outside
 test mode all 19 bits of ``scan_out`` are held low: the partition's chains by
 the strip's clamp, and since release 1.2 the strip's three chains by an AND
 gate on ``test_mode`` ahead of each port.

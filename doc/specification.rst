@@ -1186,7 +1186,8 @@ together.
    * - 16 in the partition
      - bits 18:3
      - clk
-     - 823 (15 chains) and 815 (``scan_in[18]``), 13,160 in all
+     - 823 (11 chains), 831 and 832 (two each, ``scan_in[6:3]``, with the
+       34 flops of functional ECO 1) and 815 (``scan_in[18]``), 13,194 in all
    * - 2 in the strip
      - bits 1:0
      - clk
@@ -1197,8 +1198,8 @@ together.
      - 545
 
 A shift at 100 MHz takes 10 ns per flop of the longest chain, so a full load
-takes 8.23 us. During the whole test ``test_mode`` stays high and both clocks
-run at 100 MHz in phase. ``scan_en`` must stay low whenever ``test_mode`` is
+takes 8.32 us (8.23 us before functional ECO 1). During the whole test
+``test_mode`` stays high and both clocks run at 100 MHz in phase. ``scan_en`` must stay low whenever ``test_mode`` is
 low, which the timing of ``scan_en`` outside shift relies on. The ASAP7 scan
 flop has only an inverted output, so a chain may invert from ``scan_in`` to
 ``scan_out``. The polarity follows the layout and is traced from the routed

@@ -448,3 +448,67 @@ top's areas before top-boundary.
      - not run
      - not recorded
      - hold_repair.rst
+   * - eco-cones-1
+     - ``mse_core``
+     - ECO 1 final files with cones cut at nets matched by random simulation; sign-off's equivalence
+       failed on 10 new registers
+     - +119.5
+     - 0
+     - +11.2
+     - not recorded
+     - 0
+     - not recorded
+     - eco1.rst
+   * - eco-cones-2
+     - ``mse_core``
+     - ECO 1 final files with whole cones; sign-off's parasitics and power failed on bare bus-bit names
+     - +119.3
+     - 0
+     - +11.2
+     - not recorded
+     - 0
+     - not recorded
+     - eco1.rst
+   * - release-1.2-base
+     - both
+     - whole sign-off of release 1.1's two levels from a clean checkout at ``c4ee335``, SIGNOFF PASS
+       with 1.1's recorded figures
+     - +120.0, +241.6
+     - 0
+     - +10.4, +12.1
+     - as 1.1
+     - 0
+     - 20,942, 1,216
+     - eco1.rst
+   * - release-1.2-core
+     - ``mse_core``
+     - whole sign-off of ECO 1's partition from the same checkout, SIGNOFF PASS with the frozen check and
+       the ECO's goals
+     - +119.7
+     - 0
+     - +10.4
+     - not recorded
+     - 0
+     - 20,981
+     - eco1.rst
+   * - release-1.2-top
+     - ``mse_top``
+     - whole sign-off of ECO 1's top from the same checkout, SIGNOFF PASS with the frozen check, the
+       ECO's goals and the outline goal
+     - +241.7
+     - 0
+     - +12.1
+     - not recorded
+     - 0
+     - 1,217
+     - eco1.rst
+   * - release-1.2-own
+     - both, flat
+     - the own checks on the ECO'd design and the hand-off views with their checks, on the same build
+     - +119.3
+     - 0
+     - +11.2
+     - not run
+     - not run
+     - not recorded
+     - eco1.rst

@@ -20,6 +20,32 @@ mse_core,setup_slack_ns,0.119966
 mse_core,synth_cells,44316
 mse_core,timed_endpoints,125487
 mse_core,wire_length_um,536777
+mse_core_eco1,bench_cycles,6508
+mse_core_eco1,bench_end_least_share_pct,22.93
+mse_core_eco1,bench_end_read_rate_pct,97.46
+mse_core_eco1,bench_end_request_rate_base_pct,98.83
+mse_core_eco1,bench_end_request_rate_pct,98.03
+mse_core_eco1,bench_end_write_rate_pct,93.77
+mse_core_eco1,bench_nak_latency_cycles,8
+mse_core_eco1,bench_read_rate_511_pct,96.88
+mse_core_eco1,bench_read_rate_pct,99.64
+mse_core_eco1,bench_steady_end_ns,4649
+mse_core_eco1,bench_steady_start_ns,2149
+mse_core_eco1,bench_write_rate_511_pct,96.8
+mse_core_eco1,bench_write_rate_pct,99.76
+mse_core_eco1,cell_area_um2,9042.88
+mse_core_eco1,core_area_um2,35272.5
+mse_core_eco1,die_area_um2,35538.2
+mse_core_eco1,excepted_endpoints,54040
+mse_core_eco1,exceptions,5
+mse_core_eco1,hold_slack_ns,0.010409
+mse_core_eco1,multicycles,19
+mse_core_eco1,period_ns,1
+mse_core_eco1,power_mw,61.7766
+mse_core_eco1,setup_slack_ns,0.119748
+mse_core_eco1,synth_cells,44509
+mse_core_eco1,timed_endpoints,125793
+mse_core_eco1,wire_length_um,541484
 mse_top,bench_cycles,6508
 mse_top,bench_nak_latency_cycles,8
 mse_top,bench_read_rate_511_pct,96.88
@@ -42,3 +68,30 @@ mse_top,setup_slack_ns,0.241572
 mse_top,synth_cells,5450
 mse_top,timed_endpoints,25707
 mse_top,wire_length_um,55281.7
+mse_top_eco1,bench_cycles,6508
+mse_top_eco1,bench_end_least_share_pct,22.93
+mse_top_eco1,bench_end_read_rate_pct,97.46
+mse_top_eco1,bench_end_request_rate_base_pct,98.83
+mse_top_eco1,bench_end_request_rate_pct,98.03
+mse_top_eco1,bench_end_write_rate_pct,93.77
+mse_top_eco1,bench_nak_latency_cycles,8
+mse_top_eco1,bench_read_rate_511_pct,96.88
+mse_top_eco1,bench_read_rate_pct,99.64
+mse_top_eco1,bench_steady_end_ns,4649
+mse_top_eco1,bench_steady_start_ns,2149
+mse_top_eco1,bench_write_rate_511_pct,96.8
+mse_top_eco1,bench_write_rate_pct,99.76
+mse_top_eco1,cell_area_um2,1216.5
+mse_top_eco1,core_area_um2,3442.78
+mse_top_eco1,die_area_um2,41616.5
+mse_top_eco1,excepted_endpoints,23102
+mse_top_eco1,exceptions,13
+mse_top_eco1,hold_slack_ns,0.0121
+mse_top_eco1,max_delays_ns,1
+mse_top_eco1,multicycles,19
+mse_top_eco1,period_ns,1
+mse_top_eco1,power_mw,64.8725
+mse_top_eco1,setup_slack_ns,0.241732
+mse_top_eco1,synth_cells,5450
+mse_top_eco1,timed_endpoints,25698
+mse_top_eco1,wire_length_um,55299.9
