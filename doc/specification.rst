@@ -1300,6 +1300,127 @@ fabric buses that cross the block. They are vertical bands from x = 8 + 24k to
 free by routing blockages. Each band holds 125 tracks at the 64 nm M7 pitch.
 Power uses M8 and M9 at the top.
 
+Spare cells
+===========
+
+Release 1.3 adds spare cells to both levels' base layers, so that a fix found
+after the base layers are released can be made in metal alone. The plan below
+is what the spare step places and what the floorplan check holds the layout to;
+both read one plan file in the flow. Figures named "run" come from the run
+record of the spare step.
+
+**Mix.** Functional ECO 1 copied 700 cells into the partition. By function:
+151 inverters, 113 OA332, 61 AND4, 60 OR2, 52 AND3, 44 OA211, 44 AO32, 33 AND2,
+34 scan flops and 108 others; the wide gates are synthesis's choice for whole
+cones, which a fix by hand rebuilds from two-input gates. A small fix needs an
+inverter or a buffer to restore a polarity or a drive, one two-input gate to
+qualify or merge a condition, an AND-OR or OR-AND to add a term to a next
+state, an XOR to flip one, and a flop for a new state bit. One group holds:
+
+.. list-table:: One spare group (both levels)
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Why
+   * - INVx1
+     - 2
+     - the most used cell of ECO 1's cones (22%), and a polarity fix next to any other spare
+   * - BUFx2, BUFx4
+     - 1 each
+     - drive and a split of a load, at two strengths
+   * - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - 1 each
+     - qualify or merge one condition; AND2 and OR2 were 13% of ECO 1's cones
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - add a term to a next state in one stage, as ECO 1's AO and OA gates did
+   * - XOR2x2, XNOR2x2
+     - 1 each
+     - flip a bit or compare one
+   * - SDFHx1
+     - 1
+     - the scan flop that both levels use for every register
+   * - TIELOx1
+     - 1
+     - holds every spare input of the group (34 pins)
+   * - TIEHIx1
+     - 1
+     - left free, a one for a fix that needs it
+
+That is 15 logic cells and 2 tie cells, 7.07 um of row and 1.91 um² a group.
+All are of the LVT flavour that the levels use, and none is on the levels'
+list of cells that repair may not use.
+
+**Flops.** The spare flop's clock, data, scan input and scan enable are tied
+low, its output is open, and it is in no scan chain. A flop hung on a clock
+leaf would change the clock tree's sinks and loads and burn clock power for
+nothing, and a flop in a chain would change the chains' lengths and the test
+patterns of both releases. A fix that needs a flop connects its clock pin to
+the nearest leaf net of its clock tree and its scan pins into a chain; both
+are metal changes, and that fix then lists the flop under the frozen check's
+exceptions for the clock tree. Sign-off's ``equiv`` and ``rtl`` compare the
+final netlist's registers with the reference's by next state from matching
+start states. A spare flop has no counterpart in either reference and drives
+no compared point; the run record of the spare step says how both checks took
+the 36 and 6 spare flops.
+
+**Count.** About 1% of each level's placed cells. The partition holds 52,002
+placed cells in release 1.2 and gets 36 groups, 612 cells (540 logic and 72 tie
+cells, 1.18%); the strip holds 8,858 and gets 6 groups, 102 cells (90 and 12,
+1.15%). The area is 68.8 um² in the partition (0.3% of its cell area) and
+11.5 um² in the strip. Their leakage and the power figures are in the run
+record; at the slow corner's leakage of release 1.2 (1.865 mW for 52,002 cells)
+1% of cells costs about 0.02 mW.
+
+**Reach.** A fix through a spare adds wire twice: from the tapped net to the
+spare, and from the spare to the load. With every standard cell within a reach
+R of a group's centre, each leg is at most R. On the routing layers' mean
+values (0.032 ohm and 0.173 fF a micron), R = 32 um is 5.5 fF and 1.0 kOhm a
+leg. At the slow corner an x1 two-input gate (AND2x2, input slew 20 ps) takes
+34.9 ps into 2.9 fF and about 44 ps into 8.4 fF, so each leg costs about 9 ps
+of drive and 3 ps of wire (Elmore, 0.5 R C), about 25 ps for both. With the
+spare gate itself (35 to 50 ps), one spare in a path costs 60 to 75 ps at
+the slow corner, which fits in the partition's worst setup margin of release
+1.2 (+119.7 ps) and leaves the path above zero; paths whose margin is larger
+keep the 100 ps target. The reach is 32 um at both levels, measured as the
+Manhattan distance from a cell's centre to the group's centre, and a group's
+cells lie within 8 um of its centre.
+
+**Spacing.** Group centres lie on a regular grid over each level's standard-
+cell area:
+
+- ``mse_core``: columns 26.135 um apart (half the 52.27 um pitch of the macro
+  pairs), so that every other column runs up a channel's centre, at x = 26.07 +
+  26.135 k; rows 30 um apart from y = 15 um. The cell band below the macros
+  (0 to 58.4 um, the macros' halo included) holds two rows of ten; above it only
+  the five channel columns remain, three rows each, and the point at x = 209.0,
+  y = 75 um, which falls in a macro's 2 um halo, moves east to the free area
+  below the metadata macro. The point at x = 0 moves in to the core. 36 groups;
+  the farthest cell lies 13.1 + 15 = 28.1 um from a centre in the band and at
+  most 9.4 + 15 um in a channel, inside the 32 um reach.
+- ``mse_top``: the strip (the ``VDD`` region, 250.0 x 13.77 um) holds one row of
+  six groups 41.67 um apart at its middle height; the farthest cell lies
+  20.8 + 6.9 = 27.7 um from a centre.
+
+Partition groups sit in the partition, whose every row is on ``VDDM``; strip
+groups sit in the strip's rows on ``VDD``, and no group spans the boundary
+between them. No group lies in a macro's halo or in a keep-out. The legalizer
+places each group's cells on free sites near its grid point with every cell of
+release 1.2 locked, so no cell of release 1.2 moves.
+
+**Tie-off and names.** Every spare input is tied to its group's tie-low cell;
+outputs are open. Every spare and tie cell is named ``spare_g<group>_<cell>`` and
+every tie net ``spare_g<group>_lo``, so that a query on the prefix ``spare_``
+finds them all. Spares are ``dont_touch`` in every later step: no timing repair
+uses, resizes or removes them, and a metal fix connects them by hand.
+
+**Use in a metal fix.** A fix takes the spares of the group nearest the
+changed register: it disconnects their inputs from the tie net, connects
+them to the nets of the fix, and reroutes the changed nets on the signal
+layers (M1 to M7). Cells, fill and the M8 and M9 grid stay as they are.
+
 Power grid and static drop
 ==========================
 
