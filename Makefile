@@ -275,5 +275,9 @@ include tests/netlist/netlist.mk
 include model/model.mk
 include eco/eco.mk
 include tests/eco1.mk
+include flow/spares/spares.mk
+include eco/eco2.mk
+include tests/own_levels.mk
+include tests/spares.mk
 
 FORCE:
