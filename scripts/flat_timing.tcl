@@ -15,7 +15,19 @@ set stem $reports/timing_${mode}_$corner
 # is held shut, so its registers have no clock and nothing ends in it. Those are counted, and every
 # other gap fails.
 set partition_gaps 0
+source flow/spares/plan.tcl
 dict for {kind items} [constraint_gaps {-no_clock -unconstrained_endpoints -multiple_clock -loops -generated_clocks}] {
+  # Spare flops have their clock tied low by the spare-cell plan
+  if {[string match -nocase "*unclocked*" $kind]} {
+    set clocked {}
+    foreach item $items {
+      if {![string match "${spare_prefix}g*/CLK" [lindex [split $item /] end-1]/[lindex [split $item /] end]]} {
+        lappend clocked $item
+      }
+    }
+    puts "gaps: [expr {[llength $items] - [llength $clocked]}] spare flops with their clock tied low"
+    set items $clocked
+  }
   set outside $items
   if {$mode eq "off" && [regexp {unclocked|unconstrained} $kind]} {
     set outside {}

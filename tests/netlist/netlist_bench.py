@@ -234,10 +234,13 @@ def sv_string(text):
     return '"' + text.replace('\\', '\\\\').replace('"', '\\"') + '"'
 
 
-def state_refs(netlist, models, prefix, skip_instance=None):
+def state_refs(netlist, models, prefix, skip_instance=None, spare_prefix=None):
     refs = []
     for instance in netlist.instances:
         if instance.name == skip_instance or instance.cell not in models.state:
+            continue
+        # spare flops are clocked by a tie cell and drive nothing, so they never leave X
+        if spare_prefix and plain(instance.name).startswith(spare_prefix):
             continue
         for net in models.state[instance.cell]:
             refs.append((f'{prefix}.{name_ref(instance.name)}.{net}', f'{plain(instance.name)}.{net}', instance.cell))
@@ -269,7 +272,9 @@ def write_rail_probe(arguments):
             inner.append(f'{name_ref(instance.name)}.{net}')
 
     core_state = state_refs(core, models, partition)
-    strip_state = state_refs(top, models, dut, skip_instance=cores[0].name)
+    strip_state = state_refs(top, models, dut, skip_instance=cores[0].name, spare_prefix='spare_')
+    spares = sum(1 for instance in top.instances
+                 if instance.cell in models.state and plain(instance.name).startswith('spare_'))
     macros = [instance for instance in core.instances if instance.cell.startswith('fakeram')]
     gates = sum(1 for _, _, cell in core_state if cell.startswith('ICG'))
     outputs = [(name, width) for name, (kind, width) in top.ports.items() if kind == 'output']
@@ -340,7 +345,7 @@ def write_rail_probe(arguments):
     Path(arguments.output).write_text('\n'.join(lines))
     print(f'rail probe: {len(forced)} partition nets and {len(inner)} state inputs forced, '
           f'{len(core_state)} partition state elements ({gates} clock gates), {len(macros)} macros, '
-          f'{len(strip_state)} strip state elements, {len(outputs)} output ports')
+          f'{len(strip_state)} strip state elements, {len(outputs)} output ports, {spares} spare flops left out')
 
 
 # MBIST probe

@@ -473,6 +473,7 @@ def main():
     parser.add_argument("--flops", required=True, type=pathlib.Path, help="bench include of every flop and macro")
     parser.add_argument("--report", type=pathlib.Path, help="chain report to write")
     parser.add_argument("--prefix", default="dut", help="the netlist's instance in the bench")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells, outside the chains")
     args = parser.parse_args()
 
     started = time.time()
@@ -515,11 +516,14 @@ def main():
     # Scan flops by level, counted apart from the trace
     sequential = collections.Counter()
     scan_flops = {"partition": set(), "strip": set()}
+    spare_flops = set()
     non_scan = []
     for path, (master, _) in design.cells.items():
         what = kind(master)
         level = "partition" if (not at_top or "/" in path) else "strip"
-        if what == "scan flop":
+        if what == "scan flop" and path.rsplit("/", 1)[-1].startswith(args.spare_prefix):
+            spare_flops.add(path)
+        elif what == "scan flop":
             scan_flops[level].add(path)
         elif what == "flop":
             non_scan.append((level, path, master))
@@ -565,6 +569,12 @@ def main():
         through = ", ".join(f"{clamp} (opened by test_mode)" for clamp in clamps) if clamps else "-"
         note(f"{index:>5} {level:<9} {length:>6} {polarity:>9} {clocks:<6} {gated:>6}  {through}")
     note("")
+
+    # Spare flops stand outside every chain, tied off, as the spare-cell plan places them
+    chained_spares = sorted(spare_flops & set(owner))
+    note(f"spare flops: {len(spare_flops)}, {len(chained_spares)} of them in a chain")
+    if chained_spares:
+        fault(f"spare flops in a chain: {', '.join(chained_spares[:5])}")
 
     # Counts against the layout's rules
     for level in ("partition", "strip") if at_top else ("partition",):
