@@ -4,13 +4,14 @@ SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 8
 
 .PHONY: test test-function
-test: test-function ci-flow ci-flow-fails ci-equivalence check-floorplan check-floorplan-fails check-sram-models check-scan-en-fails check-vt-share-fails early
+test: test-function ci-flow ci-flow-fails ci-equivalence check-floorplan check-floorplan-fails check-spares-placed \
+	check-spares-fails check-sram-models check-scan-en-fails check-vt-share-fails early
 	@echo "test: all steps passed"
 
-# The bench runs on the release's RTL: release 1.1 with functional ECO 1's patches applied
-test-function: eco1-sources
-	signoff run signoff/mse_core_eco1.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-core
-	signoff run signoff/mse_top_eco1.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top
+# The bench runs on the release's RTL: release 1.1 with functional ECO 1's and ECO 2's patches applied
+test-function: eco2-sources
+	signoff run signoff/mse_core_eco2.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-core
+	signoff run signoff/mse_top_eco2.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top
 
 # The macro models: ours must pass, and the kit's (which ORs writes and keeps its array) must fail
 .PHONY: check-sram-models
@@ -18,16 +19,19 @@ check-sram-models:
 	SIMULATOR="$(SIMULATOR)" tests/sram/check.sh sram/fakeram_256x128.v
 	! SIMULATOR="$(SIMULATOR)" tests/sram/check.sh $(PLATFORM_DIR)/verilog/fakeram_256x128.v
 
-# Sign-off: every level from its sources to GDS, the release 1.1 base and functional ECO 1 on it, the sign-off
-# command on each of the four, one run at a time, then the project's own checks on the ECO'd design. The ECO's
-# runs follow the base's in this order; the top's levels check reads the ECO'd partition's report.
+# Sign-off: every level from its sources to GDS, the release 1.1 base, functional ECO 1 on it, the spare cells
+# on ECO 1 and functional ECO 2 on the spares, the sign-off command on each of the eight, one run at a time,
+# then the project's own checks on the spare-cell and ECO 2 designs. Each level's runs follow the one it
+# starts from; a top's levels check reads its partition's report.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff own-checks check-mixed-rails check-mixed-rails-fails
-signoff: signoff-core signoff-top signoff-core-eco1 signoff-top-eco1 own-checks-eco1
+signoff: signoff-core signoff-top signoff-core-eco1 signoff-top-eco1 signoff-core-spares signoff-top-spares \
+	signoff-core-eco2 signoff-top-eco2 check-spares check-spares-fails own-checks-spares own-checks-eco2
 own-checks: FLAT_SIGNOFF_DIR = $(BUILD)/signoff
 
-.PHONY: signoff-core signoff-top signoff-core-eco1 signoff-top-eco1
+.PHONY: signoff-core signoff-top signoff-core-eco1 signoff-top-eco1 signoff-core-spares signoff-top-spares \
+	signoff-core-eco2 signoff-top-eco2
 signoff-core: mse_core-gds mse_core-views
 	signoff run signoff/mse_core.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_core
 
@@ -39,6 +43,18 @@ signoff-core-eco1: eco1-core eco1-core-views eco1-synth
 
 signoff-top-eco1: eco1-top eco1-synth
 	signoff run signoff/mse_top_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_top_eco1
+
+signoff-core-spares: spares-core spares-core-views eco1-synth
+	signoff run signoff/mse_core_spares.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_core_spares
+
+signoff-top-spares: spares-top eco1-synth
+	signoff run signoff/mse_top_spares.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_top_spares
+
+signoff-core-eco2: eco2-core eco2-core-views eco2-synth
+	signoff run signoff/mse_core_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_core_eco2
+
+signoff-top-eco2: eco2-top eco2-synth
+	signoff run signoff/mse_top_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_top_eco2
 
 OWN_CHECKS := check-mixed-rails check-mixed-rails-fails check-sram-models check-top check-top-fails check-scan \
 	check-scan-fails check-flat-timing check-flat-timing-fails check-port-clocks check-port-clocks-fails \
