@@ -279,5 +279,6 @@ include flow/spares/spares.mk
 include eco/eco2.mk
 include tests/own_levels.mk
 include tests/spares.mk
+include tests/eco2_bench.mk
 
 FORCE:

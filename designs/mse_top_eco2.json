@@ -66,15 +66,15 @@
     "plusargs": [
       "+test=workload",
       "+test=rate511,end_sustained",
-      "+test=reset_clk,end_reset",
-      "+test=reset_pclk",
+      "+test=reset_clk,end_reset,cut_reset",
+      "+test=reset_pclk,first_alone",
       "+test=reset_sweep",
-      "+test=power,end_power",
-      "+test=protocol",
+      "+test=power,end_power,cut_power",
+      "+test=protocol,end_quarantine",
       "+test=errors,end_order,end_prefix,end_two,end_late",
-      "+test=edges",
+      "+test=edges,end_zero",
       "+test=mbist",
-      "+test=apb",
+      "+test=apb,end_max",
       "+test=timeout,end_timeout"
     ]
   },
