@@ -539,3 +539,95 @@ and the 256-way filled-bit select, on paths that the partition closed with
   0xFFFF was not run.
 * The ECO's sign-off slack of the partition and the top at SS and FF
   (release 1.2's run, run record *Functional ECO 1*).
+
+Spare-cell plan review
+======================
+
+The specification's section *Spare cells* was reviewed from the requirements
+and that section alone, while the spare step was being written, by working
+the plan's cases on the layout and the kit's views. The rows give what was
+changed and the run or check that now covers each, from release 1.3's runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 9 33 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A spare flop with its clock tied low is an unclocked register to the
+       timer. The project's flat timing fails on any unclocked register
+       outside the unpowered partition, so the 36 and 6 spare flops fail it
+       in every mode, and sign-off's timing checks may do the same.
+     - high
+     - The flat timing and the chain trace count the flops named with the
+       spare prefix apart, and print their number; the trace fails if one is
+       in a chain. Sign-off was run on both spare levels with the flops tied
+       low before the plan was kept.
+     - ``make own-checks-spares`` and ``own-checks-eco2`` (flat timing in
+       every mode, chain trace), and sign-off's ``clocks``, ``constrained``,
+       ``equiv`` and ``rtl`` on the spare-cell levels
+   * - The spares and tie nets are ``dont_touch`` in the database, and the
+       database refuses to disconnect a pin of such a cell or net. The plan
+       said that a fix connects spares by hand without saying how.
+     - medium
+     - The specification gives the procedure: the fix lifts the mark on
+       exactly the spares and tie net that it rewires and sets it again.
+       DEF does not carry the mark, so every later step starts from the
+       database.
+     - functional ECO 2's edit, which rewires one spare AND2 and its tie
+       net this way
+   * - The fix of a power-down between a line's beats needs
+       ``link_up_q`` in true polarity, and the flop has only QN. The nearest
+       true-polarity net may lie far from the group.
+     - low
+     - The specification states the polarity rule. The mix keeps two
+       inverters a group. ECO 2 takes an existing inverter's output, and its
+       tap and leg lengths are in its run record.
+     - ``equiv`` of ``mse_core_eco2`` against the patched RTL, and the
+       change's own timing check in the flow
+   * - The reach derivation gave the wire's resistance in the wrong unit,
+       called AND2x2 an x1 gate, and left out slower spares (XOR2x2 and
+       NAND2x1 take 53 to 61 ps into 6.5 fF). Two spares in series cost 100
+       to 120 ps against the +119.7 ps margin, and the leg from the tapped
+       net is not bounded by the grid.
+     - medium
+     - Units and figures corrected; one spare costs 65 to 80 ps. The
+       specification now says that two spares in series, or a tap farther
+       than the reach, need their own timing, and the flow times every fix
+       on its extraction and stops on a miss.
+     - the ECO 2 step's timing check and sign-off ``slack``
+   * - The reach was measured to a group's centre, and a group's cells may
+       lie up to 8 um from it, so a spare of one kind could lie 37 um away.
+       The worst cell, in the pocket below the metadata macro, was not in the
+       derivation.
+     - low
+     - The floorplan check measures every standard cell to the nearest spare
+       of each kind. The pocket is in the specification with its measured
+       figure. The radius stays at 8 um because the groups spread 3 um.
+     - ``make check-spares``: worst 29.9 um in the partition and 29.2 um at
+       the top, at most 32 um
+   * - The grid rule could be read in several orders (edge clamp, halo move,
+       drop), which give 35 or 36 groups or groups in other places, so the
+       step and the check could disagree.
+     - medium
+     - The specification and the plan file state the order. The step
+       prints every centre, and the check recomputes the grid by the same
+       rule and fails on another count.
+     - ``make check-spares`` (36 and 6 groups) and its planted fault with a
+       group removed
+   * - A fix could join a strip spare to a partition net before the clamps,
+       which leaves a ``VDD`` gate on a floating net while ``VDDM`` is off.
+     - medium
+     - The specification restricts partition spares to partition nets and
+       strip spares to strip nets after the clamps.
+     - the rail-off four-state simulation and the mixed-rails check on the
+       ECO 2 netlists
+   * - Smaller errors: the leakage cost was taken over the macros' leakage
+       too (1% of the standard cells costs about 0.007 mW, not 0.02 mW), the
+       channels are 18.70 um wide, and the fix's layers were given as M1 to M7
+       where signals use M2 to M7.
+     - low
+     - Corrected in the specification.
+     - the power figures in the run record *Spare cells*
