@@ -314,7 +314,14 @@ dict for {inst group} $spare_insts {
 result keep_outs [expr {$spare_count > 0 && ![llength $intruders]}] \
   "[llength $macros] macros with a [um $halo] um halo, $blockages placement blockages; spares inside: [listed $intruders]"
 
-# Reach: every standard cell of the level within reach of a group's centre
+# Reach: every standard cell of the level within reach of a spare of each kind, not only of a group's centre
+set kinds [dict create]
+foreach group $group_names {
+  foreach inst [dict get $groups $group] {
+    set kind [string range [$inst getName] [string length $spare_prefix${group}_] end]
+    dict lappend kinds $kind [centre $inst]
+  }
+}
 set skipped [dict create]
 foreach master [concat $tap_master $fill_cells] {
   dict set skipped $master 1
@@ -326,6 +333,7 @@ set unplaced 0
 set beyond 0
 set worst -1.0
 set worst_cell ""
+set worst_kind ""
 foreach inst [$db_block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [dict exists $skipped [$master getName]] || [dict exists $spare_insts $inst]
@@ -336,22 +344,31 @@ foreach inst [$db_block getInsts] {
   }
   incr cells
   lassign [centre $inst] x y
-  set nearest 1e12
-  foreach point $centre_list {
-    lassign $point point_x point_y
-    set nearest [expr {min($nearest, abs($x - $point_x) + abs($y - $point_y))}]
+  set farthest 0
+  set farthest_kind ""
+  dict for {kind points} $kinds {
+    set nearest 1e12
+    foreach point $points {
+      lassign $point point_x point_y
+      set nearest [expr {min($nearest, abs($x - $point_x) + abs($y - $point_y))}]
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_kind $kind
+    }
   }
-  if {$nearest > $reach} {
+  if {$farthest > $reach} {
     incr beyond
   }
-  if {$nearest > $worst} {
-    set worst $nearest
+  if {$farthest > $worst} {
+    set worst $farthest
     set worst_cell [$inst getName]
+    set worst_kind $farthest_kind
   }
 }
 result reach [expr {$cells > 0 && [llength $centre_list] > 0 && $unplaced == 0 && $beyond == 0}] \
-  [format "%d cells, worst %.2f um (%s) from the nearest of %d groups, at most %.1f um; %d beyond, %d unplaced" \
-    $cells [um $worst] $worst_cell [llength $centre_list] $spare_reach $beyond $unplaced]
+  [format "%d cells, worst %.2f um (%s to the nearest %s) over %d kinds of spare in %d groups, at most %.1f um; %d beyond, %d unplaced" \
+    $cells [um $worst] $worst_cell $worst_kind [dict size $kinds] [llength $centre_list] $spare_reach $beyond $unplaced]
 
 # Tied: every spare input on its group's tie net, driven by the group's tie-low cell; every other output open
 set loose {}

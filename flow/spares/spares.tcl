@@ -89,6 +89,9 @@ for {set row 0} {$row < [dict get $grid rows]} {incr row} {
   }
 }
 puts "spares: [llength $points] groups on $::env(BLOCK)"
+foreach point $points {
+  puts [format "spares: group centre %.3f %.3f" {*}[lmap value $point {expr {double($value) / $dbu}}]]
+}
 
 # Fillers around each group's point make room for it
 set removed_fill 0
