@@ -417,7 +417,12 @@ The four link states rise and fall together, as set out in the *Migration
 stream engine specification*, section Link states. A transfer or credit pulse
 presented in a cycle in which its interface's link state is high is accepted.
 One presented while it is low is dropped, without a credit and without a flag.
-While the link states are low every valid and credit output is 0.
+While the link states are low every valid and credit output is 0. The one
+exception is the end of a power-down's or reset's last cycles: the core's own
+copy of the link state falls with the pins, and completion beats reach the
+core two cycles after the port, so beats on ``cpl_valid`` in the two cycles
+before the states fall are dropped as well, without a credit and without a
+flag. Everything in flight is lost at a power-down in any case.
 
 The far side, while a link state is low, sends nothing on that interface and
 sets its credit count for it to zero. It raises ``cpl_idle`` once no completion
@@ -834,7 +839,11 @@ ACK_TIMEOUT = 0 disables the ack timeout. Lines are then sent again only after
 a NAK, and a NAK dropped at a full queue is never recovered.
 
 READ_TIMEOUT = 0 does not disable the read timeout. It fails every oldest read
-that waits for a line, at once. A read timeout must exceed the read round
+that waits for a line, in the first write slot 4 or more cycles after its
+request is on ``rreq_valid`` (7 or 8 cycles after issue). A status-3 line whose
+beat 0 is on the port 1 or 2 cycles after the request (3 at an even slot phase)
+still ends the read without a flag. From 4 cycles on the read has timed out,
+and the line sets protocol_error as any line for a quarantined tag. A read timeout must exceed the read round
 trip, so values below 33 (528 cycles) can fail reads at full rate.
 
 MBIST_CTRL
@@ -948,6 +957,14 @@ resource, or says that the order is free.
      - Dropped, sets protocol_error and returns its credit.
    * - A first beat not followed by its second in the next cycle
      - Dropped, sets protocol_error and returns no credit.
+   * - A line cut by the link states falling between its beats: beat 0 on
+       the port in cycle F - 3 and beat 1 in cycle F - 2, where F is the
+       first cycle with the link states low at the pins
+     - Beat 0 is taken and beat 1 is dropped, so the first beat is dropped
+       without protocol_error and returns no credit (since release 1.3). The
+       power-down or ``rst_n`` that lowered the states ends every busy stream
+       in error. A line with beat 0 in cycle F - 2 or later is dropped whole,
+       without a flag.
    * - A second beat without its first, or with another tag or line index
      - Dropped, sets protocol_error and returns one credit.
    * - A line sent without a credit

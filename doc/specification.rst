@@ -1062,6 +1062,17 @@ power-down. They rise when both of these hold:
 * the boundary flops have seen ``cpl_idle`` and ``ack_idle`` both high in 2
   consecutive cycles since the states fell.
 
+A fall of the link states can cut a completion line between its beats. The
+completion receiver sees each beat two cycles after the port, through the
+boundary flop and its own input register, and it judges a first beat in the
+cycle after it: a first beat without its second sets ``protocol_error`` only if
+the core's registered ``link_up`` (``link_up_q``) is still high in that cycle.
+A power-down lowers ``link_up_q`` in the cycle in which the pins show the
+states low, so the line whose beat 0 is on the port three cycles before the
+fall loses its beat 1 without a flag (since release 1.3; release 1.2 set
+``protocol_error`` there). ``rst_n`` stops the partition's clock and resets the
+strip's event path at its first edge, so nothing that it cuts is reported.
+
 The idle inputs tell that the far side has no completion or acknowledgment for
 this engine in flight. Waiting for them keeps a completion or ACK sent before a
 short reset from reaching the restarted engine. When the idles come last, the
@@ -1371,35 +1382,45 @@ placed cells in release 1.2 and gets 36 groups, 612 cells (540 logic and 72 tie
 cells, 1.18%); the strip holds 8,858 and gets 6 groups, 102 cells (90 and 12,
 1.15%). The area is 68.8 um² in the partition (0.3% of its cell area) and
 11.5 um² in the strip. Their leakage and the power figures are in the run
-record; at the slow corner's leakage of release 1.2 (1.865 mW for 52,002 cells)
-1% of cells costs about 0.02 mW.
+record. Of release 1.2's partition leakage (1.865 mW) the macros draw 1.16 mW,
+so the standard cells draw about 0.71 mW and 1% more of them about 0.007 mW.
 
 **Reach.** A fix through a spare adds wire twice: from the tapped net to the
 spare, and from the spare to the load. With every standard cell within a reach
 R of a group's centre, each leg is at most R. On the routing layers' mean
-values (0.032 ohm and 0.173 fF a micron), R = 32 um is 5.5 fF and 1.0 kOhm a
-leg. At the slow corner an x1 two-input gate (AND2x2, input slew 20 ps) takes
-34.9 ps into 2.9 fF and about 44 ps into 8.4 fF, so each leg costs about 9 ps
-of drive and 3 ps of wire (Elmore, 0.5 R C), about 25 ps for both. With the
-spare gate itself (35 to 50 ps), one spare in a path costs 60 to 75 ps at
-the slow corner, which fits in the partition's worst setup margin of release
-1.2 (+119.7 ps) and leaves the path above zero; paths whose margin is larger
-keep the 100 ps target. The reach is 32 um at both levels, measured as the
-Manhattan distance from a cell's centre to the group's centre, and a group's
-cells lie within 8 um of its centre.
+values (0.032 kOhm and 0.173 fF a micron), R = 32 um is 5.5 fF and 1.0 kOhm a
+leg. At the slow corner, with a 20 ps input slew, the spare AND2x2 takes
+28.6 ps into 2.9 fF and 43.4 ps into 8.4 fF, so a leg costs an x1 driver about
+15 ps and 3 ps of wire (Elmore, 0.5 R C). One spare in a path then costs the
+tapped driver's 15 ps, the spare's own delay into its leg (43 ps for AND2x2,
+about 60 ps for XOR2x2 or NAND2x1) and 6 ps of wire, 65 to 80 ps at the slow
+corner. That fits in the partition's worst setup margin of release 1.2
+(+119.7 ps) with the path above zero, and paths with more margin keep the
+100 ps target. Two spares in series, or a tap farther than R from the group,
+cost more, so every fix is timed on its own extraction before it is taken.
+The reach is 32 um at both levels, measured as the Manhattan distance from a
+cell's centre to the nearest spare of each kind, and a group's cells lie
+within 8 um of its centre.
 
 **Spacing.** Group centres lie on a regular grid over each level's standard-
 cell area:
 
 - ``mse_core``: columns 26.135 um apart (half the 52.27 um pitch of the macro
   pairs), so that every other column runs up a channel's centre, at x = 26.07 +
-  26.135 k; rows 30 um apart from y = 15 um. The cell band below the macros
-  (0 to 58.4 um, the macros' halo included) holds two rows of ten; above it only
-  the five channel columns remain, three rows each, and the point at x = 209.0,
-  y = 75 um, which falls in a macro's 2 um halo, moves east to the free area
-  below the metadata macro. The point at x = 0 moves in to the core. 36 groups;
-  the farthest cell lies 13.1 + 15 = 28.1 um from a centre in the band and at
-  most 9.4 + 15 um in a channel, inside the 32 um reach.
+  26.135 k; rows 30 um apart from y = 15 um. The rule is applied in this order.
+  A point within the group radius of the rows' edge first moves inward to that
+  distance (the point at x = 0 moves to x = 8 um). A point inside a macro's
+  halo then moves along x to the halo's nearer side plus half the group radius,
+  if that spot lies outside every halo and within half a column of the grid
+  point, and is dropped otherwise. The cell band below the macros (0 to
+  58.4 um, the macros' halo included) keeps two rows of ten. Above it the five
+  channel columns keep three rows each, and the point at x = 209.0, y = 75 um,
+  in the halo of the last retry macro, moves east into the free area below the
+  metadata macro. That gives 36 groups. The farthest cell lies 13.1 + 15 =
+  28.1 um from a group's centre in the band and at most 9.4 + 15 um in an
+  18.70 um channel. The worst case is in the pocket below the metadata macro,
+  between two groups, where the floorplan check measures 29.9 um to the
+  nearest spare flop (run record *Spare cells*).
 - ``mse_top``: the strip (the ``VDD`` region, 250.0 x 13.77 um) holds one row of
   six groups 41.67 um apart at its middle height; the farthest cell lies
   20.8 + 6.9 = 27.7 um from a centre.
@@ -1413,13 +1434,20 @@ release 1.2 locked, so no cell of release 1.2 moves.
 **Tie-off and names.** Every spare input is tied to its group's tie-low cell;
 outputs are open. Every spare and tie cell is named ``spare_g<group>_<cell>`` and
 every tie net ``spare_g<group>_lo``, so that a query on the prefix ``spare_``
-finds them all. Spares are ``dont_touch`` in every later step: no timing repair
-uses, resizes or removes them, and a metal fix connects them by hand.
+finds them all. Spares and tie nets are ``dont_touch`` in the database, so no
+timing repair uses, resizes or removes them. DEF does not carry the mark, so
+every later step starts from the database. A metal fix lifts the mark on
+exactly the spares and tie net it rewires, reconnects them and sets it again.
 
 **Use in a metal fix.** A fix takes the spares of the group nearest the
 changed register: it disconnects their inputs from the tie net, connects
 them to the nets of the fix, and reroutes the changed nets on the signal
-layers (M1 to M7). Cells, fill and the M8 and M9 grid stay as they are.
+layers (M2 to M7, and M1 only inside the cells' pins). Cells, fill and the M8
+and M9 grid stay as they are. Every flop has only a QN output, so a register's
+value in true polarity is taken from an existing inverter on its QN net or
+through a spare inverter. A partition spare takes only partition nets, and a
+strip spare only strip nets after the clamps, so that no fix leaves a ``VDD``
+gate on a net that floats while ``VDDM`` is off.
 
 Power grid and static drop
 ==========================
