@@ -1,4 +1,5 @@
-# Picture of the whole block from its merged GDS: klayout -zz -rd gds=GDS -rd lefs=LEFS -rd png=PNG -r THIS
+# Picture of the whole block from its merged GDS: klayout -zz -rd gds=GDS -rd lefs=LEFS -rd png=PNG
+# [-rd spare_defs="TOP_DEF PARTITION_DEF"] -r THIS
 
 import re
 
@@ -30,6 +31,27 @@ for instance in top.each_inst():
     if instance.cell.name == "mse_core":
         top.shapes(partition).insert(instance.bbox())
 
+# Spare-cell groups, from the levels' DEFs where given (-rd spare_defs="TOP_DEF PARTITION_DEF"), as boxes on a
+# layer of their own; the partition's sit where its instance does
+spares = layout.layer(1002, 0, "spare groups")
+spare_defs = globals().get("spare_defs", "").split()
+for level, path in enumerate(spare_defs):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    groups = {}
+    for group, x, y in re.findall(r"^\s*-\s+spare_g(\d+)_\S+\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M):
+        groups.setdefault(group, []).append((float(x) / units, float(y) / units))
+    transforms = [pya.DCplxTrans()]
+    if level > 0:
+        transforms = [instance.dcplx_trans for instance in top.each_inst() if instance.cell.name == "mse_core"]
+    for points in groups.values():
+        xs = [x for x, _ in points]
+        ys = [y for _, y in points]
+        box = pya.DBox(min(xs) - 1.5, min(ys) - 1.5, max(xs) + 2.5, max(ys) + 1.8)
+        for transform in transforms:
+            top.shapes(spares).insert(box.transformed(transform).to_itype(layout.dbu))
+    print(f"spare groups from {path}: {len(groups)}")
+
 view = pya.LayoutView()
 view.show_layout(layout, True)
 view.max_hier()
@@ -38,13 +60,13 @@ view.clear_layers()
 # Signal layers and outlines only, in colours of our own: the M8 and M9 straps and the layers inside the
 # cells would hide the routing
 colours = [("20/0", 0x3060FF), ("30/0", 0xE03030), ("40/0", 0x30B030), ("50/0", 0xE0A000), ("60/0", 0x20C0C0),
-           ("70/0", 0xC040C0), ("1000/0", 0xFFFFFF), ("1001/0", 0xFFFFFF)]
+           ("70/0", 0xC040C0), ("1000/0", 0xFFFFFF), ("1001/0", 0xFFFFFF), ("1002/0", 0xFFFF00)]
 for source, colour in colours:
     node = pya.LayerPropertiesNode()
     node.source = source
     node.fill_color = colour
     node.frame_color = colour
-    node.dither_pattern = 1 if source.startswith("100") else 0
+    node.dither_pattern = 0 if source == "1002/0" else 1 if source.startswith("100") else 0
     node.width = 3 if source.startswith("100") else 0
     view.insert_layer(view.end_layers(), node)
 

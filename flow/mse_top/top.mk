@@ -95,14 +95,18 @@ doc/images/mse_top.png: $(TOP_PICTURE_DEF) flow/mse_top/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< PARTITION_LEF=$(PARTITION_LEF) IMAGE=$@ \
 	  $(PIN) openroad -no_splash -exit flow/mse_top/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1
 
-# Picture of the whole block for the README, from the merged GDS: the partition's routed layout in place,
-# the SRAM outlines drawn from their LEF
-doc/images/mse_top_block.png: $(TOP_BUILD)/final.gds flow/mse_top/picture.py
-	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen $(PIN) klayout -zz -rd gds=$< -rd png=$(TOP_BUILD)/block.png \
+# Picture of the whole block for the README, from the release's merged GDS (functional ECO 2's since release
+# 1.3): the partition's routed layout in place, the SRAM outlines drawn from their LEF and the spare groups
+# from both levels' DEFs
+PICTURE_LEVELS ?= $(BUILD)/eco2
+doc/images/mse_top_block.png: $(PICTURE_LEVELS)/mse_top/final.gds flow/mse_top/picture.py
+	@mkdir -p $(@D) $(PICTURE_LEVELS)/mse_top/logs
+	QT_QPA_PLATFORM=offscreen $(PIN) klayout -zz -rd gds=$< -rd png=$(PICTURE_LEVELS)/mse_top/block.png \
 	  -rd lefs="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef" \
-	  -r flow/mse_top/picture.py > $(TOP_BUILD)/logs/block_image.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/block_image.log; exit 1; }
-	magick $(TOP_BUILD)/block.png -resize 1000x -colors 64 $@
+	  -rd spare_defs="$(PICTURE_LEVELS)/mse_top/final.def $(PICTURE_LEVELS)/mse_core/final.def" \
+	  -r flow/mse_top/picture.py > $(PICTURE_LEVELS)/mse_top/logs/block_image.log 2>&1 \
+	  || { tail -20 $(PICTURE_LEVELS)/mse_top/logs/block_image.log; exit 1; }
+	magick $(PICTURE_LEVELS)/mse_top/block.png -resize 1000x -colors 64 $@
 
 # The placed top against its floorplan, grid, bump and scan targets
 .PHONY: check-top
