@@ -4,7 +4,8 @@
 # partition sits at the slow one, and the other way round. We time the flat top with the strip's
 # cells at one corner and the partition's timing view at the other, in one session each, and check
 # setup and hold of every path that crosses the partition's pins. Usage:
-#   STRIP_CORNER=FF PARTITION_CORNER=SS [EXTRA_SDC=file] [BUILD=folder], run by the layout tool (make check-mixed-rails)
+#   STRIP_CORNER=FF PARTITION_CORNER=SS [EXTRA_SDC=file] [BUILD=folder] [REPORT_PATHS=1], run by the layout tool
+#   (make check-mixed-rails); REPORT_PATHS prints each worst path, also when it passes
 
 set strip_corner $::env(STRIP_CORNER)
 set partition_corner $::env(PARTITION_CORNER)
@@ -55,8 +56,10 @@ foreach {kind pins option} [list into $partition_inputs -to out_of $partition_ou
     set check [expr {$delay eq "min" ? "hold" : "setup"}]
     puts [format "mixed rails: strip %s, partition %s, %s %s the partition: %.1f ps" \
       $strip_corner $partition_corner $check $kind $slack]
+    if {$slack < 0 || [info exists ::env(REPORT_PATHS)]} {
+      report_checks -path_delay $delay {*}$option $pins -format full_clock_expanded -fields {fanout cap slew input_pin}
+    }
     if {$slack < 0} {
-      report_checks -path_delay $delay {*}$option $pins -format full_clock_expanded
       incr failures
     }
   }
