@@ -44,7 +44,7 @@ $(eval $(call eco2_synthesis,mse_top))
 ECO2_SCRIPTS := flow/eco1/common.tcl flow/eco2/edit.tcl flow/eco2/check.tcl
 $(eval $(call routed_level,$(ECO2_CORE),mse_core,$(SPARES_CORE)/final.def $(SPARES_CORE)/final.odb $(ECO2_SCRIPTS) flow/eco2/core_edits.tcl,\
 	$$(call eco_layout,mse_core,$(ECO2_CORE),6_route,flow/eco2/edit.tcl,BASE_DB=$(SPARES_CORE)/final.odb EDITS=flow/eco2/core_edits.tcl),,,flow/eco2/check.tcl))
-$(eval $(call partition_views,$(ECO2_CORE)))
+$(eval $(call level_views,$(ECO2_CORE)))
 
 $(ECO2_CORE)/final.gds: $(ECO2_CORE)/final.def flow/merge_gds.py
 	$(call merge_gds,eco2/mse_core)

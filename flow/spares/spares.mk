@@ -35,8 +35,8 @@ $(1)/final.def: $(1)/final.hash $(1)/7_eco.rcx.spef
 	$$(call eco_layout,$(2),$(1),8_final,flow/eco1/final.tcl,$(5))
 endef
 
-# $(call partition_views,DIR): the partition's LEF and its timing views, each corner in a session of its own
-define partition_views
+# $(call level_views,DIR): the partition's LEF and its timing views, each corner in a session of its own
+define level_views
 $(1)/views/mse_core.lef: $(1)/final.def flow/abstract.tcl
 	$$(call eco_layout,mse_core,$(1),views_lef,flow/abstract.tcl,SOURCE_STAGE=final LEF=$$@)
 
@@ -58,7 +58,7 @@ view_files = $(foreach view,mse_core.lef mse_core_SS.lib mse_core_TT.lib mse_cor
 # The partition
 $(eval $(call routed_level,$(SPARES_CORE),mse_core,$(ECO1_CORE)/final.def $(ECO1_CORE)/final.odb $(SPARES_SCRIPTS),\
 	$$(call eco_layout,mse_core,$(SPARES_CORE),6_route,flow/spares/spares.tcl,BASE_DB=$(ECO1_CORE)/final.odb),,))
-$(eval $(call partition_views,$(SPARES_CORE)))
+$(eval $(call level_views,$(SPARES_CORE)))
 
 $(SPARES_CORE)/final.gds: $(SPARES_CORE)/final.def flow/merge_gds.py
 	$(call merge_gds,spares/mse_core)
