@@ -824,6 +824,50 @@ clearing because every stream writes a line before it reads it. The MBIST
 simulation of the routed netlists passed on all nine macros (*Whole sign-off of
 both levels*, section Own checks).
 
+Spare cells and metal fixes
+===========================
+
+Since release 1.3 both levels carry spare cells in their base layers, so that
+a logic fix found after the base layers are released can be made in metal
+alone. They are laid out as the *Migration stream engine specification*,
+section Spare cells, plans them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Level
+     - Groups
+     - Where
+   * - ``mse_core``
+     - 36 (612 cells)
+     - two rows of ten in the cell band below the macros (y = 15 and 45 um),
+       three in each of the five macro channels (y = 75, 105 and 135 um), and
+       one in the pocket below the metadata macro, all on ``VDDM``
+   * - ``mse_top``
+     - 6 (102 cells)
+     - one row along the middle of the strip, 41.67 um apart, on ``VDD``
+
+Each group holds two INVx1, BUFx2, BUFx4, NAND2x1, NOR2x1, AND2x2, OR2x2,
+AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x2, XNOR2x2 and one SDFHx1 scan flop,
+all LVT, with a TIELOx1 that holds every spare input low and a TIEHIx1 left
+free. The outputs are open. The flop's clock, data, scan input and scan
+enable are tied low, and it is in no scan chain. Every standard cell lies
+within 32 um of a spare of each kind. Cells are named ``spare_g<group>_<cell>``
+and tie nets ``spare_g<group>_lo``, so a query on ``spare_`` finds them all. In
+the hand-off netlists they are ordinary instances. In the database they carry
+``dont_touch``, so that no repair uses them.
+
+A metal fix takes the spares of the group nearest the changed logic. It
+disconnects their inputs from the tie net, connects them to the fix's nets and
+routes only the changed nets on M2 to M7 (M1 inside the cells' pins), with
+every cell, the fill and the M8 and M9 grid unchanged. A partition spare takes
+only partition nets, and a strip spare only strip nets after the clamps. A fix
+that needs a flop connects the spare flop's clock to the nearest leaf of its
+clock tree and its scan pins into a chain, which changes the clock tree. The
+chip's own metal fixes on these blocks can follow functional ECO 2, which is
+made this way (run record *Functional ECO 2*).
+
 What the far side must do
 =========================
 
@@ -848,7 +892,9 @@ the section of the interface named in the last column.
      - Link states and credits
    * - Completions
      - Send a line only with a credit in hand, as two beats in consecutive
-       cycles. Return every line that a read touches, as two beats, even where
+       cycles. A line that a power-down or ``rst_n`` cuts between its beats is
+       dropped without protocol_error since release 1.3, and a first beat
+       that is not followed by its second for any other reason still sets it. Return every line that a read touches, as two beats, even where
        the read covers part of the line and even after an error line of
        status 1 or 2. To end a failed read early, send one line of status 3
        on a line index not yet sent, and no line of that read after it; the
