@@ -16,8 +16,10 @@ gds = "build/eco2/mse_top/final.gds"
 [frozen]
 start = "build/spares/mse_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-reason = "functional ECO 2 is made in metal alone on the spare-cell layout (specification, section Spare cells): spare inputs taken off their ties and wired to the change, the changed nets routed on M1 to M7 and their vias, with every cell, the fill and the M8 and M9 grid unchanged"
+# the layers held as they were: the power grid's M8 and M9 and the vias onto them. The change may use the
+# signal layers M1 to M7 and the vias V1 to V6.
+layers = ["M8", "M9", "V7", "V8"]
+reason = "functional ECO 2 is made in metal alone on the spare-cell layout (specification, section Spare cells): spare inputs taken off their ties and wired to the change, the changed nets routed on the signal layers M1 to M7 and the vias between them, with every cell, the fill and the M8 and M9 grid and its vias unchanged"
 
 [[goal]]
 figure = "cells_added"
