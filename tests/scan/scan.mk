@@ -78,4 +78,8 @@ check-scan-fails: $(SCAN_DIR)/mse_core/chains.svh
 	done
 	@grep -q "^FAIL chain $(SCAN_CUT_CHAIN) scan_out" $(SCAN_FAULTS)/cut.log \
 	  || { echo "check-scan-fails: the cut did not show at scan_out[$(SCAN_CUT_CHAIN)]"; exit 1; }
+	@echo "check-scan-fails: a spare prefix that names chained flops must fail the trace"
+	@! ($(call scan_trace,$(SCAN_FAULTS)/spare,mse_core,$(SCAN_CORE_NETLIST),--spare-prefix u_cpl_rx.))
+	@grep -q "^FAIL spare flops in a chain: u_cpl_rx" $(SCAN_FAULTS)/spare/trace.log \
+	  || { echo "check-scan-fails: the trace did not report the chained spare flops"; exit 1; }
 	@echo "check-scan-fails: the cut chain and the swapped flops were both reported"
