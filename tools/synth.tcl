@@ -1,5 +1,5 @@
 # Synthesis of one level: gatesyn tools/synth.tcl TOP FILE_LIST SDC OUT_DIR
-# Environment: LIB_DIR (the kit's NLDM folder), RAM_LIBS, THREADS, BLACKBOXES, KEEP_MODULES
+# Environment: LIB_DIR (the kit's NLDM folder), RAM_LIBS, THREADS, BLACKBOXES, KEEP_MODULES, LIKE
 
 lassign $argv top file_list sdc out_dir
 file mkdir $out_dir
@@ -52,7 +52,14 @@ read_rtl -top $top {*}$files
 set ::env(MSE_MODE) func
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out_dir/stages
+# LIKE names an earlier run's choices: the operators that the change leaves alone are built as that run
+# built them, so that the new netlist can be proved against the old one's layout
+if {[info exists ::env(LIKE)] && $::env(LIKE) ne ""} {
+  synthesize -stages $out_dir/stages -like $::env(LIKE)
+} else {
+  synthesize -stages $out_dir/stages
+}
+report_choices > $out_dir/choices.txt
 report_results > $out_dir/results.txt
 report_results
 report_estimate > $out_dir/estimate.txt
