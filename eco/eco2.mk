@@ -17,9 +17,14 @@ $(ECO2)/sources.done: $(ECO2)/sources.hash
 .PHONY: eco2-sources eco2-synth
 eco2-sources: $(ECO2)/sources.done
 
-# Both levels synthesized from the patched copies as release 1.1's were: files.synth of the ECO's sign-off
+# Both levels synthesized from the patched copies as release 1.1's were, and built like release 1.1's
+# synthesis wherever the patches leave the logic alone, so that sign-off can prove the new netlist against
+# the layout that keeps 1.1's logic: files.synth of the ECO's sign-off
 ECO2_CORE := $(ECO2)/mse_core
 ECO2_TOP := $(ECO2)/mse_top
+
+$(BUILD)/%/choices.txt: $(BUILD)/%/synth.v
+	@test -f $@ || { echo "$@ is missing: synthesize $* again"; exit 1; }
 
 # $(call eco2_synthesis,LEVEL)
 define eco2_synthesis
@@ -27,11 +32,11 @@ $(ECO2)/$(1)/files.f: $(ECO2)/sources.done designs/$(1)_eco2.json
 	@mkdir -p $$(@D)
 	@printf '%s\n' $$(call design_files,designs/$(1)_eco2.json) > $$@
 
-$(ECO2)/$(1)/synth.hash: $(ECO2)/$(1)/files.f FORCE
-	$$(call stamp,$(ECO2)/$(1)/files.f $$(call design_files,designs/$(1)_eco2.json) tools/synth.tcl tools/tools.mk constraints/$(1).sdc,$(RAM_LIBS))
+$(ECO2)/$(1)/synth.hash: $(ECO2)/$(1)/files.f $(BUILD)/$(1)/choices.txt FORCE
+	$$(call stamp,$(ECO2)/$(1)/files.f $$(call design_files,designs/$(1)_eco2.json) tools/synth.tcl tools/tools.mk constraints/$(1).sdc $(BUILD)/$(1)/choices.txt,$(RAM_LIBS))
 
 $(ECO2)/$(1)/synth.v: $(ECO2)/$(1)/synth.hash
-	$$(call synth,$(1)) $(1) $(ECO2)/$(1)/files.f constraints/$(1).sdc $(ECO2)/$(1) > $(ECO2)/$(1)/synth.log 2>&1 \
+	LIKE=$(BUILD)/$(1)/choices.txt $$(call synth,$(1)) $(1) $(ECO2)/$(1)/files.f constraints/$(1).sdc $(ECO2)/$(1) > $(ECO2)/$(1)/synth.log 2>&1 \
 	  || { tail -20 $(ECO2)/$(1)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(ECO2)/$(1)/synth.log
 
