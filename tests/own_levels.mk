@@ -36,3 +36,22 @@ endef
 
 $(eval $(call own_levels,spares,eco1-sources,designs/mse_top_spares.json))
 $(eval $(call own_levels,eco2,eco2-sources,designs/mse_top_eco2.json))
+
+# ECO 2's routed partition against its resynthesized netlist, register by register on random states: the
+# stand-in for the two CRC registers whose next state sign-off's proof leaves undecided (signoff/pending).
+# The same comparison against release 1.2's netlist must fail on exactly the changed register.
+NEXT_STATE_LIBS = $(ECO1_LIBS)
+next_states = $(PIN) python3 scripts/compare_next_states.py --routed $(1) --synth $(2) --liberty $(NEXT_STATE_LIBS) \
+	--hold scan_en=0 test_mode=0
+
+.PHONY: check-eco2-next-states check-eco2-next-states-fails
+check-eco2-next-states: $(ECO2_CORE)/final.def $(ECO2_CORE)/synth.v scripts/compare_next_states.py
+	$(call next_states,$(ECO2_CORE)/final.v,$(ECO2_CORE)/synth.v)
+
+check-eco2-next-states-fails: $(ECO2_CORE)/final.def $(ECO1_CORE)/synth.v scripts/compare_next_states.py
+	@mkdir -p $(ECO2)/next_states
+	@! $(call next_states,$(ECO2_CORE)/final.v,$(ECO1_CORE)/synth.v) > $(ECO2)/next_states/fails.log 2>&1
+	@grep -q "^next states: FAIL on [0-9]* random states: 1 registers whose next state differs, such as \['u_cpl_rx.protocol_error'\]" \
+	  $(ECO2)/next_states/fails.log || { tail -3 $(ECO2)/next_states/fails.log; exit 1; }
+	@tail -1 $(ECO2)/next_states/fails.log
+	@echo "check-eco2-next-states-fails: release 1.2's netlist differs in exactly u_cpl_rx.protocol_error"
