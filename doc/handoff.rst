@@ -5,8 +5,9 @@ Migration stream engine hand-off views
 The chip places four copies of ``mse_top`` as a hard block. ``make handoff`` writes everything the chip
 team needs into ``build/handoff/``: the layout, its abstract, timing models, netlists, parasitics,
 constraints, power intent and the bump map. Every view comes from the final databases of both levels
-after functional ECO 1 (``build/eco1/``), which sign-off passed as ``mse_core_eco1`` and
-``mse_top_eco1``, and no layout stage runs again. The folder's ``MANIFEST.tsv`` names each file with
+after functional ECO 2 (``build/eco2/``), the metal-only change on the spare-cell layouts, which sign-off
+ran as ``mse_core_eco2`` and ``mse_top_eco2``, and no layout stage runs again. The netlists and the GDS
+hold the spare cells (``spare_g<group>_<cell>``), as the integration notes describe them. The folder's ``MANIFEST.tsv`` names each file with
 its size, SHA-256, the make target that wrote it and a note, under the commit that built it.
 
 Views

@@ -961,10 +961,11 @@ resource, or says that the order is free.
        the port in cycle F - 3 and beat 1 in cycle F - 2, where F is the
        first cycle with the link states low at the pins
      - Beat 0 is taken and beat 1 is dropped, so the first beat is dropped
-       without protocol_error and returns no credit (since release 1.3). The
-       power-down or ``rst_n`` that lowered the states ends every busy stream
-       in error. A line with beat 0 in cycle F - 2 or later is dropped whole,
-       without a flag.
+       without protocol_error and returns no credit. After a power-down this
+       holds since release 1.3 (release 1.2 set protocol_error); ``rst_n``
+       resets the partition and never reported it. The power-down or reset
+       ends every busy stream in error. A line with beat 0 in cycle F - 2 or
+       later is dropped whole, without a flag.
    * - A second beat without its first, or with another tag or line index
      - Dropped, sets protocol_error and returns one credit.
    * - A line sent without a credit

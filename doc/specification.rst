@@ -1289,10 +1289,11 @@ reach their flops and for the strip's own grid (whole sign-off runs of both
 levels).
 
 The macro pins are all on one side (on M4), so the macros stand in facing
-pairs. Each pair is a mirrored macro, a 19.01 um channel and an upright macro,
-and neighbouring pairs abut back to back. The nine macros and five channels
-take 9 x 16.72 + 5 x 19.01 = 245.5 um of the partition's 246.0 um, on a
-0.432 um grid with the macros' bottom edges on the M4 track pitch. From west to east come the four reorder macros, the four retry data
+pairs. Each pair is a mirrored macro, an 18.70 um channel and an upright macro,
+and neighbouring pairs stand back to back, 0.128 um apart. The nine macros, four
+channels of 18.70 um and the east channel of 20.22 um take the partition's
+246.02 um (9 x 16.72 + 4 x 18.70 + 20.22 + 4 x 0.128), on a 0.432 um grid with
+the macros' bottom edges on the M4 track pitch (final DEF of release 1.3). From west to east come the four reorder macros, the four retry data
 macros and the metadata macro, which faces a channel at the east edge. The
 logic band holds the read side at the west, the realigner in the middle and the
 sender and ack tracker at the east, each next to its ports.
