@@ -28,7 +28,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff own-checks check-mixed-rails check-mixed-rails-fails
 signoff: signoff-core signoff-top signoff-core-eco1 signoff-top-eco1 signoff-core-spares signoff-top-spares \
 	signoff-core-eco2 signoff-top-eco2 check-spares check-spares-fails check-eco2-bench-fails check-eco2-next-states \
-	check-eco2-next-states-fails own-checks-spares own-checks-eco2
+	check-eco2-next-states-fails check-eco2-top-unchanged check-eco2-top-unchanged-fails own-checks-spares own-checks-eco2
 own-checks: FLAT_SIGNOFF_DIR = $(BUILD)/signoff
 
 .PHONY: signoff-core signoff-top signoff-core-eco1 signoff-top-eco1 signoff-core-spares signoff-top-spares \

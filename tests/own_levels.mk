@@ -55,3 +55,16 @@ check-eco2-next-states-fails: $(ECO2_CORE)/final.def $(ECO1_CORE)/synth.v script
 	  $(ECO2)/next_states/fails.log || { tail -3 $(ECO2)/next_states/fails.log; exit 1; }
 	@tail -1 $(ECO2)/next_states/fails.log
 	@echo "check-eco2-next-states-fails: release 1.2's netlist differs in exactly u_cpl_rx.protocol_error"
+
+# ECO 2 changes nothing at the top: its final DEF and netlist must equal the spare-cell top's, which stands in
+# for sign-off's frozen check there (signoff/pending). Release 1.2's top, which lacks the spares, must differ.
+.PHONY: check-eco2-top-unchanged check-eco2-top-unchanged-fails
+check-eco2-top-unchanged: $(ECO2_TOP)/final.def $(SPARES_TOP)/final.def
+	cmp $(SPARES_TOP)/final.def $(ECO2_TOP)/final.def
+	cmp $(SPARES_TOP)/final.v $(ECO2_TOP)/final.v
+	@echo "check-eco2-top-unchanged: ECO 2's top DEF and netlist equal the spare-cell top's"
+
+check-eco2-top-unchanged-fails: $(ECO1_TOP)/final.def $(SPARES_TOP)/final.def
+	@! cmp -s $(ECO1_TOP)/final.def $(SPARES_TOP)/final.def
+	@! cmp -s $(ECO1_TOP)/final.v $(SPARES_TOP)/final.v
+	@echo "check-eco2-top-unchanged-fails: release 1.2's top DEF and netlist differ from the spare-cell top's"
