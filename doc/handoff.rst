@@ -50,9 +50,9 @@ Parasitics and constraints
 
 The kit has one set of extraction rules, so each level has one SPEF for all corners. We hand off the
 sign-off run's extraction. Sign-off sets the via resistances before it extracts, and its timing is what
-the block was accepted on. The ECO's final steps read OpenROAD's extraction with the same via
-resistances at both levels, so each level's own SPEF equals sign-off's: 94,574 fF and 22.42 Mohm in the
-partition, 7,452 fF and 2.49 Mohm in the top, no net different (release 1.2 run). In release 1.1 the
+the block was accepted on. The ECOs' and the spare step's final steps read OpenROAD's extraction with the same via
+resistances at both levels, so each level's own SPEF equals sign-off's: 94,649 fF and 22.47 Mohm in the
+partition, 7,460 fF and 2.50 Mohm in the top, no net different (release 1.3 run). In release 1.1 the
 top's flow still extracted with the layout tool, whose SPEF had 10.6% more capacitance than sign-off's.
 The Liberty models come from the flow's extraction of each level, as the partition's own views do.
 
@@ -94,8 +94,8 @@ fault that it must report.
        hold within 1 ps
      - far-side input budgets 5 ps longer
 
-Results of the release 1.2 run at commit ``c4ee335`` (model differences are model minus flat, read-back
-differences read-back minus sign-off):
+Results of the release 1.3 run at commit ``4a48e62`` (the ECO 2 top's sign-off repeated at ``3776a1d`` on
+the same build; model differences are model minus flat, read-back differences read-back minus sign-off):
 
 .. list-table::
    :header-rows: 1
@@ -105,13 +105,13 @@ differences read-back minus sign-off):
      - SS
      - FF
    * - Models, largest setup difference
-     - +2.0 ps (``scan_in[3]``)
-     - +1.2 ps (``scan_in[3]``)
+     - +2.0 ps (``scan_in[5]``)
+     - +1.2 ps (``scan_in[12]``)
    * - Models, largest hold difference
-     - -2.6 ps (``scan_in[5]``)
-     - -1.5 ps (``scan_in[3]``)
+     - -2.6 ps (``scan_in[3]``)
+     - -1.5 ps (``scan_in[11]``)
    * - SDC read-back, setup (func, off, mbist)
-     - +0.034 ps
+     - +0.369 ps
      - -0.219 ps
    * - SDC read-back, setup (shift)
      - 0.000 ps

@@ -15,8 +15,8 @@ What the ports and registers do is specified in the *Migration stream engine
 interface*, and how the engine works inside in the *Migration stream engine
 specification*. These notes give what the chip needs to place, supply, clock,
 constrain and test the block. Unless a row names another run, a figure comes
-from the release 1.2 run of the ECO'd top (run release-1.2-top in *Runs*, record
-*Functional ECO 1*) or from the final DEF of that build, whose pins and grid
+from the release 1.3 run of functional ECO 2's top (run release-1.3-top in *Runs*, record
+*Functional ECO 2*) or from the final DEF of that build, whose pins and grid
 are the same as in every build since the outline was frozen.
 
 Views
@@ -84,8 +84,8 @@ power-aware tool must not insert cells for it.
 Checks of the views
 -------------------
 
-The release 1.2 run at commit ``c4ee335`` (release-1.2-top and
-release-1.2-own in *Runs*) checked the views as follows. The netlists, the UPF and the TT model
+The release 1.3 run at commit ``4a48e62`` (release-1.3-top and
+release-1.3-own in *Runs*) checked the views as follows. The netlists, the UPF and the TT model
 had no check of their own.
 
 .. list-table::
@@ -330,8 +330,8 @@ point still lies on a strap of its net, which the top's floorplan check holds.
 
 Both rails are 0.7 V, and sign-off works at the SS corner, 0.63 V. Power and
 drop below were computed at SS on the bench's sustained workload, in the
-release 1.2 runs of the ECO'd top (release-1.2-top) and partition
-(release-1.2-core).
+release 1.3 runs of ECO 2's top (release-1.3-top) and partition
+(release-1.3-core), which the spare cells changed by less than 0.01 mW.
 
 .. list-table:: Rails
    :header-rows: 1
@@ -940,8 +940,10 @@ What was not checked
 * Hold at FF keeps +12.1 ps at the top (release-1.1-top), +10.4 ps in the
   partition alone (release-1.1-core) and +11.2 ps in flat timing of both
   levels (release-1.1-own), with the 10 ps hold uncertainty already counted.
-  With the two rails at opposite tolerance limits the boundary keeps +15.1 ps
-  into and +15.5 ps out of the partition (mixed-rail check of the same build). The
+  With the two rails at opposite tolerance limits the boundary kept +15.1 ps
+  into and +15.5 ps out of the partition (mixed-rail check of the same build),
+  and keeps +13.9 ps into and +15.2 ps out of it in release 1.3
+  (release-1.3-own). The
   chip's own parasitics and clock may take some of that margin.
 * No power-aware tool has read the UPF. Its two isolation strategies were
   compared by hand with the RTL: the power controller's ``clamp_n`` drives

@@ -512,3 +512,115 @@ top's areas before top-boundary.
      - not run
      - not recorded
      - eco1.rst
+   * - spares-1
+     - both
+     - spare step on release 1.2's final databases (36 and 6 groups, no cell moved, no repair), then a
+       whole sign-off of each level: everything passed but ``record`` (no row yet) and, at the top,
+       ``levels``, which follows the partition's verdict
+     - +119.7, +241.4
+     - 0
+     - +10.4, +12.1
+     - not recorded
+     - 0
+     - 21,050, 1,228
+     - spares.rst
+   * - spares-own-1
+     - both, flat
+     - the own checks on the spare-cell levels: the chain trace, flat timing and the rail-off simulation
+       failed on the tied-off spare flops; they count them apart since
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - spares.rst
+   * - eco2-inverter
+     - ``mse_core``
+     - ECO 2 with ``link_up_q`` taken through the group's spare inverter from its QN net: same level
+       timing, QN net 14.1 to 77.5 um and two spares, not kept
+     - +119.3
+     - 0
+     - +11.2
+     - not recorded
+     - 0
+     - not recorded
+     - eco2.rst
+   * - eco2-layers
+     - ``mse_core``
+     - ECO 2's first sign-off configuration listed the layers that the change may use; ``frozen`` holds
+       the listed layers and failed on 11 of them
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not recorded
+     - eco2.rst
+   * - eco2-equiv-1 to 4
+     - ``mse_core``
+     - ``equiv`` of ECO 2 against its resynthesized netlist: 3 CRC registers undecided as built, with
+       ``patience = 4`` and with them listed as retimed; 2 once synthesis was built like 1.1's. The
+       equivalence tool on the whole final netlist ended inconclusive after 694 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not recorded
+     - eco2.rst
+   * - release-1.3-base
+     - both
+     - whole sign-off of releases 1.1 and 1.2 (four configurations) from a clean checkout at ``4a48e62``,
+       SIGNOFF PASS with their recorded figures
+     - +120.0, +241.6; +119.7, +241.7
+     - 0
+     - +10.4, +12.1; +10.4, +12.1
+     - as before
+     - 0
+     - as before
+     - spares.rst
+   * - release-1.3-spares
+     - both
+     - whole sign-off of the spare-cell levels from the same checkout, SIGNOFF PASS with the frozen check
+       (576 and 96 cells counted added, none moved) and the goals
+     - +119.7, +241.4
+     - 0
+     - +10.4, +12.1
+     - not recorded
+     - 0
+     - 21,050, 1,228
+     - spares.rst
+   * - release-1.3-core
+     - ``mse_core``
+     - whole sign-off of ECO 2's partition from the same checkout: SIGNOFF OPEN, 28 passed, ``equiv`` open on
+       its ``tool:`` row (two CRC registers undecided); frozen passed with 0 cells changed, 4 nets routed
+     - +119.7
+     - 0
+     - +10.4
+     - not recorded
+     - 0
+     - 21,050
+     - eco2.rst
+   * - release-1.3-top
+     - ``mse_top``
+     - whole sign-off of ECO 2's top: failed ``frozen`` and ``goals`` at ``4a48e62`` (the layout equals its
+       start); at ``3776a1d`` on the same build SIGNOFF OPEN, 27 passed, on ``tool:`` rows, ``levels`` open
+     - +241.4
+     - 0
+     - +12.1
+     - not recorded
+     - 0
+     - 1,228
+     - eco2.rst
+   * - release-1.3-own
+     - both, flat
+     - the spare check, ECO 2's bench on 1.2's netlists, the pending rows' stand-ins, the own checks on the
+       spare-cell and ECO 2 levels and the hand-off views with their checks, on the same build
+     - +119.3
+     - 0
+     - +11.2
+     - not run
+     - not run
+     - not recorded
+     - eco2.rst

@@ -46,6 +46,58 @@ mse_core_eco1,setup_slack_ns,0.119748
 mse_core_eco1,synth_cells,44509
 mse_core_eco1,timed_endpoints,125793
 mse_core_eco1,wire_length_um,541484
+mse_core_eco2,bench_cycles,6508
+mse_core_eco2,bench_end_least_share_pct,22.93
+mse_core_eco2,bench_end_read_rate_pct,97.46
+mse_core_eco2,bench_end_request_rate_base_pct,98.83
+mse_core_eco2,bench_end_request_rate_pct,98.03
+mse_core_eco2,bench_end_write_rate_pct,93.77
+mse_core_eco2,bench_nak_latency_cycles,8
+mse_core_eco2,bench_read_rate_511_pct,96.88
+mse_core_eco2,bench_read_rate_pct,99.64
+mse_core_eco2,bench_steady_end_ns,4649
+mse_core_eco2,bench_steady_start_ns,2149
+mse_core_eco2,bench_write_rate_511_pct,96.8
+mse_core_eco2,bench_write_rate_pct,99.76
+mse_core_eco2,cell_area_um2,9111.64
+mse_core_eco2,core_area_um2,35272.5
+mse_core_eco2,die_area_um2,35538.2
+mse_core_eco2,excepted_endpoints,54040
+mse_core_eco2,exceptions,5
+mse_core_eco2,hold_slack_ns,0.01041
+mse_core_eco2,multicycles,19
+mse_core_eco2,period_ns,1
+mse_core_eco2,power_mw,61.7833
+mse_core_eco2,setup_slack_ns,0.119737
+mse_core_eco2,synth_cells,44465
+mse_core_eco2,timed_endpoints,125793
+mse_core_eco2,wire_length_um,541859
+mse_core_spares,bench_cycles,6508
+mse_core_spares,bench_end_least_share_pct,22.93
+mse_core_spares,bench_end_read_rate_pct,97.46
+mse_core_spares,bench_end_request_rate_base_pct,98.83
+mse_core_spares,bench_end_request_rate_pct,98.03
+mse_core_spares,bench_end_write_rate_pct,93.77
+mse_core_spares,bench_nak_latency_cycles,8
+mse_core_spares,bench_read_rate_511_pct,96.88
+mse_core_spares,bench_read_rate_pct,99.64
+mse_core_spares,bench_steady_end_ns,4649
+mse_core_spares,bench_steady_start_ns,2149
+mse_core_spares,bench_write_rate_511_pct,96.8
+mse_core_spares,bench_write_rate_pct,99.76
+mse_core_spares,cell_area_um2,9111.64
+mse_core_spares,core_area_um2,35272.5
+mse_core_spares,die_area_um2,35538.2
+mse_core_spares,excepted_endpoints,54040
+mse_core_spares,exceptions,5
+mse_core_spares,hold_slack_ns,0.01041
+mse_core_spares,multicycles,19
+mse_core_spares,period_ns,1
+mse_core_spares,power_mw,61.7832
+mse_core_spares,setup_slack_ns,0.119737
+mse_core_spares,synth_cells,44509
+mse_core_spares,timed_endpoints,125793
+mse_core_spares,wire_length_um,541779
 mse_top,bench_cycles,6508
 mse_top,bench_nak_latency_cycles,8
 mse_top,bench_read_rate_511_pct,96.88
@@ -95,3 +147,57 @@ mse_top_eco1,setup_slack_ns,0.241732
 mse_top_eco1,synth_cells,5450
 mse_top_eco1,timed_endpoints,25698
 mse_top_eco1,wire_length_um,55299.9
+mse_top_eco2,bench_cycles,6508
+mse_top_eco2,bench_end_least_share_pct,22.93
+mse_top_eco2,bench_end_read_rate_pct,97.46
+mse_top_eco2,bench_end_request_rate_base_pct,98.83
+mse_top_eco2,bench_end_request_rate_pct,98.03
+mse_top_eco2,bench_end_write_rate_pct,93.77
+mse_top_eco2,bench_nak_latency_cycles,8
+mse_top_eco2,bench_read_rate_511_pct,96.88
+mse_top_eco2,bench_read_rate_pct,99.64
+mse_top_eco2,bench_steady_end_ns,4649
+mse_top_eco2,bench_steady_start_ns,2149
+mse_top_eco2,bench_write_rate_511_pct,96.8
+mse_top_eco2,bench_write_rate_pct,99.76
+mse_top_eco2,cell_area_um2,1227.96
+mse_top_eco2,core_area_um2,3442.78
+mse_top_eco2,die_area_um2,41616.5
+mse_top_eco2,excepted_endpoints,23102
+mse_top_eco2,exceptions,13
+mse_top_eco2,hold_slack_ns,0.0121
+mse_top_eco2,max_delays_ns,1
+mse_top_eco2,multicycles,19
+mse_top_eco2,period_ns,1
+mse_top_eco2,power_mw,64.8803
+mse_top_eco2,setup_slack_ns,0.241397
+mse_top_eco2,synth_cells,5450
+mse_top_eco2,timed_endpoints,25698
+mse_top_eco2,wire_length_um,55344.7
+mse_top_spares,bench_cycles,6508
+mse_top_spares,bench_end_least_share_pct,22.93
+mse_top_spares,bench_end_read_rate_pct,97.46
+mse_top_spares,bench_end_request_rate_base_pct,98.83
+mse_top_spares,bench_end_request_rate_pct,98.03
+mse_top_spares,bench_end_write_rate_pct,93.77
+mse_top_spares,bench_nak_latency_cycles,8
+mse_top_spares,bench_read_rate_511_pct,96.88
+mse_top_spares,bench_read_rate_pct,99.64
+mse_top_spares,bench_steady_end_ns,4649
+mse_top_spares,bench_steady_start_ns,2149
+mse_top_spares,bench_write_rate_511_pct,96.8
+mse_top_spares,bench_write_rate_pct,99.76
+mse_top_spares,cell_area_um2,1227.96
+mse_top_spares,core_area_um2,3442.78
+mse_top_spares,die_area_um2,41616.5
+mse_top_spares,excepted_endpoints,23102
+mse_top_spares,exceptions,13
+mse_top_spares,hold_slack_ns,0.0121
+mse_top_spares,max_delays_ns,1
+mse_top_spares,multicycles,19
+mse_top_spares,period_ns,1
+mse_top_spares,power_mw,64.8802
+mse_top_spares,setup_slack_ns,0.241397
+mse_top_spares,synth_cells,5450
+mse_top_spares,timed_endpoints,25698
+mse_top_spares,wire_length_um,55344.7

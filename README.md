@@ -10,27 +10,39 @@ strip on `VDD` with the APB registers, synchronizers, power controller, clamps a
 The chip places four copies of `mse_top`, one for each port group; `doc/integration.rst` tells its team
 what each copy needs.
 
-![mse_top, the whole block: the partition's routed layout above, the strip along the south edge, the nine SRAM outlines in white](doc/images/mse_top_block.png)
+![mse_top, the whole block: the partition's routed layout above, the strip along the south edge, the nine SRAM outlines in white and the spare-cell groups in yellow](doc/images/mse_top_block.png)
 
-The picture is drawn from the ECO'd top's merged GDS of the release 1.2 run (`make image
-TOP_BUILD=build/eco1/mse_top`): signal layers M2 to M7, the M8 and M9 straps left out. The gaps in the M7
-routing over the partition are the fabric bands.
+The picture is drawn from ECO 2's merged GDS of the release 1.3 run (`make image`): signal layers M2 to M7,
+the M8 and M9 straps left out, and a yellow box around each of the 42 spare-cell groups (enlarged to be
+seen). The gaps in the M7 routing over the partition are the fabric bands.
 
 ## Status
 
-Release 1.2 is **signed off**. It is release 1.1 with functional ECO 1 on its routed databases (section
-*Release 1.2*). One run from a clean checkout at commit `c4ee335`, `make -k signoff SIGNOFF_FLAGS=--record`,
-rebuilt release 1.1 and the ECO at both levels and gave SIGNOFF PASS for all four configurations in turn:
-`mse_core` and `mse_top` (the 1.1 base, with the same recorded figures), then `mse_core_eco1` and
-`mse_top_eco1`, whose `frozen` checks hold them to the 1.1 layouts, whose goals hold the ECO's own targets
-and whose top `levels` check accepted the ECO'd partition's run. The project's own checks passed on the
-ECO'd design on the same build, and `make handoff` then built and checked the hand-off views from the
-ECO'd databases (run record `runs/eco1.rst`, figures in `runs/signoff.csv`, report excerpts in
-`runs/excerpts/`). Nothing stands open, so there is no `signoff/pending` list. Releases are named by
-commit (section *Releases*); the repository carries no tags.
+Release 1.3 is **not signed off**: of its eight sign-off configurations six give SIGNOFF PASS and the two of
+functional ECO 2 end SIGNOFF OPEN, on three `tool:` rows in `signoff/pending`. Release 1.2 (section
+*Releases*) stays signed off. Release 1.3 adds spare cells to release 1.2's routed levels and makes
+functional ECO 2 on them in metal alone (section *Release 1.3*). One run from a clean checkout at commit
+`4a48e62`, `make -k signoff SIGNOFF_FLAGS=--record` (158 minutes), rebuilt every level and gave:
+
+| Configuration | Verdict |
+|---|---|
+| `mse_core`, `mse_top` (release 1.1) | PASS, 27 and 29 passed, with 1.1's recorded figures |
+| `mse_core_eco1`, `mse_top_eco1` (release 1.2) | PASS, 29 and 30 passed |
+| `mse_core_spares`, `mse_top_spares` (1.3 base layers) | PASS, 29 and 30 passed |
+| `mse_core_eco2` | OPEN, 28 passed; `equiv` leaves two CRC registers undecided at the proof's limit |
+| `mse_top_eco2` | OPEN after a second run at `3776a1d` on the same build: 27 passed; `frozen` refuses a final layout equal to its start, which leaves `goals` without figures, and `levels` follows the partition's open verdict |
+
+The first run failed `mse_top_eco2`'s `frozen` and `goals`, because ECO 2 changes nothing at the top. Commit
+`3776a1d` adds only the two `tool:` rows for them and the check that stands in, and the top's run was
+repeated on the same build. Each pending row names its stand-in: `make check-eco2-next-states` (every
+register's next state on 16,384 random states) and `make check-eco2-top-unchanged` (the top's DEF and
+netlist equal the spare-cell top's), both of which pass and fail on their planted inputs. The project's own
+checks passed on the spare-cell and ECO 2 levels, and `make handoff` built and checked the views from ECO 2's
+databases (run records `runs/spares.rst` and `runs/eco2.rst`, figures in `runs/signoff.csv`, report
+excerpts in `runs/excerpts/`). Releases are named by commit; the repository carries no tags.
 
 **RTL freeze** is declared at commit `82de104`, the last change to `rtl/`, which the lock has held since
-release 1.1; ECO 1's RTL change is a patch in `eco/`. The die outline of the frozen
+release 1.1; the two ECOs' RTL changes are patches in `eco/`, and the lock holds ECO 1's. The die outline of the frozen
 netlist is 250.024 x 166.45 um, 3:2 at 48.1% of the synthesized cells and the macros, as derived in the
 specification's section *Floorplan*.
 
@@ -38,48 +50,49 @@ The reading of the round-trip requirement is derived in the specification's sect
 In short, we read the 512 ns read round trip as the time a read holds its window lines; the engine's own
 stages take 10 to 11 cycles of it, so the switch may take up to 502 cycles port to port at full rate.
 
-Targets against results. Every 1.2 figure comes from the release 1.2 run at `c4ee335` (four sign-off
-runs, the own checks on the ECO'd design and the hand-off on one build), and is the ECO'd level's where
-the levels differ; its bench runs are those of the patched RTL and bench. The 1.1 column is release 1.1's
-run at `a8bc3d0` (`runs/hold_repair.rst`), whose base the 1.2 run rebuilt with the same figures.
+Targets against results. Every 1.3 figure comes from release 1.3's run at `4a48e62` (eight sign-off runs,
+the own checks on the spare-cell and ECO 2 levels and the hand-off on one build) and is ECO 2's level's
+where the levels differ; its bench runs are those of the RTL and bench with both ECOs' patches. The 1.2
+column is release 1.2's run at `c4ee335` (`runs/eco1.rst`), whose levels the 1.3 run rebuilt with the same
+figures.
 
-| Target | Limit | 1.2 | 1.1 | Run |
+| Target | Limit | 1.3 | 1.2 | Run |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +119.7 ps (`mse_core_eco1`), +241.7 ps (`mse_top_eco1`) | +120.0 ps, +241.6 ps | sign-off, both levels |
-| Setup margin at SS | +100 ps kept, both levels and flat | held (+119.3 ps flat) | held (+119.5 ps flat) | as above |
-| Hold at FF | at least 0, and +10 ps kept for the chip's own timing | +10.4 ps (`mse_core_eco1`), +12.1 ps (`mse_top_eco1`) | +10.4 ps, +12.1 ps | sign-off, both levels |
-| Flat timing across both levels, every mode | at least 0 | worst setup +119.3 ps (SS), worst hold +11.2 ps (FF), TNS 0 | +119.5 ps, +11.2 ps | `make own-checks-eco1` (flat timing) |
-| Hold with the rails at opposite limits | at least 0, +10 ps kept | +13.9 ps into, +15.1 ps out of the partition | +15.1 ps, +15.5 ps | `make own-checks-eco1` (mixed rails) |
-| Port registers' insertion delay | within 30 ps of the level's mean | within 2.3 ps (strip) and 8.8 ps (partition) at SS | 2.3 ps, 8.9 ps | `make own-checks-eco1` (port clocks) |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +119.7 ps (`mse_core_eco2`), +241.4 ps (`mse_top_eco2`) | +119.7 ps, +241.7 ps | sign-off, both levels |
+| Setup margin at SS | +100 ps kept, both levels and flat | held (+119.3 ps flat) | held (+119.3 ps flat) | as above |
+| Hold at FF | at least 0, and +10 ps kept for the chip's own timing | +10.4 ps (`mse_core_eco2`), +12.1 ps (`mse_top_eco2`) | +10.4 ps, +12.1 ps | sign-off, both levels |
+| Flat timing across both levels, every mode | at least 0 | worst setup +119.3 ps (SS), worst hold +11.2 ps (FF), TNS 0 | +119.3 ps, +11.2 ps | `make own-checks-eco2` (flat timing) |
+| Hold with the rails at opposite limits | at least 0, +10 ps kept | +13.9 ps into, +15.2 ps out of the partition | +13.9 ps, +15.1 ps | `make own-checks-eco2` (mixed rails) |
+| Port registers' insertion delay | within 30 ps of the level's mean | within 2.3 ps (strip) and 8.8 ps (partition) at SS | 2.3 ps, 8.8 ps | `make own-checks-eco2` (port clocks) |
 | Read rate (completion bytes) | at least 99% | 99.64% | 99.64% | bench `+test=workload` |
 | Write rate (write bytes, retransmits included) | at least 99% | 99.76% | 99.76% | bench `+test=workload` |
 | Rate at a 511 ns port-to-port round trip | reported only | 96.9% read, 96.8% write | the same | bench `+test=rate511` |
-| Reads ended by status 3 in sustained traffic | no timeout, every tag back, other streams keep their share | held; issue rate 98.0% against 98.8% without status 3 | not in 1.1 | bench `+test=end_sustained` |
+| A line cut between its beats by a power-down | no protocol_error (ECO 2) | clear at every offset from 3 before to 3 after the fall, both slot phases; 1.2's netlists fail it | set 3 cycles before the fall | bench `+test=cut_power`, `make check-eco2-bench-fails` |
 | NAK to first retransmitted beat | at most 8 cycles | 8 cycles | 8 cycles | bench `+test=workload` |
-| Read timeout | at the cycle that the specification gives | every timeout at its cycle, at all 16 tick phases, with and without a status-3 line | every timeout at its cycle | bench `+test=timeout`, `+test=end_timeout` |
-| Base advance over retired lines | up to 4 in one cycle | held by an assertion in every run | the same | bench |
-| Cells (synthesis, both levels) | about 50,000 | 44,509 + 5,450 = 49,959 at 5 streams (patched RTL) | 49,766 | sign-off `size` |
-| Cells placed and routed | at most 90,000 and 10,000 | 52,002 (`mse_core_eco1`), 8,858 (`mse_top_eco1`) | 51,620, 8,855 | sign-off `size` |
-| ECO cells added, partition | at most 1,000, none moved | 724 added, 342 removed, 0 resized, 0 moved, 1,967 nets routed again | not in 1.1 | sign-off `frozen`, `goals` |
-| ECO cells added, top | at most 20, none moved | 3 added, 0 removed, 0 moved, 8 nets routed again | not in 1.1 | sign-off `frozen`, `goals` |
-| Macros, pins, outline, bumps | unchanged by the ECO | unchanged (ports, pins, pin order, outline, placement and clock tree frozen; the same bump sources) | not in 1.1 | sign-off `frozen` |
-| Hold cells, partition | at most 6,100 (release 1.1's target) | 3,341 | 3,323 | the routed netlist |
-| Partition utilization after routing | below 1.0's | 59.9% | 59.8% | sign-off `size` |
-| SLVT share | at most 28% of cells | 0.7% (`mse_core_eco1`), 0.1% (`mse_top_eco1`), routed | 0.7%, 0.1% | `scripts/vt_share.tcl` |
+| Read timeout | at the cycle that the specification gives | every timeout at its cycle, at all 16 tick phases, also with status-3 lines, READ_TIMEOUT 0 and 0xFFFF (to 20,000 cycles) | without READ_TIMEOUT 0 and 0xFFFF | bench `+test=timeout`, `end_timeout`, `end_zero`, `end_max` |
+| Cells (synthesis, both levels) | about 50,000 | 44,465 + 5,450 = 49,915 at 5 streams (both patches) | 49,959 | sign-off `size` |
+| Cells placed and routed | at most 90,000 and 10,000 | 52,614 (`mse_core_eco2`), 8,960 (`mse_top_eco2`), spares included | 52,002, 8,858 | sign-off `size` |
+| Spare cells | about 1% of each level, every cell within reach | 612 (1.18%) and 102 (1.15%), worst reach 29.9 and 29.2 um of 32 | none | `make check-spares` |
+| Spare step | no 1.2 cell moved or removed | 0 moved, 0 removed; 576 and 96 counted added; 75 and 6 nets routed | not in 1.2 | sign-off `frozen`, `goals` (`*_spares`) |
+| ECO 2 | metal only: nothing added, removed, resized or moved | 0, 0, 0, 0; 4 nets routed again on M1 to M6, M8 and M9 unchanged (partition); the top unchanged byte for byte | not in 1.2 | sign-off `frozen`, `goals`; `make check-eco2-top-unchanged` |
+| Equivalence of ECO 2 | proved | 13,192 of 13,194 registers proved; two CRC registers undecided (pending, `tool:`), every next state equal on 16,384 random states | proved | sign-off `equiv`, `make check-eco2-next-states` |
+| Hold cells, partition | at most 6,100 (release 1.1's target) | 3,341 | 3,341 | the routed netlist |
+| Partition utilization after routing | below 1.0's | 60.1% | 59.9% | sign-off `size` |
+| SLVT share | at most 28% of cells | 0.7% (`mse_core_eco2`), 0.1% (`mse_top_eco2`), routed | 0.7%, 0.1% | `scripts/vt_share.tcl` |
 | Die outline | 41,500 to 41,700 um², 3:2 at 48% | 41,616 um², 250.024 x 166.45 um | the same | sign-off `goals` |
 | Signal layers | M1 to M7, a third of M7 kept for fabric buses | no net above M7, bands of 8 um in every 24 um free, open in the abstract | the same | sign-off routing, floorplan and abstract checks |
-| Power at SS on the workload | reported | 61.78 mW (`mse_core_eco1`, macros 43.09 mW), 64.87 mW in all | 61.71 mW, 64.80 mW | sign-off `power` |
-| Leakage at SS | reported | 1.865 mW (`mse_core_eco1`), 0.094 mW (strip) | 1.862 mW, 0.094 mW | sign-off `power` |
+| Power at SS on the workload | reported | 61.78 mW (`mse_core_eco2`, macros 43.09 mW), 64.88 mW in all | 61.78 mW, 64.87 mW | sign-off `power` |
+| Leakage at SS | reported | 1.871 mW (`mse_core_eco2`), 0.095 mW (strip) | 1.865 mW, 0.094 mW | sign-off `power` |
 | Static drop, `mse_core` | 0.6% | `VDDM` 0.33%, `VSS` 0.25% | the same | sign-off `ir` |
 | Static drop, `mse_top` | 1.8% per rail | `VDD` 0.35%, `VDDM` 0.63%, `VSS` 0.51% | the same | sign-off `ir` |
 | DRC and LVS | no class beyond a stock block's | pass at both levels, no router violation (DRC on sampled windows) | the same | sign-off `drc`, `lvs` |
-| Coverage | 90% of lines and branches | 100% / 99.8% (`mse_core_eco1`), 99.1% / 98.8% (`mse_top_eco1`) | 100% / 99.8%, 99.1% / 98.7% | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 27/30 and 20/20 (`mse_core_eco1`; 7 of the 30 and 4 of the 20 in the two changed modules, the same three survivors as 1.1), 30/30 and 20/20 (`mse_top_eco1`) | 27/30 and 20/20, 30/30 and 20/20 | sign-off `mutants` |
-| Scan shift | every chain | 19 chains shifted and captured, longest 832, the strip's three through their new gates | 19 chains, longest 823 | `make own-checks-eco1` (scan) |
-| Rail off, four states | outputs and strip flops known, traffic resumes; `scan_out` low outside test mode | held at every edge, two power-ups; all 19 `scan_out` bits low at 14,208 edges | held (`scan_out` not asserted) | `make own-checks-eco1` (rail off) |
-| MBIST on the routed netlists | all nine macros | 9 of 9 pass | the same | `make own-checks-eco1` (MBIST) |
+| Coverage | 90% of lines and branches | 100% / 99.8% (`mse_core_eco2`), 99.1% / 98.8% (`mse_top_eco2`) | the same | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 27/30 and 20/20 (`mse_core_eco2`; four drawn in `mse_cpl_rx`, the same three survivors as 1.1), 30/30 and 20/20 (`mse_top_eco2`) | the same | sign-off `mutants` |
+| Scan shift | every chain | 19 chains shifted and captured, longest 832; spare flops in no chain | the same | `make own-checks-eco2` (scan) |
+| Rail off, four states | outputs and strip flops known, traffic resumes; `scan_out` low outside test mode | held at every edge, two power-ups; all 19 `scan_out` bits low | the same | `make own-checks-eco2` (rail off) |
+| MBIST on the routed netlists | all nine macros | 9 of 9 pass | the same | `make own-checks-eco2` (MBIST) |
 | Liberty models against flat timing | within 10 ps at every port | within 2.6 ps at SS and FF | 2.6 ps | `make handoff` |
-| Hand-off SDC read back | sign-off's worst slacks within 1 ps | setup within 0.22 ps, hold exact, every mode at SS and FF | 0.23 ps, exact | `make handoff` |
+| Hand-off SDC read back | sign-off's worst slacks within 1 ps | setup within 0.37 ps, hold exact, every mode at SS and FF | 0.22 ps, exact | `make handoff` |
 
 Estimates: power, drop and every path through an SRAM rest on the kit's typical-only fakeram views.
 
@@ -95,10 +108,56 @@ A release is named by its commit; the repository holds no tags.
 | 1.0 | `e510bf9` | `fb509bc` | `runs/closure.rst` |
 | 1.1 | `58b09a4` | `a8bc3d0` | `runs/hold_repair.rst` |
 | 1.2 | `28de364` | `c4ee335` | `runs/eco1.rst` |
+| 1.3 (not signed off: two configurations open) | RELEASE-COMMIT | `4a48e62`, the ECO 2 top again at `3776a1d` | `runs/spares.rst`, `runs/eco2.rst` |
 
 In each release the commits after the build change only documentation (`runs/`, `doc/`,
 `tools/README.rst` and this README); the commit after each release's own commit only writes its name into
-this table.
+this table. In release 1.3 one commit after the build, `3776a1d`, also adds two pending rows and the check that
+stands in for them, and `mse_top_eco2`'s run was repeated on it (section *Status*).
+
+### Release 1.3
+
+Release 1.3 is release 1.2 with spare cells in the base layers of both levels, and functional ECO 2 made in
+metal alone on them. Releases 1.1's and 1.2's RTL, bench, constraints, scripts and patches are unchanged,
+and `make` still builds and signs off both.
+
+- **Spare cells** (both levels). The specification's section *Spare cells* plans them: groups of 15 logic
+  cells (two INVx1, BUFx2, BUFx4, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1, AOI22x1, OAI22x1,
+  XOR2x2, XNOR2x2 and an SDFHx1 scan flop) with a tie-low cell that holds every input and a tie-high cell
+  left free, on a grid that puts a spare of each kind within 32 um of every cell, derived from the wire
+  delay at SS. The plan's review found eight faults, each fixed and covered as `doc/design_review.rst` lists. A scripted step
+  (`flow/spares/`) places them into the gaps of release 1.2's routed levels with every cell locked, routes
+  only the tie nets, and needed no repair. The floorplan check holds the layout to the plan
+  (`make check-spares`), and CI runs it on the spare step over the placed partition (run record
+  `runs/spares.rst`).
+- **A line cut between its beats by a power-down sets no protocol error** (`mse_core`, ECO 2). A first beat
+  whose second beat the link states' fall cuts off is dropped without `protocol_error`; any other first beat
+  without its second still sets it. The interface's *Requests that meet* gives the exact cycles. The patch
+  ANDs the register's old next state with `link_up_q`, and the edit (`flow/eco2/`) wires the nearest spare
+  AND2 into it: four nets routed again on M1 to M6, no cell added, removed, resized or moved, and the M7 to
+  M9 layers untouched. Six new bench tests, and `end_power` tightened, fail on release 1.2's netlists where
+  the outcome changed (`make check-eco2-bench-fails`; run record `runs/eco2.rst`).
+
+| Figure | 1.2 | 1.3 spare cells | 1.3 ECO 2 |
+|---|---|---|---|
+| Partition: cells placed | 52,002 | 52,614 | 52,614 |
+| Partition: spare cells (by function, each ×36) | none | 612: INVx1 72, BUFx2, BUFx4, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x2, XNOR2x2, SDFHx1 36 each | the same, one AND2x2 in use |
+| Partition: tie cells of the spares | none | 36 TIELOx1, 36 TIEHIx1 | the same |
+| Partition: utilization after routing | 59.87% | 60.06% | 60.06% |
+| Partition: power, leakage at SS on the workload | 61.777 mW, 1.8653 mW | 61.783 mW, 1.8714 mW | 61.783 mW, 1.8714 mW |
+| Partition: worst setup (SS), hold (FF) | +119.7 ps, +10.4 ps | +119.7 ps, +10.4 ps | +119.7 ps, +10.4 ps |
+| Top: cells placed | 8,858 | 8,960 | 8,960 |
+| Top: spare and tie cells | none | 102: the same mix ×6, 6 TIELOx1, 6 TIEHIx1 | the same, none in use |
+| Top: power in all, strip leakage | 64.873 mW, 0.0944 mW | 64.880 mW, 0.0955 mW | the same |
+| Top: worst setup (SS), hold (FF) | +241.7 ps, +12.1 ps | +241.4 ps, +12.1 ps | +241.4 ps, +12.1 ps |
+| Flat: worst setup (SS), hold (FF), every mode | +119.3 ps, +11.2 ps | +119.3 ps, +11.2 ps | +119.3 ps, +11.2 ps |
+| Mixed rails: hold into, out of the partition | +13.9 ps, +15.1 ps | +13.9 ps, +15.2 ps | +13.9 ps, +15.2 ps |
+| Step, partition: cells added, removed, resized, moved; nets routed again | ECO 1: 724, 342, 0, 0; 1,967 | 576 counted (612 placed), 0, 0, 0; 75 | 0, 0, 0, 0; 4 |
+| Step, top: the same | ECO 1: 3, 0, 0, 0; 8 | 96 counted (102 placed), 0, 0, 0; 6 | 0, 0, 0, 0; 0 (layout unchanged) |
+| Layers that the step touched | all | M1 to M7 (tie nets and 39 neighbours), cells and fill | M1 to M6 and the vias between them; no cell, fill, M7, M8 or M9 |
+
+Every 1.3 figure comes from release 1.3's run (`runs/spares.rst`, `runs/eco2.rst`); the sign-off figures
+from `runs/signoff.csv`.
 
 ### Release 1.2
 
@@ -177,16 +236,30 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
 
 ## Known weak points
 
+- ECO 2's `equiv` leaves the next states of two CRC registers of the realigner (`u_realign.u_crc.low_term[5]`
+  and `[18]`) undecided at the proof's conflict limit, so `mse_core_eco2` and with it `mse_top_eco2` end
+  open, with a `tool:` row in `signoff/pending`. The routed partition keeps release 1.1's mapping of these XOR
+  trees and resynthesis maps them otherwise; four attempts are in the run record *Functional ECO 2*. Our
+  stand-in compares every register's next state on 16,384 random states and is no proof.
 - A far side that fails a read with a line of status 1 or 2 must still send every other line of that
   read, or end it with a line of status 3. A status-3 line must name a line index that the far side has
   not sent, and no line of the read may follow it: a late line is dropped only until the drain frees the
   tag, and once the tag is issued again (7 or 8 cycles after the status-3 line) it would be taken as a
   line of the new read. A read left short without a status-3 line times out, and its tag stays
   quarantined until the partition's next reset.
-- The bench does not run the status-3 cases with READ_TIMEOUT = 0 or 0xFFFF, and sends a status-3 line
-  for one quarantined tag, not for all 32.
-- When a power-down cuts a completion line between its two beats, the receiver sets protocol_error, as
-  in release 1.1. The interface does not say what should happen there, and the bench only notes it.
+- Completion beats on the port in the last two cycles before the link states fall are dropped without a
+  flag, although the link state at the pins is still high (the interface now says so). ECO 2 keys on
+  `link_up_q` in the cycle after a first beat, so a lone first beat (a far-side fault) exactly three cycles
+  before a power-down is not flagged either.
+- READ_TIMEOUT = 0xFFFF is run only up to 20,000 cycles: a timeout of 1,048,560 cycles and the tick's wrap
+  lie beyond the bench's watchdog.
+- ECO 2's link-state leg is 61 um long, past the spares' 32 um reach, because `link_up_q` sits by its port
+  50 um from the completion receiver. It costs `u_cpl_rx.protocol_error` 140 ps of setup (+400 ps left)
+  and moves no worst path of the level.
+- A fix that needs a flop must hang the spare flop on a clock leaf, which changes the clock tree; the
+  spare flops are tied off and in no chain.
+- Sign-off counts 576 and 96 added cells for the 612 and 102 spare cells placed, one a group fewer; the
+  report does not say which cells it leaves out.
 - ECO 1 copies each changed register's cone whole, back to registers, macros and ports: 700 cells where
   about 200 would do the change, and 1,358 nets routed again. Cutting the cones at nets that matched on
   random simulation was tried, and sign-off's equivalence failed it (run record *Functional ECO 1*).
@@ -201,14 +274,15 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
   it, and the bench's reset sweep starts at 20 cycles.
 - The NAK-to-beat latency is exactly the 8-cycle limit, with no margin.
 - A newly ready stream can be picked ahead of one that was already waiting, by at most two reads.
-- The top holds 8,858 cells against its limit of 10,000. Its 391 scan stitches across leaves carry 328
+- The top holds 8,960 cells against its limit of 10,000. Its 391 scan stitches across leaves carry 328
   hold cells; its chains are not stitched along the leaves as the partition's are.
 - The partition's worst hold at FF is +10.4 ps, 0.4 ps above the +10 ps kept for the chip, on a path of
-  1.1's that the ECO did not touch. The layout tool's timer read it as +11.2 ps on the same extraction, so
-  the ECO's 1 ps allowance is spent. With the rails at opposite limits, hold into the partition fell
-  from +15.1 to +13.9 ps after the ECO; we have not traced which path moved.
+  1.1's that neither ECO touched. With the rails at opposite limits, hold into the partition is +13.9 ps,
+  down from +15.1 ps in 1.1; the run record *Spare cells* traces it to ECO 1 (a reference clock pin and a
+  rerouted input net), and neither the spares nor ECO 2 moved it.
 - The top's 1.1 flow times on the layout tool's own extraction, which put about 10% more capacitance on
-  the strip's nets than sign-off's. The ECO's steps read OpenROAD's extraction at both levels.
+  the strip's nets than sign-off's. The ECOs' and the spare step's read OpenROAD's extraction at both
+  levels.
 - The DRC deck ran on sampled windows, the kit has no antenna rules, and every figure through an SRAM
   rests on typical-only macro views. No power-aware tool has read the UPF.
 
@@ -232,27 +306,29 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
 | `tb/` | Top-level testbench, far-side models and reference model |
 | `model/` | Murphi models of the link protocol, the ack tracker pipeline and the read tag's life (`make model`) |
 | `constraints/` | SDC of both levels, every mode |
-| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing and ECO scripts; `flow/eco1/` holds functional ECO 1's steps |
-| `eco/` | Functional ECO 1: the RTL and bench patches, and the make include that applies them to copies |
-| `designs/`, `signoff/` | Design descriptions and sign-off configurations of both levels, for release 1.1 and for ECO 1 (`*_eco1`) |
+| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing and ECO scripts; `flow/eco1/` holds functional ECO 1's steps, `flow/spares/` the spare-cell plan and step, `flow/eco2/` ECO 2's metal-only edit |
+| `eco/` | Both functional ECOs: the RTL and bench patches (`rtl.patch`, `tb.patch`, then `rtl2.patch`, `tb2.patch`) and the make includes that apply them to copies |
+| `designs/`, `signoff/` | Design descriptions and sign-off configurations of both levels, for release 1.1, ECO 1 (`*_eco1`), the spare cells (`*_spares`) and ECO 2 (`*_eco2`), and the pending list |
 | `scripts/`, `tests/` | The project's own checks and their test inputs |
 | `tools/` | Tool-specific make include, synthesis script and notes |
 
 ## Building and testing
 
 The sign-off command `signoff` must be installed, together with the design tools listed in
-`tools/README.rst`. `make test` is the test command that CI runs (650 s at `c4ee335`): the bench,
-coverage and mutants through the sign-off command at both levels of ECO 1 (the patched copies), synthesis
-and release 1.1's partition flow through global placement, equivalence of that netlist with the RTL, the
-early constraint checks of both levels and the floorplan check, and the planted faults of the SLVT and
-`scan_en` checks. `make -k signoff` rebuilds every level from a clean checkout to GDS, release 1.1 and
-then ECO 1 on it, runs the sign-off command on the four configurations one at a time (`mse_core`,
-`mse_top`, `mse_core_eco1`, `mse_top_eco1`) and then the project's own checks on the ECO'd design (`make
-own-checks-eco1`; about 80 minutes on 8 cores); it runs outside CI. `SIGNOFF_FLAGS=--record` writes the
-figures to `runs/signoff.csv`. It was run so from a clean checkout at `c4ee335` (`runs/eco1.rst`); `make
-hold-census` sums up each 1.1 level's hold cells on such a build. `make model` runs the three protocol
-models (Debian package `rumur`), outside CI.
+`tools/README.rst`. `make test` is the test command that CI runs (17 minutes on three cores at `4a48e62`):
+the bench, coverage and mutants through the sign-off command at both levels of ECO 2 (the copies with both
+ECOs' patches), synthesis and release 1.1's partition flow through global placement, equivalence of that
+netlist with the RTL, the early constraint checks of both levels, the floorplan check, the spare step on the
+placed partition with its check and planted faults, and the planted faults of the SLVT and `scan_en`
+checks. `make -k signoff` rebuilds every level from a clean checkout to GDS, release 1.1, ECO 1 on it, the
+spare cells on ECO 1 and ECO 2 on them, runs the sign-off command on the eight configurations one at a time
+(`mse_core`, `mse_top`, `mse_core_eco1`, `mse_top_eco1`, `mse_core_spares`, `mse_top_spares`,
+`mse_core_eco2`, `mse_top_eco2`), and then the spare check, ECO 2's bench on release 1.2's netlists, the
+stand-ins of the pending rows and the project's own checks on the spare-cell and ECO 2 levels (`make
+own-checks-spares`, `own-checks-eco2`; 158 minutes on 8 cores); it runs outside CI. `SIGNOFF_FLAGS=--record`
+writes the figures to `runs/signoff.csv`. `make hold-census` sums up each 1.1 level's hold cells on such a
+build. `make model` runs the three protocol models (Debian package `rumur`), outside CI.
 
-`make handoff` writes the views for the chip team into `build/handoff/` from the ECO'd final databases
-and the ECO runs' sign-off extraction, checks them and lists them in `MANIFEST.tsv`. `make handoff-fails` runs the planted
-faults of those checks (`doc/handoff.rst`). Both need a finished `make signoff` build.
+`make handoff` writes the views for the chip team into `build/handoff/` from ECO 2's final databases and
+its runs' sign-off extraction, checks them and lists them in `MANIFEST.tsv`. `make handoff-fails` runs the
+planted faults of those checks (`doc/handoff.rst`). Both need a finished `make signoff` build.
