@@ -45,6 +45,33 @@ endef
 $(eval $(call eco2_synthesis,mse_core))
 $(eval $(call eco2_synthesis,mse_top))
 
+# The fifth attempt on the partition's equivalence (run record Functional ECO 2): the same synthesis built like
+# ECO 1's synthesis, whose netlist sign-off proved against the layout that ECO 2 keeps, and sign-off's equiv
+# on it alone, in a folder of its own. eco2-cones then shows how each netlist groups the two CRC registers'
+# XOR trees against the routed partition's.
+ECO2_LIKE_ECO1 := $(ECO2)/like-eco1
+
+$(ECO2_LIKE_ECO1)/synth.hash: $(ECO2)/mse_core/files.f $(ECO1)/mse_core/choices.txt FORCE
+	$(call stamp,$(ECO2)/mse_core/files.f $(call design_files,designs/mse_core_eco2.json) tools/synth.tcl tools/tools.mk constraints/mse_core.sdc $(ECO1)/mse_core/choices.txt,$(RAM_LIBS))
+
+$(ECO2_LIKE_ECO1)/synth.v: $(ECO2_LIKE_ECO1)/synth.hash
+	LIKE=$(ECO1)/mse_core/choices.txt $(call synth,mse_core) mse_core $(ECO2)/mse_core/files.f constraints/mse_core.sdc $(ECO2_LIKE_ECO1) \
+	  > $(ECO2_LIKE_ECO1)/synth.log 2>&1 || { tail -20 $(ECO2_LIKE_ECO1)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO2_LIKE_ECO1)/synth.log
+
+$(ECO2_LIKE_ECO1)/mse_core_eco2.toml: signoff/mse_core_eco2.toml
+	sed 's#"build/eco2/mse_core/synth.v"#"$(ECO2_LIKE_ECO1)/synth.v"#' $< > $@
+	grep -q '^synth = "$(ECO2_LIKE_ECO1)/synth.v"' $@
+
+.PHONY: eco2-equiv-like-eco1 eco2-cones
+eco2-equiv-like-eco1: $(ECO2_LIKE_ECO1)/synth.v $(ECO2_LIKE_ECO1)/mse_core_eco2.toml $(ECO2_CORE)/final.gds
+	signoff run $(ECO2_LIKE_ECO1)/mse_core_eco2.toml --only equiv --out $(BUILD)/signoff/eco2-like-eco1 -j 4
+
+CRC_UNDECIDED := u_realign.u_crc.low_term[4] u_realign.u_crc.low_term[5] u_realign.u_crc.low_term[18] u_realign.u_crc.low_term[6]
+eco2-cones: $(ECO2_CORE)/final.def $(BUILD)/mse_core/synth.v $(ECO1)/mse_core/synth.v $(ECO2)/mse_core/synth.v $(ECO2_LIKE_ECO1)/synth.v scripts/compare_cones.py
+	python3 scripts/compare_cones.py --registers $(CRC_UNDECIDED) \
+	  --netlists $(ECO2_CORE)/final.v $(BUILD)/mse_core/synth.v $(ECO1)/mse_core/synth.v $(ECO2)/mse_core/synth.v $(ECO2_LIKE_ECO1)/synth.v
+
 # The partition: the hand-made change on the spares, routed in metal alone, then checked without repair
 ECO2_SCRIPTS := flow/eco1/common.tcl flow/eco2/edit.tcl flow/eco2/check.tcl
 $(eval $(call routed_level,$(ECO2_CORE),mse_core,$(SPARES_CORE)/final.def $(SPARES_CORE)/final.odb $(ECO2_SCRIPTS) flow/eco2/core_edits.tcl,\

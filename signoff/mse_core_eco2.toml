@@ -2,14 +2,14 @@ include = "signoff/mse_core.limits.toml"
 name = "mse_core_eco2"
 design = "designs/mse_core_eco2.json"
 
-# Functional ECO 1 on release 1.1: the resynthesized patched RTL, and the ECO's routed layout
+# Functional ECO 2 on the spare-cell partition: the RTL with both ECOs' patches, resynthesized like release
+# 1.1's synthesis (its operator choices), and the metal-only change's routed layout
 [files]
 synth = "build/eco2/mse_core/synth.v"
 def = "build/eco2/mse_core/final.def"
 gds = "build/eco2/mse_core/final.gds"
 
-# Functional ECO 2 on the spare-cell partition: the resynthesized RTL with both ECOs' patches, and the
-# metal-only change's layout
+# The change starts from the spare-cell partition and may touch its wires alone
 [frozen]
 start = "build/spares/mse_core/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]

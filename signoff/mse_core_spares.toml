@@ -2,14 +2,14 @@ include = "signoff/mse_core.limits.toml"
 name = "mse_core_spares"
 design = "designs/mse_core_spares.json"
 
-# Functional ECO 1 on release 1.1: the resynthesized patched RTL, and the ECO's routed layout
+# Spare cells on release 1.2's partition: ECO 1's resynthesized RTL (the spare step changes no logic), and
+# the spare step's routed layout
 [files]
 synth = "build/eco1/mse_core/synth.v"
 def = "build/spares/mse_core/final.def"
 gds = "build/spares/mse_core/final.gds"
 
-# Spare cells on release 1.2's partition: ECO 1's resynthesized netlist, which holds no spares, and the
-# spare step's layout
+# The spare step starts from release 1.2's routed partition; ECO 1's resynthesized netlist holds no spares
 [frozen]
 start = "build/eco1/mse_core/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]

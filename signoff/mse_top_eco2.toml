@@ -6,39 +6,18 @@ design = "designs/mse_top_eco2.json"
 [vars]
 views = "build/eco2/mse_core/views"
 
-# Functional ECO 1 on release 1.1: the strip's three scan outputs get their test_mode gate
+# Functional ECO 2 makes no edit at the top. This is the top that is handed off with the ECO: the spare-cell
+# top's layout (ECO 2's top run writes it again unchanged, byte for byte), read with ECO 2's partition views
+# and GDS. The strip's netlist is ECO 2's resynthesis of the RTL with both ECOs' patches.
 [files]
 synth = "build/eco2/mse_top/synth.v"
 def = "build/eco2/mse_top/final.def"
 gds = "build/eco2/mse_top/final.gds"
 
-# Functional ECO 2 on the spare-cell top, which reads the ECO'd partition's views and changes no cell
-[frozen]
-start = "build/spares/mse_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-# the layers held as they were: the power grid's M8 and M9 and the vias onto them. The change may use the
-# signal layers M1 to M7 and the vias V1 to V6.
-layers = ["M8", "M9", "V7", "V8"]
-reason = "functional ECO 2 is made in metal alone on the spare-cell layout (specification, section Spare cells): spare inputs taken off their ties and wired to the change, the changed nets routed on the signal layers M1 to M7 and the vias between them, with every cell, the fill and the M8 and M9 grid and its vias unchanged"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
+# No [frozen] table and no ECO goals here: with no edit at this level the final layout is its own start, so
+# there is nothing to compare. The metal-only claim stands on the partition's frozen check and goals
+# (mse_core_eco2: 0 cells added, removed, resized and moved); the top's identity with the spare-cell top
+# stands on the project's own check (make check-eco2-top-unchanged, in make signoff with its planted fault).
 
 [[mode]]
 name = "func"

@@ -6,7 +6,8 @@ design = "designs/mse_top_spares.json"
 [vars]
 views = "build/spares/mse_core/views"
 
-# Functional ECO 1 on release 1.1: the strip's three scan outputs get their test_mode gate
+# Spare cells on release 1.2's top: ECO 1's resynthesized strip (the spare step changes no logic), and the
+# spare step's routed layout
 [files]
 synth = "build/eco1/mse_top/synth.v"
 def = "build/spares/mse_top/final.def"

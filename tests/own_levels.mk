@@ -56,8 +56,9 @@ check-eco2-next-states-fails: $(ECO2_CORE)/final.def $(ECO1_CORE)/synth.v script
 	@tail -1 $(ECO2)/next_states/fails.log
 	@echo "check-eco2-next-states-fails: release 1.2's netlist differs in exactly u_cpl_rx.protocol_error"
 
-# ECO 2 changes nothing at the top: its final DEF and netlist must equal the spare-cell top's, which stands in
-# for sign-off's frozen check there (signoff/pending). Release 1.2's top, which lacks the spares, must differ.
+# ECO 2 changes nothing at the top: its final DEF and netlist must equal the spare-cell top's. Sign-off's ECO 2
+# top carries no frozen check (its layout would be its own start), so the top's identity with the spare-cell
+# top stands on this check. Release 1.2's top, which lacks the spares, must differ.
 .PHONY: check-eco2-top-unchanged check-eco2-top-unchanged-fails
 check-eco2-top-unchanged: $(ECO2_TOP)/final.def $(SPARES_TOP)/final.def
 	cmp $(SPARES_TOP)/final.def $(ECO2_TOP)/final.def
