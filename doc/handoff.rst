@@ -6,7 +6,9 @@ The chip places four copies of ``mse_top`` as a hard block. ``make handoff`` wri
 team needs into ``build/handoff/``: the layout, its abstract, timing models, netlists, parasitics,
 constraints, power intent and the bump map. Every view comes from the final databases of both levels
 after functional ECO 2 (``build/eco2/``), the metal-only change on the spare-cell layouts, which sign-off
-ran as ``mse_core_eco2`` and ``mse_top_eco2``, and no layout stage runs again. The netlists and the GDS
+ran as ``mse_core_eco2`` and ``mse_top_eco2``, and no layout stage runs again. Release 1.3.1's views come
+from the build of its run at commit ``8a6fbf5`` (``make -k signoff`` from a clean checkout); the top's
+layout there is the spare-cell top's, unchanged byte for byte, since ECO 2 edits nothing at the top. The netlists and the GDS
 hold the spare cells (``spare_g<group>_<cell>``), as the integration notes describe them. The folder's ``MANIFEST.tsv`` names each file with
 its size, SHA-256, the make target that wrote it and a note, under the commit that built it.
 
@@ -95,7 +97,10 @@ fault that it must report.
      - far-side input budgets 5 ps longer
 
 Results of the release 1.3 run at commit ``4a48e62`` (the ECO 2 top's sign-off repeated at ``3776a1d`` on
-the same build; model differences are model minus flat, read-back differences read-back minus sign-off):
+the same build), which release 1.3.1's run at ``8a6fbf5`` repeated (its SDC read-back differences and
+parasitics equal these, and its model comparison passed; the models' largest differences were not read
+out again for this record); model differences are model
+minus flat, read-back differences read-back minus sign-off:
 
 .. list-table::
    :header-rows: 1

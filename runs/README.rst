@@ -624,3 +624,48 @@ top's areas before top-boundary.
      - not run
      - not recorded
      - eco2.rst
+   * - eco2-equiv-5
+     - ``mse_core``
+     - ``equiv`` of ECO 2 against its synthesis built like ECO 1's (``make eco2-equiv-like-eco1``, 33 of
+       35 operators followed): 3 CRC registers undecided, against 2 built like 1.1's
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not recorded
+     - eco2.rst
+   * - eco2-order-a to c
+     - ``mse_core``
+     - synthesis only: ECO 1's RTL again (ECO 1's netlist byte for byte), from another folder (the same),
+       and with ECO 2's term alone at ECO 1's line numbers (ECO 2's netlist byte for byte)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - eco2.rst
+   * - eco2-cones
+     - ``mse_core``
+     - ``make eco2-cones``: supports of the routed partition's CRC trees shared by each synthesis (1.1 all,
+       ECO 1 all but 3, ECO 2 about nine in ten)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - eco2.rst
+   * - release-1.3.1
+     - both
+     - ``make -k signoff SIGNOFF_FLAGS=--record`` from a clean checkout at ``8a6fbf5``, then the hand-off:
+       six configurations SIGNOFF PASS, ``mse_core_eco2`` OPEN on ``equiv`` (2 undecided), ``mse_top_eco2``
+       OPEN on ``levels`` alone; own checks and hand-off pass; figures as release 1.3's
+     - +119.7
+     - 0
+     - +10.4
+     - not recorded
+     - 0
+     - not recorded
+     - eco2.rst

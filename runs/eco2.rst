@@ -177,6 +177,93 @@ after 694 s ("no relation between the registers was found"), and was not pursued
 1.1 run) took 33 of 35 operators as 1.1 built them, and left two registers undecided, ``low_term[5]`` and
 ``[18]``. That synthesis is ECO 2's ``files.synth`` now.
 
+Fifth attempt: built like ECO 1's synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off has proved this layout's logic against one resynthesis already: ECO 1's, which is ``files.synth``
+of ``mse_core_eco1`` and ``mse_core_spares``, both of whose ``equiv`` checks passed. ECO 1's and ECO 2's
+patched RTL differ only inside ``u_cpl_rx``. The fifth attempt built ECO 2's partition like ECO 1's
+synthesis, following the choices file that ECO 1's synthesis run wrote (``make eco2-equiv-like-eco1``, run
+*eco2-equiv-5*, in ``build/eco2/like-eco1/``), and ran sign-off's ``equiv`` on it alone. Synthesis followed
+33 of the file's 35 operators. The file names each operator by a code; the two that it did not follow are
+the same two that it left unfollowed when built like release 1.1, and the new run lists them under new
+codes, so synthesis took them for other operators than those of the file. The proof came out worse. Before (release 1.3's run, ``files.synth`` built like
+1.1) and after:
+
+.. code-block:: text
+
+   OPEN  equiv        5 of 6 items passed, 569 s
+           error registers: 2 of 13194 registers' next states are undecided: u_realign.u_crc.low_term[18], u_realign.u_crc.low_term[5]
+
+   OPEN  equiv        5 of 6 items passed, 127 s
+           error registers: 3 of 13194 registers' next states are undecided: u_realign.u_crc.low_term[18], u_realign.u_crc.low_term[4], u_realign.u_crc.low_term[5]
+
+``points.txt`` in the check's folder lists the same three registers and nothing else. The operators that
+the choices file records are sums, products and the like; the undecided registers are CRC terms, XOR
+networks that synthesis builds by its general logic optimisation, which the file does not hold (it holds
+operators and register polarities). ``make eco2-cones`` (``scripts/compare_cones.py``) shows what changed:
+it reduces every gate in front of a register to its support, the set of registers and ports it reads, and
+counts how many of the routed partition's supports each netlist shares. Run *eco2-cones*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register (inputs)
+     - Routed partition
+     - Release 1.1 synthesis
+     - ECO 1 synthesis
+     - ECO 2, built like 1.1
+     - ECO 2, built like ECO 1
+   * - ``low_term[4]`` (170)
+     - 280
+     - 257 of 257
+     - 254 of 257
+     - 239 of 257
+     - 239 of 258
+   * - ``low_term[5]`` (153)
+     - 242
+     - 221 of 221
+     - 221 of 224
+     - 197 of 224
+     - 198 of 225
+   * - ``low_term[18]`` (166)
+     - 267
+     - 254 of 254
+     - 251 of 254
+     - 230 of 255
+     - 230 of 254
+   * - ``low_term[6]`` (157, proved in each)
+     - 249
+     - 232 of 232
+     - 227 of 230
+     - 214 of 233
+     - 214 of 234
+
+The routed partition holds release 1.1's trees unchanged: every support of 1.1's synthesis is in it (the
+layout has more distinct supports than the synthesis; what the layout steps added there was not traced). ECO 1's synthesis groups them almost as 1.1
+did, so its proof went through. Both ECO 2 syntheses regroup about a tenth of each tree, whichever choices
+file they follow, and the proof then passes or stops on a tree by how far its regrouping reaches. Three
+synthesis runs, each from the same script on 4 threads, told where the regrouping comes from (runs
+*eco2-order-a* to *c*):
+
+- ECO 1's RTL built again: ECO 1's netlist, byte for byte.
+- ECO 1's RTL copied to another folder and built from there: ECO 1's netlist byte for byte again, so
+  neither the files' paths nor the run itself draws the trees anew.
+- ECO 1's RTL with only ECO 2's change of logic (the ``&& link_up`` term, without the patch's comment
+  lines, so that every line number stays as in ECO 1's), built like 1.1: ECO 2's netlist byte for byte,
+  with the same 197 and 230 shared supports.
+
+So the one added term in ``u_cpl_rx``, which comes before ``u_realign`` in the level, alone redraws the
+order in which synthesis meets the gates of the flat level, and with it the grouping of the CRC's XOR trees,
+which no choices file can hold. Synthesis's notes say as much: any change of the text may draw the cells
+anew, and a small one only mostly leaves them. What would keep the trees is a base synthesis built module
+by module with its borders recorded, so that an edit inside one module leaves the others as they were;
+release 1.1's was built flat, so that is for the next base layout, not for this ECO. No seed was tried:
+another seed is another draw of the order, not the order of 1.1's text.
+
+The row stays with its best figure, two undecided registers, and ``files.synth`` stays the synthesis built
+like release 1.1's.
+
 The two stand in ``signoff/pending`` as a fault of the proof (``tool:``), so ``mse_core_eco2`` ends open,
 and ``mse_top_eco2`` with it, since its ``levels`` check needs the partition's verdict. Our stand-in
 (``make check-eco2-next-states``, ``scripts/compare_next_states.py``) simulates the routed netlist and the
@@ -226,3 +313,42 @@ partition; port clocks within 2.3 ps (strip) and 8.8 ps (partition); 19 chains s
 rail-off simulation with all 19 ``scan_out`` bits low; MBIST 9 of 9 (``make own-checks-eco2``). Read and
 write rates are 99.64% and 99.76%; coverage 100% of lines and 99.8% of branches in the partition; mutants
 27 of 30 (the same three survivors as 1.1) and 20 of 20, with four of ``mse_cpl_rx`` among those drawn (three caught, one proved equivalent).
+
+Release 1.3.1: the top's configuration and the whole run again
+--------------------------------------------------------------
+
+ECO 2 edits nothing at the top, so ``frozen`` there had nothing to compare, and its refusal was right: the
+two ``tool:`` rows on ``mse_top_eco2`` named no fault of the command. ``mse_top_eco2`` now signs off the top
+that is handed off with the ECO, the spare-cell top's layout (ECO 2's top run writes it again byte for byte)
+read with ECO 2's partition views and GDS, and carries no ``[frozen]`` table and no ECO goals; its comment
+says why. The metal-only claim stands on the partition's ``frozen`` check and goals, the top's identity with
+the spare-cell top on ``make check-eco2-top-unchanged``, which stays in ``make signoff`` with its planted
+fault. The two rows went; the partition's row stays with its best figure and now lists all five attempts.
+
+One ``make -k signoff SIGNOFF_FLAGS=--record`` from a clean checkout at ``8a6fbf5`` (153 minutes, exit 0;
+run *release-1.3.1*) rebuilt every level and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS mse_core: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS mse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS mse_core_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mse_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS mse_core_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mse_top_spares: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF OPEN mse_core_eco2 (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN mse_top_eco2 (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+   OPEN  equiv        5 of 6 items passed, 520 s
+           error registers: 2 of 13194 registers' next states are undecided: u_realign.u_crc.low_term[18], u_realign.u_crc.low_term[5]
+   N/A   frozen       the configuration freezes nothing
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail mse_core: build/signoff/mse_core_eco2/report.json says OPEN [open: listed at the block's level]
+
+The top's ``levels`` is open only because the partition's run is. Every recorded figure equals release
+1.3's (``--record`` left ``runs/signoff.csv`` unchanged), and the own checks repeated release 1.3's
+figures: flat timing passed in every mode at SS and FF, mixed rails +13.9 ps into and +15.2 ps out of the
+partition, 19 chains shifted (longest 832), MBIST 9 of 9, SLVT 0.7% and 0.1%, every next state equal on
+16,384 random states and the top's DEF and netlist equal to the spare-cell top's, each with its planted
+fault failing. ``make handoff`` and ``make handoff-fails`` passed on the same build (SDC read-back setup
+within +0.369 ps at SS and -0.219 ps at FF, hold exact; parasitics equal to sign-off's).

@@ -173,7 +173,10 @@ minutes) gave SIGNOFF PASS for both spare-cell levels, after the four configurat
      - 96, 0, 0, 0; 6
 
 The plan's 612 and 102 cells are all in the final netlists; sign-off's ``cells_added`` counts one cell a
-group fewer (576 and 96), and its report does not say which. Leakage grew by 0.006 mW in the partition
+group fewer (576 and 96), and its report does not say which. The ``frozen`` check's own files in its
+folder (its listings of the start and final layouts, cell by cell with master and place, and the netlists
+that it writes of both) list all 612 and 102 spare cells and mark none as left out, so which cell of a
+group goes uncounted is still not known (read in release 1.3's build, for release 1.3.1). Leakage grew by 0.006 mW in the partition
 and 0.001 mW in the strip, against the plan's estimate of 0.007 mW. Flat timing over both spare-cell levels
 is +119.3 ps setup at SS and +11.2 ps hold at FF in every mode, as in 1.2, and the rest of the own checks
 passed (``make own-checks-spares``: 16 and 19 chains shifted, longest 832; rail off with ``scan_out`` low;

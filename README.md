@@ -18,11 +18,14 @@ seen). The gaps in the M7 routing over the partition are the fabric bands.
 
 ## Status
 
-Release 1.3 is **not signed off**: of its eight sign-off configurations six give SIGNOFF PASS and the two of
-functional ECO 2 end SIGNOFF OPEN, on three `tool:` rows in `signoff/pending`. Release 1.2 (section
-*Releases*) stays signed off. Release 1.3 adds spare cells to release 1.2's routed levels and makes
-functional ECO 2 on them in metal alone (section *Release 1.3*). One run from a clean checkout at commit
-`4a48e62`, `make -k signoff SIGNOFF_FLAGS=--record` (158 minutes), rebuilt every level and gave:
+Release 1.3.1 is **not signed off**: of its eight sign-off configurations six give SIGNOFF PASS, and the two
+of functional ECO 2 end SIGNOFF OPEN, the partition on one `tool:` row in `signoff/pending` and the top on
+`levels` alone, which follows the partition's verdict. Release 1.2 (section *Releases*) stays signed off.
+Release 1.3.1 is release 1.3 with the same design and layouts: the top's ECO 2 configuration now signs off
+the top that is handed off (the spare-cell top's layout, unchanged byte for byte, with ECO 2's partition
+views), with no `frozen` table, since ECO 2 edits nothing there, and a fifth attempt on the partition's
+equivalence. One run from a clean checkout at commit `8a6fbf5`, `make -k signoff SIGNOFF_FLAGS=--record`
+(153 minutes, exit 0), rebuilt every level and gave:
 
 | Configuration | Verdict |
 |---|---|
@@ -30,16 +33,15 @@ functional ECO 2 on them in metal alone (section *Release 1.3*). One run from a 
 | `mse_core_eco1`, `mse_top_eco1` (release 1.2) | PASS, 29 and 30 passed |
 | `mse_core_spares`, `mse_top_spares` (1.3 base layers) | PASS, 29 and 30 passed |
 | `mse_core_eco2` | OPEN, 28 passed; `equiv` leaves two CRC registers undecided at the proof's limit |
-| `mse_top_eco2` | OPEN after a second run at `3776a1d` on the same build: 27 passed; `frozen` refuses a final layout equal to its start, which leaves `goals` without figures, and `levels` follows the partition's open verdict |
+| `mse_top_eco2` | OPEN, 28 passed; `levels` follows the partition's open verdict |
 
-The first run failed `mse_top_eco2`'s `frozen` and `goals`, because ECO 2 changes nothing at the top. Commit
-`3776a1d` adds only the two `tool:` rows for them and the check that stands in, and the top's run was
-repeated on the same build. Each pending row names its stand-in: `make check-eco2-next-states` (every
-register's next state on 16,384 random states) and `make check-eco2-top-unchanged` (the top's DEF and
-netlist equal the spare-cell top's), both of which pass and fail on their planted inputs. The project's own
-checks passed on the spare-cell and ECO 2 levels, and `make handoff` built and checked the views from ECO 2's
-databases (run records `runs/spares.rst` and `runs/eco2.rst`, figures in `runs/signoff.csv`, report
-excerpts in `runs/excerpts/`). Releases are named by commit; the repository carries no tags.
+The pending row names its stand-in, `make check-eco2-next-states` (every register's next state on 16,384
+random states; not a proof), which passes and fails on its planted input. The top's identity with the
+spare-cell top rests on `make check-eco2-top-unchanged` (its DEF and netlist), with its planted fault. The
+project's own checks passed on the spare-cell and ECO 2 levels, and `make handoff` built and checked the
+views from ECO 2's databases (run records `runs/spares.rst` and `runs/eco2.rst`, figures in
+`runs/signoff.csv`, which the run left unchanged, report excerpts in `runs/excerpts/`). Releases are named
+by commit; the repository carries no tags.
 
 **RTL freeze** is declared at commit `82de104`, the last change to `rtl/`, which the lock has held since
 release 1.1; the two ECOs' RTL changes are patches in `eco/`, and the lock holds ECO 1's. The die outline of the frozen
@@ -50,8 +52,9 @@ The reading of the round-trip requirement is derived in the specification's sect
 In short, we read the 512 ns read round trip as the time a read holds its window lines; the engine's own
 stages take 10 to 11 cycles of it, so the switch may take up to 502 cycles port to port at full rate.
 
-Targets against results. Every 1.3 figure comes from release 1.3's run at `4a48e62` (eight sign-off runs,
-the own checks on the spare-cell and ECO 2 levels and the hand-off on one build) and is ECO 2's level's
+Targets against results. Every 1.3 figure comes from release 1.3.1's run at `8a6fbf5` (eight sign-off runs,
+the own checks on the spare-cell and ECO 2 levels and the hand-off on one build), which repeated release
+1.3's run at `4a48e62` figure for figure, and is ECO 2's level's
 where the levels differ; its bench runs are those of the RTL and bench with both ECOs' patches. The 1.2
 column is release 1.2's run at `c4ee335` (`runs/eco1.rst`), whose levels the 1.3 run rebuilt with the same
 figures.
@@ -74,8 +77,8 @@ figures.
 | Cells placed and routed | at most 90,000 and 10,000 | 52,614 (`mse_core_eco2`), 8,960 (`mse_top_eco2`), spares included | 52,002, 8,858 | sign-off `size` |
 | Spare cells | about 1% of each level, every cell within reach | 612 (1.18%) and 102 (1.15%), worst reach 29.9 and 29.2 um of 32 | none | `make check-spares` |
 | Spare step | no 1.2 cell moved or removed | 0 moved, 0 removed; 576 and 96 counted added; 75 and 6 nets routed | not in 1.2 | sign-off `frozen`, `goals` (`*_spares`) |
-| ECO 2 | metal only: nothing added, removed, resized or moved | 0, 0, 0, 0; 4 nets routed again on M1 to M6, M8 and M9 unchanged (partition); the top unchanged byte for byte | not in 1.2 | sign-off `frozen`, `goals`; `make check-eco2-top-unchanged` |
-| Equivalence of ECO 2 | proved | 13,192 of 13,194 registers proved; two CRC registers undecided (pending, `tool:`), every next state equal on 16,384 random states | proved | sign-off `equiv`, `make check-eco2-next-states` |
+| ECO 2 | metal only: nothing added, removed, resized or moved | 0, 0, 0, 0; 4 nets routed again on M1 to M6, M8 and M9 unchanged (partition); the top unchanged byte for byte | not in 1.2 | sign-off `frozen`, `goals` (`mse_core_eco2`); `make check-eco2-top-unchanged` (the top, which has no edit to freeze) |
+| Equivalence of ECO 2 | proved | 13,192 of 13,194 registers proved; two CRC registers undecided after five attempts (pending, `tool:`), every next state equal on 16,384 random states | proved | sign-off `equiv`, `make check-eco2-next-states` |
 | Hold cells, partition | at most 6,100 (release 1.1's target) | 3,341 | 3,341 | the routed netlist |
 | Partition utilization after routing | below 1.0's | 60.1% | 59.9% | sign-off `size` |
 | SLVT share | at most 28% of cells | 0.7% (`mse_core_eco2`), 0.1% (`mse_top_eco2`), routed | 0.7%, 0.1% | `scripts/vt_share.tcl` |
@@ -109,11 +112,26 @@ A release is named by its commit; the repository holds no tags.
 | 1.1 | `58b09a4` | `a8bc3d0` | `runs/hold_repair.rst` |
 | 1.2 | `28de364` | `c4ee335` | `runs/eco1.rst` |
 | 1.3 (not signed off: two configurations open) | `330f6ba` | `4a48e62`, the ECO 2 top again at `3776a1d` | `runs/spares.rst`, `runs/eco2.rst` |
+| 1.3.1 (not signed off: `mse_core_eco2` open on its row, `mse_top_eco2` on `levels`) | see below | `8a6fbf5` | `runs/eco2.rst` |
 
 In each release the commits after the build change only documentation (`runs/`, `doc/`,
 `tools/README.rst` and this README); the commit after each release's own commit only writes its name into
 this table. In release 1.3 one commit after the build, `3776a1d`, also adds two pending rows and the check that
 stands in for them, and `mse_top_eco2`'s run was repeated on it (section *Status*).
+
+### Release 1.3.1
+
+Release 1.3.1 changes no design, layout or patch of release 1.3; it changes how ECO 2 is signed off.
+
+- **The top's ECO 2 configuration** (`signoff/mse_top_eco2.toml`) signs off the top that is handed off:
+  the spare-cell top's layout, which ECO 2's top run writes again unchanged, read with ECO 2's partition
+  views and GDS. It has no `frozen` table and no ECO goals, since there is no edit to compare; the
+  metal-only claim stands on the partition's, and the top's identity on `make check-eco2-top-unchanged`.
+  The two `tool:` rows on the top went.
+- **A fifth attempt on the partition's equivalence**: synthesis built like ECO 1's synthesis, whose netlist
+  sign-off proved against the same trees (`make eco2-equiv-like-eco1`), left three registers undecided, one
+  more than the synthesis built like 1.1's, which stays. `make eco2-cones` shows how each synthesis groups
+  the undecided registers' XOR trees against the routed partition's (run record *Functional ECO 2*).
 
 ### Release 1.3
 
@@ -238,9 +256,12 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
 
 - ECO 2's `equiv` leaves the next states of two CRC registers of the realigner (`u_realign.u_crc.low_term[5]`
   and `[18]`) undecided at the proof's conflict limit, so `mse_core_eco2` and with it `mse_top_eco2` end
-  open, with a `tool:` row in `signoff/pending`. The routed partition keeps release 1.1's mapping of these XOR
-  trees and resynthesis maps them otherwise; four attempts are in the run record *Functional ECO 2*. Our
-  stand-in compares every register's next state on 16,384 random states and is no proof.
+  open, with a `tool:` row in `signoff/pending`. The routed partition keeps release 1.1's XOR trees; ECO 2's
+  one-term change in `u_cpl_rx` alone makes synthesis group them otherwise, and the operator choices that
+  synthesis can follow do not hold XOR networks, so building like ECO 1's synthesis (the fifth attempt)
+  left three undecided, against two built like 1.1's. A base synthesis built module by module would keep
+  them; 1.1's was flat. The five attempts are in the run record *Functional ECO 2*. Our stand-in compares
+  every register's next state on 16,384 random states and is no proof.
 - A far side that fails a read with a line of status 1 or 2 must still send every other line of that
   read, or end it with a line of status 3. A status-3 line must name a line index that the far side has
   not sent, and no line of the read may follow it: a late line is dropped only until the drain frees the
@@ -259,7 +280,8 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
 - A fix that needs a flop must hang the spare flop on a clock leaf, which changes the clock tree; the
   spare flops are tied off and in no chain.
 - Sign-off counts 576 and 96 added cells for the 612 and 102 spare cells placed, one a group fewer; the
-  report does not say which cells it leaves out.
+  report does not say which cells it leaves out, and the check's own files list every spare cell and mark
+  none as left out.
 - ECO 1 copies each changed register's cone whole, back to registers, macros and ports: 700 cells where
   about 200 would do the change, and 1,358 nets routed again. Cutting the cones at nets that matched on
   random simulation was tried, and sign-off's equivalence failed it (run record *Functional ECO 1*).
@@ -324,8 +346,8 @@ checks. `make -k signoff` rebuilds every level from a clean checkout to GDS, rel
 spare cells on ECO 1 and ECO 2 on them, runs the sign-off command on the eight configurations one at a time
 (`mse_core`, `mse_top`, `mse_core_eco1`, `mse_top_eco1`, `mse_core_spares`, `mse_top_spares`,
 `mse_core_eco2`, `mse_top_eco2`), and then the spare check, ECO 2's bench on release 1.2's netlists, the
-stand-ins of the pending rows and the project's own checks on the spare-cell and ECO 2 levels (`make
-own-checks-spares`, `own-checks-eco2`; 158 minutes on 8 cores); it runs outside CI. `SIGNOFF_FLAGS=--record`
+pending row's stand-in, the top's identity check and the project's own checks on the spare-cell and ECO 2 levels (`make
+own-checks-spares`, `own-checks-eco2`; 153 minutes on 8 cores at `8a6fbf5`); it runs outside CI. `SIGNOFF_FLAGS=--record`
 writes the figures to `runs/signoff.csv`. `make hold-census` sums up each 1.1 level's hold cells on such a
 build. `make model` runs the three protocol models (Debian package `rumur`), outside CI.
 
