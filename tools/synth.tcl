@@ -1,5 +1,6 @@
 # Synthesis of one level: gatesyn tools/synth.tcl TOP FILE_LIST SDC OUT_DIR
-# Environment: LIB_DIR (the kit's NLDM folder), RAM_LIBS, THREADS, BLACKBOXES, KEEP_MODULES, LIKE
+# Environment: LIB_DIR (the kit's NLDM folder), RAM_LIBS, THREADS, BLACKBOXES, KEEP_MODULES, LIKE,
+# SYNTH_BY_UNIT, SYNTH_BORDERS
 
 lassign $argv top file_list sdc out_dir
 file mkdir $out_dir
@@ -46,6 +47,35 @@ foreach box $boxes {
 if {[info exists ::env(KEEP_MODULES)] && $::env(KEEP_MODULES) ne ""} {
   set_keep_hierarchy -ports {*}$::env(KEEP_MODULES)
 }
+
+# By unit (SYNTH_BY_UNIT=1): each module that the top instantiates is built alone within its own ports, so
+# that an edit inside one unit leaves the gates of the others as they were
+set by_unit [expr {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT) eq "1"}]
+if {$by_unit} {
+  set modules {}
+  set top_body ""
+  foreach path $files {
+    set source [open $path]
+    set text [read $source]
+    close $source
+    regsub -all {//[^\n]*|/\*.*?\*/} $text "" text
+    foreach {match name} [regexp -all -inline -line {^\s*module\s+(\w+)} $text] {
+      lappend modules $name
+    }
+    regexp "\\mmodule\\s+$top\\M(.*?)\\mendmodule\\M" $text match top_body
+  }
+  set units {}
+  foreach {match name} [regexp -all -inline -line {^\s*(\w+)\s*(?:#\s*\(|\w+\s*\()} $top_body] {
+    if {$name in $modules && $name ni $boxes && $name ni $units} {
+      lappend units $name
+    }
+  }
+  if {$units eq ""} {
+    error "no units found in $top"
+  }
+  puts "units: $units"
+  set_keep_hierarchy -ports {*}$units
+}
 read_rtl -top $top {*}$files
 
 # Constraints of the functional mode
@@ -54,10 +84,19 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # LIKE names an earlier run's choices: the operators that the change leaves alone are built as that run
 # built them, so that the new netlist can be proved against the old one's layout
+set options {}
 if {[info exists ::env(LIKE)] && $::env(LIKE) ne ""} {
-  synthesize -stages $out_dir/stages -like $::env(LIKE)
-} else {
-  synthesize -stages $out_dir/stages
+  lappend options -like $::env(LIKE)
+}
+
+# SYNTH_BORDERS names an earlier by-unit run's port times: each unit is built for those times, not for what
+# its neighbours now leave it, so that an edit in one unit does not rebuild the others
+if {[info exists ::env(SYNTH_BORDERS)] && $::env(SYNTH_BORDERS) ne ""} {
+  lappend options -borders $::env(SYNTH_BORDERS)
+}
+synthesize -stages $out_dir/stages {*}$options
+if {$by_unit} {
+  report_borders > $out_dir/borders.txt
 }
 report_choices > $out_dir/choices.txt
 report_results > $out_dir/results.txt
