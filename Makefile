@@ -23,6 +23,12 @@ design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(ope
 
 FLOW_COMMON := flow/common.tcl $(LAYOUT_INPUTS)
 
+# A speed grade builds these stages in a folder of its own, with the core period (MSE_CORE_PERIOD, in ps) that
+# the constraints read and a file of settings for each level (flow/GRADE/LEVEL.tcl): fast/fast.mk
+GRADE_SETUP_mse_core := $(if $(GRADE),flow/$(GRADE)/mse_core.tcl)
+GRADE_SETUP_mse_top := $(if $(GRADE),flow/$(GRADE)/mse_top.tcl)
+GRADE_STAMP := $(if $(MSE_CORE_PERIOD), period $(MSE_CORE_PERIOD))$(if $(GRADE), grade $(GRADE))$(if $(SYNTH_BY_UNIT), by unit)
+
 # Synthesis of a level
 define synthesis
 DESIGN_$(1) ?= designs/$(1).json
@@ -35,7 +41,7 @@ $(BUILD)/$(1)/files.hash: FORCE
 	$$(call stamp,$$(DESIGN_$(1)) $$(FILES_$(1)),)
 
 $(BUILD)/$(1)/synth.hash: $(BUILD)/$(1)/files.hash FORCE
-	$$(call stamp,$(BUILD)/$(1)/files.hash tools/synth.tcl tools/tools.mk constraints/$(1).sdc,$$(RAM_LIBS))
+	$$(call stamp,$(BUILD)/$(1)/files.hash tools/synth.tcl tools/tools.mk constraints/$(1).sdc,$$(RAM_LIBS)$$(GRADE_STAMP))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash $(BUILD)/$(1)/files.f
 	$$(call synth,$(1)) $(1) $(BUILD)/$(1)/files.f constraints/$(1).sdc $(BUILD)/$(1) > $(BUILD)/$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
@@ -49,10 +55,10 @@ endef
 # Layout of a level: floorplan, scan, placement, clock tree, global and detailed route, ECO and the final
 # files. Each stage saves a database and a DEF, and reruns only when the hash of its inputs changes.
 define layout_stages
-SETUP_$(1) := flow/$(1)/setup.tcl $(FLOW_COMMON) constraints/$(1).sdc
+SETUP_$(1) := flow/$(1)/setup.tcl $(GRADE_SETUP_$(1)) $(FLOW_COMMON) constraints/$(1).sdc
 
 $(BUILD)/$(1)/1_floorplan.hash: $(BUILD)/$(1)/synth.v $$(FLOORPLAN_INPUTS_$(1)) FORCE
-	$$(call stamp,$(BUILD)/$(1)/synth.v $$(FLOORPLAN_INPUTS_$(1)) $$(SETUP_$(1)) flow/$(1)/floorplan.tcl,$$(STRIP_CELL_AREA))
+	$$(call stamp,$(BUILD)/$(1)/synth.v $$(FLOORPLAN_INPUTS_$(1)) $$(SETUP_$(1)) flow/$(1)/floorplan.tcl,$$(STRIP_CELL_AREA)$$(GRADE_STAMP))
 
 $(BUILD)/$(1)/2_scan.hash: $(BUILD)/$(1)/1_floorplan.odb FORCE
 	$$(call stamp,$(BUILD)/$(1)/1_floorplan.odb $$(SETUP_$(1)) flow/scan.tcl,)

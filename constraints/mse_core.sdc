@@ -5,8 +5,13 @@ if {[info exists ::env(MSE_MODE)]} {
   set mode $::env(MSE_MODE)
 }
 
-# Core clock
-set period 1000
+# Core clock. MSE_CORE_PERIOD (ps) sets the functional period: 1000 for the 1.0 GHz design, 833 for its
+# 1.2 GHz speed grade. Shift runs at 100 MHz in both.
+set core_period 1000
+if {[info exists ::env(MSE_CORE_PERIOD)] && $::env(MSE_CORE_PERIOD) ne ""} {
+  set core_period $::env(MSE_CORE_PERIOD)
+}
+set period $core_period
 if {$mode eq "shift"} {
   set period 10000
 }

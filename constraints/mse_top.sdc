@@ -5,8 +5,13 @@ if {[info exists ::env(MSE_MODE)]} {
   set mode $::env(MSE_MODE)
 }
 
-# Core clock
-set core_period 1000
+# Core clock. MSE_CORE_PERIOD (ps) sets the functional period: 1000 for the 1.0 GHz design, 833 for its
+# 1.2 GHz speed grade. Shift runs at 100 MHz in both; the crossing bounds below are one functional cycle.
+set core_cycle 1000
+if {[info exists ::env(MSE_CORE_PERIOD)] && $::env(MSE_CORE_PERIOD) ne ""} {
+  set core_cycle $::env(MSE_CORE_PERIOD)
+}
+set core_period $core_cycle
 if {$mode eq "shift"} {
   set core_period 10000
 }
@@ -26,8 +31,8 @@ set_clock_uncertainty -hold 10 [get_clocks pclk]
 # pclk flops too, which in shift run with clk at the same 100 MHz, in phase.
 set clk_registers [all_registers -clock clk]
 set pclk_registers [all_registers -clock pclk]
-set_max_delay 1000 -ignore_clock_latency -from $clk_registers -to $pclk_registers
-set_max_delay 1000 -ignore_clock_latency -from $pclk_registers -to $clk_registers
+set_max_delay $core_cycle -ignore_clock_latency -from $clk_registers -to $pclk_registers
+set_max_delay $core_cycle -ignore_clock_latency -from $pclk_registers -to $clk_registers
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
@@ -67,8 +72,8 @@ if {$mode ne "shift"} {
 # Asynchronous inputs and outputs
 # Both resets assert at once and release through their synchronizers, and the power manager's levels pass
 # two-flop synchronizers both ways, so each path is bounded to one core cycle and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn pwr_off_req pwr_good}]
-set_max_delay 1000 -ignore_clock_latency -to [get_ports {pwr_off_ack pwr_idle}]
+set_max_delay $core_cycle -ignore_clock_latency -from [get_ports {rst_n presetn pwr_off_req pwr_good}]
+set_max_delay $core_cycle -ignore_clock_latency -to [get_ports {pwr_off_ack pwr_idle}]
 set_false_path -hold -from [get_ports {rst_n presetn pwr_off_req pwr_good}]
 
 # Port budgets

@@ -5,6 +5,10 @@ set build $::env(BUILD_DIR)
 set block $::env(BLOCK)
 set stage $::env(STAGE)
 source flow/$block/setup.tcl
+# A speed grade (GRADE) changes some of the level's settings, in a file of its own
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source flow/$::env(GRADE)/$block.tcl
+}
 
 # Options that the layout tool adds to OpenROAD's commands, where it has them (tools/)
 set hold_repair_options {}

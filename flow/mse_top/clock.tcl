@@ -13,6 +13,11 @@ set_wire_rc -clock -layer M5
 # clocked with the partition's own edge flops. pclk gets a tree of its own.
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -max_skew $clock_skew -max_sink_slew $clock_slew
 
+# Chains follow the tree's leaves where the settings ask for it
+if {[info exists restitch_chains] && $restitch_chains} {
+  source flow/$block/restitch.tcl
+}
+
 # Port budgets against the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc constraints/$block.sdc

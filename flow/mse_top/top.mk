@@ -6,7 +6,7 @@ PARTITION_VIEWS ?= $(BUILD)/mse_core/views
 PARTITION_LEF = $(PARTITION_VIEWS)/mse_core.lef
 PARTITION_VIEW_FILES = $(PARTITION_LEF) $(PARTITION_VIEWS)/mse_core_SS.lib $(PARTITION_VIEWS)/mse_core_FF.lib
 PARTITION_GDS ?= $(BUILD)/mse_core/final.gds
-SETUP_TOP := flow/mse_top/setup.tcl flow/mse_top/views.tcl $(FLOW_COMMON) constraints/mse_top.sdc
+SETUP_TOP := flow/mse_top/setup.tcl $(GRADE_SETUP_mse_top) flow/mse_top/views.tcl $(FLOW_COMMON) constraints/mse_top.sdc
 TOP_ENV = PARTITION_VIEWS=$(PARTITION_VIEWS)
 
 # The partition's views are read, never made here: build them first (mse_core-views)
@@ -14,7 +14,7 @@ $(TOP_BUILD)/1_floorplan.hash: $(TOP_BUILD)/synth.v FORCE
 	@for view in $(PARTITION_VIEW_FILES); do \
 	  test -f $$view || { echo "$$view is missing: make mse_core-views first"; exit 1; }; \
 	done
-	$(call stamp,$(TOP_BUILD)/synth.v $(PARTITION_VIEW_FILES) flow/mse_core/setup.tcl rtl/mse_top.sv $(SETUP_TOP) flow/mse_top/floorplan.tcl,)
+	$(call stamp,$(TOP_BUILD)/synth.v $(PARTITION_VIEW_FILES) flow/mse_core/setup.tcl rtl/mse_top.sv $(SETUP_TOP) flow/mse_top/floorplan.tcl,$(GRADE_STAMP))
 
 $(TOP_BUILD)/2_scan.hash: $(TOP_BUILD)/1_floorplan.odb FORCE
 	$(call stamp,$(TOP_BUILD)/1_floorplan.odb $(SETUP_TOP) flow/scan.tcl,)
@@ -23,7 +23,7 @@ $(TOP_BUILD)/3_place.hash: $(TOP_BUILD)/2_scan.odb FORCE
 	$(call stamp,$(TOP_BUILD)/2_scan.odb $(PARTITION_VIEW_FILES) $(SETUP_TOP) flow/mse_top/place.tcl flow/mse_top/chains.tcl,)
 
 $(TOP_BUILD)/4_cts.hash: $(TOP_BUILD)/3_place.odb FORCE
-	$(call stamp,$(TOP_BUILD)/3_place.odb $(PARTITION_VIEW_FILES) $(SETUP_TOP) flow/mse_top/clock.tcl,)
+	$(call stamp,$(TOP_BUILD)/3_place.odb $(PARTITION_VIEW_FILES) $(SETUP_TOP) flow/mse_top/clock.tcl flow/mse_top/restitch.tcl,)
 
 $(TOP_BUILD)/5_route.hash: $(TOP_BUILD)/4_cts.odb FORCE
 	$(call stamp,$(TOP_BUILD)/4_cts.odb $(PARTITION_VIEW_FILES) $(SETUP_TOP) flow/mse_top/route.tcl,)

@@ -4,6 +4,9 @@
 SPARES := $(BUILD)/spares
 SPARES_CORE := $(SPARES)/mse_core
 SPARES_TOP := $(SPARES)/mse_top
+# The levels that the spare step starts from: ECO 1's, or a speed grade's own (fast/fast.mk)
+SPARES_FROM_CORE ?= $(ECO1_CORE)
+SPARES_FROM_TOP ?= $(ECO1_TOP)
 SPARES_SCRIPTS := flow/spares/plan.tcl flow/spares/spares.tcl flow/eco1/common.tcl
 
 # $(call routed_level,DIR,BLOCK,EDIT_INPUTS,EDIT_COMMAND,ENV,LEFS[,REPAIR]): edit, extraction, repair and final
@@ -56,8 +59,8 @@ endef
 view_files = $(foreach view,mse_core.lef mse_core_SS.lib mse_core_TT.lib mse_core_FF.lib,$(1)/views/$(view))
 
 # The partition
-$(eval $(call routed_level,$(SPARES_CORE),mse_core,$(ECO1_CORE)/final.def $(ECO1_CORE)/final.odb $(SPARES_SCRIPTS),\
-	$$(call eco_layout,mse_core,$(SPARES_CORE),6_route,flow/spares/spares.tcl,BASE_DB=$(ECO1_CORE)/final.odb),,))
+$(eval $(call routed_level,$(SPARES_CORE),mse_core,$(SPARES_FROM_CORE)/final.def $(SPARES_FROM_CORE)/final.odb $(SPARES_SCRIPTS),\
+	$$(call eco_layout,mse_core,$(SPARES_CORE),6_route,flow/spares/spares.tcl,BASE_DB=$(SPARES_FROM_CORE)/final.odb),,))
 $(eval $(call level_views,$(SPARES_CORE)))
 
 $(SPARES_CORE)/final.gds: $(SPARES_CORE)/final.def flow/merge_gds.py
@@ -69,8 +72,8 @@ spares-core-views: $(call view_files,$(SPARES_CORE))
 
 # The top, on the spare partition's views
 SPARES_TOP_ENV := PARTITION_VIEWS=$(SPARES_CORE)/views
-$(eval $(call routed_level,$(SPARES_TOP),mse_top,$(ECO1_TOP)/final.def $(ECO1_TOP)/final.odb $(SPARES_SCRIPTS) $(call view_files,$(SPARES_CORE)),\
-	$$(call eco_layout,mse_top,$(SPARES_TOP),6_route,flow/spares/spares.tcl,BASE_DB=$(ECO1_TOP)/final.odb $(SPARES_TOP_ENV)),\
+$(eval $(call routed_level,$(SPARES_TOP),mse_top,$(SPARES_FROM_TOP)/final.def $(SPARES_FROM_TOP)/final.odb $(SPARES_SCRIPTS) $(call view_files,$(SPARES_CORE)),\
+	$$(call eco_layout,mse_top,$(SPARES_TOP),6_route,flow/spares/spares.tcl,BASE_DB=$(SPARES_FROM_TOP)/final.odb $(SPARES_TOP_ENV)),\
 	$(SPARES_TOP_ENV),$(SPARES_CORE)/views/mse_core.lef))
 $(eval $(call top_gds,$(SPARES_TOP),$(SPARES_CORE)))
 
