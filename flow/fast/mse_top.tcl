@@ -1,0 +1,5 @@
+# The top's settings at the 1.2 GHz speed grade, over flow/mse_top/setup.tcl
+
+# The strip's scan chains are stitched again along the clock trees' leaves once they are built, as the
+# partition's are, so that fewer stitches cross between leaves and need hold cells
+set restitch_chains 1
