@@ -287,5 +287,6 @@ include fast/fast.mk
 include tests/own_levels.mk
 include tests/spares.mk
 include tests/eco2_bench.mk
+include tests/fast_bench.mk
 
 FORCE:
