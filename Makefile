@@ -284,6 +284,7 @@ include tests/eco1.mk
 include flow/spares/spares.mk
 include eco/eco2.mk
 include fast/fast.mk
+include fast/units.mk
 include tests/own_levels.mk
 include tests/spares.mk
 include tests/eco2_bench.mk
