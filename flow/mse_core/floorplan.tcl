@@ -32,6 +32,10 @@ set site_width 0.054
 set row_height 0.270
 set width [expr {floor(($die_width - 2 * $die_margin) / $site_width) * $site_width}]
 set height [expr {floor(($die_height - $strip_height - $channel_height - $die_margin) / $row_height) * $row_height}]
+# A speed grade keeps the outline of the design it was derived from
+if {[info exists partition_size]} {
+  lassign $partition_size width height
+}
 set origin_x $die_margin
 puts [format "cells %.0f um2, macros %.0f um2, strip %.0f um2: die %.1f x %.1f um, partition %.3f x %.3f um" \
   $cell_area $macro_area $strip_cell_area $die_width $die_height $width $height]
