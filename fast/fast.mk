@@ -84,3 +84,36 @@ own-checks-fast: fast-own-mirror fast-sources
 	$(MAKE) --no-print-directory -k own-checks BUILD=$(FAST_OWN) $(FAST_SETTINGS) OWN_CHECKS="$(ECO1_OWN_CHECKS)" \
 	  FLAT_SIGNOFF_DIR=$(FLAT_SIGNOFF_DIR) NETLIST_DESIGN=designs/mse_top_fast.json MIXED_RAILS_LOGS=$(FAST_OWN)/mixed_rails \
 	  $(foreach file,$(FAST_OWN_TAKEN),-o $(file))
+
+# Hand-off views of the grade: the base's hand-off rules on the grade's spare-step levels and sign-off runs,
+# then copied to a folder of their own under names that carry the grade (fast/views.tsv)
+FAST_HANDOFF := $(BUILD)/handoff-fast
+FAST_HANDOFF_MAKE = $(FAST_MAKE) HANDOFF_LEVELS=$(FAST_SPARES) HANDOFF_RUN=_fast
+
+# The spare-step top's timing models, one corner a session, as for ECO 2's top
+$(BUILD)/spares/mse_top/model.sdc: constraints/mse_top.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(BUILD)/spares/mse_top/views/mse_top_%.lib: $(BUILD)/spares/mse_top/final.def $(BUILD)/spares/mse_top/model.sdc flow/timing_model.tcl
+	$(call eco_layout,mse_top,$(BUILD)/spares/mse_top,views_$*,flow/timing_model.tcl,SOURCE_STAGE=final CORNER=$* SDC=$(BUILD)/spares/mse_top/model.sdc LIB=$@ PARTITION_VIEWS=$(BUILD)/spares/mse_core/views)
+
+.PHONY: handoff-fast handoff-fast-fails fast-signoff-links
+fast-signoff-links:
+	@mkdir -p $(FAST)/signoff
+	@for run in mse_core_fast mse_top_fast; do \
+	  test -f $(BUILD)/signoff/$$run/report.json || { echo "$(BUILD)/signoff/$$run is missing: sign off $$run first"; exit 1; }; \
+	  ln -sfn ../../signoff/$$run $(FAST)/signoff/$$run; \
+	done
+
+handoff-fast: fast-signoff-links fast-sources
+	$(FAST_HANDOFF_MAKE) handoff
+	rm -rf $(FAST_HANDOFF) && mkdir -p $(FAST_HANDOFF)
+	for file in $$(cut -f1 $(HANDOFF_LIST)); do \
+	  cp $(FAST)/handoff/$$file $(FAST_HANDOFF)/$$(echo $$file | sed 's/^mse_\(top\|core\)/mse_\1_fast/'); \
+	done
+	python3 scripts/handoff_manifest.py fast/views.tsv $(FAST_HANDOFF) $(FAST_HANDOFF)/MANIFEST.tsv
+	@head -1 $(FAST_HANDOFF)/MANIFEST.tsv
+
+handoff-fast-fails: fast-signoff-links fast-sources
+	$(FAST_HANDOFF_MAKE) handoff-fails

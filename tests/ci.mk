@@ -9,9 +9,10 @@ test: test-function ci-flow ci-flow-fails ci-equivalence check-floorplan check-f
 	@echo "test: all steps passed"
 
 # The bench runs on the release's RTL: release 1.1 with functional ECO 1's and ECO 2's patches applied
-test-function: eco2-sources
+test-function: eco2-sources fast-sources
 	signoff run signoff/mse_core_eco2.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-core
 	signoff run signoff/mse_top_eco2.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top
+	signoff run signoff/mse_core_fast.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-core-fast
 
 # The macro models: ours must pass, and the kit's (which ORs writes and keeps its array) must fail
 .PHONY: check-sram-models
@@ -19,14 +20,15 @@ check-sram-models:
 	SIMULATOR="$(SIMULATOR)" tests/sram/check.sh sram/fakeram_256x128.v
 	! SIMULATOR="$(SIMULATOR)" tests/sram/check.sh $(PLATFORM_DIR)/verilog/fakeram_256x128.v
 
-# Sign-off: every level from its sources to GDS, the release 1.1 base, functional ECO 1 on it, the spare cells
-# on ECO 1 and functional ECO 2 on the spares, the sign-off command on each of the eight, one run at a time,
-# then the project's own checks on the spare-cell and ECO 2 designs. Each level's runs follow the one it
+# Sign-off: every level from its sources to GDS, the 1.2 GHz grade with its own checks first, then the release
+# 1.1 base, functional ECO 1 on it, the spare cells on ECO 1 and functional ECO 2 on the spares, the sign-off
+# command on each of the ten, one run at a time, and the project's own checks on the spare-cell and ECO 2 designs. Each level's runs follow the one it
 # starts from; a top's levels check reads its partition's report.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff own-checks check-mixed-rails check-mixed-rails-fails
-signoff: signoff-core signoff-top signoff-core-eco1 signoff-top-eco1 signoff-core-spares signoff-top-spares \
+signoff: signoff-core-fast signoff-top-fast own-checks-fast check-fast-floor-fails fast-synth-units fast-synth-units-fails \
+	signoff-core signoff-top signoff-core-eco1 signoff-top-eco1 signoff-core-spares signoff-top-spares \
 	signoff-core-eco2 signoff-top-eco2 check-spares check-spares-fails check-eco2-bench-fails check-eco2-next-states \
 	check-eco2-next-states-fails check-eco2-top-unchanged check-eco2-top-unchanged-fails own-checks-spares own-checks-eco2
 own-checks: FLAT_SIGNOFF_DIR = $(BUILD)/signoff
