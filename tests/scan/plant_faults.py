@@ -24,7 +24,8 @@ def reconnect(text, instance, pin, net):
         sys.exit(f"plant faults: instance {instance} not found")
     end = text.index(";", head.end())
     body = text[head.end():end]
-    changed, count = re.subn(rf"\.{pin}\((?:\\\S+ |[^()]*)\)", f".{pin}({written(net)})", body, count=1)
+    replacement = f".{pin}({written(net)})"
+    changed, count = re.subn(rf"\.{pin}\((?:\\\S+ |[^()]*)\)", lambda match: replacement, body, count=1)
     if count != 1:
         sys.exit(f"plant faults: {instance} has no pin {pin}")
     return text[:head.end()] + changed + text[end:]
