@@ -82,7 +82,8 @@ own-checks-fast: fast-own-mirror fast-sources
 	$(FAST_MAKE) check-spares check-spares-fails
 	@echo "own-checks-fast: $(words $(ECO1_OWN_CHECKS)) checks in $(FAST_OWN), parasitics from $(FLAT_SIGNOFF_DIR)"
 	$(MAKE) --no-print-directory -k own-checks BUILD=$(FAST_OWN) $(FAST_SETTINGS) OWN_CHECKS="$(ECO1_OWN_CHECKS)" \
-	  FLAT_SIGNOFF_DIR=$(FLAT_SIGNOFF_DIR) NETLIST_DESIGN=designs/mse_top_fast.json MIXED_RAILS_LOGS=$(FAST_OWN)/mixed_rails \
+	  FLAT_SIGNOFF_DIR=$(FLAT_SIGNOFF_DIR) NETLIST_DESIGN=designs/mse_top_fast.json NETLIST_SCAN_GATE=scan_clamp1 \
+	  MIXED_RAILS_LOGS=$(FAST_OWN)/mixed_rails \
 	  $(foreach file,$(FAST_OWN_TAKEN),-o $(file))
 
 # Hand-off views of the grade: the base's hand-off rules on the grade's spare-step levels and sign-off runs,
@@ -117,3 +118,25 @@ handoff-fast: fast-signoff-links fast-sources
 
 handoff-fast-fails: fast-signoff-links fast-sources
 	$(FAST_HANDOFF_MAKE) handoff-fails
+
+# Worst setup slack by path class on the grade's signed-off partition (the closure's record)
+$(FAST)/slack_classes.txt: $(FAST_SPARES)/mse_core/final.def scripts/slack_classes.tcl scripts/slack_classes.py
+	$(call eco_layout,mse_core,$(FAST_SPARES)/mse_core,slack_classes,scripts/slack_classes.tcl,$(FAST_SETTINGS) SOURCE_STAGE=final SPEF=$(FAST_SPARES)/mse_core/7_eco.rcx.spef OUT=$(FAST)/slack_paths.txt)
+	python3 scripts/slack_classes.py $(FAST)/slack_paths.txt > $@
+	@head -12 $@
+
+.PHONY: fast-slack-classes
+fast-slack-classes: $(FAST)/slack_classes.txt
+
+# Picture of the grade's whole block, from its spare-step top's merged GDS, drawn as the 1.0 GHz block's
+doc/images/mse_top_fast_block.png: $(FAST_SPARES)/mse_top/final.gds flow/mse_top/picture.py
+	@mkdir -p $(@D) $(FAST_SPARES)/mse_top/logs
+	QT_QPA_PLATFORM=offscreen $(PIN) klayout -zz -rd gds=$< -rd png=$(FAST_SPARES)/mse_top/block.png \
+	  -rd lefs="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef" \
+	  -rd spare_defs="$(FAST_SPARES)/mse_top/final.def $(FAST_SPARES)/mse_core/final.def" \
+	  -r flow/mse_top/picture.py > $(FAST_SPARES)/mse_top/logs/block_image.log 2>&1 \
+	  || { tail -20 $(FAST_SPARES)/mse_top/logs/block_image.log; exit 1; }
+	magick $(FAST_SPARES)/mse_top/block.png -resize 1000x -colors 64 $@
+
+.PHONY: fast-image
+fast-image: doc/images/mse_top_fast_block.png

@@ -17,6 +17,9 @@ clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -max_skew $c
 if {[info exists restitch_chains] && $restitch_chains} {
   source flow/$block/restitch.tcl
 }
+if {[info exists strip_scan_outputs]} {
+  source flow/$block/scan_clamp.tcl
+}
 
 # Port budgets against the tree's mean arrival
 set ::clock_tree_built 1

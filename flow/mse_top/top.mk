@@ -23,7 +23,7 @@ $(TOP_BUILD)/3_place.hash: $(TOP_BUILD)/2_scan.odb FORCE
 	$(call stamp,$(TOP_BUILD)/2_scan.odb $(PARTITION_VIEW_FILES) $(SETUP_TOP) flow/mse_top/place.tcl flow/mse_top/chains.tcl,)
 
 $(TOP_BUILD)/4_cts.hash: $(TOP_BUILD)/3_place.odb FORCE
-	$(call stamp,$(TOP_BUILD)/3_place.odb $(PARTITION_VIEW_FILES) $(SETUP_TOP) flow/mse_top/clock.tcl flow/mse_top/restitch.tcl,)
+	$(call stamp,$(TOP_BUILD)/3_place.odb $(PARTITION_VIEW_FILES) $(SETUP_TOP) flow/mse_top/clock.tcl flow/mse_top/restitch.tcl flow/mse_top/scan_clamp.tcl,)
 
 $(TOP_BUILD)/5_route.hash: $(TOP_BUILD)/4_cts.odb FORCE
 	$(call stamp,$(TOP_BUILD)/4_cts.odb $(PARTITION_VIEW_FILES) $(SETUP_TOP) flow/mse_top/route.tcl,)
