@@ -129,13 +129,25 @@ The model made from release 1.1's clock tree database missed flat timing by more
 checks, and the planted SDC moved setup by 5.0 ps. Each planted GDS and the tool's own abstract failed
 their checks.
 
+The 1.2 GHz speed grade
+=======================
+
+``make handoff-fast`` builds the same views for the grade from its spare-step levels (``build/fast/spares/``)
+and the runs ``mse_core_fast`` and ``mse_top_fast``, checks them with the same checks, and copies them to
+``build/handoff-fast/`` under names that carry the grade: ``mse_top_fast.gds``, ``mse_top_fast_SS.lib``,
+``mse_core_fast.v`` and so on, listed in that folder's own ``MANIFEST.tsv``. ``make handoff-fast-fails``
+runs the planted faults on them. The cells inside keep their names (``mse_top``, ``mse_core``), since the
+chip places one grade or the other. The views differ from the 1.0 GHz block's in timing alone: the SDC
+has the 833 ps period and the 0.833 ns crossing bounds, and the models and parasitics are the grade's.
+The bump map and UPF are the same files.
+
 Limits
 ======
 
 - The six asynchronous ports (``rst_n``, ``presetn``, ``pwr_good``, ``pwr_off_req``, ``pwr_off_ack``,
   ``pwr_idle``) are bounded by ``set_max_delay -ignore_clock_latency`` and have no hold check. A Liberty
   model holds no such bound, so the model comparison leaves them out, and the chip's constraints must
-  carry the 1 ns bound.
+  carry the 1 ns bound (0.833 ns for the grade).
 - The TT model is written like the others but not compared with flat timing.
 - The merge of the top's GDS folds the partition's copies of kit cells into the kit's cells where they
   are drawn alike, and the GDS check fails on any copy left.

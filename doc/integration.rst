@@ -498,6 +498,15 @@ In the ``shift`` mode every port has 2 ns and every output carries 10 fF. Outsid
 The constraints apply a 5% derate early and late on every path. The budgets
 are those of the interface, section Port timing.
 
+The 1.2 GHz speed grade fits the same place in the chip. Its pins, outline,
+bumps, grid and fabric bands are those of the 1 GHz block, and only the timing
+differs. ``clk`` has an 833 ps period, the outside budgets above are unchanged,
+so the block keeps 433 ps inside on the ``cpl_*`` and ``wr_*`` ports and 283 ps
+on the ``rreq_*`` and ``ack_*`` ports. Paths between ``clk`` and ``pclk`` and
+from the asynchronous inputs are bounded to 0.833 ns. The chip takes the
+grade's own timing views and insertion delays, from its own layout (specification,
+section 1.2 GHz speed grade).
+
 Power sequence
 ==============
 

@@ -410,6 +410,15 @@ every output carries 10 fF.
      - ``BUFx4_ASAP7_75t_L``
      -
 
+The 1.2 GHz speed grade has the same ports, registers and behavior. Only the
+``clk`` period changes, to 833 ps. The outside delays above stay as they are,
+so the far side keeps its 400 ps and 550 ps, and the asynchronous paths are
+bounded to one core cycle, 0.833 ns. Every figure given here in clk cycles
+(timeouts, latencies, credit loops) stays the same in cycles and is shorter
+in time, except that ``rst_n`` must be held for at least 37 cycles, so that
+the pclk side sees three edges of it. Two reset corners report differently
+at 833 ps (specification, section 1.2 GHz speed grade).
+
 Link states and credits
 =======================
 

@@ -1525,9 +1525,156 @@ in all. The fakeram Liberty already gives about 2.8 mW for each at 1 GHz, so
 sign-off adds 2.2 mW to each 256x128 macro and 0.2 mW to the 256x64 macro.
 These figures rest on the kit's abstract SRAM model and are estimates.
 
+1.2 GHz speed grade
+===================
+
+The DPU's faster part runs ``clk`` at 1.2 GHz (833 ps). Its engine is the
+released function, the RTL of release 1.1 with the patches of both functional
+ECOs as configuration ``mse_core_eco2`` signs it off, and no RTL changes for
+it. The grade is laid out again from that RTL at the shorter period, as
+configurations ``mse_core_fast`` and ``mse_top_fast``.
+
+Everything that the chip sees apart from the core clock stays as it is: the
+outline, the pin sides and order, the bump map, the grid plan, the M7 fabric
+bands, the four modes, ``pclk`` and the 100 MHz shift clock, the corners, the
+uncertainty and OCV, the IR shares of 0.6% and 1.8%, the outside delay of
+every port and the spare-cell plan. What follows the clock is the share of each
+port budget left inside the block, the bound on paths between the clocks, the
+partition's port split and the macro power estimates.
+
+Timing
+------
+
+The far side keeps its delays, so the block loses the whole 167 ps on every
+clk port.
+
+.. list-table:: Port budgets inside the block
+   :header-rows: 1
+   :widths: 36 20 22 22
+
+   * - Ports
+     - Outside
+     - Inside at 1 ns
+     - Inside at 833 ps
+   * - ``cpl_*``, ``wr_*``
+     - 400 ps
+     - 600 ps
+     - 433 ps
+   * - ``rreq_*``, ``ack_*``
+     - 550 ps
+     - 450 ps
+     - 283 ps
+   * - ``test_mode``, ``scan_*`` (outside shift)
+     - 400 ps
+     - 600 ps
+     - 433 ps
+   * - ``apb_*``, ``irq`` (pclk)
+     - 4 ns
+     - 6 ns
+     - 6 ns
+
+The asynchronous inputs and the crossings between ``clk`` and ``pclk`` are
+bounded to one core cycle, so their paths inside get 0.833 ns instead of 1 ns.
+The partition's ports keep the split of the cycle between strip and partition.
+The strip side takes 60% of it, 0.6 x 833 = 499.8 ps, and the partition the
+other 40%, 333.2 ps (600 ps and 400 ps at 1 GHz).
+
+The grade keeps the margins of the 1 GHz levels:
+
+* Setup at SS is at least 0 with the limits' uncertainty and OCV, and we keep
+  +25 ps at both levels and in the flat run.
+* Hold at FF is at least 0, and we keep +10 ps.
+* The port registers of each clock lie within 30 ps of their level's mean
+  arrival.
+* SLVT cells are at most 28% of each level's cells.
+
+Rate
+----
+
+One line every two cycles is now 32 bytes at 1.2 GHz, or 38.4 GB/s, while
+the link carries 32 GB/s. The link's rate is therefore 100 x 0.833 = 83.3% of
+the line rate, and that is the most the grade is asked to carry. The windows
+are sized for 1 GHz. Full rate holds while the engine's share and the
+port-to-port round trip add up to at most 512 cycles (Latency budgets), and
+beyond that the read rate is about 512 / (E + P). At 833 ps the bench's round
+trips are longer in cycles than the 502 cycles at which the reorder window
+still keeps full rate.
+
+.. list-table:: Read rate at 833 ps
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - Round trip
+     - Cycles (P)
+     - 512 / (E + P), E = 10
+     - Of the link's 32 GB/s
+   * - 490 ns
+     - 588
+     - 85.6%
+     - 103%
+   * - 511 ns
+     - 613
+     - 82.2%
+     - 98.7%
+
+At the bench's 490 ns the window still carries the link's 32 GB/s. The grade's
+goals are 82.5% read and write rate (99% of 32 GB/s) and at most 8 cycles from
+a NAK to the first retransmitted beat, which is counted in cycles and does not
+change. The bench's floor for the sustained workload is 99% of the lesser of
+the line rate and 32 GB/s, 0.99 x min(100, 100 x period in ns) percent, which is
+82.47% at 833 ps and stays 99% at 1 ns. In the bench runs of both grade
+configurations (groups design and bench, RTL at 833 ps) the workload gave
+84.80% read, 85.44% write and 8 cycles, and the 511 ns run gave 81.48% and
+81.68%, below the floor as predicted. Shuffled completions cost about a point
+against the in-order estimate, as at 1 GHz.
+
+Power and drop
+--------------
+
+The macro estimates scale with the clock, to 6 mW for each 256x128 macro and
+3.6 mW for the 256x64 macro, 51.6 mW in all against 43 mW. The fakeram
+Liberty gives each macro about 3.36 mW at 833 ps, so sign-off adds 2.64 mW to
+each 256x128 macro and 0.24 mW to the 256x64 macro. The logic's switching
+power also scales with frequency, so the workload draws about 1.2 times the
+1 GHz figure (leakage does not scale), and the static drop, which is linear in
+current, grows by about the same factor. The shares of 0.6% and 1.8% stay.
+These are estimates, and the grade's sign-off run gives the figures.
+
+Resets
+------
+
+The reset table holds in clk cycles except for ``rst_n``'s minimum length,
+which exists to give the pclk side three edges of the reset. At 833 ps, 32
+cycles are 26.7 ns, which can hold only two pclk edges, so the grade's
+``rst_n`` must be held for at least 37 clk cycles (30.8 ns).
+
+Two reset corners behave differently at 833 ps. Both come from ``mse_cdc``,
+whose pclk half learns of a clk-side reset one to three pclk cycles late and
+then reports as aborted only the streams that it saw loaded or busy.
+
+* A stream's done event that waits behind the previous end's handshake is
+  cleared when ``rst_n`` falls in the cycle it was due to cross. If the
+  stream left the abort view more than three pclk edges before pclk sees the
+  reset, it sets neither DONE nor ERR. At 1 GHz this happens only inside the
+  four-pclk window that the interface allows. At 833 ps it also happens with
+  ``rst_n`` 37 to 48 cycles after the second descriptor's last
+  acknowledgment, outside that window.
+* A descriptor reset 7 or 8 cycles after the clk side took it has already
+  issued its first read, but its load was in the abort view only between two
+  pclk edges. The stream then reports rejected alone instead of an error.
+
+Closing either needs a change to ``mse_cdc``, which the grade does not make.
+The first is closed by keeping a stream in the abort view while its done or
+error event is still pending on the clk side, the second by holding a load in
+the abort view for at least one pclk period in flops that ``rst_n`` does not
+clear. The bench's two reset runs fail at 833 ps on these cases and stay in as
+listed misses.
+
 Known deviations
 ================
 
 * Short streams run below one line every two cycles, because each stream ends
   with a partial line and a token (see Rate and the two windows). The
   requirement's rate holds for streams of 8 KB and more.
+* At 833 ps two reset corners set the wrong status bits (1.2 GHz speed grade,
+  section Resets).
