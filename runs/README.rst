@@ -669,3 +669,94 @@ top's areas before top-boundary.
      - 0
      - not recorded
      - eco2.rst
+   * - fast-1
+     - ``mse_core``
+     - the grade's RTL synthesized flat at 833 ps, routed with the 1.0 GHz settings but the grade's hold
+       setup floors; die sized from the cells
+     - +33.6
+     - 0
+     - +11.1
+     - not recorded
+     - 0
+     - 21,189
+     - fast.rst
+   * - fast-2
+     - ``mse_core``
+     - synthesis by unit, otherwise as fast-1 (built again after fast-3 for the class table)
+     - +51.2
+     - 0
+     - +11.2
+     - not recorded
+     - 0
+     - 21,221
+     - fast.rst
+   * - fast-3
+     - both
+     - setup repair aimed at +45 ps; sign-off of the partition: +72.5 ps setup, +5.8 ps hold on input
+       ports, die grown to 35,781 um² (partition)
+     - +72.0
+     - 0
+     - +11.2
+     - not recorded
+     - 0
+     - 21,257
+     - fast.rst
+   * - fast-4
+     - both
+     - the 1.0 GHz outline kept, hold repair aimed at +20 ps; sign-off ``--only slack``: partition +50.3 ps
+       and +15.9 ps, top +72.1 ps and +10.2 ps; the top's chains restitched along its clock leaves (50
+       stitches across leaves, 36 hold cells)
+     - +49.4
+     - 0
+     - +18.1
+     - not recorded
+     - 0
+     - 21,845
+     - fast.rst
+   * - fast-synth-units
+     - ``mse_core``
+     - ``make fast-synth-units``: the grade's RTL and a copy with one term of ``mse_cpl_rx`` changed, by unit
+       and held to the grade's port times; every other unit the same gate for gate; the flat pair differs in
+       every unit (``fast-synth-units-fails``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - fast.rst
+   * - fast-bench
+     - both
+     - the grade's bench at 833 ps (``--only lock,design,bench``): 13 of 15 runs pass, workload 84.80% read
+       and 85.44% write, NAK latency 8; ``reset_clk`` and ``reset_sweep`` fail on ``mse_cdc``; the floor
+       fails the workload at 511 ns (``make check-fast-floor-fails``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - fast.rst
+   * - fast-5
+     - ``mse_top``
+     - the strip's scan outputs clamped low outside test mode after the restitch (the grade had lost ECO
+       1's top edit; the own checks' rail-off run found it); ``equiv`` passes
+     - +71.9
+     - 0
+     - +10.1
+     - not recorded
+     - 0
+     - not recorded
+     - fast.rst
+   * - release-1.4
+     - both
+     - ``make -k signoff SIGNOFF_FLAGS=--record`` from a clean checkout at ``67e5f32``, grade first:
+       ``mse_core_fast`` and ``mse_top_fast`` OPEN on the two reset runs' rows; the eight 1.0 GHz
+       configurations as in release 1.3.1 with their recorded figures; own checks and both hand-offs pass
+     - +50.3
+     - 0
+     - +10.1
+     - not recorded
+     - 0
+     - not recorded
+     - fast.rst
