@@ -72,6 +72,32 @@ mse_core_eco2,setup_slack_ns,0.119737
 mse_core_eco2,synth_cells,44465
 mse_core_eco2,timed_endpoints,125793
 mse_core_eco2,wire_length_um,541859
+mse_core_fast,bench_cycles,7587
+mse_core_fast,bench_end_least_share_pct,20
+mse_core_fast,bench_end_read_rate_pct,83.56
+mse_core_fast,bench_end_request_rate_base_pct,84.4
+mse_core_fast,bench_end_request_rate_pct,84.67
+mse_core_fast,bench_end_write_rate_pct,80.59
+mse_core_fast,bench_nak_latency_cycles,8
+mse_core_fast,bench_read_rate_511_pct,81.48
+mse_core_fast,bench_read_rate_pct,84.8
+mse_core_fast,bench_steady_end_ns,4164
+mse_core_fast,bench_steady_start_ns,2079
+mse_core_fast,bench_write_rate_511_pct,81.68
+mse_core_fast,bench_write_rate_pct,85.44
+mse_core_fast,cell_area_um2,9771.02
+mse_core_fast,core_area_um2,35272.5
+mse_core_fast,die_area_um2,35538.2
+mse_core_fast,excepted_endpoints,54376
+mse_core_fast,exceptions,5
+mse_core_fast,hold_slack_ns,0.015883
+mse_core_fast,multicycles,19
+mse_core_fast,period_ns,0.833
+mse_core_fast,power_mw,72.5636
+mse_core_fast,setup_slack_ns,0.05032
+mse_core_fast,synth_cells,45862
+mse_core_fast,timed_endpoints,126451
+mse_core_fast,wire_length_um,534031
 mse_core_spares,bench_cycles,6508
 mse_core_spares,bench_end_least_share_pct,22.93
 mse_core_spares,bench_end_read_rate_pct,97.46
@@ -174,6 +200,33 @@ mse_top_eco2,setup_slack_ns,0.241397
 mse_top_eco2,synth_cells,5450
 mse_top_eco2,timed_endpoints,25698
 mse_top_eco2,wire_length_um,55344.7
+mse_top_fast,bench_cycles,7587
+mse_top_fast,bench_end_least_share_pct,20
+mse_top_fast,bench_end_read_rate_pct,83.56
+mse_top_fast,bench_end_request_rate_base_pct,84.4
+mse_top_fast,bench_end_request_rate_pct,84.67
+mse_top_fast,bench_end_write_rate_pct,80.59
+mse_top_fast,bench_nak_latency_cycles,8
+mse_top_fast,bench_read_rate_511_pct,81.48
+mse_top_fast,bench_read_rate_pct,84.8
+mse_top_fast,bench_steady_end_ns,4164
+mse_top_fast,bench_steady_start_ns,2079
+mse_top_fast,bench_write_rate_511_pct,81.68
+mse_top_fast,bench_write_rate_pct,85.44
+mse_top_fast,cell_area_um2,1244.91
+mse_top_fast,core_area_um2,3442.78
+mse_top_fast,die_area_um2,41616.5
+mse_top_fast,excepted_endpoints,23102
+mse_top_fast,exceptions,13
+mse_top_fast,hold_slack_ns,0.010096
+mse_top_fast,max_delays_ns,0.833
+mse_top_fast,multicycles,19
+mse_top_fast,period_ns,0.833
+mse_top_fast,power_mw,76.0834
+mse_top_fast,setup_slack_ns,0.071857
+mse_top_fast,synth_cells,5677
+mse_top_fast,timed_endpoints,25848
+mse_top_fast,wire_length_um,57350.4
 mse_top_spares,bench_cycles,6508
 mse_top_spares,bench_end_least_share_pct,22.93
 mse_top_spares,bench_end_read_rate_pct,97.46

@@ -8,7 +8,9 @@ It is built in ASAP7 for a 1.0 GHz core clock, with about 50,000 standard cells 
 two levels: `mse_core`, the datapath on the switched migration rail (`VDDM`), and `mse_top`, the always-on
 strip on `VDD` with the APB registers, synchronizers, power controller, clamps and port boundary flops.
 The chip places four copies of `mse_top`, one for each port group; `doc/integration.rst` tells its team
-what each copy needs.
+what each copy needs. The same design also comes as a 1.2 GHz speed grade for the DPU's faster part
+(release 1.4): the same RTL, pins, outline and bumps, laid out again at an 833 ps core period
+(`mse_core_fast`, `mse_top_fast`; specification, section *1.2 GHz speed grade*).
 
 ![mse_top, the whole block: the partition's routed layout above, the strip along the south edge, the nine SRAM outlines in white and the spare-cell groups in yellow](doc/images/mse_top_block.png)
 
@@ -18,30 +20,32 @@ seen). The gaps in the M7 routing over the partition are the fabric bands.
 
 ## Status
 
-Release 1.3.1 is **not signed off**: of its eight sign-off configurations six give SIGNOFF PASS, and the two
-of functional ECO 2 end SIGNOFF OPEN, the partition on one `tool:` row in `signoff/pending` and the top on
-`levels` alone, which follows the partition's verdict. Release 1.2 (section *Releases*) stays signed off.
-Release 1.3.1 is release 1.3 with the same design and layouts: the top's ECO 2 configuration now signs off
-the top that is handed off (the spare-cell top's layout, unchanged byte for byte, with ECO 2's partition
-views), with no `frozen` table, since ECO 2 edits nothing there, and a fifth attempt on the partition's
-equivalence. One run from a clean checkout at commit `8a6fbf5`, `make -k signoff SIGNOFF_FLAGS=--record`
-(153 minutes, exit 0), rebuilt every level and gave:
+Release 1.4 is **not signed off**. It adds the 1.2 GHz speed grade of both levels (`mse_core_fast`,
+`mse_top_fast`) and leaves the 1.0 GHz design as released: its eight configurations rebuild with their
+recorded figures, six of them SIGNOFF PASS and ECO 2's two open as in release 1.3.1. The grade's layouts
+meet every timing, layout and power target, but two of its bench runs fail at 833 ps on the design itself
+(two reset corners of `mse_cdc`, which only an RTL change closes), so both grade configurations end
+SIGNOFF OPEN on rows in `signoff/pending`. Release 1.2 stays signed off. One run from a clean checkout at
+commit `67e5f32`, `make -k signoff SIGNOFF_FLAGS=--record` (224 minutes, exit 0), rebuilt every
+level and gave:
 
 | Configuration | Verdict |
 |---|---|
+| `mse_core_fast`, `mse_top_fast` (1.2 GHz grade) | OPEN, 25 passed each; open on the two reset runs (`bench`, `gatesim`), `coverage` and `mutants`, and the top on `levels` |
 | `mse_core`, `mse_top` (release 1.1) | PASS, 27 and 29 passed, with 1.1's recorded figures |
 | `mse_core_eco1`, `mse_top_eco1` (release 1.2) | PASS, 29 and 30 passed |
 | `mse_core_spares`, `mse_top_spares` (1.3 base layers) | PASS, 29 and 30 passed |
-| `mse_core_eco2` | OPEN, 28 passed; `equiv` leaves two CRC registers undecided at the proof's limit |
+| `mse_core_eco2` | OPEN, 28 passed; `equiv` leaves two CRC registers undecided at the proof's limit, as in 1.3.1 |
 | `mse_top_eco2` | OPEN, 28 passed; `levels` follows the partition's open verdict |
 
-The pending row names its stand-in, `make check-eco2-next-states` (every register's next state on 16,384
-random states; not a proof), which passes and fails on its planted input. The top's identity with the
-spare-cell top rests on `make check-eco2-top-unchanged` (its DEF and netlist), with its planted fault. The
-project's own checks passed on the spare-cell and ECO 2 levels, and `make handoff` built and checked the
-views from ECO 2's databases (run records `runs/spares.rst` and `runs/eco2.rst`, figures in
-`runs/signoff.csv`, which the run left unchanged, report excerpts in `runs/excerpts/`). Releases are named
-by commit; the repository carries no tags.
+The grade's open rows are its two reset runs (`reset_clk`, `reset_sweep`) in `bench` and `gatesim`, and
+`coverage` and `mutants`, which need every run to pass; the same RTL has both at 1 ns. The project's own
+checks passed on the grade, the spare-cell and the ECO 2 levels, and `make handoff` and `make handoff-fast`
+built and checked the views of ECO 2 and of the grade (run records `runs/fast.rst`, `runs/eco2.rst`,
+figures in `runs/signoff.csv`, report excerpts in `runs/excerpts/`). ECO 2's pending row names its
+stand-in, `make check-eco2-next-states` (every register's next state on 16,384 random states; not a
+proof), and the ECO 2 top's identity with the spare-cell top rests on `make check-eco2-top-unchanged`; both
+pass and fail on their planted inputs. Releases are named by commit; the repository carries no tags.
 
 **RTL freeze** is declared at commit `82de104`, the last change to `rtl/`, which the lock has held since
 release 1.1; the two ECOs' RTL changes are patches in `eco/`, and the lock holds ECO 1's. The die outline of the frozen
@@ -52,9 +56,10 @@ The reading of the round-trip requirement is derived in the specification's sect
 In short, we read the 512 ns read round trip as the time a read holds its window lines; the engine's own
 stages take 10 to 11 cycles of it, so the switch may take up to 502 cycles port to port at full rate.
 
-Targets against results. Every 1.3 figure comes from release 1.3.1's run at `8a6fbf5` (eight sign-off runs,
-the own checks on the spare-cell and ECO 2 levels and the hand-off on one build), which repeated release
-1.3's run at `4a48e62` figure for figure, and is ECO 2's level's
+Targets of the 1.0 GHz design against results. Every 1.3 figure comes from release 1.3.1's run at
+`8a6fbf5` (eight sign-off runs, the own checks on the spare-cell and ECO 2 levels and the hand-off on one
+build), which repeated release 1.3's run at `4a48e62` figure for figure, and release 1.4's run at
+`67e5f32` repeated it again (its `--record` left those rows of `runs/signoff.csv` as they were). A 1.3 figure is ECO 2's level's
 where the levels differ; its bench runs are those of the RTL and bench with both ECOs' patches. The 1.2
 column is release 1.2's run at `c4ee335` (`runs/eco1.rst`), whose levels the 1.3 run rebuilt with the same
 figures.
@@ -102,6 +107,37 @@ Estimates: power, drop and every path through an SRAM rest on the kit's typical-
 The static-drop requirement is 3% per rail at 1.25 times the workload, which is 2.4% at the workload's own
 power; the specification shares it out as 0.6% to the partition and 1.8% to the top.
 
+Targets of the 1.2 GHz speed grade against results, from release 1.4's run at `67e5f32` (`mse_core_fast`,
+`mse_top_fast`, the grade's own checks and `make handoff-fast` on one build). The limits are the grade's
+(specification, section *1.2 GHz speed grade*); where a target is the 1.0 GHz design's, it stays.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Core clock | 1.2 GHz (833 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +50.3 ps (`mse_core_fast`), +71.9 ps (`mse_top_fast`) | sign-off, both levels |
+| Setup margin at SS | +25 ps kept, both levels and flat | held (flat +71.6 ps) | as above, `make own-checks-fast` |
+| Hold at FF | at least 0, +10 ps kept | +15.9 ps (`mse_core_fast`), +10.1 ps (`mse_top_fast`), flat +10.1 ps | sign-off, `make own-checks-fast` |
+| Hold with the rails at opposite limits | at least 0, +10 ps kept | +13.6 ps into, +17.6 ps out of the partition | `make own-checks-fast` (mixed rails) |
+| Port registers' insertion delay | within 30 ps of the level's mean | within 3.7 ps (strip) and 12.9 ps (partition) at SS | `make own-checks-fast` (port clocks) |
+| Read rate | at least 82.5% (99% of 32 GB/s) | 84.80% | bench `+test=workload` |
+| Write rate | at least 82.5% | 85.44% | bench `+test=workload` |
+| Rate at a 511 ns round trip | reported only | 81.48% read, 81.68% write | bench `+test=rate511` |
+| NAK to first retransmitted beat | at most 8 cycles | 8 cycles | bench `+test=workload` |
+| Bench runs | every run passes | 10 of 12 pass; `reset_clk` and `reset_sweep` fail on two `mse_cdc` reset corners (pending) | sign-off `bench`, `gatesim` |
+| Coverage and mutants | as at 1.0 GHz | not run: they need every bench run to pass (pending); the same RTL meets both at 1 ns | sign-off `coverage`, `mutants` |
+| Cells (synthesis, both levels) | about 50,000 | 45,862 + 5,677, by unit | sign-off `size` |
+| Cells placed and routed | at most 90,000 and 10,000 | 62,796 (`mse_core_fast`), 8,967 (`mse_top_fast`), spares included | sign-off `size` |
+| SLVT share | at most 28% of each level's cells | 1.2% and 0.1%, routed | `scripts/vt_share.tcl` |
+| Die outline | the 1.0 GHz design's | 41,616 um², 250.024 x 166.45 um | sign-off `goals` |
+| Spare step | the plan's groups; no cell of the routed grade moved or removed | 576 and 96 counted added, 0 moved, 0 removed | sign-off `frozen`, `goals`; `make own-checks-fast` (spares) |
+| Synthesis by unit | a change inside one unit leaves the others' gates | one term in `mse_cpl_rx`: every other unit the same gate for gate; +1.8% cells (partition), +4.3% (strip) against flat | `make fast-synth-units` |
+| The top's chains along its clock leaves | fewer hold cells than 1.x's 328 | 50 stitches across leaves with 36 hold cells; 1,948 hold cells in all | hold census |
+| Power at SS on the workload | reported | 72.56 mW (`mse_core_fast`, macros 51.43 mW), 76.08 mW in all | sign-off `power` |
+| Static drop | 0.6% (partition), 1.8% per rail (top) | `VDDM` 0.39%, `VSS` 0.30% (partition); `VDDM` 0.74%, `VDD` 0.41%, `VSS` 0.59% (top) | sign-off `ir` |
+| DRC and LVS | no class beyond a stock block's | pass at both levels, no router violation (DRC on sampled windows) | sign-off `drc`, `lvs` |
+| Scan shift | every chain | 19 chains shifted and captured, longest 828 | `make own-checks-fast` (scan) |
+| Rail off and MBIST on the routed netlists | as at 1.0 GHz | rail off held, all 19 `scan_out` bits low outside test mode; MBIST 9 of 9 | `make own-checks-fast` |
+| Hand-off views | checked as the 1.0 GHz block's | 17 views; models within 2.3 ps of flat timing at SS and FF, every SDC read back within 1 ps of sign-off, every planted fault failing | `make handoff-fast` |
+
 ## Releases
 
 A release is named by its commit; the repository holds no tags.
@@ -113,11 +149,39 @@ A release is named by its commit; the repository holds no tags.
 | 1.2 | `28de364` | `c4ee335` | `runs/eco1.rst` |
 | 1.3 (not signed off: two configurations open) | `330f6ba` | `4a48e62`, the ECO 2 top again at `3776a1d` | `runs/spares.rst`, `runs/eco2.rst` |
 | 1.3.1 (not signed off: `mse_core_eco2` open on its row, `mse_top_eco2` on `levels`) | `1cf43cf` | `8a6fbf5` | `runs/eco2.rst` |
+| 1.4, with the 1.2 GHz grade (not signed off: the grade open on its reset runs, ECO 2 as in 1.3.1) | RELEASE_COMMIT | `67e5f32` | `runs/fast.rst` |
 
 In each release the commits after the build change only documentation (`runs/`, `doc/`,
 `tools/README.rst` and this README); the commit after each release's own commit only writes its name into
 this table. In release 1.3 one commit after the build, `3776a1d`, also adds two pending rows and the check that
 stands in for them, and `mse_top_eco2`'s run was repeated on it (section *Status*).
+
+### Release 1.4
+
+Release 1.4 adds the 1.2 GHz speed grade of both levels and changes nothing of the 1.0 GHz design: its
+eight configurations rebuild with their recorded figures. The grade is the released RTL with both ECOs'
+patches at an 833 ps core period. The constraints take the period from one setting (`MSE_CORE_PERIOD`,
+1000 ps by default), and the crossing bounds and the partition's port split follow it. What else differs
+is in the grade's own settings (`flow/fast/`) and make include (`fast/fast.mk`):
+
+- **Synthesis by unit**, so that a change inside one unit leaves every other unit's gates as they were,
+  shown on one term changed in `mse_cpl_rx` (`make fast-synth-units`, and its failing flat counterpart).
+- **Setup repair aimed at +45 ps**, the grade's +25 ps and 20 ps for extraction, and hold repair at +20 ps,
+  since sign-off's reference clock pin for the port budgets stood 6.4 ps from the flow's at FF. The
+  partition keeps the 1.0 GHz outline.
+- **The top's scan chains restitched along its clock leaves**: 50 stitches across leaves with 36 hold
+  cells, against 391 and 328 at 1.0 GHz.
+- **A grade bench**: one more patch on a copy of the bench sets the workload's floor at 99% of the link's
+  32 GB/s, 82.47% of the line rate at 833 ps, and ties four expectations written for a 1 ns clock to the
+  clock ratio. Two reset runs fail at 833 ps on the design itself and stay in as listed misses.
+- **Hand-off views of the grade** (`make handoff-fast`), named `mse_top_fast*` and `mse_core_fast*`.
+
+The grade's block keeps the outline, macro places, grid and fabric bands, and at the README's scale its
+picture (`doc/images/mse_top_fast_block.png`, `make fast-image`) looks like the one above; only the cells
+and wires inside differ. In release 1.4 the commits after the build add only documentation and the record's
+excerpts, census and picture.
+
+The run record is `runs/fast.rst`.
 
 ### Release 1.3.1
 
@@ -297,7 +361,16 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
 - The NAK-to-beat latency is exactly the 8-cycle limit, with no margin.
 - A newly ready stream can be picked ahead of one that was already waiting, by at most two reads.
 - The top holds 8,960 cells against its limit of 10,000. Its 391 scan stitches across leaves carry 328
-  hold cells; its chains are not stitched along the leaves as the partition's are.
+  hold cells; its chains are not stitched along the leaves as the partition's are. The 1.2 GHz grade's top
+  stitches its chains along its clock leaves: 50 stitches across leaves, with 36 hold cells.
+- The 1.2 GHz grade fails two of its bench runs on the design itself. At 833 ps a done event that waits in
+  `mse_cdc` behind the previous end's handshake is lost when `rst_n` falls as it is due to cross, and the
+  stream sets neither DONE nor ERR; and a descriptor reset 7 cycles after the clk side took it, which pclk
+  never saw loaded, reports rejected alone although it read. Both need an RTL change to `mse_cdc`, which the
+  grade may not make, so the grade is open on `bench`, `gatesim`, `coverage` and `mutants` (rows in
+  `signoff/pending`). `rst_n` must be held 37 cycles at 833 ps for pclk to see three edges of it.
+- The grade's top holds +10.1 ps at FF, 0.1 ps above the +10 ps kept, and its synthesis by unit keeps 50
+  unloaded port flops (`ack_data_q[14..63]`) that the flat build dropped.
 - The partition's worst hold at FF is +10.4 ps, 0.4 ps above the +10 ps kept for the chip, on a path of
   1.1's that neither ECO touched. With the rails at opposite limits, hold into the partition is +13.9 ps,
   down from +15.1 ps in 1.1; the run record *Spare cells* traces it to ECO 1 (a reference clock pin and a
@@ -315,7 +388,8 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
 - `doc/integration.rst`: what the chip needs to place, supply, clock, constrain and test each copy.
 - `doc/design_review.rst`: the faults found in the plan and the test or run that covers each.
 - `doc/handoff.rst`: the views handed to the chip team, how they are checked and their limits.
-- `runs/`: the table of layout runs and a record of each run that decided something.
+- `runs/`: the table of layout runs and a record of each run that decided something; `runs/fast.rst` is
+  the 1.2 GHz grade's.
 - `tools/README.rst`: which tool runs each step, with versions.
 
 ## Layout of the repository
@@ -328,29 +402,35 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
 | `tb/` | Top-level testbench, far-side models and reference model |
 | `model/` | Murphi models of the link protocol, the ack tracker pipeline and the read tag's life (`make model`) |
 | `constraints/` | SDC of both levels, every mode |
-| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing and ECO scripts; `flow/eco1/` holds functional ECO 1's steps, `flow/spares/` the spare-cell plan and step, `flow/eco2/` ECO 2's metal-only edit |
+| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing and ECO scripts; `flow/eco1/` holds functional ECO 1's steps, `flow/spares/` the spare-cell plan and step, `flow/eco2/` ECO 2's metal-only edit, `flow/fast/` the 1.2 GHz grade's settings |
 | `eco/` | Both functional ECOs: the RTL and bench patches (`rtl.patch`, `tb.patch`, then `rtl2.patch`, `tb2.patch`) and the make includes that apply them to copies |
-| `designs/`, `signoff/` | Design descriptions and sign-off configurations of both levels, for release 1.1, ECO 1 (`*_eco1`), the spare cells (`*_spares`) and ECO 2 (`*_eco2`), and the pending list |
+| `designs/`, `signoff/` | Design descriptions and sign-off configurations of both levels, for release 1.1, ECO 1 (`*_eco1`), the spare cells (`*_spares`), ECO 2 (`*_eco2`) and the 1.2 GHz grade (`*_fast`), and the pending list |
+| `fast/` | The 1.2 GHz grade: its make include, bench patch, hand-off list and the synthesis-by-unit run |
 | `scripts/`, `tests/` | The project's own checks and their test inputs |
 | `tools/` | Tool-specific make include, synthesis script and notes |
 
 ## Building and testing
 
 The sign-off command `signoff` must be installed, together with the design tools listed in
-`tools/README.rst`. `make test` is the test command that CI runs (17 minutes on three cores at `4a48e62`):
+`tools/README.rst`. `make test` is the test command that CI runs (12 minutes from a clean clone at `65926c5`, with an empty HOME):
 the bench, coverage and mutants through the sign-off command at both levels of ECO 2 (the copies with both
-ECOs' patches), synthesis and release 1.1's partition flow through global placement, equivalence of that
+ECOs' patches), the grade's bench on `mse_core_fast` (its two reset runs fail as listed in
+`signoff/pending`), synthesis and release 1.1's partition flow through global placement, equivalence of that
 netlist with the RTL, the early constraint checks of both levels, the floorplan check, the spare step on the
 placed partition with its check and planted faults, and the planted faults of the SLVT and `scan_en`
-checks. `make -k signoff` rebuilds every level from a clean checkout to GDS, release 1.1, ECO 1 on it, the
-spare cells on ECO 1 and ECO 2 on them, runs the sign-off command on the eight configurations one at a time
-(`mse_core`, `mse_top`, `mse_core_eco1`, `mse_top_eco1`, `mse_core_spares`, `mse_top_spares`,
-`mse_core_eco2`, `mse_top_eco2`), and then the spare check, ECO 2's bench on release 1.2's netlists, the
-pending row's stand-in, the top's identity check and the project's own checks on the spare-cell and ECO 2 levels (`make
-own-checks-spares`, `own-checks-eco2`; 153 minutes on 8 cores at `8a6fbf5`); it runs outside CI. `SIGNOFF_FLAGS=--record`
+checks. `make -k signoff` rebuilds every level from a clean checkout to GDS: first the 1.2 GHz grade (`make
+fast`) with its sign-off (`mse_core_fast`, `mse_top_fast`), its own checks (`make own-checks-fast`), the
+floor check and the synthesis-by-unit runs, then release 1.1, ECO 1 on it, the spare cells on ECO 1 and
+ECO 2 on them, the sign-off command on those eight configurations one at a time (`mse_core`, `mse_top`,
+`mse_core_eco1`, `mse_top_eco1`, `mse_core_spares`, `mse_top_spares`, `mse_core_eco2`, `mse_top_eco2`),
+and then the spare check, ECO 2's bench on release 1.2's netlists, the pending row's stand-in, the top's
+identity check and the project's own checks on the spare-cell and ECO 2 levels (`make own-checks-spares`,
+`own-checks-eco2`; 224 minutes on 8 cores at `67e5f32`, beside other runs); it runs outside CI. `SIGNOFF_FLAGS=--record`
 writes the figures to `runs/signoff.csv`. `make hold-census` sums up each 1.1 level's hold cells on such a
 build. `make model` runs the three protocol models (Debian package `rumur`), outside CI.
 
 `make handoff` writes the views for the chip team into `build/handoff/` from ECO 2's final databases and
 its runs' sign-off extraction, checks them and lists them in `MANIFEST.tsv`. `make handoff-fails` runs the
-planted faults of those checks (`doc/handoff.rst`). Both need a finished `make signoff` build.
+planted faults of those checks (`doc/handoff.rst`). Both need a finished `make signoff` build. `make
+handoff-fast` and `handoff-fast-fails` do the same for the grade, into `build/handoff-fast/`, with each
+file named for the grade (`mse_top_fast.gds` and so on).
