@@ -283,6 +283,7 @@ include eco/eco.mk
 include tests/eco1.mk
 include flow/spares/spares.mk
 include eco/eco2.mk
+include eco/eco3.mk
 include fast/fast.mk
 include fast/units.mk
 include tests/own_levels.mk
