@@ -84,7 +84,7 @@ pclk half loses its view of rst_n and its four-cycle windows. Applied after the 
      end
    end
  
-@@ -201,49 +233,105 @@
+@@ -201,49 +233,108 @@
    // Event sources (clk)
    logic [STREAMS-1:0] busy_q;
    logic [3:0]         status_q;
@@ -201,8 +201,11 @@ pclk half loses its view of rst_n and its four-cycle windows. Applied after the 
 +      flight_killed <= 1'b0;
 +  end
 +
++  // A load in flight to a stream still running would have been rejected, so
++  // when both are cut the running stream reports its error and the load
++  // reports rejected.
 +  assign event_set = {reject & ~(flight_killed | abort & (|load_flight | mbist_flight)) | cmd_refused
-+                        | mbist_flight & kill,
++                        | (mbist_flight | |(load_flight & load_owed)) & kill,
 +                      protocol_error & rail_on,
 +                      mbist_done & ~status_q[1] & rail_on,
 +                      stream_end & stream_error | killed,
@@ -213,7 +216,7 @@ pclk half loses its view of rst_n and its four-cycle windows. Applied after the 
    logic [EVENTS-1:0] event_pending;
    logic [EVENTS-1:0] event_req;
    logic [EVENTS-1:0] event_ack;
-@@ -253,7 +341,7 @@
+@@ -253,7 +344,7 @@
    assign event_launch = ~event_req & ~event_ack_sync & (event_pending | event_set);
  
    always_ff @(posedge clk) begin
@@ -222,7 +225,7 @@ pclk half loses its view of rst_n and its four-cycle windows. Applied after the 
        event_pending <= '0;
        event_req <= '0;
      end else begin
-@@ -267,7 +355,7 @@
+@@ -267,7 +358,7 @@
      .RESET_VALUE ({EVENTS{1'b1}})
    ) u_sync_event_ack (
      .clk   (clk),
@@ -231,7 +234,7 @@ pclk half loses its view of rst_n and its four-cycle windows. Applied after the 
      .d     (event_ack),
      .q     (event_ack_sync)
    );
-@@ -305,74 +393,8 @@
+@@ -305,74 +396,8 @@
               status_mbist_busy, status_mbist_done, status_mbist_fail})
    );
  
