@@ -56,7 +56,7 @@
       "+test=workload",
       "+test=rate511,end_sustained",
       "+test=reset_clk,end_reset,cut_reset",
-      "+test=reset_pclk,first_alone",
+      "+test=reset_pclk,first_alone,reset_done",
       "+test=reset_sweep",
       "+test=power,end_power,cut_power",
       "+test=protocol,end_quarantine",
