@@ -631,3 +631,83 @@ changed and the run or check that now covers each, from release 1.3's runs.
      - low
      - Corrected in the specification.
      - the power figures in the run record *Spare cells*
+
+Functional ECO 3 review
+=======================
+
+The change to ``mse_cdc`` (specification, section Reports across a reset) was
+reviewed before it was built into a layout, by working cases through the
+patched RTL: pclk at other phases and ratios, both resets at their minimum
+lengths alone and together, a power-down with an event pending or a load in
+flight, MBIST starts, a DESC_GO in the first cycles after ``presetn``, and the
+new synchronizers at power-on and in test mode. Faults E1 to E4 were each
+shown in a directed RTL simulation, with the released ``mse_cdc`` beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - ``rst_n`` asserts asynchronously and is used as a synchronous reset,
+       so the clamp flop may take it one clk edge before ``busy_q`` and
+       ``link_up``. In that cycle a busy stream's clamped busy bit reads 0
+       with ``stream_error`` clamped too, so the clk side reports DONE for a
+       stream that ``rst_n`` cut. A finished MBIST run whose ``status_q``
+       copy was cleared first reports ``mbist_done`` again.
+     - high
+     - The partition's outputs count only while ``rail_on`` (the flop behind
+       the clamps) is high, and ``status_q`` follows the clamped inputs with
+       no reset.
+     - ``make check-eco3-reset-split``, which forces the split both ways, and
+       its two planted copies (``check-eco3-reset-split-fails``)
+   * - E2
+     - A DESC_GO for stream 7 or 15, or an MBIST start, cut by ``rst_n`` one
+       to four cycles after the take. The command is no longer taken again
+       after the reset, and there is no stream bit to report, so it sets no
+       bit.
+     - medium
+     - A stream number of ``STREAMS`` or more is refused at the take. An
+       MBIST start in flight has a flag of its own and reports rejected when
+       it is cut.
+     - ``+test=reset_sweep`` (streams 7 and 15) and ``+test=mbist`` (starts on
+       an idle and a busy engine), with ``rst_n`` swept across the command
+   * - E3
+     - At power-on ``presetn`` is released before clk starts (for example
+       before a PLL locks). The clk halves of the handshakes are then never
+       reset, and IRQ_STATUS stays unknown after a clear.
+     - medium
+     - A requirement on the chip, stated in the interface and the integration
+       notes: ``presetn`` stays asserted for at least 3 clk cycles with clk
+       running.
+     - none; the bench and the four-state run start both clocks before the
+       resets' release
+   * - E4
+     - In test mode the clamps stay open while ``rst_n`` resets the strip,
+       and the partition runs on until its own reset lands. A finished
+       MBIST run reports ``mbist_done`` again, and a zero-length descriptor
+       cut two or three cycles after the take reports both error and
+       rejected.
+     - low
+     - As E1: ``rail_on`` is low in test mode from the first reset edge.
+     - ``+test=reset_clk`` in test mode, with a finished MBIST run and a
+       zero-length descriptor cut at each offset
+   * - E5
+     - Smaller points: the documents still described the pclk half's reset
+       view and the 37-cycle ``rst_n`` of the 1.2 GHz grade, the ``presetn``
+       minimum now also needs clk running, the "both resets" outcome holds
+       only while ``presetn`` reaches the clk halves first, and DESC_GO is
+       first accepted in the fifth pclk cycle after ``presetn`` rises, two
+       cycles after the first normal APB transfer. In test mode the clk
+       halves take their reset through a synchronizer, not straight from the
+       pin.
+     - low
+     - Corrected in the specification, the interface and the integration
+       notes. The synchronizer in test mode is left as it is, because its
+       flops are on the scan chains and the tester loads them like any
+       other.
+     - the documents
