@@ -696,6 +696,17 @@ shown in a directed RTL simulation, with the released ``mse_cdc`` beside it.
      - As E1: ``rail_on`` is low in test mode from the first reset edge.
      - ``+test=reset_clk`` in test mode, with a finished MBIST run and a
        zero-length descriptor cut at each offset
+   * - E6
+     - Found while the bench was written, from the RTL: a DESC_GO for a
+       stream still running, cut by ``rst_n`` after the take and before the
+       partition rejects it, left only the running stream's error, so the
+       second descriptor had no report of its own.
+     - medium
+     - A load in flight to a running stream reports rejected beside the
+       stream's error when both are cut.
+     - ``+test=reset_sweep`` (a second DESC_GO for a running stream, swept
+       across ``rst_n`` and a power-down) and its planted copy in
+       ``make check-eco3-bench-fails``
    * - E5
      - Smaller points: the documents still described the pclk half's reset
        view and the 37-cycle ``rst_n`` of the 1.2 GHz grade, the ``presetn``

@@ -4,12 +4,13 @@ bits. rst_n after the clk side has taken a command must abort it, a stream whose
 before the link fell must report DONE, and both resets together must leave nothing reported. pclk's period
 and phase come from +pclk_ns and +pclk_phase_ns, resets are held exactly their minimum in cycles of their
 own clock, and the crossing sweeps move pclk to four phases and a longer period within the run. The reset
-sweep adds both resets together, a power-down around DESC_GO and rst_n around DESC_GO for stream numbers 7
-and 15, which must be rejected alone. mbist adds an MBIST start cut by rst_n, rejected while it cannot have
-started, and one with a stream busy, rejected beside the stream's ERR. reset_clk's test-mode part adds
-rst_n after a finished MBIST run, which must set no bit, and around a zero-length descriptor's take, which
-must report rejected or ERR, never both. New test: reset_done (rst_n in each cycle from a stream's end until
-its next descriptor's outcome has crossed).
+sweep adds both resets together, a power-down around DESC_GO, rst_n around a second DESC_GO for a stream
+still running and a power-down at one offset of it, which must report rejected beside the stream's ERR, and
+rst_n around DESC_GO for stream numbers 7 and 15, which must be rejected alone. mbist adds an MBIST start
+cut by rst_n, rejected while it cannot have started, and one with a stream busy, rejected beside the
+stream's ERR. reset_clk's test-mode part adds rst_n after a finished MBIST run, which must set no bit, and
+around a zero-length descriptor's take, which must report rejected or ERR, never both. New test: reset_done
+(rst_n in each cycle from a stream's end until its next descriptor's outcome has crossed).
 
 --- a/tb/README.rst
 +++ b/tb/README.rst
@@ -25,8 +26,8 @@ its next descriptor's outcome has crossed).
     * - ``+test=reset_sweep``
 -     - Each reset at each cycle of a descriptor transfer, then both together
 +     - Each reset alone, both together and a power-down at each cycle of a descriptor transfer, at
-+       several pclk settings, ``rst_n`` across DESC_GO for stream numbers the engine lacks, then both
-+       resets together in mid-traffic
++       several pclk settings, ``rst_n`` across a second DESC_GO for a stream still running and across
++       DESC_GO for stream numbers the engine lacks, then both resets together in mid-traffic
 +   * - ``+test=reset_done``
 +     - ``rst_n`` in each cycle from a stream's end until the outcome of its next descriptor, loaded at
 +       once, has crossed to pclk, at several pclk settings
@@ -43,7 +44,7 @@ its next descriptor's outcome has crossed).
     * - ``+test=apb``
       - The register file
     * - ``+test=timeout``
-@@ -96,6 +103,117 @@
+@@ -96,6 +103,129 @@
  A run may name several tests separated by commas (``+test=timeout,end_timeout``), each started from
  both resets, which keeps the sign-off runs within their count of twelve.
  
@@ -90,12 +91,18 @@ its next descriptor's outcome has crossed).
 +     - 0 to 4
 +     - From 4 cycles before the pclk edge that completes DESC_GO to 4 cycles after the transfer's end.
 +       At settings 1 to 3 each cycle up to 23 and every third cycle after that.
++   * - ``rst_n`` around a second DESC_GO for a stream still running (``reset_sweep``)
++     - 0 to 4
++     - As for ``rst_n`` around DESC_GO
 +   * - ``presetn``, and both resets together, around DESC_GO (``reset_sweep``)
 +     - 0 and 4
 +     - As for ``rst_n``, each cycle
 +   * - A power-down around DESC_GO (``reset_sweep``)
 +     - 0 and 4
 +     - Each cycle from 4 before to 23 after, while the load is in flight
++   * - A power-down around a second DESC_GO for a stream still running (``reset_sweep``)
++     - 0 and 4
++     - One, at which the link falls at the pins 3 cycles after the clk side has surely taken the command
 +   * - ``rst_n`` around DESC_GO for streams 7 and 15 (``reset_sweep``)
 +     - 0 and 4
 +     - Each cycle from 4 before to 11 after
@@ -146,6 +153,12 @@ its next descriptor's outcome has crossed).
 +an offset at which a run was cut. It leaves no MBIST state, and a later offset must cut a run. With a
 +stream busy, the start is rejected at every offset and the stream reports ERR. A DESC_GO for a stream
 +number of 5 or more is rejected alone at every offset.
++
++A second DESC_GO for a stream that is still running must be rejected whenever ``rst_n`` or a power-down
++cuts it, and the running stream must report ERR. IRQ_STATUS must then read exactly these two bits. Before
++the take the command is refused because the link is down, and after the partition's reject that reject
++stands. In between, the load is still on its way to the partition when the reset reaches the clk side, and
++it is reported as rejected there, because the partition would have rejected it.
 +
 +In test mode the clamps stay open while ``rst_n`` resets the strip, and the partition runs on until its
 +own reset arrives. A finished MBIST run whose IRQ bit software has cleared must then set nothing, and a
@@ -777,7 +790,7 @@ its next descriptor's outcome has crossed).
  
        t = new_transfer(stream, src_base(stream) + random.range(0, 1023), dst_base(stream) + random.range(0, 63),
                         100 + random.range(0, 200));
-@@ -789,54 +1066,101 @@
+@@ -789,54 +1066,157 @@
        // The GO access completes two pclk edges after the next falling edge
        @(pclk_fall);
        apb_free_time = $realtime;
@@ -875,6 +888,60 @@ its next descriptor's outcome has crossed).
  
 -    // Each reset alone at each cycle of a descriptor transfer, then both
 -    // together in mid-traffic
++    // A second DESC_GO for a stream that is still running, cut by rst_n or a
++    // power-down (kind 0 or 3) at an offset in clk cycles from the pclk edge
++    // that completes it. Before the take, with the load in flight and after
++    // the partition's reject alike, the second descriptor reports rejected and
++    // the running stream its ERR, and no other bit is set.
++    task running_sweep_step(int kind, int offset, int stream);
++      transfer running;
++      transfer second;
++      logic [31:0] unused;
++      logic [31:0] status;
++      logic [31:0] expected;
++      logic error;
++      real complete_ns;
++      real reset_ns;
++
++      running = new_transfer(stream, src_base(stream) + 64'h1_0000, dst_base(stream) + 64'h1_0000, 16384);
++      load(running);
++      second = new_transfer(stream, running.src, running.dst, running.len);
++      second.reject = 1;
++      write_descriptor(second);
++
++      @(pclk_fall);
++      apb_free_time = $realtime;
++      complete_ns = $realtime + 1.5 * pclk_ns;
++      reset_ns = complete_ns + offset * period_ns + 0.3 * period_ns;
++      second.label = $sformatf("%s at %0d cycles from DESC_GO, func %0h running, pclk %0.2f ns at %0.2f",
++                               kind == 0 ? "rst_n" : "power-down", offset, running.func, pclk_ns,
++                               pclk_phase(2.0 * pclk_ns));
++      fork
++        apb_access(1'b1, REG_DESC_GO, stream, unused, error);
++        begin
++          #(reset_ns - $realtime);
++          if (kind == 0) begin
++            pulse_rst_n();
++          end else begin
++            power_off();
++            wait_cycles(50);
++            power_on();
++          end
++        end
++      join
++      if (error !== 1'b0) fail($sformatf("%s: DESC_GO answered with pslverr", second.name()));
++      wait_link(3000);
++      wait_desc_done();
++      wait_cycles(40);
++
++      apb_read(REG_IRQ_STATUS, status);
++      expected = (32'd1 << IRQ_REJECT) | (32'd1 << (IRQ_ERROR + stream));
++      if (!running.aborted) fail($sformatf("%s: the running stream had ended", second.name()));
++      if (second.run_epoch >= 0) fail($sformatf("%s: ran beside the running stream", second.name()));
++      if (status != expected) fail($sformatf("%s: IRQ_STATUS %h, expected %h", second.name(), status, expected));
++      clear_irq();
++    endtask
++
 +    // DESC_GO for a stream number the engine lacks, cut by rst_n. The clk side
 +    // refuses it at the take, so it is rejected alone at every offset.
 +    task missing_stream_step(int number, int offset);
@@ -894,14 +961,16 @@ its next descriptor's outcome has crossed).
 +    // Each reset alone and both together at each cycle of a descriptor
 +    // transfer, then both together in mid-traffic. rst_n is swept at every
 +    // pclk setting, in each cycle up to 20 cycles after the take and in every
-+    // third cycle beyond at the three extra phases. The others are swept at the
-+    // run's own pclk and at the longer period, a power-down only up to 20
-+    // cycles after the take, while the load is in flight, and rst_n across
-+    // DESC_GO for stream numbers 7 and 15 up to 8 cycles after the take.
++    // third cycle beyond at the three extra phases, once with the stream idle
++    // and once with it still running. The others are swept at the run's own
++    // pclk and at the longer period, a power-down only up to 20 cycles after
++    // the take, while the load is in flight, and once to a running stream, and
++    // rst_n across DESC_GO for stream numbers 7 and 15 up to 8 cycles after the
++    // take.
      task test_reset_sweep();
        transfer t;
        transfer list[$];
-@@ -844,6 +1168,7 @@
+@@ -844,6 +1224,7 @@
        longint go_cycle;
        logic [31:0] status;
        int span;
@@ -909,7 +978,7 @@ its next descriptor's outcome has crossed).
  
        rtt_cycles = 60;
        spread = 8;
-@@ -873,29 +1198,48 @@
+@@ -873,29 +1254,58 @@
        if (span > 120) span = 120;
        $display("descriptor transfer spans about %0d clk cycles; sweeping offsets -4 to %0d", span, span + 4);
  
@@ -933,6 +1002,12 @@ its next descriptor's outcome has crossed).
 +        end
 +        $display("rst_n: rejected up to %0d cycles from DESC_GO, aborted before a read from %0d", last_refused,
 +                 first_aborted);
++
++        // The same with a second DESC_GO for a stream still running
++        for (int offset = -4; offset <= last; offset++) begin
++          if (setting % 4 == 0 || offset <= TAKE_CYCLES + 20 || offset % 3 == setting % 3)
++            running_sweep_step(0, offset, (offset + 8) % STREAMS);
++        end
 +        if (setting % 4 == 0) begin
 +          for (int offset = -4; offset <= last; offset++) sweep_step(1, offset, (offset + 8) % STREAMS);
 +          for (int offset = -4; offset <= last; offset++) sweep_step(2, offset, (offset + 8) % STREAMS);
@@ -941,6 +1016,10 @@ its next descriptor's outcome has crossed).
 +          for (int offset = -4; offset <= TAKE_CYCLES + 20; offset++) sweep_step(3, offset, (offset + 8) % STREAMS);
 +          $display("power-down: rejected up to %0d cycles from DESC_GO, aborted before a read from %0d", last_refused,
 +                   first_aborted);
++
++          // The link falls at the pins three cycles after the take, with the
++          // second load still on its way to the partition
++          running_sweep_step(3, TAKE_CYCLES + 3 - power_lead, 3);
 +          for (int offset = -4; offset <= TAKE_CYCLES + 8; offset++) begin
 +            missing_stream_step(7, offset);
 +            missing_stream_step(15, offset);
@@ -975,7 +1054,7 @@ its next descriptor's outcome has crossed).
        join
        after_apb_reset();
        wait_link(3000);
-@@ -1674,6 +2018,55 @@
+@@ -1674,6 +2084,55 @@
        apb_write(REG_IRQ_STATUS, 32'd1 << IRQ_MBIST);
      endtask
  
@@ -1031,7 +1110,7 @@ its next descriptor's outcome has crossed).
      task test_mbist();
        transfer list[$];
        logic [31:0] status;
-@@ -1692,8 +2085,22 @@
+@@ -1692,8 +2151,22 @@
        apb_read(REG_STATUS, status);
        if (status[MBIST_FAIL:MBIST_BUSY] != 3'b000) fail($sformatf("STATUS %h: MBIST state left after rst_n", status));
        expect_irq_bit(IRQ_MBIST, 0);
@@ -1054,7 +1133,7 @@ its next descriptor's outcome has crossed).
        run_mbist(1);
  
        make_streams(list, 2, 8192, 256);
-@@ -3346,6 +3753,7 @@
+@@ -3346,6 +3819,7 @@
          "reset_clk": test_reset_clk();
          "reset_pclk": test_reset_pclk();
          "reset_sweep": test_reset_sweep();
