@@ -284,11 +284,13 @@ include tests/eco1.mk
 include flow/spares/spares.mk
 include eco/eco2.mk
 include eco/eco3.mk
+include eco/eco3_layout.mk
 include tests/eco3_bench.mk
 include tests/eco3_split.mk
 include fast/fast.mk
 include fast/units.mk
 include tests/own_levels.mk
+include tests/eco3.mk
 include tests/spares.mk
 include tests/eco2_bench.mk
 include tests/fast_bench.mk

@@ -87,7 +87,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/eco2/edit.tcl",
+    "config": "flow/eco3/edit.tcl",
     "sdc": [
       "constraints/mse_top.sdc"
     ]
