@@ -1,12 +1,12 @@
-# The 1.2 GHz speed grade: the released function (release 1.1's RTL with both functional ECOs' patches) at an
-# 833 ps core period. The grade runs this Makefile's own stages again in a folder of its own, $(FAST), with
+# The 1.2 GHz speed grade: the released function (release 1.1's RTL with the three functional ECOs' patches) at
+# an 833 ps core period. The grade runs this Makefile's own stages again in a folder of its own, $(FAST), with
 # the period that the constraints read, the grade's settings (flow/fast/LEVEL.tcl) and its spare step. The
 # 1.0 GHz levels and their eight sign-off configurations are untouched by it.
 
 FAST := $(BUILD)/fast
 FAST_PERIOD := 833
 # The grade's bench is the released bench with one more patch: the rate floor at 99% of what the link carries
-FAST_PATCHES := $(ECO2_PATCHES) $(wildcard fast/tb.patch)
+FAST_PATCHES := $(ECO3_PATCHES) $(wildcard fast/tb.patch)
 
 # Sources: copies of rtl/ and tb/ with the patches applied, never rtl/ or tb/ themselves
 $(FAST)/src/sources.hash: FORCE

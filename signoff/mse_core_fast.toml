@@ -2,7 +2,7 @@ include = "signoff/mse_core_fast.limits.toml"
 name = "mse_core_fast"
 design = "designs/mse_core_fast.json"
 
-# The 1.2 GHz speed grade of the partition: the released RTL (both functional ECOs' patches) synthesized unit
+# The 1.2 GHz speed grade of the partition: the released RTL (the three functional ECOs' patches) synthesized unit
 # by unit at 833 ps, and the routed layout of the grade's spare step (which changes no logic)
 [files]
 synth = "build/fast/mse_core/synth.v"

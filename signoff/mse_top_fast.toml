@@ -6,7 +6,7 @@ design = "designs/mse_top_fast.json"
 [vars]
 views = "build/fast/spares/mse_core/views"
 
-# The 1.2 GHz speed grade of the top: the released RTL (both functional ECOs' patches) synthesized at 833 ps,
+# The 1.2 GHz speed grade of the top: the released RTL (the three functional ECOs' patches) synthesized at 833 ps,
 # and the routed layout of the grade's spare step (which changes no logic)
 [files]
 synth = "build/fast/mse_top/synth.v"
@@ -111,8 +111,8 @@ reason = "test mode takes each reset straight from its pin, by design of the res
 [[crossing]]
 scheme = "reset"
 modes = ["off"]
-from = ["u_cdc.busy_q", "u_cdc.status_q", "u_rst_sync_clk.sync"]
-reason = "clamped status and the core reset reach pclk only through two-flop synchronizers"
+from = ["u_cdc.busy_q", "u_cdc.status_q"]
+reason = "clamped status reaches pclk only through two-flop synchronizers"
 
 [[crossing]]
 scheme = "reset"
@@ -127,9 +127,9 @@ to = ["u_rst_sync_clk.meta", "u_rst_sync_clk.sync"]
 reason = "the core reset asserts at once and is released through its two-flop synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_rst_sync_clk.sync"]
-reason = "the synchronized core reset aborts the pclk half of each handshake through that half's synchronizer"
+scheme = "synchroniser"
+from = ["u_rst_sync_pclk.sync"]
+reason = "the synchronized APB reset resets the clk halves of the handshakes through a two-flop clk synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -138,7 +138,7 @@ reason = "the power manager's levels are asynchronous and each passes a two-flop
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.ack_timeout", "u_apb_regs.read_timeout", "u_cdc.abort_view", "u_cdc.busy_q", "u_cdc.cmd_ack", "u_cdc.cmd_req", "u_cdc.event_ack", "u_cdc.event_req", "u_cdc.status_q", "u_pwr_ctrl.clamp_n_q", "u_pwr_ctrl.link_up"]
+from = ["u_apb_regs.ack_timeout", "u_apb_regs.read_timeout", "u_cdc.busy_q", "u_cdc.cmd_ack", "u_cdc.cmd_req", "u_cdc.event_ack", "u_cdc.event_req", "u_cdc.status_q", "u_pwr_ctrl.clamp_n_q", "u_pwr_ctrl.link_up"]
 reason = "handshake requests and acknowledges, status levels and the timeouts each pass a two-flop synchronizer"
 
 [[crossing]]
