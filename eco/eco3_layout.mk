@@ -83,3 +83,8 @@ eco3-top-paths: $(ECO3_TOP)/reports/paths.txt
 .PHONY: eco3-frozen-except
 eco3-frozen-except: $(ECO3_TOP)/edits.tcl flow/eco3/except.py
 	@python3 flow/eco3/except.py $(ECO3_TOP)/cones.txt $(ECO3_TOP)/removed.txt
+
+# Both levels of the ECO in one folder, as the hand-off reads them: links to ECO 3's top and ECO 2's partition.
+# They are made when make reads this file, so that every rule of the hand-off finds its inputs through them.
+ECO3_LEVELS := $(ECO3)/levels
+$(shell mkdir -p $(ECO3_LEVELS) && ln -sfn ../mse_top $(ECO3_LEVELS)/mse_top && ln -sfn ../../eco2/mse_core $(ECO3_LEVELS)/mse_core)

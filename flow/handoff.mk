@@ -1,6 +1,7 @@
 # Hand-off views of the engine for the chip team, from both levels' final databases, with their checks
 # and a manifest. The signed-off databases and GDS are read, never remade here. They are the release's:
-# since release 1.3 those of functional ECO 2 (HANDOFF_LEVELS, with sign-off's runs named LEVEL_eco2).
+# since release 1.5 those of functional ECO 3, whose top is ECO 3's and whose partition is ECO 2's
+# (HANDOFF_LEVELS, a folder of links to both, with sign-off's runs named LEVEL_eco3).
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff-work
@@ -9,8 +10,8 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(shell cut -f1 $(HANDOFF_LIST)))
 HANDOFF_MODES := func off shift mbist
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_CHECKED_CORNERS := SS FF
-HANDOFF_LEVELS ?= $(BUILD)/eco2
-HANDOFF_RUN ?= _eco2
+HANDOFF_LEVELS ?= $(BUILD)/eco3/levels
+HANDOFF_RUN ?= _eco3
 HANDOFF_SIGNOFF := $(BUILD)/signoff/mse_top$(HANDOFF_RUN)
 HANDOFF_ENV = PARTITION_VIEWS=$(HANDOFF_LEVELS)/mse_core/views
 

@@ -8,10 +8,10 @@ test: test-function ci-flow ci-flow-fails ci-equivalence check-floorplan check-f
 	check-spares-fails check-sram-models check-scan-en-fails check-vt-share-fails early
 	@echo "test: all steps passed"
 
-# The bench runs on the release's RTL: release 1.1 with functional ECO 1's and ECO 2's patches applied
-test-function: eco2-sources fast-sources
-	signoff run signoff/mse_core_eco2.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-core
-	signoff run signoff/mse_top_eco2.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top
+# The bench runs on the release's RTL: release 1.1 with the three functional ECOs' patches applied
+test-function: eco3-sources fast-sources
+	signoff run signoff/mse_core_eco3.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-core
+	signoff run signoff/mse_top_eco3.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top
 	signoff run signoff/mse_core_fast.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-core-fast
 
 # The macro models: ours must pass, and the kit's (which ORs writes and keeps its array) must fail
@@ -21,16 +21,19 @@ check-sram-models:
 	! SIMULATOR="$(SIMULATOR)" tests/sram/check.sh $(PLATFORM_DIR)/verilog/fakeram_256x128.v
 
 # Sign-off: every level from its sources to GDS, the 1.2 GHz grade with its own checks first, then the release
-# 1.1 base, functional ECO 1 on it, the spare cells on ECO 1 and functional ECO 2 on the spares, the sign-off
-# command on each of the ten, one run at a time, and the project's own checks on the spare-cell and ECO 2 designs. Each level's runs follow the one it
-# starts from; a top's levels check reads its partition's report.
+# 1.1 base, functional ECO 1 on it, the spare cells on ECO 1, functional ECO 2 on the spares and functional
+# ECO 3 on ECO 2's top, the sign-off command on each of the twelve, one run at a time, and the project's own
+# checks on the spare-cell, ECO 2 and ECO 3 designs. Each level's runs follow the one it starts from; a top's
+# levels check reads its partition's report.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff own-checks check-mixed-rails check-mixed-rails-fails
 signoff: signoff-core-fast signoff-top-fast own-checks-fast check-fast-floor-fails fast-synth-units fast-synth-units-fails \
 	signoff-core signoff-top signoff-core-eco1 signoff-top-eco1 signoff-core-spares signoff-top-spares \
 	signoff-core-eco2 signoff-top-eco2 check-spares check-spares-fails check-eco2-bench-fails check-eco2-next-states \
-	check-eco2-next-states-fails check-eco2-top-unchanged check-eco2-top-unchanged-fails own-checks-spares own-checks-eco2
+	check-eco2-next-states-fails check-eco2-top-unchanged check-eco2-top-unchanged-fails own-checks-spares own-checks-eco2 \
+	signoff-core-eco3 signoff-top-eco3 check-eco3-core-unchanged check-eco3-core-unchanged-fails check-eco3-bench-fails \
+	check-eco3-reset-split check-eco3-reset-split-fails check-model-cdc-fails own-checks-eco3
 own-checks: FLAT_SIGNOFF_DIR = $(BUILD)/signoff
 
 .PHONY: signoff-core signoff-top signoff-core-eco1 signoff-top-eco1 signoff-core-spares signoff-top-spares \
@@ -58,6 +61,13 @@ signoff-core-eco2: eco2-core eco2-core-views eco2-synth
 
 signoff-top-eco2: eco2-top eco2-synth
 	signoff run signoff/mse_top_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_top_eco2
+
+.PHONY: signoff-core-eco3 signoff-top-eco3
+signoff-core-eco3: eco2-core eco2-core-views eco3-synth
+	signoff run signoff/mse_core_eco3.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_core_eco3
+
+signoff-top-eco3: signoff-core-eco3 eco3
+	signoff run signoff/mse_top_eco3.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_top_eco3
 
 OWN_CHECKS := check-mixed-rails check-mixed-rails-fails check-sram-models check-top check-top-fails check-scan \
 	check-scan-fails check-flat-timing check-flat-timing-fails check-port-clocks check-port-clocks-fails \
