@@ -503,9 +503,9 @@ bumps, grid and fabric bands are those of the 1 GHz block, and only the timing
 differs. ``clk`` has an 833 ps period, the outside budgets above are unchanged,
 so the block keeps 433 ps inside on the ``cpl_*`` and ``wr_*`` ports and 283 ps
 on the ``rreq_*`` and ``ack_*`` ports. Paths between ``clk`` and ``pclk`` and
-from the asynchronous inputs are bounded to 0.833 ns. The chip takes the
-grade's own timing views and insertion delays, from its own layout (specification,
-section 1.2 GHz speed grade).
+from the asynchronous inputs are bounded to 0.833 ns, and ``rst_n`` keeps its
+32 cycles. The chip takes the grade's own timing views and insertion delays,
+from its own layout (specification, section 1.2 GHz speed grade).
 
 Power sequence
 ==============
@@ -711,7 +711,10 @@ Resets
 
 ``rst_n`` (``clk``) and ``presetn`` (``pclk``) are asserted asynchronously and
 released through two-flop synchronizers in the strip. At power-on the chip
-must assert both together, with ``test_mode`` already at its level. In test mode
+must assert both together, with ``test_mode`` already at its level, and hold
+``presetn`` until ``clk`` has run for at least 3 cycles. The core side of the
+APB crossings takes its reset from ``presetn`` alone, so releasing ``presetn``
+before ``clk`` starts (for example before a PLL locks) leaves it unknown. In test mode
 the synchronizers pass their pins straight through, so the tester controls the
 resets.
 
@@ -725,8 +728,10 @@ resets.
    * - ``rst_n``
      - 32 ``clk`` cycles, ``clk`` running
      - The link states fall at the first ``clk`` edge, the partition is taken
-       to its off state and powered up again after the release, and busy
-       streams report errors. The APB registers keep their values.
+       to its off state and powered up again after the release, and every
+       stream that was busy or being loaded reports an error. Reports set
+       before the reset still reach IRQ_STATUS. The APB registers keep their
+       values.
    * - ``presetn``
      - 4 ``pclk`` cycles, ``pclk`` running
      - The APB registers return to their reset values. The datapath carries

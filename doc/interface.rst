@@ -415,9 +415,7 @@ The 1.2 GHz speed grade has the same ports, registers and behavior. Only the
 so the far side keeps its 400 ps and 550 ps, and the asynchronous paths are
 bounded to one core cycle, 0.833 ns. Every figure given here in clk cycles
 (timeouts, latencies, credit loops) stays the same in cycles and is shorter
-in time, except that ``rst_n`` must be held for at least 37 cycles, so that
-the pclk side sees three edges of it. Two reset corners report differently
-at 833 ps (specification, section 1.2 GHz speed grade).
+in time, the 32 cycles of ``rst_n`` included.
 
 Link states and credits
 =======================
@@ -821,14 +819,12 @@ same bits. With ``STREAMS`` = 5, stream bits 11:5 and 27:21 read 0.
      - rejected
      - A descriptor or an MBIST start was rejected
 
-Every stream that ends sets exactly one of its two bits. The one exception
-is a load cut by ``rst_n`` within a few cycles, which reports only rejected
-(Resets at the ports). Note also that the bits belong to streams, not to
-descriptors. When a stream ends and its next descriptor is loaded at once and
-runs to its last line, and ``rst_n`` then reaches pclk within four pclk cycles
-of the first end's report, the second descriptor may set neither bit, because
-the first end's report stands for both. The bench met this with ``rst_n`` up
-to 13 cycles after the second descriptor's last ACK.
+Every descriptor that DESC_GO accepts ends in exactly one report: rejected,
+or its stream's done or error, also when ``rst_n`` or a power-down cuts it
+(Resets at the ports). Only ``presetn`` loses reports, those set while it
+holds the handshakes in reset. The bits belong to streams, not to
+descriptors, so when a stream ends twice before software clears its bit, the
+two ends show as one bit.
 
 STREAM_BUSY
 -----------
@@ -915,12 +911,14 @@ the second rising pclk edge at which ``presetn`` is high. A transfer whose
 setup cycle ends at or before that edge writes nothing, reads 0 and ends with
 ``apb_pslverr``. A transfer that starts in the first or the second pclk cycle
 after ``presetn`` rises therefore ends with ``apb_pslverr``, and the first one
-to complete normally starts in the third. On the data ports, the first
-transfer accepted after a reset or power-up is one in the first cycle in which
-the link state is high.
+to complete normally starts in the third. STATUS.desc_pending reads 1 for two
+more cycles, until the command handshake's reset value has cleared, so a
+DESC_GO or an MBIST start is first accepted in the fifth cycle. On the data
+ports, the first transfer accepted after a reset or power-up is one in the
+first cycle in which the link state is high.
 
-A command (DESC_GO or an MBIST start) that a reset cuts while it crosses to
-the core has one of these outcomes.
+A command (DESC_GO or an MBIST start) that a reset cuts has one of these
+outcomes.
 
 .. list-table::
    :header-rows: 1
@@ -929,16 +927,26 @@ the core has one of these outcomes.
    * - Cut by
      - Outcome
    * - ``presetn``
-     - The command is loaded whole. Its outcome bit is lost with the reset.
-   * - ``rst_n``, before the clk side takes the command
+     - The command is loaded whole or not at all. Its report is lost if it
+       comes while the reset holds the handshakes, which on the core side
+       lasts until the second ``clk`` edge after the APB reset is released.
+   * - ``rst_n``, before the core side takes the command
      - Rejected
-   * - ``rst_n``, within about 5 cycles after the clk side has taken it
-     - Rejected only
-   * - ``rst_n``, later
-     - Loaded and then aborted, so the stream reports an error. If the
-       acknowledgment had not yet reached pclk, the command is also rejected.
+   * - ``rst_n``, after the take
+     - The stream's error (aborted), unless the core had already rejected
+       the descriptor or the stream had ended, in which case that report
+       stands alone. A descriptor for a stream still running is rejected
+       beside the running stream's error. An MBIST start not yet running is
+       rejected.
+   * - A power-down
+     - As ``rst_n`` after the take
    * - Both together
      - Neither loaded nor reported
+
+An MBIST run that has started and is cut by either reset or a power-down sets
+no bit. At power-on ``presetn`` must stay asserted for at least 3 ``clk``
+cycles with ``clk`` running, because the core side of the handshakes takes its
+reset from ``presetn``.
 
 Requests that meet
 ==================

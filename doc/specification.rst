@@ -638,10 +638,10 @@ cycle after.
 Protocol models
 ===============
 
-The write link's replay rules, the ack tracker's pipeline and the life of a
-read tag are model-checked in Murphi. ``make model`` runs the three with the
-Rumur model checker, outside CI. All three run without error at the sizes
-below.
+The write link's replay rules, the ack tracker's pipeline, the life of a
+read tag and the crossings of ``mse_cdc`` are model-checked in Murphi. ``make
+model`` runs the four with the Rumur model checker, outside CI. All four run
+without error at the sizes below.
 
 .. list-table::
    :header-rows: 1
@@ -665,6 +665,11 @@ below.
      - 2 tags, reads of 2 lines, 4 reads, 1 stray line from the far side
      - 2,744,304 (8.7 million rules fired)
      - about 120 s on 4 threads sharing 2 cores
+   * - ``mse_cdc``
+     - 2 streams, 2 descriptors, one ``rst_n``, one ``presetn`` and one
+       power-down per run
+     - 2,399,659 (5.4 million rules fired)
+     - 144 s on 2 threads
 
 ``mse_link`` models the messages. The sender sends new lines and
 retransmits, takes acknowledgments and runs the timeout, and the far side
@@ -728,6 +733,48 @@ cases of ``+test=end_late``, which sends a data line in the cycle after the
 status-3 line and one 8 cycles after it. The bench does not choose the
 write-slot phase of the status-3 line, and sends no line in the cycles between
 those two.
+
+``mse_cdc`` models the command and event handshakes of functional ECO 3
+register by register, with the RTL's names, and release 1.4's logic beside it
+under a constant. Each rule is one edge of one clock, every synchronizer is
+two flops, and the clocks interleave freely, except that at least two clk
+edges fall between two pclk edges. With one, ``presetn`` can clear the held
+stream number while a take is due, and both logics load a torn command. The
+specified ratios (10 and 12) leave far more. ``rst_n`` and ``presetn`` are
+taken at their synchronizers' outputs and assert between any two edges,
+alone or together, for at least 2 clk edges and 4 pclk edges (plus 3 clk
+edges). A power-down drops the link with the abort pulse and closes the
+clamps 3 edges later, and the link rises at least 2 clk edges after the
+controller leaves reset (ECO 3 needs one, and the RTL takes more than 60).
+The partition answers a load 1 or 2 edges after it samples it, accepts only
+an idle stream, may reject any load and ends a busy stream at any edge with
+done or error. Software issues DESC_GO for stream 0 or 1 whenever
+desc_pending is low.
+
+Each accepted descriptor gets exactly one outcome, fixed by the first of: a
+take with the link down (rejected), the partition's reject (rejected), the
+stream's end (done or error), and the first edge of ``rst_n`` or of a
+power-down, which gives a running descriptor its stream's error, a load behind
+a running descriptor of the same stream rejected, and any other load its
+stream's error. A report pulse may stand for several outcomes of its bit, but
+must be owed by at least one. Outcomes decided while ``presetn`` holds the
+handshakes, or at the first clk edge after it rises, may be lost. The model
+checks, when the crossings are at rest, that every outcome was reported and
+every command taken once, that no report is owed by nothing, that no command
+is loaded torn, and that the crossings can always return to rest. It leaves
+out MBIST, ``mbist_done``, ``protocol_error``, the status and timeout paths,
+stream numbers of ``STREAMS`` or more, test mode, and a reset taken by flops
+one edge apart, which ``make check-eco3-reset-split`` covers instead.
+
+``make check-model-cdc-fails`` runs three copies that must each fail their
+check. Release 1.4's logic loses a done event queued behind the previous end's
+handshake when ``rst_n`` falls before pclk has seen the stream's end (the
+stream sets neither bit), and reports rejected alone for a load the partition
+had taken when ``rst_n`` falls before pclk sampled it. ECO 3's logic without
+the reject behind a running stream leaves the second descriptor without a
+report. The first two are the cases that ``+test=reset_clk``,
+``+test=reset_done`` and ``+test=reset_sweep`` fail on release 1.4 (``make
+check-eco3-bench-fails``).
 
 The models found two hazards, which became rules.
 
@@ -988,7 +1035,10 @@ The two clocks are asynchronous to each other. ``mse_core`` has ``clk`` alone,
 and every crossing lies in the strip. Descriptors and the MBIST start cross
 from pclk to clk by a four-phase handshake, and their fields are copied into
 pclk flops at the start and held there until the clk side has taken them.
-Each event crosses back to pclk by a four-phase handshake of its own. The
+Each event crosses back to pclk by a four-phase handshake of its own. The clk
+halves of both handshakes are reset by ``presetn`` through a clk synchronizer
+and not by ``rst_n``, so that what they hold outlives a core reset (Reports
+across a reset). The
 timeouts cross through a synchronizer, and the clk side takes a value only
 after two equal samples, so a change never reaches the partition torn. Status
 levels and the power manager's asynchronous inputs cross through two-flop
@@ -1000,7 +1050,11 @@ with an asynchronous reset pin. All other logic uses synchronous resets taken
 from the synchronizer outputs, because ASAP7's scan flops have no reset pin.
 The partition gets its reset ``core_rst_n`` from the power controller,
 registered at the partition edge and once more inside. At power-on both resets
-must be asserted together, with ``test_mode`` already at its level.
+must be asserted together, with ``test_mode`` already at its level, and
+``presetn`` must stay asserted for at least 3 clk cycles with clk running.
+The clk halves of the handshakes take their reset only from ``presetn``,
+through a clk synchronizer, so a ``presetn`` released before clk starts would
+leave them unknown.
 
 .. list-table::
    :header-rows: 1
@@ -1011,17 +1065,19 @@ must be asserted together, with ``test_mode`` already at its level.
      - Effect
    * - ``rst_n`` alone
      - 32 clk cycles, clk running
-     - Every clk flop of the strip is reset and the power controller goes to
+     - Every clk flop of the strip is reset, except the clk halves of the
+       handshakes and the report flops, and the power controller goes to
        its off state, which clamps the partition, gates its clock and holds
        its reset. The link states fall, and all streams, reads and unretired
-       lines are lost. Each stream that was busy reports an error. The APB
-       registers keep their values. After the release the power controller
+       lines are lost. Each stream that was busy or had a load on its way
+       reports an error, and events set before the reset are still
+       reported. The APB registers keep their values. After the release the power controller
        powers the partition up as in Power sequence, if ``pwr_good`` is high
        and ``pwr_off_req`` low, and the partition gets its 32-cycle reset
        there.
    * - ``presetn`` alone
      - 4 pclk cycles, pclk running
-     - The APB registers and the pclk halves of the handshakes go to their
+     - The APB registers and both halves of the handshakes go to their
        reset values, so the timeouts return to 0x0100 and the core uses
        those from then on. The datapath keeps running and streams in flight
        complete. Done and error events during the reset are lost, and
@@ -1034,16 +1090,78 @@ must be asserted together, with ``test_mode`` already at its level.
 The synchronizer releases a reset two edges after its input rises. For
 ``presetn``, four cycles give every pclk flop, the handshakes' pclk halves and
 the clk-to-pclk synchronizers included, an edge in reset with a cycle of
-margin. For ``rst_n``, every clk flop of the strip takes the synchronizer's
-output directly and is reset at the first clk edge. The longest path is the
-pclk side, which sees ``rst_n`` through a two-flop pclk synchronizer and one
-more register to report the aborted streams. Thirty-two cycles span at least
-three pclk edges, so that at least two of them sample the reset cleanly. The
-partition's reset tree is 2 cycles (counted on the RTL) and takes no share of
-it, because the power-up sequence that follows holds ``core_rst_n`` for 32
-cycles with the clock running. A descriptor transfer caught by either reset is
-loaded whole or not at all, as listed in the *Migration stream engine
-interface*, section Resets at the ports.
+margin, and give the clk halves, through their own synchronizer, many clk
+edges. For ``rst_n``, every clk flop of the strip takes the synchronizer's
+output directly and is reset at the first clk edge. The report flops see it
+through a two-flop clk synchronizer and set their events at the next edge, so
+the strip needs three clk edges of the reset. The minimum stays at 32 cycles,
+at both clock grades. The partition's reset tree is 2 cycles (counted on the
+RTL) and takes no share of it, because the power-up sequence that follows
+holds ``core_rst_n`` for 32 cycles with the clock running. A descriptor
+transfer caught by either reset is loaded whole or not at all, as listed in
+the *Migration stream engine interface*, section Resets at the ports.
+
+Reports across a reset
+----------------------
+
+Every descriptor that DESC_GO accepts must end in exactly one report:
+rejected, or its stream's done or error. The reports are made on the clk
+side, in flops that ``rst_n`` does not clear, and cross to pclk on the event
+handshakes, which ``rst_n`` does not clear either.
+
+For each stream the clk side keeps two flags. A load is in flight from the
+cycle the clk side takes the descriptor until the partition shows the stream
+busy or rejects the descriptor, and the stream is then owed a report until it
+ends with done or error. An MBIST start has one flag of its own, in flight
+until the run starts or is rejected. The partition's outputs count only while
+``rail_on``, the flop behind the clamps, is high. The flops that ``rst_n``
+clears may take an asynchronous assertion one edge apart, and without this
+rule a stream whose busy fell at the clamp before ``busy_q`` was cleared would
+report done.
+
+``rst_n`` reaches these flags through a two-flop clk synchronizer. When it
+arrives, or when a power-down lowers the link states, every stream with a
+flag set reports an error and an MBIST start in flight reports rejected, and
+the flags clear. A load in flight to a stream that is still running
+would have been rejected, so it reports rejected beside the stream's error. A
+reject that the partition returns for a command already
+reported this way, before the clamps close, is not reported again. A command
+that is still requested when ``rst_n`` comes is taken once, during the reset
+or after it, and refused because the link states are low. A descriptor for a
+stream number of ``STREAMS`` or more is refused at the take as well, so every
+load that reaches the partition has a stream to report on.
+
+.. list-table:: Reports of a command cut by a reset or a power-down
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Cut
+     - Report
+   * - ``rst_n`` before the clk side takes the command
+     - Rejected
+   * - ``rst_n`` after the take, before the partition rejects it
+     - The stream's error. If the stream was still running, the load would
+       have been rejected, so rejected is set as well
+   * - ``rst_n`` after the partition rejected it, or after the stream ended
+     - That report alone (rejected, done or error)
+   * - Power-down with the load in flight or the stream running
+     - As for ``rst_n`` after the take
+   * - ``rst_n`` or a power-down with an MBIST start in flight
+     - Rejected
+   * - An MBIST run that has started
+     - None. STATUS.mbist_busy falls and no MBIST bit is set
+   * - ``presetn``
+     - Loaded whole or not at all. Reports set while the handshakes are in
+       reset are lost
+   * - Both resets
+     - Neither loaded nor reported, if ``presetn`` reaches the clk halves
+       no later than ``rst_n`` reaches the flags. Otherwise the streams cut
+       by ``rst_n`` may report their errors
+
+The bits belong to streams, so two ends of one stream before software clears
+its bit show as one bit. This design is functional ECO 3. Releases up to 1.4
+made the abort reports on the pclk side, from a view of ``rst_n`` and of the
+streams' busy bits, and could lose a report at the edges of that view.
 
 Link states
 ===========
@@ -1070,8 +1188,9 @@ the core's registered ``link_up`` (``link_up_q``) is still high in that cycle.
 A power-down lowers ``link_up_q`` in the cycle in which the pins show the
 states low, so the line whose beat 0 is on the port three cycles before the
 fall loses its beat 1 without a flag (since release 1.3; release 1.2 set
-``protocol_error`` there). ``rst_n`` stops the partition's clock and resets the
-strip's event path at its first edge, so nothing that it cuts is reported.
+``protocol_error`` there). ``rst_n`` stops the partition's clock and lowers
+``rail_on`` at its first edge, after which the strip takes no event from the
+partition, so no protocol error that it cuts is reported.
 
 The idle inputs tell that the far side has no completion or acknowledgment for
 this engine in flight. Waiting for them keeps a completion or ACK sent before a
@@ -1643,32 +1762,18 @@ These are estimates, and the grade's sign-off run gives the figures.
 Resets
 ------
 
-The reset table holds in clk cycles except for ``rst_n``'s minimum length,
-which exists to give the pclk side three edges of the reset. At 833 ps, 32
-cycles are 26.7 ns, which can hold only two pclk edges, so the grade's
-``rst_n`` must be held for at least 37 clk cycles (30.8 ns).
+The reset table holds in clk cycles at the grade as at 1.0 GHz, ``rst_n``'s
+32 cycles included. Up to release 1.4 that minimum gave the pclk half three
+edges of the reset, which 32 cycles of 833 ps (26.7 ns) could not, so the
+grade needed 37. Since functional ECO 3 the pclk half has no view of
+``rst_n`` (Reports across a reset), and the strip needs three clk edges of
+it at either grade.
 
-Two reset corners behave differently at 833 ps. Both come from ``mse_cdc``,
-whose pclk half learns of a clk-side reset one to three pclk cycles late and
-then reports as aborted only the streams that it saw loaded or busy.
-
-* A stream's done event that waits behind the previous end's handshake is
-  cleared when ``rst_n`` falls in the cycle it was due to cross. If the
-  stream left the abort view more than three pclk edges before pclk sees the
-  reset, it sets neither DONE nor ERR. At 1 GHz this happens only inside the
-  four-pclk window that the interface allows. At 833 ps it also happens with
-  ``rst_n`` 37 to 48 cycles after the second descriptor's last
-  acknowledgment, outside that window.
-* A descriptor reset 7 or 8 cycles after the clk side took it has already
-  issued its first read, but its load was in the abort view only between two
-  pclk edges. The stream then reports rejected alone instead of an error.
-
-Closing either needs a change to ``mse_cdc``, which the grade does not make.
-The first is closed by keeping a stream in the abort view while its done or
-error event is still pending on the clk side, the second by holding a load in
-the abort view for at least one pclk period in flops that ``rst_n`` does not
-clear. The bench's two reset runs fail at 833 ps on these cases and stay in as
-listed misses.
+Release 1.4 also left two reset corners of ``mse_cdc`` that reported wrongly
+at 833 ps: a done event lost when ``rst_n`` fell in the cycle it was due to
+cross, and a load reported as rejected alone after it had issued a read.
+Both came from the pclk half's reset view and its windows, which ECO 3
+removes, so they are closed at both clock grades.
 
 Known deviations
 ================
@@ -1676,5 +1781,3 @@ Known deviations
 * Short streams run below one line every two cycles, because each stream ends
   with a partial line and a token (see Rate and the two windows). The
   requirement's rate holds for streams of 8 KB and more.
-* At 833 ps two reset corners set the wrong status bits (1.2 GHz speed grade,
-  section Resets).
