@@ -31,3 +31,10 @@ check-spares-placed: $(BUILD)/mse_core/3_place.odb
 	$(call eco_layout,mse_core,$(SPARES_PLACED)/mse_core,6_route,flow/spares/spares.tcl,BASE_DB=$< ROUTE=0)
 	$(call eco_layout,mse_core,$(SPARES_PLACED)/mse_core,check_spares,scripts/check_spares.tcl,DB=$(SPARES_PLACED)/mse_core/6_route.odb)
 	$(call spare_results,$(SPARES_PLACED)/mse_core/logs/check_spares.log)
+
+# The spare cells that the step added, by master, and those that no net reaches: sign-off's cells_added
+# counts 576 and 96 against the 612 and 102 placed, and the difference is the free tie-high cells
+.PHONY: spare-census
+spare-census: $(SPARES_CORE)/final.def $(SPARES_TOP)/final.def
+	python3 scripts/spare_census.py $(BUILD)/eco1/mse_core/final.def $(SPARES_CORE)/final.def spare_
+	python3 scripts/spare_census.py $(BUILD)/eco1/mse_top/final.def $(SPARES_TOP)/final.def spare_
