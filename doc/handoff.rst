@@ -4,11 +4,11 @@ Migration stream engine hand-off views
 
 The chip places four copies of ``mse_top`` as a hard block. ``make handoff`` writes everything the chip
 team needs into ``build/handoff/``: the layout, its abstract, timing models, netlists, parasitics,
-constraints, power intent and the bump map. Every view comes from the final databases of both levels
-after functional ECO 2 (``build/eco2/``), the metal-only change on the spare-cell layouts, which sign-off
-ran as ``mse_core_eco2`` and ``mse_top_eco2``, and no layout stage runs again. Release 1.3.1's views come
-from the build of its run at commit ``8a6fbf5`` (``make -k signoff`` from a clean checkout); the top's
-layout there is the spare-cell top's, unchanged byte for byte, since ECO 2 edits nothing at the top. The netlists and the GDS
+constraints, power intent and the bump map. Since release 1.5 every view comes from the final databases
+of functional ECO 3: its top (``build/eco3/mse_top``), the cell-adding change of ``mse_cdc`` on ECO 2's
+routed top, and ECO 2's partition (``build/eco2/mse_core``), which ECO 3 leaves as it is. Sign-off ran them
+as ``mse_top_eco3`` and ``mse_core_eco3``, and no layout stage runs again. Up to release 1.4 the views were
+ECO 2's (``mse_top_eco2``, ``mse_core_eco2``), whose top is the spare-cell top unchanged. The netlists and the GDS
 hold the spare cells (``spare_g<group>_<cell>``), as the integration notes describe them. The folder's ``MANIFEST.tsv`` names each file with
 its size, SHA-256, the make target that wrote it and a note, under the commit that built it.
 

@@ -913,7 +913,9 @@ setup cycle ends at or before that edge writes nothing, reads 0 and ends with
 after ``presetn`` rises therefore ends with ``apb_pslverr``, and the first one
 to complete normally starts in the third. STATUS.desc_pending reads 1 for two
 more cycles, until the command handshake's reset value has cleared, so a
-DESC_GO or an MBIST start is first accepted in the fifth cycle. On the data
+DESC_GO or an MBIST start is first accepted in the fifth cycle. The
+other STATUS bits restart from 0 in their synchronizer and read the live
+state from the fifth cycle too. On the data
 ports, the first transfer accepted after a reset or power-up is one in the
 first cycle in which the link state is high.
 

@@ -1095,7 +1095,10 @@ edges. For ``rst_n``, every clk flop of the strip takes the synchronizer's
 output directly and is reset at the first clk edge. The report flops see it
 through a two-flop clk synchronizer and set their events at the next edge, so
 the strip needs three clk edges of the reset. The minimum stays at 32 cycles,
-at both clock grades. The partition's reset tree is 2 cycles (counted on the
+at both clock grades. With ``pwr_good`` high and the far side idle, the link
+states rise at the pins at the 67th clk edge after ``rst_n`` rises: the
+synchronizer releases at the second edge, the third is E1 of the power-up
+(Power sequence), and the states rise at E65. The partition's reset tree is 2 cycles (counted on the
 RTL) and takes no share of it, because the power-up sequence that follows
 holds ``core_rst_n`` for 32 cycles with the clock running. A descriptor
 transfer caught by either reset is loaded whole or not at all, as listed in
