@@ -11,6 +11,8 @@ HANDOFF_MODES := func off shift mbist
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_CHECKED_CORNERS := SS FF
 HANDOFF_LEVELS ?= $(BUILD)/eco3/levels
+# Sign-off's report names each input by the path it read, which for ECO 3's top is not the linked one
+HANDOFF_TOP_DEF ?= $(if $(filter $(BUILD)/eco3/levels,$(HANDOFF_LEVELS)),$(BUILD)/eco3/mse_top/final.def,$(HANDOFF_LEVELS)/mse_top/final.def)
 HANDOFF_RUN ?= _eco3
 HANDOFF_SIGNOFF := $(BUILD)/signoff/mse_top$(HANDOFF_RUN)
 HANDOFF_ENV = PARTITION_VIEWS=$(HANDOFF_LEVELS)/mse_core/views
@@ -123,7 +125,7 @@ handoff-model-fails: $(HANDOFF_WORK)/flat_ports_SS.tsv $(HANDOFF_WORK)/early_por
 # the reset synchronizer's bypass in shift mode.
 READBACK_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECKED_CORNERS),handoff-readback-$(mode)-$(corner)))
 READBACK = $(HANDOFF_ENV) NETLIST=$(HANDOFF)/mse_top.v SPEF=$(HANDOFF)/mse_top.spef \
-	REPORT=$(HANDOFF_SIGNOFF)/report.json LAYOUT_DEF=$(HANDOFF_LEVELS)/mse_top/final.def \
+	REPORT=$(HANDOFF_SIGNOFF)/report.json LAYOUT_DEF=$(HANDOFF_TOP_DEF) \
 	$(PIN) openroad -no_splash -exit scripts/sdc_readback.tcl
 READBACK_INPUTS = $(HANDOFF)/mse_top.v $(HANDOFF)/mse_top.spef scripts/sdc_readback.tcl
 
