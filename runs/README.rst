@@ -760,3 +760,50 @@ top's areas before top-boundary.
      - 0
      - not recorded
      - fast.rst
+   * - eco3-top
+     - ``mse_top``
+     - functional ECO 3 on ECO 2's routed top by cone copy (``make eco3``): 233 cells added, 299 removed, 0
+       moved; partial sign-off: every logic, layout and timing check and ``drc``, ``lvs`` pass
+     - +240.8
+     - 0
+     - +12.6
+     - not recorded
+     - 0
+     - not recorded
+     - eco3.rst
+   * - fast-eco3
+     - ``mse_top``
+     - the grade's top rebuilt from ECO 3's RTL (``make fast``; the partition unchanged); partial sign-off:
+       every layout, timing, power and deck check passes
+     - +76.6
+     - 0
+     - +11.5
+     - not recorded
+     - 0
+     - not recorded
+     - fast.rst
+   * - eco3-bench
+     - both
+     - ECO 3's bench on ECO 3's RTL at 1 ns and 833 ps: all twelve runs pass; the three changed runs fail on
+       releases 1.3.1 and 1.4 (``make check-eco3-bench-fails``); ``make model`` and
+       ``check-model-cdc-fails`` pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - eco3.rst
+   * - eco3-signoff
+     - both
+     - whole sign-off runs on the development build, one at a time: ``mse_core_fast`` and ``mse_top_fast``
+       PASS (30 each), ``mse_core_eco3`` OPEN on ``equiv`` (ECO 2's row), ``mse_top_eco3`` OPEN on
+       ``levels``; the final bench's ``bench``, ``gatesim``, ``coverage`` and ``mutants`` again on the three
+       runs that began before it; own checks and both hand-offs pass
+     - +240.8
+     - 0
+     - +12.6
+     - not recorded
+     - 0
+     - not recorded
+     - eco3.rst

@@ -314,3 +314,43 @@ What stayed open or unchecked
   bench holds it for 32 cycles, and the reset runs failed the same way at 37 and 40.
 - The top's hold at +10.1 ps is 0.1 ps above the +10 ps kept.
 - The by-unit netlist's 50 unloaded port flops stay.
+
+Rebuild on functional ECO 3
+---------------------------
+
+Release 1.5 builds the grade from ECO 3's RTL and bench (run record *Functional ECO 3*): ``fast/fast.mk``
+applies ``eco/rtl3.patch`` and ``eco/tb3.patch`` before the grade's own bench patch, which loses its
+``end_then_reset`` offset with the window it was written for. We rebuilt rather than changed the grade's
+routed top by ECO, because the grade's flow takes 5 minutes for both levels and its top had no frozen
+layout to keep: ``make fast`` synthesized the top again, and the partition's netlist came out byte for byte
+as release 1.4's, so its floorplan, layout and views were not remade. The top's layout was built again
+from its new netlist with the grade's settings unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``mse_top_fast``
+     - Release 1.4
+     - ECO 3
+   * - Cells synthesized, placed
+     - 5,677, 8,967
+     - 5,479, 9,104
+   * - Setup at SS, hold at FF
+     - +71.9 ps, +10.1 ps
+     - +76.6 ps, +11.5 ps
+   * - Power in all, static drop ``VDDM``, ``VDD``, ``VSS``
+     - 76.08 mW, 0.74%, 0.41%, 0.59%
+     - 76.06 mW, 0.74%, 0.43%, 0.57%
+   * - Bench runs, coverage, mutants
+     - 10 of 12; not run
+     - 12 of 12; lines 99.1%, branches 98.8%; 29 of 30 and 20 of 20
+
+The partition's sign-off is release 1.4's figure for figure (+50.3 ps, +15.9 ps, 72.56 mW, ``VDDM`` 0.39%,
+``VSS`` 0.30%), and now also passes ``bench``, ``gatesim`` (24 of 24), ``coverage`` (100% of lines, 99.8% of
+branches) and ``mutants`` (27 of 30, the same three survivors as every 1.x partition, and 20 of 20 in
+control). ``mse_core_fast`` ended SIGNOFF PASS with 30 checks passed, and the grade's rows in
+``signoff/pending`` are gone. The top's first whole run passed every check but ``record``, since its
+synthesized cells and excepted endpoints moved with the change (5,677 to 5,479 and 23,102 to 21,666); its
+figures were recorded again. The top's one surviving mutant holds the first flop of the APB reset's
+synchronizer at 1; the bench now releases ``presetn`` and starts an APB transfer in each of the first pclk
+cycles after it, which catches it.

@@ -72,6 +72,32 @@ mse_core_eco2,setup_slack_ns,0.119737
 mse_core_eco2,synth_cells,44465
 mse_core_eco2,timed_endpoints,125793
 mse_core_eco2,wire_length_um,541859
+mse_core_eco3,bench_cycles,6508
+mse_core_eco3,bench_end_least_share_pct,22.93
+mse_core_eco3,bench_end_read_rate_pct,97.46
+mse_core_eco3,bench_end_request_rate_base_pct,98.83
+mse_core_eco3,bench_end_request_rate_pct,98.03
+mse_core_eco3,bench_end_write_rate_pct,93.77
+mse_core_eco3,bench_nak_latency_cycles,8
+mse_core_eco3,bench_read_rate_511_pct,96.88
+mse_core_eco3,bench_read_rate_pct,99.64
+mse_core_eco3,bench_steady_end_ns,4649
+mse_core_eco3,bench_steady_start_ns,2149
+mse_core_eco3,bench_write_rate_511_pct,96.8
+mse_core_eco3,bench_write_rate_pct,99.76
+mse_core_eco3,cell_area_um2,9111.64
+mse_core_eco3,core_area_um2,35272.5
+mse_core_eco3,die_area_um2,35538.2
+mse_core_eco3,excepted_endpoints,54040
+mse_core_eco3,exceptions,5
+mse_core_eco3,hold_slack_ns,0.01041
+mse_core_eco3,multicycles,19
+mse_core_eco3,period_ns,1
+mse_core_eco3,power_mw,61.7833
+mse_core_eco3,setup_slack_ns,0.119737
+mse_core_eco3,synth_cells,44465
+mse_core_eco3,timed_endpoints,125793
+mse_core_eco3,wire_length_um,541859
 mse_core_fast,bench_cycles,7587
 mse_core_fast,bench_end_least_share_pct,20
 mse_core_fast,bench_end_read_rate_pct,83.56
@@ -200,6 +226,33 @@ mse_top_eco2,setup_slack_ns,0.241397
 mse_top_eco2,synth_cells,5450
 mse_top_eco2,timed_endpoints,25698
 mse_top_eco2,wire_length_um,55344.7
+mse_top_eco3,bench_cycles,6508
+mse_top_eco3,bench_end_least_share_pct,22.93
+mse_top_eco3,bench_end_read_rate_pct,97.46
+mse_top_eco3,bench_end_request_rate_base_pct,98.83
+mse_top_eco3,bench_end_request_rate_pct,98.03
+mse_top_eco3,bench_end_write_rate_pct,93.77
+mse_top_eco3,bench_nak_latency_cycles,8
+mse_top_eco3,bench_read_rate_511_pct,96.88
+mse_top_eco3,bench_read_rate_pct,99.64
+mse_top_eco3,bench_steady_end_ns,4649
+mse_top_eco3,bench_steady_start_ns,2149
+mse_top_eco3,bench_write_rate_511_pct,96.8
+mse_top_eco3,bench_write_rate_pct,99.76
+mse_top_eco3,cell_area_um2,1210.11
+mse_top_eco3,core_area_um2,3442.78
+mse_top_eco3,die_area_um2,41616.5
+mse_top_eco3,excepted_endpoints,21666
+mse_top_eco3,exceptions,13
+mse_top_eco3,hold_slack_ns,0.012569
+mse_top_eco3,max_delays_ns,1
+mse_top_eco3,multicycles,19
+mse_top_eco3,period_ns,1
+mse_top_eco3,power_mw,64.8815
+mse_top_eco3,setup_slack_ns,0.24084
+mse_top_eco3,synth_cells,5346
+mse_top_eco3,timed_endpoints,25190
+mse_top_eco3,wire_length_um,56407.7
 mse_top_fast,bench_cycles,7587
 mse_top_fast,bench_end_least_share_pct,20
 mse_top_fast,bench_end_read_rate_pct,83.56
@@ -213,20 +266,20 @@ mse_top_fast,bench_steady_end_ns,4164
 mse_top_fast,bench_steady_start_ns,2079
 mse_top_fast,bench_write_rate_511_pct,81.68
 mse_top_fast,bench_write_rate_pct,85.44
-mse_top_fast,cell_area_um2,1244.91
+mse_top_fast,cell_area_um2,1225.42
 mse_top_fast,core_area_um2,3442.78
 mse_top_fast,die_area_um2,41616.5
-mse_top_fast,excepted_endpoints,23102
+mse_top_fast,excepted_endpoints,21666
 mse_top_fast,exceptions,13
-mse_top_fast,hold_slack_ns,0.010096
+mse_top_fast,hold_slack_ns,0.011534
 mse_top_fast,max_delays_ns,0.833
 mse_top_fast,multicycles,19
 mse_top_fast,period_ns,0.833
-mse_top_fast,power_mw,76.0834
-mse_top_fast,setup_slack_ns,0.071857
-mse_top_fast,synth_cells,5677
-mse_top_fast,timed_endpoints,25848
-mse_top_fast,wire_length_um,57350.4
+mse_top_fast,power_mw,76.0624
+mse_top_fast,setup_slack_ns,0.076561
+mse_top_fast,synth_cells,5479
+mse_top_fast,timed_endpoints,25340
+mse_top_fast,wire_length_um,56389.5
 mse_top_spares,bench_cycles,6508
 mse_top_spares,bench_end_least_share_pct,22.93
 mse_top_spares,bench_end_read_rate_pct,97.46

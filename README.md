@@ -20,35 +20,36 @@ seen). The gaps in the M7 routing over the partition are the fabric bands.
 
 ## Status
 
-Release 1.4 is **not signed off**. It adds the 1.2 GHz speed grade of both levels (`mse_core_fast`,
-`mse_top_fast`) and leaves the 1.0 GHz design as released: its eight configurations rebuild with their
-recorded figures, six of them SIGNOFF PASS and ECO 2's two open as in release 1.3.1. The grade's layouts
-meet every timing, layout and power target, but two of its bench runs fail at 833 ps on the design itself
-(two reset corners of `mse_cdc`, which only an RTL change closes), so both grade configurations end
-SIGNOFF OPEN on rows in `signoff/pending`. Release 1.2 stays signed off. One run from a clean checkout at
-commit `67e5f32`, `make -k signoff SIGNOFF_FLAGS=--record` (224 minutes, exit 0), rebuilt every
-level and gave:
+Release 1.5 is **in progress and not released**. Functional ECO 3, a change of `mse_cdc`, is in `main`
+for both grades, but the release's own run, one `make -k signoff SIGNOFF_FLAGS=--record` from a clean
+checkout over every configuration, has not been made, so no release 1.5 is named below and the released
+state is release 1.4's. Release 1.2 stays signed off.
 
-| Configuration | Verdict |
+ECO 3 moves the abort reports of a core reset from the pclk side to the clk side (specification, section
+*Reports across a reset*), which closes the two reset corners that left release 1.4's 1.2 GHz grade open.
+Each new configuration and each rebuilt grade configuration was signed off once, one whole run at a time,
+on the development build between commits `75edca1` and `de0e980` (the run record *Functional ECO 3*,
+section *Sign-off runs*, gives each run's commit and bench):
+
+| Configuration | Verdict of its whole run |
 |---|---|
-| `mse_core_fast`, `mse_top_fast` (1.2 GHz grade) | OPEN, 25 passed each; open on the two reset runs (`bench`, `gatesim`), `coverage` and `mutants`, and the top on `levels` |
-| `mse_core`, `mse_top` (release 1.1) | PASS, 27 and 29 passed, with 1.1's recorded figures |
-| `mse_core_eco1`, `mse_top_eco1` (release 1.2) | PASS, 29 and 30 passed |
-| `mse_core_spares`, `mse_top_spares` (1.3 base layers) | PASS, 29 and 30 passed |
-| `mse_core_eco2` | OPEN, 28 passed; `equiv` leaves two CRC registers undecided at the proof's limit, as in 1.3.1 |
-| `mse_top_eco2` | OPEN, 28 passed; `levels` follows the partition's open verdict |
+| `mse_core_fast` (1.2 GHz grade) | PASS, 30 passed |
+| `mse_top_fast` (1.2 GHz grade) | PASS, 30 passed (second run, with its figures recorded again; the first failed `record` alone, on the synthesized cells that ECO 3 removed) |
+| `mse_core_eco3` (ECO 2's partition layout with ECO 3's bench) | OPEN, 28 passed; `equiv` alone, ECO 2's `tool:` row carried over |
+| `mse_top_eco3` | OPEN, 29 passed; `levels` alone, which follows the partition |
 
-The grade's open rows are its two reset runs (`reset_clk`, `reset_sweep`) in `bench` and `gatesim`, and
-`coverage` and `mutants`, which need every run to pass; the same RTL has both at 1 ns. The project's own
-checks passed on the grade, the spare-cell and the ECO 2 levels, and `make handoff` and `make handoff-fast`
-built and checked the views of ECO 2 and of the grade (run records `runs/fast.rst`, `runs/eco2.rst`,
-figures in `runs/signoff.csv`, report excerpts in `runs/excerpts/`). ECO 2's pending row names its
-stand-in, `make check-eco2-next-states` (every register's next state on 16,384 random states; not a
-proof), and the ECO 2 top's identity with the spare-cell top rests on `make check-eco2-top-unchanged`; both
-pass and fail on their planted inputs. Releases are named by commit; the repository carries no tags.
+The bench gained two checks after the first three runs (a release of each reset in the first cycles after
+it, which catches a mutant of the reset synchronizers that survived on the grade's top), so `bench`,
+`gatesim`, `coverage` and `mutants` were run again alone on `mse_core_fast`, `mse_core_eco3` and
+`mse_top_eco3` with the final bench, and all four passed on each (mutants 27 of 30 and 20 of 20 on both partitions, 30 of 30 and 20 of 20 on the top). `mse_top_fast`'s second whole run had the final bench.
+The project's own checks of the grade and of ECO 3 passed on sign-off's parasitics, each planted fault failing. `make handoff` (from ECO 3's databases) and
+`make handoff-fast` built and checked their views, and their planted-fault runs passed. The eight 1.0 GHz configurations of release 1.4 were not run again in
+this state: their RTL, bench, scripts and layouts are unchanged (the 1.0 GHz base levels rebuilt byte for
+byte in the development build), and their recorded figures in `runs/signoff.csv` stay as they were.
+Records: `runs/eco3.rst`, `runs/fast.rst`; figures in `runs/signoff.csv`.
 
 **RTL freeze** is declared at commit `82de104`, the last change to `rtl/`, which the lock has held since
-release 1.1; the two ECOs' RTL changes are patches in `eco/`, and the lock holds ECO 1's. The die outline of the frozen
+release 1.1; the three ECOs' RTL changes are patches in `eco/`. The lock holds ECO 1's and ECO 2's patches and, as at release 1.4, `constraints/`. The die outline of the frozen
 netlist is 250.024 x 166.45 um, 3:2 at 48.1% of the synthesized cells and the macros, as derived in the
 specification's section *Floorplan*.
 
@@ -107,34 +108,36 @@ Estimates: power, drop and every path through an SRAM rest on the kit's typical-
 The static-drop requirement is 3% per rail at 1.25 times the workload, which is 2.4% at the workload's own
 power; the specification shares it out as 0.6% to the partition and 1.8% to the top.
 
-Targets of the 1.2 GHz speed grade against results, from release 1.4's run at `67e5f32` (`mse_core_fast`,
-`mse_top_fast`, the grade's own checks and `make handoff-fast` on one build). The limits are the grade's
-(specification, section *1.2 GHz speed grade*); where a target is the 1.0 GHz design's, it stays.
+Targets of the 1.2 GHz speed grade against results, from this state's whole runs of `mse_core_fast` and
+`mse_top_fast`, the grade's own checks and `make handoff-fast` on the development build (section
+*Status*), with the grade built from ECO 3's RTL. The limits are the grade's (specification, section
+*1.2 GHz speed grade*); where a target is the 1.0 GHz design's, it stays. Release 1.4's figure follows
+where it differs.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock | 1.2 GHz (833 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +50.3 ps (`mse_core_fast`), +71.9 ps (`mse_top_fast`) | sign-off, both levels |
-| Setup margin at SS | +25 ps kept, both levels and flat | held (flat +71.6 ps) | as above, `make own-checks-fast` |
-| Hold at FF | at least 0, +10 ps kept | +15.9 ps (`mse_core_fast`), +10.1 ps (`mse_top_fast`), flat +10.1 ps | sign-off, `make own-checks-fast` |
-| Hold with the rails at opposite limits | at least 0, +10 ps kept | +13.6 ps into, +17.6 ps out of the partition | `make own-checks-fast` (mixed rails) |
-| Port registers' insertion delay | within 30 ps of the level's mean | within 3.7 ps (strip) and 12.9 ps (partition) at SS | `make own-checks-fast` (port clocks) |
+| Core clock | 1.2 GHz (833 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +50.3 ps (`mse_core_fast`), +76.6 ps (`mse_top_fast`; 1.4: +71.9 ps) | sign-off, both levels |
+| Setup margin at SS | +25 ps kept, both levels and flat | held (flat +76.6 ps) | as above, `make own-checks-fast` |
+| Hold at FF | at least 0, +10 ps kept | +15.9 ps (`mse_core_fast`), +11.5 ps (`mse_top_fast`; 1.4: +10.1 ps), flat +11.6 ps | sign-off, `make own-checks-fast` |
+| Hold with the rails at opposite limits | at least 0, +10 ps kept | +15.1 ps into, +18.5 ps out of the partition (1.4: +13.6 ps, +17.6 ps) | `make own-checks-fast` (mixed rails) |
+| Port registers' insertion delay | within 30 ps of the level's mean | within 3.5 ps (strip) and 12.9 ps (partition) at SS | `make own-checks-fast` (port clocks) |
 | Read rate | at least 82.5% (99% of 32 GB/s) | 84.80% | bench `+test=workload` |
 | Write rate | at least 82.5% | 85.44% | bench `+test=workload` |
 | Rate at a 511 ns round trip | reported only | 81.48% read, 81.68% write | bench `+test=rate511` |
 | NAK to first retransmitted beat | at most 8 cycles | 8 cycles | bench `+test=workload` |
-| Bench runs | every run passes | 10 of 12 pass; `reset_clk` and `reset_sweep` fail on two `mse_cdc` reset corners (pending) | sign-off `bench`, `gatesim` |
-| Coverage and mutants | as at 1.0 GHz | not run: they need every bench run to pass (pending); the same RTL meets both at 1 ns | sign-off `coverage`, `mutants` |
-| Cells (synthesis, both levels) | about 50,000 | 45,862 + 5,677, by unit | sign-off `size` |
-| Cells placed and routed | at most 90,000 and 10,000 | 62,796 (`mse_core_fast`), 8,967 (`mse_top_fast`), spares included | sign-off `size` |
+| Bench runs | every run passes | 12 of 12 at both levels, and on the netlists (`gatesim` 24 of 24); 1.4: 10 of 12 | sign-off `bench`, `gatesim` |
+| Coverage and mutants | as at 1.0 GHz | lines and branches 100% / 99.8% (`mse_core_fast`), 99.1% / 98.8% (`mse_top_fast`); mutants 27/30 and 20/20 (partition, the three survivors of every 1.x partition), 30/30 and 20/20 (top); 1.4: not run | sign-off `coverage`, `mutants` |
+| Cells (synthesis, both levels) | about 50,000 | 45,862 + 5,479, by unit (1.4: 5,677 at the top) | sign-off `size` |
+| Cells placed and routed | at most 90,000 and 10,000 | 62,796 (`mse_core_fast`), 9,104 (`mse_top_fast`; 1.4: 8,967), spares included | sign-off `size` |
 | SLVT share | at most 28% of each level's cells | 1.2% and 0.1%, routed | `scripts/vt_share.tcl` |
 | Die outline | the 1.0 GHz design's | 41,616 um², 250.024 x 166.45 um | sign-off `goals` |
 | Spare step | the plan's groups; no cell of the routed grade moved or removed | 576 and 96 counted added, 0 moved, 0 removed | sign-off `frozen`, `goals`; `make own-checks-fast` (spares) |
 | Synthesis by unit | a change inside one unit leaves the others' gates | one term in `mse_cpl_rx`: every other unit the same gate for gate; +1.8% cells (partition), +4.3% (strip) against flat | `make fast-synth-units` |
-| The top's chains along its clock leaves | fewer hold cells than 1.x's 328 | 50 stitches across leaves with 36 hold cells; 1,948 hold cells in all | hold census |
-| Power at SS on the workload | reported | 72.56 mW (`mse_core_fast`, macros 51.43 mW), 76.08 mW in all | sign-off `power` |
-| Static drop | 0.6% (partition), 1.8% per rail (top) | `VDDM` 0.39%, `VSS` 0.30% (partition); `VDDM` 0.74%, `VDD` 0.41%, `VSS` 0.59% (top) | sign-off `ir` |
+| The top's chains along its clock leaves | fewer hold cells than 1.x's 328 | 50 stitches across leaves with 36 hold cells; 1,948 hold cells in all (release 1.4's top; not counted again) | hold census |
+| Power at SS on the workload | reported | 72.56 mW (`mse_core_fast`, macros 51.43 mW), 76.06 mW in all | sign-off `power` |
+| Static drop | 0.6% (partition), 1.8% per rail (top) | `VDDM` 0.39%, `VSS` 0.30% (partition); `VDDM` 0.74%, `VDD` 0.43%, `VSS` 0.57% (top) | sign-off `ir` |
 | DRC and LVS | no class beyond a stock block's | pass at both levels, no router violation (DRC on sampled windows) | sign-off `drc`, `lvs` |
-| Scan shift | every chain | 19 chains shifted and captured, longest 828 | `make own-checks-fast` (scan) |
+| Scan shift | every chain | 19 chains shifted and captured | `make own-checks-fast` (scan) |
 | Rail off and MBIST on the routed netlists | as at 1.0 GHz | rail off held, all 19 `scan_out` bits low outside test mode; MBIST 9 of 9 | `make own-checks-fast` |
 | Hand-off views | checked as the 1.0 GHz block's | 17 views; models within 2.3 ps of flat timing at SS and FF, every SDC read back within 1 ps of sign-off, every planted fault failing | `make handoff-fast` |
 
@@ -155,6 +158,42 @@ In each release the commits after the build change only documentation (`runs/`, 
 `tools/README.rst` and this README); the commit after each release's own commit only writes its name into
 this table. In release 1.3 one commit after the build, `3776a1d`, also adds two pending rows and the check that
 stands in for them, and `mse_top_eco2`'s run was repeated on it (section *Status*).
+
+### Release 1.5 (in progress)
+
+Release 1.5 is functional ECO 3, one change of `mse_cdc` for both grades, made by patches on copies as
+the earlier ECOs were (`eco/rtl3.patch`, `eco/tb3.patch`). A core reset no longer loses a stream's report:
+
+- **Reports across a reset** (`mse_top`). The clk halves of the command and event handshakes are reset
+  by `presetn`, through a clk synchronizer, and not by `rst_n`, and the clk side keeps each stream that
+  owes a report in flops that `rst_n` does not clear. When `rst_n` or a power-down cuts them, the clk
+  side sets their error events itself, and a load behind a running stream reports rejected. Every
+  accepted descriptor now ends in exactly one report, with no window (interface, section *Resets at the
+  ports*). At power-on `presetn` must stay asserted for 3 clk cycles with clk running.
+- **A model first.** A Murphi model of both crossings with free clock edges and resets at any step
+  (`make model`) finds both of release 1.4's corners on the released logic and none on ECO 3's
+  (`make check-model-cdc-fails`).
+- **A design review** of the change found four faults, fixed before any layout (`doc/design_review.rst`,
+  rows E1 to E4, and E6, found while the bench was written), among them a reset taken by two flops one
+  edge apart, which `make check-eco3-reset-split` forces on the RTL.
+- **The bench** sweeps pclk over four phases and a 10.37 ns period, holds each reset at its minimum, and
+  checks one report per descriptor; its changed runs fail on releases 1.3.1 and 1.4 (`make
+  check-eco3-bench-fails`).
+- **At 1.0 GHz** the change is a scripted stage on ECO 2's routed top (`make eco3`, `flow/eco3/`). It
+  needs 16 flops and the strip's spares hold 6, so it adds cells, and no start cell moves. The partition
+  keeps ECO 2's layout.
+- **The 1.2 GHz grade** is built again from ECO 3's RTL (`make fast`); only its top changes.
+
+| `mse_top` at 1.0 GHz | ECO 2 (1.3.1) | ECO 3 |
+|---|---|---|
+| Cells added, removed, resized, moved | 0, 0, 0, 0 | 233, 299, 0, 0 (at most 300 added, none moved) |
+| Nets routed again | 0 | 785 by sign-off's count |
+| Cells synthesized, placed | 5,450, 8,960 | 5,346, 8,894 |
+| Worst setup (SS), hold (FF) | +241.4 ps, +12.1 ps | +240.8 ps, +12.6 ps |
+| Flat: worst setup (SS), hold (FF), every mode | +119.3 ps, +11.2 ps | +119.3 ps, +11.2 ps |
+| Mixed rails: hold into, out of the partition | +13.9 ps, +15.2 ps | +13.8 ps, +14.4 ps |
+| Scan chains of the strip | 654, 655, 545 flops | 655, 660, 497 flops |
+| Power in all; static drop `VDD`, `VDDM`, `VSS` | 64.88 mW; 0.35%, 0.63%, 0.51% | 64.88 mW; 0.35%, 0.63%, 0.51% |
 
 ### Release 1.4
 
@@ -343,9 +382,9 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
   and moves no worst path of the level.
 - A fix that needs a flop must hang the spare flop on a clock leaf, which changes the clock tree; the
   spare flops are tied off and in no chain.
-- Sign-off counts 576 and 96 added cells for the 612 and 102 spare cells placed, one a group fewer; the
-  report does not say which cells it leaves out, and the check's own files list every spare cell and mark
-  none as left out.
+- Sign-off counts 576 and 96 added cells for the 612 and 102 spare cells placed, one a group fewer. The
+  difference is exactly the groups' free tie-high cells, the only spare cells that no net reaches (`make
+  spare-census`); the report does not name the cells it counts, so the rule is inferred from the counts.
 - ECO 1 copies each changed register's cone whole, back to registers, macros and ports: 700 cells where
   about 200 would do the change, and 1,358 nets routed again. Cutting the cones at nets that matched on
   random simulation was tried, and sign-off's equivalence failed it (run record *Functional ECO 1*).
@@ -355,22 +394,25 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
   zero-delay simulation can see but sign-off timing would fail, a compared constant that `merge_phase`
   never takes, and a reset value that the sender never reads before it is rewritten. The bench's notes
   (`tb/README.rst`) give the reasoning, which no formal proof backs.
-- If a stream's next descriptor is loaded right after it ends and `rst_n` comes within 13 cycles of that
-  descriptor's last acknowledgment, the second descriptor sets neither DONE nor ERR. The interface states
-  it, and the bench's reset sweep starts at 20 cycles.
 - The NAK-to-beat latency is exactly the 8-cycle limit, with no margin.
 - A newly ready stream can be picked ahead of one that was already waiting, by at most two reads.
 - The top holds 8,960 cells against its limit of 10,000. Its 391 scan stitches across leaves carry 328
   hold cells; its chains are not stitched along the leaves as the partition's are. The 1.2 GHz grade's top
   stitches its chains along its clock leaves: 50 stitches across leaves, with 36 hold cells.
-- The 1.2 GHz grade fails two of its bench runs on the design itself. At 833 ps a done event that waits in
-  `mse_cdc` behind the previous end's handshake is lost when `rst_n` falls as it is due to cross, and the
-  stream sets neither DONE nor ERR; and a descriptor reset 7 cycles after the clk side took it, which pclk
-  never saw loaded, reports rejected alone although it read. Both need an RTL change to `mse_cdc`, which the
-  grade may not make, so the grade is open on `bench`, `gatesim`, `coverage` and `mutants` (rows in
-  `signoff/pending`). `rst_n` must be held 37 cycles at 833 ps for pclk to see three edges of it.
-- The grade's top holds +10.1 ps at FF, 0.1 ps above the +10 ps kept, and its synthesis by unit keeps 50
-  unloaded port flops (`ack_data_q[14..63]`) that the flat build dropped.
+- The grade's synthesis by unit keeps 50 unloaded port flops (`ack_data_q[14..63]`) that the flat build
+  dropped.
+- Release 1.5's own run has not been made: the four configurations that ECO 3 changed were each signed
+  off once on the development build, and the eight 1.0 GHz configurations of release 1.4 were not run
+  again in this state.
+- ECO 3 adds 233 cells at the top, so unlike ECO 2 it is not a metal-only change, and the strip's spare
+  cells stay unused. Its `[frozen]` table names the gates it removes by their generated names, which
+  `make eco3-frozen-except` prints; a change of the ECO's synthesis needs the list written again.
+- At power-on `presetn` must stay asserted for 3 clk cycles with clk running, because the clk halves of
+  the handshakes are reset only through it. Nothing in the bench or the own checks starts clk late.
+- An MBIST run that a reset or a power-down cuts after it has started sets no bit, as before ECO 3.
+- The model of `mse_cdc` leaves out MBIST, test mode, stream numbers of 5 and more, and a reset taken by
+  flops one edge apart, and assumes at least two clk edges between pclk edges. The split reset has its
+  own forced RTL run; the other cases rest on the bench.
 - The partition's worst hold at FF is +10.4 ps, 0.4 ps above the +10 ps kept for the chip, on a path of
   1.1's that neither ECO touched. With the rails at opposite limits, hold into the partition is +13.9 ps,
   down from +15.1 ps in 1.1; the run record *Spare cells* traces it to ECO 1 (a reference clock pin and a
@@ -400,11 +442,11 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
 | `sram/` | Simulation models of the two SRAM macros |
 | `upf/` | Power intent |
 | `tb/` | Top-level testbench, far-side models and reference model |
-| `model/` | Murphi models of the link protocol, the ack tracker pipeline and the read tag's life (`make model`) |
+| `model/` | Murphi models of the link protocol, the ack tracker pipeline, the read tag's life and `mse_cdc`'s crossings (`make model`) |
 | `constraints/` | SDC of both levels, every mode |
-| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing and ECO scripts; `flow/eco1/` holds functional ECO 1's steps, `flow/spares/` the spare-cell plan and step, `flow/eco2/` ECO 2's metal-only edit, `flow/fast/` the 1.2 GHz grade's settings |
-| `eco/` | Both functional ECOs: the RTL and bench patches (`rtl.patch`, `tb.patch`, then `rtl2.patch`, `tb2.patch`) and the make includes that apply them to copies |
-| `designs/`, `signoff/` | Design descriptions and sign-off configurations of both levels, for release 1.1, ECO 1 (`*_eco1`), the spare cells (`*_spares`), ECO 2 (`*_eco2`) and the 1.2 GHz grade (`*_fast`), and the pending list |
+| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing and ECO scripts; `flow/eco1/` holds functional ECO 1's steps, `flow/spares/` the spare-cell plan and step, `flow/eco2/` ECO 2's metal-only edit, `flow/eco3/` ECO 3's cone-copy stage, `flow/fast/` the 1.2 GHz grade's settings |
+| `eco/` | The three functional ECOs: the RTL and bench patches (`rtl.patch`, `tb.patch`, then `rtl2.patch`, `tb2.patch`, then `rtl3.patch`, `tb3.patch`) and the make includes that apply them to copies and build ECO 3's stage |
+| `designs/`, `signoff/` | Design descriptions and sign-off configurations of both levels, for release 1.1, ECO 1 (`*_eco1`), the spare cells (`*_spares`), ECO 2 (`*_eco2`), ECO 3 (`*_eco3`) and the 1.2 GHz grade (`*_fast`), and the pending list |
 | `fast/` | The 1.2 GHz grade: its make include, bench patch, hand-off list and the synthesis-by-unit run |
 | `scripts/`, `tests/` | The project's own checks and their test inputs |
 | `tools/` | Tool-specific make include, synthesis script and notes |
@@ -412,25 +454,27 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
 ## Building and testing
 
 The sign-off command `signoff` must be installed, together with the design tools listed in
-`tools/README.rst`. `make test` is the test command that CI runs (12 minutes from a clean clone at `65926c5`, with an empty HOME):
-the bench, coverage and mutants through the sign-off command at both levels of ECO 2 (the copies with both
-ECOs' patches), the grade's bench on `mse_core_fast` (its two reset runs fail as listed in
-`signoff/pending`), synthesis and release 1.1's partition flow through global placement, equivalence of that
-netlist with the RTL, the early constraint checks of both levels, the floorplan check, the spare step on the
-placed partition with its check and planted faults, and the planted faults of the SLVT and `scan_en`
-checks. `make -k signoff` rebuilds every level from a clean checkout to GDS: first the 1.2 GHz grade (`make
-fast`) with its sign-off (`mse_core_fast`, `mse_top_fast`), its own checks (`make own-checks-fast`), the
-floor check and the synthesis-by-unit runs, then release 1.1, ECO 1 on it, the spare cells on ECO 1 and
-ECO 2 on them, the sign-off command on those eight configurations one at a time (`mse_core`, `mse_top`,
-`mse_core_eco1`, `mse_top_eco1`, `mse_core_spares`, `mse_top_spares`, `mse_core_eco2`, `mse_top_eco2`),
-and then the spare check, ECO 2's bench on release 1.2's netlists, the pending row's stand-in, the top's
-identity check and the project's own checks on the spare-cell and ECO 2 levels (`make own-checks-spares`,
-`own-checks-eco2`; 224 minutes on 8 cores at `67e5f32`, beside other runs); it runs outside CI. `SIGNOFF_FLAGS=--record`
-writes the figures to `runs/signoff.csv`. `make hold-census` sums up each 1.1 level's hold cells on such a
-build. `make model` runs the three protocol models (Debian package `rumur`), outside CI.
+`tools/README.rst`. `make test` is the test command that CI runs (17.6 minutes from a clean clone at `74a265c` on 4 cores beside other runs, with an empty HOME): the
+bench, coverage and mutants through the sign-off command at both levels of ECO 3 (the copies with the three
+ECOs' patches), the grade's bench on `mse_core_fast`, synthesis and release 1.1's partition flow through
+global placement, equivalence of that netlist with the RTL, the early constraint checks of both levels, the
+floorplan check, the spare step on the placed partition with its check and planted faults, and the planted
+faults of the SLVT and `scan_en` checks. `make -k signoff` rebuilds every level from a clean checkout to
+GDS: first the 1.2 GHz grade (`make fast`) with its sign-off (`mse_core_fast`, `mse_top_fast`), its own
+checks (`make own-checks-fast`), the floor check and the synthesis-by-unit runs, then release 1.1, ECO 1 on
+it, the spare cells on ECO 1, ECO 2 on them and ECO 3 on ECO 2's top, the sign-off command on those ten
+configurations one at a time (`mse_core`, `mse_top`, `mse_core_eco1`, `mse_top_eco1`, `mse_core_spares`,
+`mse_top_spares`, `mse_core_eco2`, `mse_top_eco2`, `mse_core_eco3`, `mse_top_eco3`), and then the spare
+check, ECO 2's and ECO 3's benches on the releases before them, the pending row's stand-in, the top's
+identity check, the split-reset run, the model's planted corners and the project's own checks on the
+spare-cell, ECO 2 and ECO 3 levels (`make own-checks-spares`, `own-checks-eco2`, `own-checks-eco3`). It runs
+outside CI; release 1.4's run of the ten configurations it then had took 224 minutes on 8 cores.
+`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`. `make hold-census` sums up each 1.1
+level's hold cells on such a build, and `make spare-census` counts the spare cells that the spare step
+added. `make model` runs the four protocol models (Debian package `rumur`), outside CI.
 
-`make handoff` writes the views for the chip team into `build/handoff/` from ECO 2's final databases and
-its runs' sign-off extraction, checks them and lists them in `MANIFEST.tsv`. `make handoff-fails` runs the
+`make handoff` writes the views for the chip team into `build/handoff/` from ECO 3's final databases (its
+top, and ECO 2's partition) and their runs' sign-off extraction, checks them and lists them in `MANIFEST.tsv`. `make handoff-fails` runs the
 planted faults of those checks (`doc/handoff.rst`). Both need a finished `make signoff` build. `make
 handoff-fast` and `handoff-fast-fails` do the same for the grade, into `build/handoff-fast/`, with each
 file named for the grade (`mse_top_fast.gds` and so on).
