@@ -96,6 +96,11 @@ fault that it must report.
        hold within 1 ps
      - far-side input budgets 5 ps longer
 
+On ECO 3's levels (``make handoff`` on the development build after the ECO 3 sign-off runs at
+``74a265c``, run record *Functional ECO 3*), the models' largest differences were the same as in the table
+below, +2.0 ps and -2.6 ps at SS and +1.2 ps and -1.5 ps at FF, every mode's SDC read back within 1 ps of
+sign-off, and ``make handoff-fails`` saw every planted fault fail.
+
 Results of the release 1.3 run at commit ``4a48e62`` (the ECO 2 top's sign-off repeated at ``3776a1d`` on
 the same build), which release 1.3.1's run at ``8a6fbf5`` repeated (its SDC read-back differences and
 parasitics equal these, and its model comparison passed; the models' largest differences were not read
