@@ -99,7 +99,10 @@ fault that it must report.
 On ECO 3's levels (``make handoff`` on the development build after the ECO 3 sign-off runs at
 ``74a265c``, run record *Functional ECO 3*), the models' largest differences were the same as in the table
 below, +2.0 ps and -2.6 ps at SS and +1.2 ps and -1.5 ps at FF, every mode's SDC read back within 1 ps of
-sign-off, and ``make handoff-fails`` saw every planted fault fail.
+sign-off, and ``make handoff-fails`` saw every planted fault fail. Release 1.5's run at ``b74c2af``
+(section *Release run* of the same record) built the views again from a clean checkout and read the same
+largest differences, +2.0 ps and -2.6 ps at SS and +1.2 ps and -1.5 ps at FF; ``make handoff-fast`` on
+that build read at most 2.3 ps, and both planted-fault runs passed.
 
 Results of the release 1.3 run at commit ``4a48e62`` (the ECO 2 top's sign-off repeated at ``3776a1d`` on
 the same build), which release 1.3.1's run at ``8a6fbf5`` repeated (its SDC read-back differences and

@@ -807,3 +807,17 @@ top's areas before top-boundary.
      - 0
      - not recorded
      - eco3.rst
+   * - release-1.5
+     - both
+     - ``make -k signoff SIGNOFF_FLAGS=--record`` from a clean checkout at ``b74c2af``, grade first, then
+       ``make handoff``, ``handoff-fast`` and their planted-fault runs on that build: ``mse_core_fast`` and
+       ``mse_top_fast`` PASS; the six released 1.0 GHz configurations PASS; ``mse_core_eco2`` and
+       ``mse_core_eco3`` OPEN on ``equiv`` (ECO 2's row), ``mse_top_eco2`` and ``mse_top_eco3`` OPEN on
+       ``levels``; every recorded figure unchanged; own checks and both hand-offs pass
+     - +240.8
+     - 0
+     - +12.6
+     - not recorded
+     - 0
+     - not recorded
+     - eco3.rst

@@ -329,12 +329,115 @@ rail-off run, MBIST on 9 of 9 macros, SLVT 0.7% and 0.1%. ``make handoff`` built
 ECO 3's top and ECO 2's partition: the models lie within 2.6 ps of flat timing at SS and FF, every mode's
 SDC reads back within 1 ps of sign-off, and ``make handoff-fails`` saw every planted fault fail.
 
+Release run
+-----------
+
+Release 1.5 was built by one ``make -k signoff SIGNOFF_FLAGS=--record`` from a clean checkout at
+``b74c2af`` into an empty build folder: the grade first (``make fast``, both grade runs, its own checks,
+the floor check and the synthesis-by-unit runs), then release 1.1 and the four ECO and spare stages on it,
+each configuration's sign-off one at a time with 8 threads, and the own checks of the spare-cell, ECO 2 and
+ECO 3 levels. The layout steps ran on 4 threads, pinned, as in every earlier build. It started at 02:16
+and ended at 06:38 UTC, 262 minutes on the 15-core machine, and make ended with exit 0. ``make handoff``,
+``make handoff-fails``, ``make handoff-fast`` and ``make handoff-fast-fails`` then ran on the same
+build, and all four ended with exit 0 (``handoff-fast`` and its planted faults ran beside the last sign-off
+runs, on other cores). ``make model`` ran on that checkout afterwards and passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS mse_core_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mse_top_fast: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS mse_core: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS mse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS mse_core_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mse_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS mse_core_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mse_top_spares: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF OPEN mse_core_eco2 (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN mse_top_eco2 (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN mse_core_eco3 (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN mse_top_eco3 (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+With ``--record`` the ``record`` check has nothing to compare and reads not applicable; the run writes
+each configuration's figures to ``runs/signoff.csv`` instead, and it wrote that file byte for byte as it
+was committed. So every recorded figure of all twelve configurations came out unchanged, the eight
+1.0 GHz configurations of release 1.4 among them, and the grade's and ECO 3's figures equal those of the
+development build's runs above. The excerpts in ``runs/excerpts/`` are this run's; apart from the
+simulation's run time and the lock's file count (43, since the lock gained ``constraints/``), they differ
+from the earlier excerpts only in ``mse_top_eco3``'s mutants, 30 of 30 with the final bench where the
+excerpt of its first run had 29.
+
+Both ``equiv`` rows were tried again in this run, on the same tools: the proof again leaves
+``u_realign.u_crc.low_term[5]`` and ``[18]`` undecided, and ECO 2's ``tool:`` row stays.
+
+.. list-table:: Release 1.5's run, worst slacks from sign-off
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup at SS, hold at FF
+     - Cells synthesized, placed
+     - Power at SS
+   * - ``mse_core_fast``, ``mse_top_fast``
+     - PASS, PASS
+     - +50.3, +15.9 ps; +76.6, +11.5 ps
+     - 45,862, 62,796; 5,479, 9,104
+     - 72.56 mW; 76.06 mW in all
+   * - ``mse_core``, ``mse_top`` (1.1)
+     - PASS, PASS
+     - +120.0, +10.4 ps; +241.6, +12.1 ps
+     - 44,316, 51,620; 5,450, 8,855
+     - 61.71 mW; 64.80 mW
+   * - ``mse_core_eco1``, ``mse_top_eco1``
+     - PASS, PASS
+     - +119.7, +10.4 ps; +241.7, +12.1 ps
+     - 44,509, 52,002; 5,450, 8,858
+     - 61.78 mW; 64.87 mW
+   * - ``mse_core_spares``, ``mse_top_spares``
+     - PASS, PASS
+     - +119.7, +10.4 ps; +241.4, +12.1 ps
+     - 44,509, 52,614; 5,450, 8,960
+     - 61.78 mW; 64.88 mW
+   * - ``mse_core_eco2``, ``mse_top_eco2``
+     - OPEN (``equiv``), OPEN (``levels``)
+     - +119.7, +10.4 ps; +241.4, +12.1 ps
+     - 44,465, 52,614; 5,450, 8,960
+     - 61.78 mW; 64.88 mW
+   * - ``mse_core_eco3``, ``mse_top_eco3``
+     - OPEN (``equiv``), OPEN (``levels``)
+     - +119.7, +10.4 ps; +240.8, +12.6 ps
+     - 44,465, 52,614; 5,346, 8,894
+     - 61.78 mW; 64.88 mW
+
+The own checks in the same make call, each with its planted faults failing:
+
+- The grade (``make own-checks-fast``): flat timing in every mode, +76.6 ps setup at SS and +11.6 ps
+  hold at FF in functional mode; hold with the rails apart +15.1 ps into and +18.5 ps out of the
+  partition; port registers within 3.5 ps (strip) and 12.9 ps (partition) of their mean at SS; 19 chains
+  shifted and captured; the rail-off run; MBIST on 9 of 9 macros. ``check-fast-floor-fails`` and both
+  synthesis-by-unit runs passed.
+- ECO 3's levels (``make own-checks-eco3``): flat timing +119.3 ps setup at SS and +11.2 ps hold at FF;
+  hold with the rails apart +13.8 ps into and +14.4 ps out of the partition; the scan, rail-off, MBIST,
+  port-clock and SLVT checks as on the development build.
+- The spare-cell and ECO 2 levels (``own-checks-spares``, ``own-checks-eco2``): flat +119.3 ps and
+  +11.2 ps, rails apart +13.9 ps and +15.2 ps, as in release 1.3.1.
+- ``check-eco3-core-unchanged`` (ECO 3's partition synthesis is ECO 2's byte for byte) and its planted
+  fault; ``check-eco3-bench-fails`` (the three changed runs fail on release 1.3.1 at 1 ns with 26, 41
+  and 42 errors and on release 1.4 at 833 ps with 36, 41 and 41, pass on ECO 3 at both periods, and the
+  planted ECO 3 fails ``reset_sweep`` with 23); ``check-eco3-reset-split`` and its two plants;
+  ``check-model-cdc-fails`` (201,026, 111,592 and 124,446 states to the three planted failures);
+  ECO 2's bench, next-state and top-identity checks with their plants.
+- ``make model``: all four models pass, ``mse_cdc`` with ECO 3 in 2,399,659 states.
+
+Hand-off on that build: ``make handoff`` built the 1.0 GHz views from ECO 3's top and ECO 2's partition.
+The models lie within 2.6 ps of flat timing at every port at SS and FF (largest: hold at SS, -2.6 ps at
+``scan_in[3]``), and every mode's SDC reads back within 1 ps of sign-off. ``make handoff-fast`` is within
+2.3 ps (hold at SS, ``scan_in[4]``) and 1 ps. In both planted-fault runs every fault failed its check.
+The manifests name commit ``b74c2af`` with no uncommitted change, since the run's ``--record`` changed
+nothing.
+
 What stayed open or unchecked
 -----------------------------
 
-- Release 1.5's own run, one ``make -k signoff SIGNOFF_FLAGS=--record`` from a clean checkout over every
-  configuration with ``make handoff`` and ``make handoff-fast`` on its build, was not made. The eight
-  configurations of release 1.4 at 1.0 GHz were not run again in this state.
 - ``mse_core_eco3``'s ``equiv`` stays open on ECO 2's ``tool:`` row, and ``mse_top_eco3``'s ``levels``
   follows it.
 - The change is not metal-only, and its frozen table names removed gates by generated names.

@@ -354,3 +354,11 @@ synthesized cells and excepted endpoints moved with the change (5,677 to 5,479 a
 figures were recorded again. The top's one surviving mutant holds the first flop of the APB reset's
 synchronizer at 1; the bench now releases ``presetn`` and starts an APB transfer in each of the first pclk
 cycles after it, which catches it.
+
+Release 1.5's run (one ``make -k signoff SIGNOFF_FLAGS=--record`` from a clean checkout at ``b74c2af``,
+run record *Functional ECO 3*, section *Release run*) built the grade first and signed it off: SIGNOFF
+PASS for ``mse_core_fast`` (29 passed) and ``mse_top_fast`` (30 passed), every figure as recorded above
+(``runs/signoff.csv`` was written again byte for byte), the top's mutants 30 of 30 with the final bench.
+``make own-checks-fast``, ``check-fast-floor-fails``, both synthesis-by-unit runs, ``make handoff-fast``
+(models within 2.3 ps of flat timing, every SDC read back within 1 ps) and ``make handoff-fast-fails``
+passed on the same build.

@@ -20,33 +20,34 @@ seen). The gaps in the M7 routing over the partition are the fabric bands.
 
 ## Status
 
-Release 1.5 is **in progress and not released**. Functional ECO 3, a change of `mse_cdc`, is in `main`
-for both grades, but the release's own run, one `make -k signoff SIGNOFF_FLAGS=--record` from a clean
-checkout over every configuration, has not been made, so no release 1.5 is named below and the released
-state is release 1.4's. Release 1.2 stays signed off.
+Release 1.5 is **built and recorded, and signed off in part**: the 1.2 GHz grade and the six released
+1.0 GHz configurations reach SIGNOFF PASS, and the ECO 2 and ECO 3 configurations end open on ECO 2's
+equivalence row alone (a `tool:` row in `signoff/pending`) and the top's `levels`, which follows it. Release
+1.2 stays the last release signed off in full.
 
-ECO 3 moves the abort reports of a core reset from the pclk side to the clk side (specification, section
-*Reports across a reset*), which closes the two reset corners that left release 1.4's 1.2 GHz grade open.
-Each new configuration and each rebuilt grade configuration was signed off once, one whole run at a time,
-on the development build between commits `75edca1` and `de0e980` (the run record *Functional ECO 3*,
-section *Sign-off runs*, gives each run's commit and bench):
+Release 1.5 is functional ECO 3, a change of `mse_cdc` that moves the abort reports of a core reset from
+the pclk side to the clk side (specification, section *Reports across a reset*). It closes the two reset
+corners that left release 1.4's 1.2 GHz grade open, and the grade is rebuilt on it. Its run is one `make -k
+signoff SIGNOFF_FLAGS=--record` from a clean checkout at `b74c2af`, then `make handoff`, `make
+handoff-fast` and their planted-fault runs on the same build (run record *Functional ECO 3*, section
+*Release run*):
 
-| Configuration | Verdict of its whole run |
+| Configuration | Verdict of release 1.5's run |
 |---|---|
-| `mse_core_fast` (1.2 GHz grade) | PASS, 30 passed |
-| `mse_top_fast` (1.2 GHz grade) | PASS, 30 passed (second run, with its figures recorded again; the first failed `record` alone, on the synthesized cells that ECO 3 removed) |
-| `mse_core_eco3` (ECO 2's partition layout with ECO 3's bench) | OPEN, 28 passed; `equiv` alone, ECO 2's `tool:` row carried over |
-| `mse_top_eco3` | OPEN, 29 passed; `levels` alone, which follows the partition |
+| `mse_core_fast`, `mse_top_fast` (1.2 GHz grade) | PASS, 29 and 30 passed |
+| `mse_core`, `mse_top` (release 1.1) | PASS, 27 and 29 passed |
+| `mse_core_eco1`, `mse_top_eco1` | PASS, 29 and 30 passed |
+| `mse_core_spares`, `mse_top_spares` | PASS, 29 and 30 passed |
+| `mse_core_eco2`, `mse_top_eco2` | OPEN, 28 and 28 passed; `equiv` (the `tool:` row) and `levels` |
+| `mse_core_eco3`, `mse_top_eco3` | OPEN, 28 and 29 passed; `equiv` (ECO 2's row, carried over) and `levels` |
 
-The bench gained two checks after the first three runs (a release of each reset in the first cycles after
-it, which catches a mutant of the reset synchronizers that survived on the grade's top), so `bench`,
-`gatesim`, `coverage` and `mutants` were run again alone on `mse_core_fast`, `mse_core_eco3` and
-`mse_top_eco3` with the final bench, and all four passed on each (mutants 27 of 30 and 20 of 20 on both partitions, 30 of 30 and 20 of 20 on the top). `mse_top_fast`'s second whole run had the final bench.
-The project's own checks of the grade and of ECO 3 passed on sign-off's parasitics, each planted fault failing. `make handoff` (from ECO 3's databases) and
-`make handoff-fast` built and checked their views, and their planted-fault runs passed. The eight 1.0 GHz configurations of release 1.4 were not run again in
-this state: their RTL, bench, scripts and layouts are unchanged (the 1.0 GHz base levels rebuilt byte for
-byte in the development build), and their recorded figures in `runs/signoff.csv` stay as they were.
-Records: `runs/eco3.rst`, `runs/fast.rst`; figures in `runs/signoff.csv`.
+The run took 262 minutes. Its `--record` wrote `runs/signoff.csv` byte for byte as committed, so every
+recorded figure of the twelve configurations came out unchanged. The project's own checks of the grade
+and of the spare-cell, ECO 2 and ECO 3 levels passed on sign-off's parasitics, each planted fault failing,
+and so did ECO 3's bench on releases 1.3.1 and 1.4, the split-reset run and the model's planted corners.
+`make handoff` (from ECO 3's databases) and `make handoff-fast` built and checked their views, and their
+planted-fault runs passed. `make model` passes on that checkout. Records: `runs/eco3.rst`,
+`runs/fast.rst`; figures in `runs/signoff.csv`; report excerpts in `runs/excerpts/`.
 
 **RTL freeze** is declared at commit `82de104`, the last change to `rtl/`, which the lock has held since
 release 1.1; the three ECOs' RTL changes are patches in `eco/`. The lock holds ECO 1's and ECO 2's patches and, as at release 1.4, `constraints/`. The die outline of the frozen
@@ -59,8 +60,9 @@ stages take 10 to 11 cycles of it, so the switch may take up to 502 cycles port 
 
 Targets of the 1.0 GHz design against results. Every 1.3 figure comes from release 1.3.1's run at
 `8a6fbf5` (eight sign-off runs, the own checks on the spare-cell and ECO 2 levels and the hand-off on one
-build), which repeated release 1.3's run at `4a48e62` figure for figure, and release 1.4's run at
-`67e5f32` repeated it again (its `--record` left those rows of `runs/signoff.csv` as they were). A 1.3 figure is ECO 2's level's
+build), which repeated release 1.3's run at `4a48e62` figure for figure; release 1.4's run at `67e5f32`
+and release 1.5's at `b74c2af` repeated it again (their `--record` left those rows of `runs/signoff.csv`
+as they were). ECO 3's figures, where its top differs, are in section *Release 1.5*. A 1.3 figure is ECO 2's level's
 where the levels differ; its bench runs are those of the RTL and bench with both ECOs' patches. The 1.2
 column is release 1.2's run at `c4ee335` (`runs/eco1.rst`), whose levels the 1.3 run rebuilt with the same
 figures.
@@ -108,9 +110,9 @@ Estimates: power, drop and every path through an SRAM rest on the kit's typical-
 The static-drop requirement is 3% per rail at 1.25 times the workload, which is 2.4% at the workload's own
 power; the specification shares it out as 0.6% to the partition and 1.8% to the top.
 
-Targets of the 1.2 GHz speed grade against results, from this state's whole runs of `mse_core_fast` and
-`mse_top_fast`, the grade's own checks and `make handoff-fast` on the development build (section
-*Status*), with the grade built from ECO 3's RTL. The limits are the grade's (specification, section
+Targets of the 1.2 GHz speed grade against results, from release 1.5's run: `mse_core_fast` and
+`mse_top_fast`, the grade's own checks and `make handoff-fast` on one build (section *Status*), with the
+grade built from ECO 3's RTL. The limits are the grade's (specification, section
 *1.2 GHz speed grade*); where a target is the 1.0 GHz design's, it stays. Release 1.4's figure follows
 where it differs.
 
@@ -153,13 +155,14 @@ A release is named by its commit; the repository holds no tags.
 | 1.3 (not signed off: two configurations open) | `330f6ba` | `4a48e62`, the ECO 2 top again at `3776a1d` | `runs/spares.rst`, `runs/eco2.rst` |
 | 1.3.1 (not signed off: `mse_core_eco2` open on its row, `mse_top_eco2` on `levels`) | `1cf43cf` | `8a6fbf5` | `runs/eco2.rst` |
 | 1.4, with the 1.2 GHz grade (not signed off: the grade open on its reset runs, ECO 2 as in 1.3.1) | `aa0093e` | `67e5f32` | `runs/fast.rst` |
+| 1.5, functional ECO 3 and the grade signed off (ECO 2 and ECO 3 open on ECO 2's equivalence row and the top's `levels`) | the commit that records it | `b74c2af` | `runs/eco3.rst`, `runs/fast.rst` |
 
 In each release the commits after the build change only documentation (`runs/`, `doc/`,
 `tools/README.rst` and this README); the commit after each release's own commit only writes its name into
 this table. In release 1.3 one commit after the build, `3776a1d`, also adds two pending rows and the check that
 stands in for them, and `mse_top_eco2`'s run was repeated on it (section *Status*).
 
-### Release 1.5 (in progress)
+### Release 1.5
 
 Release 1.5 is functional ECO 3, one change of `mse_cdc` for both grades, made by patches on copies as
 the earlier ECOs were (`eco/rtl3.patch`, `eco/tb3.patch`). A core reset no longer loses a stream's report:
@@ -401,9 +404,6 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
   stitches its chains along its clock leaves: 50 stitches across leaves, with 36 hold cells.
 - The grade's synthesis by unit keeps 50 unloaded port flops (`ack_data_q[14..63]`) that the flat build
   dropped.
-- Release 1.5's own run has not been made: the four configurations that ECO 3 changed were each signed
-  off once on the development build, and the eight 1.0 GHz configurations of release 1.4 were not run
-  again in this state.
 - ECO 3 adds 233 cells at the top, so unlike ECO 2 it is not a metal-only change, and the strip's spare
   cells stay unused. Its `[frozen]` table names the gates it removes by their generated names, which
   `make eco3-frozen-except` prints; a change of the ECO's synthesis needs the list written again.
@@ -468,7 +468,8 @@ configurations one at a time (`mse_core`, `mse_top`, `mse_core_eco1`, `mse_top_e
 check, ECO 2's and ECO 3's benches on the releases before them, the pending row's stand-in, the top's
 identity check, the split-reset run, the model's planted corners and the project's own checks on the
 spare-cell, ECO 2 and ECO 3 levels (`make own-checks-spares`, `own-checks-eco2`, `own-checks-eco3`). It runs
-outside CI; release 1.4's run of the ten configurations it then had took 224 minutes on 8 cores.
+outside CI; release 1.5's run of the twelve configurations took 262 minutes on a 15-core machine, with
+8 sign-off threads and the layout steps on 4.
 `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`. `make hold-census` sums up each 1.1
 level's hold cells on such a build, and `make spare-census` counts the spare cells that the spare step
 added. `make model` runs the four protocol models (Debian package `rumur`), outside CI.
