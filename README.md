@@ -155,7 +155,7 @@ A release is named by its commit; the repository holds no tags.
 | 1.3 (not signed off: two configurations open) | `330f6ba` | `4a48e62`, the ECO 2 top again at `3776a1d` | `runs/spares.rst`, `runs/eco2.rst` |
 | 1.3.1 (not signed off: `mse_core_eco2` open on its row, `mse_top_eco2` on `levels`) | `1cf43cf` | `8a6fbf5` | `runs/eco2.rst` |
 | 1.4, with the 1.2 GHz grade (not signed off: the grade open on its reset runs, ECO 2 as in 1.3.1) | `aa0093e` | `67e5f32` | `runs/fast.rst` |
-| 1.5, functional ECO 3 and the grade signed off (ECO 2 and ECO 3 open on ECO 2's equivalence row and the top's `levels`) | the commit that records it | `b74c2af` | `runs/eco3.rst`, `runs/fast.rst` |
+| 1.5, functional ECO 3 and the grade signed off (ECO 2 and ECO 3 open on ECO 2's equivalence row and the top's `levels`) | `d2fdb2d` | `b74c2af` | `runs/eco3.rst`, `runs/fast.rst` |
 
 In each release the commits after the build change only documentation (`runs/`, `doc/`,
 `tools/README.rst` and this README); the commit after each release's own commit only writes its name into
