@@ -52,13 +52,17 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash $(BUILD)/$(1)/files.f
 $(1)-synth: $(BUILD)/$(1)/synth.v
 endef
 
+# A level's floorplan script, which a derivative may replace
+FLOORPLAN_SCRIPT_mse_core ?= flow/mse_core/floorplan.tcl
+FLOORPLAN_SCRIPT_mse_top ?= flow/mse_top/floorplan.tcl
+
 # Layout of a level: floorplan, scan, placement, clock tree, global and detailed route, ECO and the final
 # files. Each stage saves a database and a DEF, and reruns only when the hash of its inputs changes.
 define layout_stages
 SETUP_$(1) := flow/$(1)/setup.tcl $(GRADE_SETUP_$(1)) $(FLOW_COMMON) constraints/$(1).sdc
 
 $(BUILD)/$(1)/1_floorplan.hash: $(BUILD)/$(1)/synth.v $$(FLOORPLAN_INPUTS_$(1)) FORCE
-	$$(call stamp,$(BUILD)/$(1)/synth.v $$(FLOORPLAN_INPUTS_$(1)) $$(SETUP_$(1)) flow/$(1)/floorplan.tcl,$$(STRIP_CELL_AREA)$$(GRADE_STAMP))
+	$$(call stamp,$(BUILD)/$(1)/synth.v $$(FLOORPLAN_INPUTS_$(1)) $$(SETUP_$(1)) $$(FLOORPLAN_SCRIPT_$(1)),$$(STRIP_CELL_AREA)$$(GRADE_STAMP))
 
 $(BUILD)/$(1)/2_scan.hash: $(BUILD)/$(1)/1_floorplan.odb FORCE
 	$$(call stamp,$(BUILD)/$(1)/1_floorplan.odb $$(SETUP_$(1)) flow/scan.tcl,)
@@ -89,7 +93,7 @@ $(BUILD)/$(1)/%.rcx.spef: $(BUILD)/$(1)/%.rcx.hash
 	$$(call extract,$(1),$$*)
 
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/1_floorplan.hash
-	$$(call layout,$(1),1_floorplan,flow/$(1)/floorplan.tcl,$$(FLOORPLAN_ENV_$(1)))
+	$$(call layout,$(1),1_floorplan,$$(FLOORPLAN_SCRIPT_$(1)),$$(FLOORPLAN_ENV_$(1)))
 
 $(BUILD)/$(1)/2_scan.odb: $(BUILD)/$(1)/2_scan.hash
 	$$(call layout,$(1),2_scan,flow/scan.tcl)
@@ -289,6 +293,7 @@ include tests/eco3_bench.mk
 include tests/eco3_split.mk
 include fast/fast.mk
 include fast/units.mk
+include deep/deep.mk
 include tests/own_levels.mk
 include tests/eco3.mk
 include tests/spares.mk

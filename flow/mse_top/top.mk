@@ -14,7 +14,7 @@ $(TOP_BUILD)/1_floorplan.hash: $(TOP_BUILD)/synth.v FORCE
 	@for view in $(PARTITION_VIEW_FILES); do \
 	  test -f $$view || { echo "$$view is missing: make mse_core-views first"; exit 1; }; \
 	done
-	$(call stamp,$(TOP_BUILD)/synth.v $(PARTITION_VIEW_FILES) flow/mse_core/setup.tcl rtl/mse_top.sv $(SETUP_TOP) flow/mse_top/floorplan.tcl,$(GRADE_STAMP))
+	$(call stamp,$(TOP_BUILD)/synth.v $(PARTITION_VIEW_FILES) flow/mse_core/setup.tcl rtl/mse_top.sv $(SETUP_TOP) $(FLOORPLAN_SCRIPT_mse_top),$(GRADE_STAMP))
 
 $(TOP_BUILD)/2_scan.hash: $(TOP_BUILD)/1_floorplan.odb FORCE
 	$(call stamp,$(TOP_BUILD)/1_floorplan.odb $(SETUP_TOP) flow/scan.tcl,)
@@ -38,7 +38,7 @@ $(TOP_BUILD)/final.hash: $(TOP_BUILD)/7_boundary.odb FORCE
 	$(call stamp,$(TOP_BUILD)/7_boundary.odb $(SETUP_TOP) flow/mse_top/final.tcl,)
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.hash
-	$(call layout,mse_top,1_floorplan,flow/mse_top/floorplan.tcl,$(TOP_ENV))
+	$(call layout,mse_top,1_floorplan,$(FLOORPLAN_SCRIPT_mse_top),$(TOP_ENV))
 
 $(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/2_scan.hash
 	$(call layout,mse_top,2_scan,flow/scan.tcl,$(TOP_ENV))
