@@ -22,9 +22,26 @@ deep-sources: $(DEEP)/src/sources.done
 
 # $(DEEP_MAKE) TARGETS: this Makefile's targets for the derivative, synthesized unit by unit as the grade is
 DEEP_SETTINGS = GRADE=deep SYNTH_BY_UNIT=1 \
-	DESIGN_mse_core=designs/mse_core_deep.json DESIGN_mse_top=designs/mse_top_deep.json
+	DESIGN_mse_core=designs/mse_core_deep.json DESIGN_mse_top=designs/mse_top_deep.json \
+	FLOORPLAN_SCRIPT_mse_core=flow/deep/mse_core_floorplan.tcl
 DEEP_MAKE = $(MAKE) --no-print-directory BUILD=$(DEEP) $(DEEP_SETTINGS)
 
 .PHONY: deep-synth
 deep-synth: deep-sources
 	$(DEEP_MAKE) mse_core-synth mse_top-synth
+
+# Layout of both levels: the partition to its views, then the top
+.PHONY: deep-core-place deep-core-grt deep-core deep-top deep
+deep-core-place: deep-sources
+	$(DEEP_MAKE) mse_core-place
+
+deep-core-grt: deep-sources
+	$(DEEP_MAKE) mse_core-grt
+
+deep-core: deep-sources
+	$(DEEP_MAKE) mse_core-gds mse_core-views
+
+deep-top: deep-core
+	$(DEEP_MAKE) mse_top-gds
+
+deep: deep-top
