@@ -282,6 +282,7 @@ include tests/ci.mk
 include tests/scan/scan.mk
 include tests/timing/timing.mk
 include tests/netlist/netlist.mk
+include tests/power_on/power_on.mk
 include model/model.mk
 include eco/eco.mk
 include tests/eco1.mk
