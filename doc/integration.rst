@@ -965,3 +965,71 @@ What was not checked
   outputs (case 7 of the *Design review*).
 * The bump map's columns lie 0.19 um east of the frozen die's centre line, as
   noted under Bumps and rails.
+
+Deep-window derivative
+======================
+
+At port groups whose sources answer reads slowly, the chip places
+``mse_top_deep`` instead of ``mse_top``. It is the same engine with a reorder
+window of 512 lines and 64 read tags, so that full rate holds to a read round
+trip of 1,024 ns (*Migration stream engine specification*, section
+Deep-window derivative). Its clocks, port budgets, power handshake, resets,
+modes, layers and supplies are those of the sections above. The hand-off
+names the block ``mse_top_deep`` in every view, as its LEF macro, Liberty
+cell, GDS top cell and netlist top, and its partition ``mse_core_deep``, so
+that one library can hold both blocks, whose pins differ.
+
+.. list-table:: What the chip sees differently
+   :header-rows: 1
+   :widths: 24 32 44
+
+   * - Item
+     - ``mse_top``
+     - ``mse_top_deep``
+   * - Outline
+     - 250.024 x 166.45 um
+     - 288.904 x 192.37 um at the trial synthesis, fixed at RTL freeze
+   * - Signal pins on M5
+     - 1,040
+     - 1,048 in the same order. The wider tag and scan ports move every
+       pin east of them
+   * - ``rreq_tag``, ``cpl_tag``
+     - 5 bits, 32 reads in flight
+     - 6 bits, 64 reads in flight
+   * - ``scan_in``, ``scan_out``
+     - 19 bits
+     - 22 bits, the partition's 19 chains on bits 21:3
+   * - M7 fabric bands
+     - eleven, the last cut by the east edge
+     - twelve whole, x = 8 + 24k to 16 + 24k um for k = 0 to 11
+   * - Bumps
+     - 20, four rows of five
+     - 24 at the trial outline, four rows of six: ``VDD`` 3, ``VDDM`` 9,
+       ``VSS`` 12
+   * - SRAM macros
+     - 9
+     - 13, empty cells in the GDS as before
+   * - Power at SS on the workload
+     - 64.9 mW
+     - about 88 mW (estimate), about 350 mW for four copies
+
+A chip team that changes an engine to the derivative must:
+
+* widen the switch's read tag to 6 bits and let it hold 64 reads of the
+  engine in flight,
+* keep the port-to-port read round trip within about 1,013 cycles (about
+  1,004 with completions out of order) for full rate, and program
+  READ_TIMEOUT to 65 or more,
+* connect 22 scan bits each way and constrain bits 1:0 and 21:3 on ``clk``
+  and bit 2 on ``pclk``, as for the released bits,
+* take the derivative's own bump map, pin positions, grid and timing views
+  from its hand-off, because the outline, the pins and the bumps all move,
+* and reference the views by the names ``mse_top_deep`` and
+  ``mse_core_deep``.
+
+The partition's 19 chains hold about 796 flops each in the trial synthesis,
+so a full load takes about 7.96 us at 100 MHz. MBIST tests the thirteen
+macros in parallel and finishes in the same 2,563 ``clk`` cycles. The figures
+of this section come from the derivative's trial synthesis and floorplan and
+from estimates scaled from release 1.3, and the derivative's own sign-off
+runs and hand-off checks replace them.

@@ -1097,3 +1097,97 @@ resource, or says that the order is free.
        the partition's reset.
    * - ``rst_n`` alone, ``presetn`` alone, or both, in mid-traffic
      - As in Resets at the ports.
+
+Deep-window derivative
+======================
+
+The deep-window derivative, ``mse_top_deep``, has the ports, registers and
+behaviour given above, with the differences in this section. It carries 64
+reads in flight instead of 32, so that full rate holds to a read round trip
+of 1,024 ns. The *Migration stream engine specification*, section Deep-window
+derivative, derives the figures.
+
+.. list-table:: Ports that differ
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``rreq_tag``
+     - out
+     - 6
+     - Tag, 0 to 63
+   * - ``cpl_tag``
+     - in
+     - 6
+     - Tag of the read
+   * - ``scan_in``
+     - in
+     - 22
+     - Chain inputs. Bits 1:0 are the strip's clk chains, bit 2 the strip's
+       pclk chain and bits 21:3 the partition's chains
+   * - ``scan_out``
+     - out
+     - 22
+     - Chain outputs, in the same order. All 22 bits are low while
+       ``test_mode`` is low
+
+The ports keep their order on the south edge, read requests first and
+acknowledgments last, so the derivative has 1,048 ports.
+
+.. list-table:: Pins per interface of the derivative, west to east
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Interface
+     - Pins
+   * - Read requests
+     - 91
+   * - Completions
+     - 304
+   * - Core clock and reset
+     - 2
+   * - APB
+     - 84
+   * - Power manager
+     - 4
+   * - Test
+     - 46
+   * - Writes
+     - 450
+   * - Acknowledgments
+     - 67
+   * - Total
+     - 1,048
+
+The port timing, the link states, the credits and every rule of Completion
+timing and Requests that meet hold with tags 0 to 63. The far side must
+accept up to 64 reads of the engine in flight, one for each tag, and the
+engine still counts at most 63 request credits. A tag is issued again only
+after the last line of its previous read has drained, and 7 or 8 cycles after
+beat 1 of a status-3 line at the earliest, as before. For full rate the far
+side's port-to-port read round trip must stay within about 1,013 cycles,
+or about 1,004 with completions out of order.
+
+The register map, the fields and the reset values are those of Registers. ID
+reads 0x4D530100 as on the released block, so software cannot tell the two
+apart by their registers. Two figures differ.
+
+.. list-table:: Registers whose figures differ
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Register
+     - Released block
+     - Derivative
+   * - READ_TIMEOUT
+     - Values below 33 (528 cycles) can fail reads at full rate
+     - Values below 65 (1,040 cycles) can fail reads at full rate, because a
+       read may hold its tag for up to 1,024 cycles
+   * - MBIST_CTRL
+     - A start tests nine macros
+     - A start tests thirteen macros in parallel. mbist_done still rises
+       2,563 ``clk`` cycles after the start is accepted, and mbist_fail does
+       not tell which macro failed

@@ -14,7 +14,8 @@ migration runs.
 We build the engine in ASAP7 for a 1.0 GHz core clock. It holds about 50,000
 standard cells with five streams (see Stream count) and nine SRAM macros.
 Ports, registers and the timing of each interface are given in the *Migration
-stream engine interface*.
+stream engine interface*. A derivative with twice the reorder window, for
+sources that answer reads slowly, is described under Deep-window derivative.
 
 Levels and power domains
 ========================
@@ -1777,6 +1778,443 @@ at 833 ps: a done event lost when ``rst_n`` fell in the cycle it was due to
 cross, and a load reported as rejected alone after it had issued a read.
 Both came from the pclk half's reset view and its windows, which ECO 3
 removes, so they are closed at both clock grades.
+
+Deep-window derivative
+======================
+
+Some port groups have source devices that answer reads slowly, for example
+devices that serve their state from their own DRAM or sit behind the DPU's
+die-to-die link. Their read round trip runs up to about 1 us, twice what the
+256-line reorder window covers. For them we build a derivative that doubles
+the reorder window and the read tags. It keeps the released function (the RTL
+with the three functional ECOs' patches, as the 1.2 GHz grade is built), the
+clocks, modes, strip, power domains, write side, APB map, port budgets and
+limits. One more RTL patch makes the changes below on a copy of the sources,
+and the derivative signs off as ``mse_core_deep`` and ``mse_top_deep``.
+
+.. list-table:: What the derivative changes
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Item
+     - Released block
+     - Derivative
+   * - Full rate each way
+     - while the read round trip stays under 512 ns
+     - while it stays under 1,024 ns
+   * - Reorder window
+     - 256 lines in four 256x128 macros
+     - 512 lines in eight 256x128 macros, two banks of four
+   * - Read tags
+     - 32, ``TAG_W`` 5
+     - 64, ``TAG_W`` 6
+   * - Window sizes (``mse_pkg``)
+     - ``WINDOW_LINES`` 256 and ``SLOT_W`` 8 for both windows
+     - ``REORDER_LINES`` 512 and ``REORDER_SLOT_W`` 9, ``RETRY_LINES`` 256
+       and ``RETRY_SLOT_W`` 8
+   * - Macros
+     - 9
+     - 13
+   * - Partition scan chains (``CORE_CHAINS``)
+     - 16
+     - 19
+   * - Ports
+     - 1,040
+     - 1,048, with 6-bit ``rreq_tag`` and ``cpl_tag`` and 22-bit
+       ``scan_in`` and ``scan_out``
+   * - Sustained workload
+     - 490 ns port to port, ``read_rate_pct`` and ``write_rate_pct``
+     - 980 ns port to port, ``read_rate_980_pct`` and
+       ``write_rate_980_pct``
+
+The retry window keeps its four 256x128 data macros, its 256x64 metadata macro
+and its 256 lines, because the acknowledgments still come from the far side of
+the switch. The sequence numbers, the ack tracker, the sender and its
+retransmit path, the realigner and the five streams are the released ones.
+The one-cycle base advance and the 8-cycle bound from a NAK to the first
+retransmitted beat therefore hold as counted under Latency budgets, and so do
+the credit loops.
+
+Round trip at 64 tags
+---------------------
+
+We read the round trip as under Latency budgets, as the time a read holds its
+window lines, from the chunker's issue to the reissue of its tag. Sixty-four
+tags at one read every 16 cycles give each tag 64 x 16 = 1,024 cycles, so full
+rate holds while that time is at most 1,024 cycles, the requirement's
+1,024 ns at 1 GHz.
+
+The engine's share E, counted again on the derivative's RTL, keeps every
+stage of the released count.
+
+.. list-table:: Engine share in the derivative
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Stage
+     - Unit
+     - Cycles
+   * - Issue, partition output flop, request boundary flop
+     - ``mse_chunker``, ``mse_core`` edge, ``mse_port_regs``
+     - 3
+   * - Completion boundary flop, partition input flop
+     - ``mse_port_regs``, ``mse_core`` edge
+     - 2
+   * - Line register and window write
+     - ``mse_cpl_rx``, ``mse_reorder``
+     - 1
+   * - Wait for the write slot
+     - ``mse_reorder``
+     - 0 or 1
+   * - Filled bit seen by the drain
+     - ``mse_reorder``
+     - 1
+   * - Drain decision on the last line, which frees the tag
+     - ``mse_reorder``
+     - 1
+   * - Free tag seen by the chunker, and its reissue
+     - ``mse_chunker``
+     - 2
+   * - Total E
+     -
+     - 10 or 11
+
+The wider tags add no register on this path. The completion receiver looks up
+64 tags and 512 filled bits in the cycle in which it looked up 32 and 256, the
+drain probes one of 512 filled bits in its probe register, and the chunker
+registers the lowest free tag of 64 as it did of 32. The bank select (Reorder
+window banks) acts on the read data, which leaves the window after the
+decision that frees the tag, so it is no part of E. A register behind the
+banks would delay each line to the realigner by a cycle and leave E as it is.
+The RTL has none.
+
+Full rate holds while E + P <= 1,024 cycles, where P is the port-to-port round
+trip as defined under Latency budgets. That leaves the switch 1,013 cycles,
+or 1,014 where the write slot costs nothing, as in the released block's
+in-order runs, which kept full rate up to 512 - 10 = 502 cycles. Beyond that
+the read rate is about 1,024 / (E + P). With completions shuffled across
+reads, a read's lines also wait for older reads in the drain order. That cost
+the released block 10 cycles (492 against 502), and the same shuffle should
+leave about 1,004 cycles here. These bounds are derived and were not
+simulated on the derivative.
+
+The bench runs the sustained workload of Rate and the two windows at a
+port-to-port round trip of 980 cycles with completions out of order, and
+``read_rate_980_pct`` and ``write_rate_980_pct`` must each be at least 99. E + P
+is then at most 991 cycles, 33 below 1,024, and the round trip lies about 24
+cycles inside the shuffled bound. The bench also reports the rate at 1,023 ns, past both bounds,
+with no goal. In order, 1,024 / (10 + 1,023) gives 99.1%, and a shuffle costs
+more, as it took the released block from 512 / 521 = 98.3% to the measured
+96.9% at 511 ns.
+
+Reorder window banks
+--------------------
+
+The slot rule is the released one, tag x 8 + line index, now 9 bits. Its top
+bit, which is the tag's top bit, picks the bank, and the other eight bits are
+the macro address, exactly the released slot.
+
+.. list-table:: Reorder window slot
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Slot bits
+     - Field
+     - Use
+   * - 8
+     - tag bit 5
+     - bank (tags 0 to 31 in bank 0, 32 to 63 in bank 1)
+   * - 7:3
+     - tag bits 4:0
+     - macro address bits 7:3
+   * - 2:0
+     - line index, source address bits 8:6
+     - macro address bits 2:0
+
+A bank is four 256x128 macros side by side with a line across them at one
+address (bytes 16k to 16k+15 in macro k), so a line is written and read whole
+in one bank. Both banks keep the released phase, a write slot and a read slot
+alternating every cycle from reset. In a write slot a completion line goes to
+its tag's bank, and in a read slot the drain reads the head line from its
+tag's bank, while the other bank is idle. Each bank therefore sees at most one
+write and one read per two cycles, which is what one line every two cycles
+needs. The banks share address, write enable and write data and have a chip
+enable each, and an assertion in ``mse_reorder`` checks that no write and read
+of the window fall in one cycle.
+
+The drain's read data passes a 2:1 select of 512 bits. The select is a flop
+loaded with the bank in the cycle of the read, so it is settled before the
+macro outputs change, and the path from the macros to the drain's output
+registers gains one multiplexer level and the wire from the farther bank.
+Whether that path meets 1 ns is judged at placement, on its worst paths. If
+timing asks for a register, it goes on the drain side, behind the select, and
+E stays as counted above.
+
+Tags, reuse and timeouts
+------------------------
+
+The tag table holds each tag's busy, failed, ended and quarantine marks, its
+stream, first and last byte, last-read flag and 16-bit timeout stamp, now for
+64 tags, beside 512 filled bits and a drain order of TAGS + STREAMS = 69
+entries. Tag reuse, status 3 and the read timeout follow Read failures with
+tags 0 to 63 and change in nothing else. A tag is freed when the drain takes
+its read's last line and can be issued again 3 cycles later at the earliest,
+a status-3 line ends its read and its tag can be issued again 7 or 8 cycles
+after its beat 1, and a timed-out tag stays quarantined until the partition's
+reset.
+
+Each quarantined tag lowers the reads in flight by one. With q tags
+quarantined, full rate holds while E + P <= (64 - q) x 16 cycles, and if all
+64 are quarantined the busy streams stay busy until reset. A read timeout must
+exceed the round trip. A read fails 16T - 12 cycles after its issue at the
+earliest (T = READ_TIMEOUT), so values below 65 (1,040 cycles) can fail reads
+at full rate. The reset value, 4,096 cycles, leaves four times the round trip.
+
+MBIST, resets and power-down
+----------------------------
+
+MBIST tests all thirteen macros in parallel with the released March C-. Both
+banks take the same address and data from ``mse_mbist``, so 10 x 256 = 2,560
+operations still cover every word, and done rises 2,563 cycles (2.56 us) after
+the edge that accepts the start. Each macro has a compare of its own, in this
+order: bank 0's four reorder macros, bank 1's four, the four retry data
+macros and the metadata macro. The compares feed the one sticky fail, so
+MBIST_CTRL.start and the STATUS bits mbist_busy, mbist_done and mbist_fail
+are the released ones, and as before they do not tell which macro failed.
+
+The resets, their minimum lengths and the power sequence are those of Clocks
+and resets and Power sequence. The partition's synchronous reset clears the
+64-entry tag table, the 512 filled bits and the drain order in one cycle, and
+the window contents are not reset. The reset takes its released 2 cycles to
+the partition's flops (counted on the RTL), well within the 16 cycles that a
+power-down holds ``core_rst_n`` with the clock running. A power-down loses
+everything in flight as before and leaves both banks unknown, which needs no
+clearing, because every stream writes a line before the drain reads it.
+
+Scan
+----
+
+Scan follows Test, with chains in one domain and on one clock, stitched by
+position from west to east. The larger tag table, the filled bits and the
+drain order raise the partition's flops from 13,194 to 15,124 in the trial
+synthesis (15,023 were estimated). Sixteen chains would hold 946 flops each and
+take 9.46 us to load, so the partition gets 19.
+
+.. list-table:: Scan chains of the derivative (trial synthesis)
+   :header-rows: 1
+   :widths: 24 20 14 42
+
+   * - Chains
+     - ``scan_in``, ``scan_out``
+     - Clock
+     - Flops
+   * - 19 in the partition
+     - bits 21:3
+     - clk
+     - 15,124, about 796 a chain
+   * - 3 in the strip
+     - bits 2:0
+     - clk (bits 1:0), pclk (bit 2)
+     - 1,814 in all
+
+A load of the longest chain takes 796 x 10 ns = 7.96 us at 100 MHz, against the
+released 8.32 us. The strip's count is the trial synthesis's 1,818 registers
+less the four of the reset synchronizers. The lengths at sign-off are traced
+from the routed netlists by the scan check.
+
+Floorplan of the derivative
+---------------------------
+
+The die follows Floorplan, a 3:2 rectangle with its long edge south at 48%
+utilization of the cells of both levels and the macros. The macros now take
+12 x 1,404.5 + 702.2 = 17,556 um² (twelve 256x128 macros of 16.72 x 84 um and
+the 256x64 macro of 16.72 x 42 um). The derivative's trial synthesis gives
+8,348.9 um² of cells in ``mse_core`` and 810.1 um² in ``mse_top``, so the core
+area is
+
+    (8,348.9 + 810.1 + 17,556.0) / 0.48 = 55,656 um²,
+
+and a 3:2 rectangle of that area is sqrt(1.5 x 55,656) = 288.9 um wide and
+192.6 um tall. On its row and site grid the partition is then 284.904 x
+170.370 um, and the die around it 288.904 x 192.370 um (48.1%). These figures
+are the trial synthesis's. The outline is derived again from the frozen
+netlist at RTL freeze.
+
+Thirteen macros in the released single row would need 13 x 16.72 + 6 x 18.70
++ 20 = 349 um, and the partition is 285 um wide. We therefore place eleven
+macros in the north row and one pair below it.
+
+.. list-table:: Partition floorplan at the trial outline
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Region
+     - Size
+     - Position and derivation
+   * - North row
+     - 278.1 x 84 um
+     - at the north edge, west to east the four reorder pairs (bank 0, then
+       bank 1), the first retry data pair and the metadata macro, 5 x 52.14 +
+       5 x 0.128 + 16.72 = 278.1 um with 18.70 um pair channels
+   * - East channel
+     - 6.8 um wide
+     - east of the metadata macro, which faces it
+   * - Pocket
+     - 23.5 x 42 um
+     - below the metadata macro, which is half as tall as the others
+   * - South-east pair
+     - 52.1 x 84 um
+     - the second retry data pair, x = 232.4 to 284.6 um, from y = 1.1 um
+       (above the partition's pins) to 85.1 um, 1.25 um below the north row
+   * - Logic band
+     - 232.4 x 85 um
+     - below the north row and west of the south-east pair
+
+The logic band holds the read side at the west, the realigner in the middle
+under the boundary between the banks (x = 104.5 um), and the sender and ack
+tracker at its east end, under the first retry pair and beside the second.
+The macros block M1 to M4 only, so the partition pins under the south-east
+pair are reached over it on M5 to M7, with M6 the only horizontal layer
+there. The retransmit loop (ack pins, scoreboard, retry macros, write pins)
+lies in the east fifth of the die. The floorplan is judged at placement and
+global route on the congestion over that pair and on the worst paths of the
+drain and the retransmit loop, and is changed only for a cause seen there.
+
+The two macro heights and the 1.104 um that the partition's pins keep free
+below the pair need 2 x 84 + 1.104 = 169.1 um of partition height, 169.29 um
+on the row grid. The die must then be at least 169.29 + 22 = 191.3 um tall and
+1.5 x 191.3 = 286.95 um wide, and the cells of both levels at least 0.48 x
+286.95 x 191.3 - 17,556 = 8,793 um², the released block's frozen 8,074 um²
+plus 8.9%. The trial synthesis's 9,159 um² clears that by 366 um². Below it the
+floorplan is designed again, not the outline, and the floorplan script stops
+on a pair that would reach into the row.
+
+All 1,048 ports lie on the south edge on M5 in the order of the *Migration
+stream engine interface*, least significant bit to the west. They span the
+partition's width less 2 um at each end, (284.9 - 2 x 2) / 1,047 = 0.268 um
+apart on average, so five or six M5 tracks. The two wider tags and the six
+more scan bits move every pin east of them.
+
+The M7 fabric bands stay at x = 8 + 24k to 16 + 24k um. On the wider die that
+gives twelve whole bands (k = 0 to 11, the last from 272 to 280 um), each with
+125 tracks.
+
+Bumps keep the released rule: as many 50 um columns as fit a whole pad,
+centred, and rows from y = 8 um. The trial die takes six columns from
+x = 19.45 um and four rows, 24 bumps. The south row alternates ``VDD`` and
+``VSS`` from the west, and the rows above alternate ``VDDM`` and ``VSS``,
+shifted by one column from row to row. That gives ``VDD`` 3 bumps (x = 19.45,
+119.45 and 219.45 um), ``VDDM`` 9 and ``VSS`` 12.
+
+Power and drop of the derivative
+--------------------------------
+
+The static-drop target and its shares are those of Power grid and static drop,
+0.6% for ``mse_core`` and 1.8% for ``mse_top`` at the workload's power at SS.
+The requirement counts 5 mW for a 256x128 macro and 3 mW for a 256x64 macro
+at full access, as the released reorder macros are accessed, with one write
+slot and one read slot per line. A reorder macro of the derivative takes every
+other line, so it is accessed in half the cycles.
+
+.. list-table:: Macro power
+   :header-rows: 1
+   :widths: 28 10 20 20 22
+
+   * - Macros
+     - Count
+     - At full access
+     - At the derivative's access
+     - Sign-off's count
+   * - Reorder, 256x128
+     - 8
+     - 40 mW
+     - 20 mW
+     - 40 mW
+   * - Retry data, 256x128
+     - 4
+     - 20 mW
+     - 20 mW
+     - 20 mW
+   * - Retry metadata, 256x64
+     - 1
+     - 3 mW
+     - 3 mW
+     - 3 mW
+   * - Total
+     - 13
+     - 63 mW
+     - 43 mW
+     - 63 mW
+
+Sign-off adds the released 2.2 mW to each 256x128 macro and 0.2 mW to the
+256x64 macro on top of the Liberty's 2.8 mW. The kit's model draws that on
+every clock edge whether the macro is accessed or not, and the macro clocks
+are not gated, so sign-off counts every reorder macro at 5 mW. Compared with
+the 2.5 mW that a half-accessed macro needs, that is 20 mW too much over the
+eight, so the derivative's power and drop figures err on the safe side.
+
+The partition's logic drew 18.7 mW at the workload in release 1.3's sign-off,
+and scaled by cell area (8,349 against 7,259 um²) it draws about 21.5 mW here.
+With the macros at sign-off's count the partition then draws about 85 mW and
+the block about 88 mW. We scale the drops of release 1.3 from these
+estimates.
+
+.. list-table:: Estimated static drop at SS (trial outline)
+   :header-rows: 1
+   :widths: 22 14 40 12 12
+
+   * - Rail, level
+     - Release 1.3
+     - Scaled by
+     - Derivative
+     - Share
+   * - ``VDDM``, ``mse_core``
+     - 0.33%
+     - current density, 1.74 mW per 1,000 um² in both
+     - 0.33%
+     - 0.6%
+   * - ``VDDM``, ``mse_top``
+     - 0.63%
+     - current per ``VDDM`` bump, 7.7 and 9.4 mW
+     - 0.77%
+     - 1.8%
+   * - ``VSS``, ``mse_top``
+     - 0.51%
+     - current per ``VSS`` bump, 7.2 and 7.3 mW
+     - 0.52%
+     - 1.8%
+   * - ``VDD``, ``mse_top``
+     - 0.35%
+     - square of the strip's longest reach from a ``VDD`` bump, 50 um
+       (half-way between two bumps) in release 1.3 and 69.5 um (beyond the
+       east bump) here
+     - 0.7%
+     - 1.8%
+
+``VDDM`` then drops about 1.1% over both levels, against the 2.4% that the
+requirement leaves at the workload's power. The strip's east end lies 69.5 um
+beyond its last ``VDD`` bump, against 24.8 um in the released die, which makes
+``VDD`` the rail whose figure grows most. All of these rest on the kit's
+abstract SRAM model and on scaling, and are estimates until the derivative's
+sign-off runs give the figures.
+
+Protocol models and the derivative
+----------------------------------
+
+The four protocol models cover the derivative unchanged, and were not run
+again for it. ``mse_link``, ``mse_ack_pipeline`` and ``mse_cdc`` model the
+write link, the ack tracker with the sender's retransmit path, and the
+crossings of ``mse_cdc``, none of which the derivative changes. ``mse_read_tag``
+already cuts 32 tags down to 2, and the tag count enters none of its rules.
+The derivative's RTL keeps the cycles that it models: the receiver's lookup
+on beat 0, the line register and its write slot (one phase for both banks),
+the drain's probe and decision, the release of the tag at the decision, and
+the issue. The bank select acts on the read data after the decision, outside
+the model, and the realigner's room, which a register behind the banks would
+change, is a free choice there. A stage added to the receiver's lookup, the
+drain's probe, decision or release, or the chunker's choice of tag would
+change the cycles of the read tag's pipeline, and the model would have to take
+it before sign-off.
 
 Known deviations
 ================
