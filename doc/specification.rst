@@ -1052,10 +1052,18 @@ from the synchronizer outputs, because ASAP7's scan flops have no reset pin.
 The partition gets its reset ``core_rst_n`` from the power controller,
 registered at the partition edge and once more inside. At power-on both resets
 must be asserted together, with ``test_mode`` already at its level, and
-``presetn`` must stay asserted for at least 3 clk cycles with clk running.
-The clk halves of the handshakes take their reset only from ``presetn``,
-through a clk synchronizer, so a ``presetn`` released before clk starts would
-leave them unknown.
+``presetn`` must still be asserted at the first rising edge of clk, after
+which clk keeps running. The clk halves of the handshakes take their reset
+only from ``presetn``, through a two-flop clk synchronizer without a reset.
+The first clk edge loads the asserted reset into it, and the synchronizer
+holds its output low for the two edges after, which reset the handshake flops
+whatever ``presetn`` does then. A ``presetn`` released before clk starts would
+leave the event handshakes, and through them IRQ_STATUS and ``irq``, unknown.
+An earlier issue of this section asked for 3 clk cycles, which is more than
+the logic needs. The power-on check on the routed netlists (``make
+check-power-on``) releases ``presetn`` just after the first clk edge and
+passes, and its planted run, with ``presetn`` released 30 ns before clk
+starts, fails on those flops.
 
 .. list-table::
    :header-rows: 1

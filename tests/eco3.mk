@@ -28,8 +28,8 @@ own-checks-eco3: eco3-own-mirror eco3-sources
 	        "or take the flow's parasitics with FLAT_SIGNOFF_DIR="; exit 1; }; \
 	  done; \
 	done
-	@echo "own-checks-eco3: $(words $(ECO1_OWN_CHECKS)) checks in $(ECO3_OWN), parasitics from $(or $(FLAT_SIGNOFF_DIR),the flow's final.spef)"
-	$(MAKE) --no-print-directory -k own-checks BUILD=$(ECO3_OWN) OWN_CHECKS="$(ECO1_OWN_CHECKS)" \
+	@echo "own-checks-eco3: $(words $(ECO1_OWN_CHECKS) $(POWER_ON_CHECKS)) checks in $(ECO3_OWN), parasitics from $(or $(FLAT_SIGNOFF_DIR),the flow's final.spef)"
+	$(MAKE) --no-print-directory -k own-checks BUILD=$(ECO3_OWN) OWN_CHECKS="$(ECO1_OWN_CHECKS) $(POWER_ON_CHECKS)" \
 	  FLAT_SIGNOFF_DIR=$(FLAT_SIGNOFF_DIR) NETLIST_DESIGN=designs/mse_top_eco3.json MIXED_RAILS_LOGS=$(ECO3_OWN)/mixed_rails \
 	  $(foreach file,$(ECO3_OWN_TAKEN),-o $(file))
 

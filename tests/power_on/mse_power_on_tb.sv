@@ -263,7 +263,7 @@ module mse_power_on_tb;
 
   // Resets
   initial begin
-    if (!$value$plusargs("presetn_cycles=%d", presetn_cycles)) presetn_cycles = 3;
+    if (!$value$plusargs("presetn_cycles=%d", presetn_cycles)) presetn_cycles = 0;
     if (!$value$plusargs("rst_cycles=%d", rst_cycles)) rst_cycles = 32;
     if (rst_cycles < 0) problem("rst_n must be released after clk starts");
     if (CLK_START_NS + presetn_cycles * CLK_NS <= RESET_NS) problem("presetn would rise before it falls");
@@ -370,7 +370,7 @@ module mse_power_on_tb;
     if (verdict != "")
       verdict = {"FAIL: ", verdict};
     else
-      verdict = $sformatf("PASS: presetn held %0d clk cycles, no control output or strip flop unknown at %0d clk and %0d pclk edges, %0d APB reads known",
+      verdict = $sformatf("PASS: presetn released %0d clk cycles after the first clk edge, no control output or strip flop unknown at %0d clk and %0d pclk edges, %0d APB reads known",
                           presetn_cycles, clk_checks, pclk_checks, reads);
     $display("netlist power-on: %s", verdict);
   end

@@ -3,7 +3,7 @@
 # POWER_ON_CYCLES clk cycles after clk's first rising edge. The -fails target releases presetn before clk
 # starts, later than its pclk synchronizer can cover, and passes only if the check reports the unknowns.
 
-POWER_ON_CYCLES ?= 3
+POWER_ON_CYCLES ?= 0
 POWER_ON_FAIL_CYCLES ?= -30
 
 POWER_ON_CHECKS := check-power-on check-power-on-fails
