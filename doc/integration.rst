@@ -712,7 +712,8 @@ Resets
 ``rst_n`` (``clk``) and ``presetn`` (``pclk``) are asserted asynchronously and
 released through two-flop synchronizers in the strip. At power-on the chip
 must assert both together, with ``test_mode`` already at its level, and hold
-``presetn`` until ``clk`` has run for at least 3 cycles. The core side of the
+``presetn`` until ``clk``'s first rising edge at least, with ``clk`` running
+from then on. The core side of the
 APB crossings takes its reset from ``presetn`` alone, so releasing ``presetn``
 before ``clk`` starts (for example before a PLL locks) leaves it unknown. In test mode
 the synchronizers pass their pins straight through, so the tester controls the

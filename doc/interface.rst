@@ -946,9 +946,9 @@ outcomes.
      - Neither loaded nor reported
 
 An MBIST run that has started and is cut by either reset or a power-down sets
-no bit. At power-on ``presetn`` must stay asserted for at least 3 ``clk``
-cycles with ``clk`` running, because the core side of the handshakes takes its
-reset from ``presetn``.
+no bit. At power-on ``presetn`` must still be asserted at the first rising
+edge of ``clk``, with ``clk`` running from then on, because the core side of
+the handshakes takes its reset from ``presetn``.
 
 Requests that meet
 ==================

@@ -172,7 +172,7 @@ the earlier ECOs were (`eco/rtl3.patch`, `eco/tb3.patch`). A core reset no longe
   owes a report in flops that `rst_n` does not clear. When `rst_n` or a power-down cuts them, the clk
   side sets their error events itself, and a load behind a running stream reports rejected. Every
   accepted descriptor now ends in exactly one report, with no window (interface, section *Resets at the
-  ports*). At power-on `presetn` must stay asserted for 3 clk cycles with clk running.
+  ports*). At power-on `presetn` must still be asserted at clk's first rising edge.
 - **A model first.** A Murphi model of both crossings with free clock edges and resets at any step
   (`make model`) finds both of release 1.4's corners on the released logic and none on ECO 3's
   (`make check-model-cdc-fails`).
@@ -407,8 +407,10 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
 - ECO 3 adds 233 cells at the top, so unlike ECO 2 it is not a metal-only change, and the strip's spare
   cells stay unused. Its `[frozen]` table names the gates it removes by their generated names, which
   `make eco3-frozen-except` prints; a change of the ECO's synthesis needs the list written again.
-- At power-on `presetn` must stay asserted for 3 clk cycles with clk running, because the clk halves of
-  the handshakes are reset only through it. Nothing in the bench or the own checks starts clk late.
+- At power-on `presetn` must still be asserted at clk's first rising edge, because the clk halves of
+  the handshakes are reset only through it. The power-on check (`make check-power-on`, one of ECO 3's own
+  checks) starts clk late on the routed netlists and passes at that minimum. The rule was 3 clk cycles
+  until this check showed that one edge is enough.
 - An MBIST run that a reset or a power-down cuts after it has started sets no bit, as before ECO 3.
 - The model of `mse_cdc` leaves out MBIST, test mode, stream numbers of 5 and more, and a reset taken by
   flops one edge apart, and assumes at least two clk edges between pclk edges. The split reset has its
