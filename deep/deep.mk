@@ -45,3 +45,45 @@ deep-top: deep-core
 	$(DEEP_MAKE) mse_top-gds
 
 deep: deep-top
+
+# Sign-off of the derivative: the partition, then the top, which reads the partition's report
+.PHONY: signoff-core-deep signoff-top-deep
+signoff-core-deep: deep-core
+	signoff run signoff/mse_core_deep.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_core_deep
+
+signoff-top-deep: signoff-core-deep deep-top
+	signoff run signoff/mse_top_deep.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_top_deep
+
+# The project's own checks on the derivative's levels, as on the released ones: a mirror folder whose levels
+# are links to the derivative's, with sign-off's runs under the names that the flat checks read. The scan
+# trace reads the derivative's package for its chain counts, and the strip's scan clamps carry the fresh
+# layout's names.
+DEEP_OWN := $(DEEP)/own
+DEEP_OWN_READ := $(foreach level,mse_core mse_top,$(foreach file,final.def final.v final.spef,$(DEEP_OWN)/$(level)/$(file))) \
+	$(foreach view,mse_core.lef mse_core_SS.lib mse_core_TT.lib mse_core_FF.lib,$(DEEP_OWN)/mse_core/views/$(view))
+DEEP_OWN_TAKEN := $(DEEP_OWN_READ) $(foreach level,mse_core mse_top,$(DEEP_OWN)/$(level)/final.odb $(DEEP_OWN)/$(level)/final.gds)
+DEEP_SIGNOFF_RUNS := mse_core:mse_core_deep mse_top:mse_top_deep
+DEEP_OWN_CHECKS = $(ECO1_OWN_CHECKS) $(POWER_ON_CHECKS)
+
+.PHONY: own-checks-deep deep-own-mirror
+deep-own-mirror:
+	@for file in $(patsubst $(DEEP_OWN)/%,$(DEEP)/%,$(DEEP_OWN_READ)); do \
+	  test -f $$file || { echo "$$file is missing: make deep first"; exit 1; }; \
+	done
+	@mkdir -p $(DEEP_OWN)/signoff
+	@for level in mse_core mse_top; do ln -sfn ../$$level $(DEEP_OWN)/$$level; done
+	@for run in $(DEEP_SIGNOFF_RUNS); do ln -sfn ../../../signoff/$${run#*:} $(DEEP_OWN)/signoff/$${run%:*}; done
+
+own-checks-deep: FLAT_SIGNOFF_DIR = $(DEEP_OWN)/signoff
+own-checks-deep: deep-own-mirror deep-sources
+	@for run in $(DEEP_SIGNOFF_RUNS); do \
+	  for corner in SS FF; do \
+	    test -f $(FLAT_SIGNOFF_DIR)/$${run%:*}/parasitics/$$corner.spef || { \
+	      echo "$(FLAT_SIGNOFF_DIR)/$${run%:*}/parasitics/$$corner.spef is missing: sign off $${run#*:} first"; exit 1; }; \
+	  done; \
+	done
+	@echo "own-checks-deep: $(words $(DEEP_OWN_CHECKS)) checks in $(DEEP_OWN), parasitics from $(FLAT_SIGNOFF_DIR)"
+	$(MAKE) --no-print-directory -k own-checks BUILD=$(DEEP_OWN) $(DEEP_SETTINGS) OWN_CHECKS="$(DEEP_OWN_CHECKS)" \
+	  FLAT_SIGNOFF_DIR=$(FLAT_SIGNOFF_DIR) NETLIST_DESIGN=designs/mse_top_deep.json NETLIST_SCAN_GATE=scan_clamp1 \
+	  SCAN_PACKAGE=$(DEEP)/src/rtl/mse_pkg.sv MIXED_RAILS_LOGS=$(DEEP_OWN)/mixed_rails \
+	  $(foreach file,$(DEEP_OWN_TAKEN),-o $(file))

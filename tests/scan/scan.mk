@@ -3,7 +3,8 @@
 SCAN_DIR := $(BUILD)/scan
 SCAN_OWN_MODELS := tb/cells/ICGx1_ASAP7_75t_L.v sram/fakeram_256x128.v sram/fakeram_256x64.v
 SCAN_MODELS = $(SCAN_DIR)/cell_wrappers.v $(SCAN_OWN_MODELS)
-SCAN_TRACE_INPUTS := tests/scan/trace_chains.py rtl/mse_pkg.sv $(SCAN_DIR)/cells.f
+SCAN_PACKAGE ?= rtl/mse_pkg.sv
+SCAN_TRACE_INPUTS := tests/scan/trace_chains.py $(SCAN_PACKAGE) $(SCAN_DIR)/cells.f
 SCAN_CORE_NETLIST := $(BUILD)/mse_core/final.v
 SCAN_TOP_NETLISTS := $(BUILD)/mse_top/final.v $(SCAN_CORE_NETLIST)
 SCAN_PCLK_CHAIN := 2
@@ -27,7 +28,7 @@ $(SCAN_DIR)/cells.f: tests/scan/cell_models.py $(SCAN_OWN_MODELS)
 
 # $(call scan_trace,DIR,TOP,NETLISTS,OPTIONS): chain report and bench includes in DIR, log in DIR/trace.log
 scan_trace = mkdir -p $(1); \
-	$(PIN) python3 tests/scan/trace_chains.py --netlist $(3) --top $(2) --models $(SCAN_MODELS) --package rtl/mse_pkg.sv \
+	$(PIN) python3 tests/scan/trace_chains.py --netlist $(3) --top $(2) --models $(SCAN_MODELS) --package $(SCAN_PACKAGE) \
 	  --include $(1)/chains.svh --flops $(1)/chain_flops.svh --report $(1)/chains.txt $(4) > $(1)/trace.log 2>&1; \
 	status=$$?; grep -E "^(FAIL|scan trace: (PASS|FAIL))" $(1)/trace.log; exit $$status
 
