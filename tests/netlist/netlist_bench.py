@@ -350,16 +350,22 @@ def write_rail_probe(arguments):
 
 # MBIST probe
 
-def macro_order(name):
-    """Index of a macro in the MBIST's compare vector: reorder banks, retry data, retry metadata."""
+def macro_order(name, reorder_macros=4):
+    """Index of a macro in the MBIST's compare vector: reorder window, retry data, retry metadata.
+
+    The released window has one bank of four (g_bank[column]); the deep-window derivative has two banks of
+    four (g_bank[bank].g_column[column])."""
+    column = re.search(r'u_reorder\.g_bank\[(\d+)\]\.g_column\[(\d+)\]', name)
+    if column:
+        return 4 * int(column.group(1)) + int(column.group(2))
     bank = re.search(r'u_reorder\.g_bank\[(\d+)\]', name)
     if bank:
         return int(bank.group(1))
     data = re.search(r'u_sender\.g_data\[(\d+)\]', name)
     if data:
-        return 4 + int(data.group(1))
+        return reorder_macros + int(data.group(1))
     if 'u_sender.u_meta' in name:
-        return 8
+        return reorder_macros + 4
     return None
 
 
@@ -371,6 +377,7 @@ def write_macro_probe(arguments):
         sys.exit(f'{top.path}: expected one instance of {core.name}, found {len(cores)}')
     partition = f'{arguments.dut}.{name_ref(cores[0].name)}'
     macros = [instance for instance in core.instances if instance.cell.startswith('fakeram')]
+    reorder_macros = sum(1 for macro in macros if 'u_reorder.' in plain(macro.name))
     flags = {}
     for instance in core.instances:
         match = re.match(r'\\?u_mbist\.mismatch_q\[(\d+)\]', instance.name)
@@ -394,7 +401,7 @@ def write_macro_probe(arguments):
              '']
     for index, macro in enumerate(macros):
         width = int(re.search(r'_\d+x(\d+)', macro.cell).group(1))
-        order = macro_order(plain(macro.name))
+        order = macro_order(plain(macro.name), reorder_macros)
         flag = flags.get(order, "1'b0")
         pin = f'{partition}.{name_ref(macro.name)}'
         lines += [f'  mse_macro_watch #(',
