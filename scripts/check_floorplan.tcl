@@ -66,68 +66,110 @@ set placed_utilization [expr {($cell_area + $macro_area) / $core_area}]
 result placed_utilization [expr {$placed_utilization <= $max_utilization}] \
   [format "%.1f%% of the partition core (at most %.0f%%)" [expr {100 * $placed_utilization}] [expr {100 * $max_utilization}]]
 
-# Macros: count, fixed, inside the core, on the track grid, apart
-result macro_count [expr {[llength $macros] == 9}] "[llength $macros] macros"
+# Macros: count, fixed, inside the core, on the track grid, apart. They stand in one row along the north
+# edge, west to east in the order of north_row_kinds; a floorplan may also stand a pair in the south-east
+# corner (corner_kinds), on the south edge of the core and against its east edge.
+if {![info exists north_row_kinds]} {
+  set north_row_kinds {reorder reorder reorder reorder fakeram_256x128 fakeram_256x128 fakeram_256x128 fakeram_256x128 fakeram_256x64}
+}
+if {![info exists corner_kinds]} {
+  set corner_kinds {}
+}
+if {![info exists least_east_channel]} {
+  set least_east_channel $least_channel
+}
+result macro_count [expr {[llength $macros] == [llength $north_row_kinds] + [llength $corner_kinds]}] "[llength $macros] macros"
 set macros [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} $macros]
+set track [expr {round(0.048 * $dbu)}]
+set row {}
+set corner {}
 set loose {}
 foreach macro $macros {
   set box [$macro getBBox]
+  set north [expr {abs([$box yMax] - [$core yMax]) <= $track}]
+  set south [expr {[llength $corner_kinds] && [$box yMin] >= [$core yMin] && [$box yMin] - [$core yMin] < $track}]
+  if {$north} {
+    lappend row $macro
+  } elseif {$south} {
+    lappend corner $macro
+  }
   if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}
       || [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]
-      || [$box yMin] % round(0.048 * $dbu) != 0 || abs([$box yMax] - [$core yMax]) > round(0.048 * $dbu)} {
+      || [$box yMin] % $track != 0 || !$north && !$south} {
     lappend loose [$macro getName]
   }
 }
-result macro_place [expr {![llength $loose]}] "fixed, in the core, on the M4 track pitch and at the north edge: [expr {[llength $loose] ? $loose : {all}}]"
+if {[llength $corner] && [um [expr {[$core xMax] - [[[lindex $corner end] getBBox] xMax]}]] >= 0.432} {
+  lappend loose "[[lindex $corner end] getName] off the east edge"
+}
+set where [expr {[llength $corner_kinds] ? "at the north edge or in the south-east corner" : "at the north edge"}]
+result macro_place [expr {![llength $loose]}] "fixed, in the core, on the M4 track pitch and $where: [expr {[llength $loose] ? $loose : {all}}]"
 set overlaps 0
 for {set i 1} {$i < [llength $macros]} {incr i} {
-  if {[overlap [[lindex $macros $i-1] getBBox] [[lindex $macros $i] getBBox]]} {
-    incr overlaps
+  for {set j 0} {$j < $i} {incr j} {
+    if {[overlap [[lindex $macros $j] getBBox] [[lindex $macros $i] getBBox]]} {
+      incr overlaps
+    }
   }
 }
 result macro_overlap [expr {$overlaps == 0}] "$overlaps overlapping neighbours"
 
-# Row order: four reorder macros, four retry macros, then the metadata macro
-set names [lmap macro $macros { $macro getName }]
-set kinds [lmap macro $macros {
-  expr {[string match $reorder_macros [$macro getName]] ? "reorder" : [[$macro getMaster] getName]}
-}]
-result macro_order [expr {$kinds eq {reorder reorder reorder reorder fakeram_256x128 fakeram_256x128 fakeram_256x128 fakeram_256x128 fakeram_256x64}}] \
-  "west to east: $kinds"
+# Order of the kinds in the row, and in the corner
+proc kinds {group} {
+  global reorder_macros
+  lmap macro $group {
+    expr {[string match $reorder_macros [$macro getName]] ? "reorder" : [[$macro getMaster] getName]}
+  }
+}
+set kinds [kinds $row]
+if {[llength $corner_kinds]} {
+  result macro_order [expr {$kinds eq $north_row_kinds && [kinds $corner] eq $corner_kinds}] \
+    "west to east: row $kinds, corner [kinds $corner]"
+} else {
+  result macro_order [expr {$kinds eq $north_row_kinds && ![llength $corner]}] "west to east: $kinds"
+}
 
-# Orientation: each pair's pins face the channel between them, and the last macro faces the east channel
+# Orientation: each pair's pins face the channel between them, and the last macro of the row faces the east
+# channel. A corner pair may be turned otherwise (corner_orientations).
 set wrong {}
-set index 0
-foreach macro $macros {
-  set box [$macro getBBox]
-  set sum 0.0
-  set count 0
-  foreach iterm [$macro getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
-    set pin [$iterm getBBox]
-    set sum [expr {$sum + ([$pin xMin] + [$pin xMax]) / 2.0}]
-    incr count
+foreach group [list $row $corner] orientations [list {} [expr {[info exists corner_orientations] ? $corner_orientations : {}}]] {
+  set index 0
+  foreach macro $group {
+    set box [$macro getBBox]
+    set sum 0.0
+    set count 0
+    foreach iterm [$macro getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set pin [$iterm getBBox]
+      set sum [expr {$sum + ([$pin xMin] + [$pin xMax]) / 2.0}]
+      incr count
+    }
+    set pins_east [expr {$sum / $count > ([$box xMin] + [$box xMax]) / 2.0}]
+    set orientation [$macro getOrient]
+    set expected [expr {[llength $orientations] ? [lindex $orientations $index] : ($index % 2 == 0 ? "MY" : "R0")}]
+    if {$pins_east != ($expected eq "MY") || $orientation ne $expected} {
+      lappend wrong "[$macro getName] $orientation"
+    }
+    incr index
   }
-  set pins_east [expr {$sum / $count > ([$box xMin] + [$box xMax]) / 2.0}]
-  set orientation [$macro getOrient]
-  if {$pins_east != ($index % 2 == 0) || $orientation ne [expr {$index % 2 == 0 ? "MY" : "R0"}]} {
-    lappend wrong "[$macro getName] $orientation"
-  }
-  incr index
 }
 result macro_orientation [expr {![llength $wrong]}] "pins face the channels: [expr {[llength $wrong] ? $wrong : {all}}]"
 
 # Channels between facing pairs, and at the east edge
 set narrow {}
-for {set i 0} {$i < [llength $macros]} {incr i 2} {
-  set left [lindex $macros $i]
-  set right_edge [expr {$i + 1 < [llength $macros] ? [[[lindex $macros $i+1] getBBox] xMin] : [$die xMax]}]
-  set gap [um [expr {$right_edge - [[$left getBBox] xMax]}]]
-  if {$gap < $least_channel} {
-    lappend narrow [format "%s %.2f um" [$left getName] $gap]
+foreach group [list $row $corner] {
+  for {set i 0} {$i < [llength $group]} {incr i 2} {
+    set left [lindex $group $i]
+    set right_edge [expr {$i + 1 < [llength $group] ? [[[lindex $group $i+1] getBBox] xMin] : [$die xMax]}]
+    set least [expr {$i + 1 < [llength $group] ? $least_channel : $least_east_channel}]
+    set gap [um [expr {$right_edge - [[$left getBBox] xMax]}]]
+    if {$gap < $least} {
+      lappend narrow [format "%s %.2f um" [$left getName] $gap]
+    }
   }
 }
-result channels [expr {![llength $narrow]}] "at least $least_channel um: [expr {[llength $narrow] ? $narrow : {all}}]"
+set widths [expr {$least_east_channel == $least_channel ? "$least_channel um" : "$least_channel um, $least_east_channel um at the east edge"}]
+result channels [expr {![llength $narrow]}] "at least $widths: [expr {[llength $narrow] ? $narrow : {all}}]"
 
 # Keep-outs: no cell within the halo of a macro
 set halo [expr {round($macro_halo * $dbu)}]
@@ -161,8 +203,15 @@ proc port_names {path} {
   }
   return $names
 }
-set top_ports [port_names rtl/mse_top.sv]
-set core_ports [port_names rtl/mse_core.sv]
+# A derivative names its own sources
+if {![info exists top_port_source]} {
+  set top_port_source rtl/mse_top.sv
+}
+if {![info exists core_port_source]} {
+  set core_port_source rtl/mse_core.sv
+}
+set top_ports [port_names $top_port_source]
+set core_ports [port_names $core_port_source]
 set strip_rank [lsearch $top_ports pclk]
 
 set off_edge {}

@@ -198,7 +198,13 @@ result ground_joined [expr {$joined > 0}] "$joined $ground_net M9 shapes span th
 
 # Bumps: the committed map on the 50 um array, its nets by row, each source point on a strap of its net,
 # and the same points in the sign-off configuration
-set map [open flow/$block/bumps.csv]
+if {![info exists bump_map]} {
+  set bump_map flow/$block/bumps.csv
+}
+if {![info exists power_config]} {
+  set power_config signoff/$block.toml
+}
+set map [open $bump_map]
 gets $map
 set bumps {}
 set points {}
@@ -235,7 +241,7 @@ dict for {net net_points} $points {
     }
   }
 }
-set file [open signoff/$block.toml]
+set file [open $power_config]
 set config [read $file]
 close $file
 dict for {net net_points} $points {
@@ -243,7 +249,7 @@ dict for {net net_points} $points {
   set configured [lsort [lmap {whole x y} $listed { format "%.3f %.3f" $x $y }]]
   set mapped [lsort [lmap point $net_points { format "%.3f %.3f" [lindex $point 1] [lindex $point 2] }]]
   if {$configured ne $mapped} {
-    lappend bad "$net sources in signoff/$block.toml differ from the map"
+    lappend bad "$net sources in $power_config differ from the map"
   }
 }
 result bumps [expr {[dict size $bumps] > 0 && ![llength $bad]}] \

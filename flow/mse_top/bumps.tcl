@@ -1,9 +1,16 @@
 # Bump map of the top from its floorplan: bump centers on the 50 um array, the net of each, and the
 # points on the M9 straps of that net under each pad, which sign-off takes as the rail's sources.
-# Writes flow/mse_top/bumps.csv and the sources lines of signoff/mse_top.toml, both committed.
+# Writes flow/mse_top/bumps.csv and the sources lines of signoff/mse_top.toml, both committed. A grade's
+# settings may name another map (bump_map) and a file of its own for the sources lines (bump_sources).
 
 source flow/$::env(BLOCK)/setup.tcl
 set build $::env(BUILD_DIR)
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source flow/$::env(GRADE)/$::env(BLOCK).tcl
+}
+if {![info exists bump_map]} {
+  set bump_map flow/$::env(BLOCK)/bumps.csv
+}
 read_db $build/1_floorplan.odb
 set db_block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -41,7 +48,7 @@ foreach net [list $power_net $partition_power_net $ground_net] {
   }
 }
 
-set map [open flow/$::env(BLOCK)/bumps.csv w]
+set map [open $bump_map w]
 puts $map "bump,net,bump_x_um,bump_y_um,source_layer,source_x_um,source_y_um"
 set sources {}
 set half [expr {$bump_pad / 2}]
@@ -72,28 +79,39 @@ for {set row 0} {$row < $rows} {incr row} {
 close $map
 puts "bumps: $rows rows of $columns on a $bump_pitch um pitch, first column at [format %.3f $first_column] um"
 
-# The sources lines of the sign-off configuration are replaced in place
-set config_path signoff/$::env(BLOCK).toml
-set file [open $config_path]
-set lines [split [string trimright [read $file] "\n"] "\n"]
-close $file
-set kept {}
-set written 0
-foreach line $lines {
-  if {[string match "sources.*" $line]} {
-    if {!$written} {
-      dict for {net points} $sources {
-        lappend kept "sources.$net = \[[join $points {, }]\]"
-      }
-      set written 1
-    }
-    continue
+# The sources lines go to their own file where the settings name one, for a configuration kept by hand;
+# else the sources lines of the sign-off configuration are replaced in place
+if {[info exists bump_sources]} {
+  set file [open $bump_sources w]
+  puts $file "# \[power\] sources of the sign-off configuration, from $bump_map"
+  dict for {net points} $sources {
+    puts $file "sources.$net = \[[join $points {, }]\]"
   }
-  lappend kept $line
+  close $file
+  puts "sources: [dict size $sources] nets in $bump_sources"
+} else {
+  set config_path signoff/$::env(BLOCK).toml
+  set file [open $config_path]
+  set lines [split [string trimright [read $file] "\n"] "\n"]
+  close $file
+  set kept {}
+  set written 0
+  foreach line $lines {
+    if {[string match "sources.*" $line]} {
+      if {!$written} {
+        dict for {net points} $sources {
+          lappend kept "sources.$net = \[[join $points {, }]\]"
+        }
+        set written 1
+      }
+      continue
+    }
+    lappend kept $line
+  }
+  if {!$written} {
+    error "$config_path has no sources lines to replace"
+  }
+  set file [open $config_path w]
+  puts $file [join $kept "\n"]
+  close $file
 }
-if {!$written} {
-  error "$config_path has no sources lines to replace"
-}
-set file [open $config_path w]
-puts $file [join $kept "\n"]
-close $file

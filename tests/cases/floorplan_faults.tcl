@@ -20,6 +20,20 @@ $macro setOrient R0
 $macro setLocation {*}$location
 $macro setPlacementStatus FIRM
 
+# macro_place: where the floorplan has a corner pair, one of its macros lifted ten tracks off the south edge
+if {[info exists corner_kinds] && [llength $corner_kinds]} {
+  set lowest ""
+  foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] isBlock] && ($lowest eq "" || [[$inst getBBox] yMin] < [[$lowest getBBox] yMin])} {
+      set lowest $inst
+    }
+  }
+  lassign [$lowest getLocation] x y
+  $lowest setPlacementStatus PLACED
+  $lowest setLocation $x [expr {$y + round(0.48 * $dbu)}]
+  $lowest setPlacementStatus FIRM
+}
+
 # pin_order: two bits of wr_data trade places
 set first [lindex [[$db_block findBTerm {wr_data[0]}] getBPins] 0]
 set second [lindex [[$db_block findBTerm {wr_data[1]}] getBPins] 0]
