@@ -244,6 +244,9 @@ define find_faults
 	@if grep -H -E '$(2)' $(1); then echo "CI: the lines above are faults"; exit 1; fi
 endef
 
+# The faults that the planted floorplan must show; a derivative's floorplan may plant more
+FLOORPLAN_FAULTS_EXPECTED ?= tests/cases/floorplan_faults.expected
+
 .PHONY: ci ci-flow ci-equivalence check-floorplan check-floorplan-fails
 ci: ci-flow ci-equivalence check-floorplan check-floorplan-fails early
 
@@ -267,7 +270,7 @@ check-floorplan-fails: $(BUILD)/mse_core/3_place.odb tests/cases/floorplan_fault
 	@if BLOCK=mse_core STAGE=check_faulty BUILD_DIR=$(BUILD)/mse_core DEF=$(BUILD)/mse_core/tests/faulty_place.def \
 	    $(LAYOUT) -log $(BUILD)/mse_core/logs/check_faulty.log scripts/check_floorplan.tcl > /dev/null 2>&1; then \
 	  echo "check-floorplan-fails: the faulty floorplan passed"; exit 1; fi
-	@for item in $$(cat tests/cases/floorplan_faults.expected); do \
+	@for item in $$(cat $(FLOORPLAN_FAULTS_EXPECTED)); do \
 	  grep -q -- "FAIL $$item" $(BUILD)/mse_core/logs/check_faulty.log || { echo "check-floorplan-fails: $$item not reported"; exit 1; }; \
 	done
 	@echo "check-floorplan-fails: every planted fault was reported"
@@ -300,5 +303,6 @@ include tests/eco3.mk
 include tests/spares.mk
 include tests/eco2_bench.mk
 include tests/fast_bench.mk
+include tests/deep_ci.mk
 
 FORCE:

@@ -23,7 +23,7 @@ deep-sources: $(DEEP)/src/sources.done
 # $(DEEP_MAKE) TARGETS: this Makefile's targets for the derivative, synthesized unit by unit as the grade is
 DEEP_SETTINGS = GRADE=deep SYNTH_BY_UNIT=1 \
 	DESIGN_mse_core=designs/mse_core_deep.json DESIGN_mse_top=designs/mse_top_deep.json \
-	FLOORPLAN_SCRIPT_mse_core=flow/deep/mse_core_floorplan.tcl
+	FLOORPLAN_SCRIPT_mse_core=flow/deep/mse_core_floorplan.tcl FLOORPLAN_FAULTS_EXPECTED=tests/cases/deep_floorplan_faults.expected
 DEEP_MAKE = $(MAKE) --no-print-directory BUILD=$(DEEP) $(DEEP_SETTINGS)
 
 .PHONY: deep-synth
@@ -87,3 +87,23 @@ own-checks-deep: deep-own-mirror deep-sources
 	  FLAT_SIGNOFF_DIR=$(FLAT_SIGNOFF_DIR) NETLIST_DESIGN=designs/mse_top_deep.json NETLIST_SCAN_GATE=scan_clamp1 \
 	  SCAN_PACKAGE=$(DEEP)/src/rtl/mse_pkg.sv MIXED_RAILS_LOGS=$(DEEP_OWN)/mixed_rails \
 	  $(foreach file,$(DEEP_OWN_TAKEN),-o $(file))
+
+# Pictures of the partition, placed and routed
+doc/images/mse_core_deep_place.png: $(DEEP)/mse_core/3_place.def flow/image.tcl
+	@mkdir -p $(@D) $(DEEP)/mse_core/logs
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(DEEP)/mse_core/image_place.png $(PIN) openroad -no_splash -exit flow/image.tcl \
+	  > $(DEEP)/mse_core/logs/image_place.log 2>&1 || { tail -20 $(DEEP)/mse_core/logs/image_place.log; exit 1; }
+	magick $(DEEP)/mse_core/image_place.png -resize 900x -colors 64 $@
+
+doc/images/mse_core_deep.png: $(DEEP)/mse_core/final.def flow/image.tcl
+	@mkdir -p $(@D) $(DEEP)/mse_core/logs
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(DEEP)/mse_core/image.png $(PIN) openroad -no_splash -exit flow/image.tcl \
+	  > $(DEEP)/mse_core/logs/image.log 2>&1 || { tail -20 $(DEEP)/mse_core/logs/image.log; exit 1; }
+	magick $(DEEP)/mse_core/image.png -resize 900x -colors 64 $@
+
+# The derivative's bump map and its top's power sources, from its top's floorplan (both committed)
+.PHONY: deep-bumps deep-image
+deep-bumps: deep-sources
+	$(DEEP_MAKE) mse_top-bumps
+
+deep-image: doc/images/mse_core_deep_place.png doc/images/mse_core_deep.png

@@ -2061,9 +2061,10 @@ macros in the north row and one pair below it.
      - Position and derivation
    * - North row
      - 278.1 x 84 um
-     - at the north edge, west to east the four reorder pairs (bank 0, then
-       bank 1), the first retry data pair and the metadata macro, 5 x 52.14 +
-       5 x 0.128 + 16.72 = 278.1 um with 18.70 um pair channels
+     - at the north edge, west to east the four reorder pairs, each holding
+       one column of both banks (bank 0 facing east, bank 1 facing west), the
+       first retry data pair and the metadata macro, 5 x 52.14 + 5 x 0.128 +
+       16.72 = 278.1 um with 18.70 um pair channels
    * - East channel
      - 6.8 um wide
      - east of the metadata macro, which faces it
@@ -2072,15 +2073,27 @@ macros in the north row and one pair below it.
      - below the metadata macro, which is half as tall as the others
    * - South-east pair
      - 52.1 x 84 um
-     - the second retry data pair, x = 232.4 to 284.6 um, from y = 1.1 um
-       (above the partition's pins) to 85.1 um, 1.25 um below the north row
+     - the second retry data pair, both facing west, x = 232.4 to 284.6 um,
+       from y = 1.1 um (above the partition's pins) to 85.1 um, 1.25 um below
+       the north row
    * - Logic band
      - 232.4 x 85 um
      - below the north row and west of the south-east pair
 
-The logic band holds the read side at the west, the realigner in the middle
-under the boundary between the banks (x = 104.5 um), and the sender and ack
-tracker at its east end, under the first retry pair and beside the second.
+The logic band holds the read side at the west, the realigner in the middle,
+and the sender and ack tracker at its east end, under the first retry pair and
+beside the second.
+
+The plan stood bank 0's four macros west of bank 1's and turned the
+south-east pair to face each other. At global route that layout missed setup
+by 80.2 ps on the write pins under the pair. About 630 nets crossed the pair's
+west macro on M6, the only free horizontal layer over it, and the router
+detoured them. Turning both corner macros to face west puts the west one's
+pins on the logic band and met timing (+36.2 ps). The reorder macros were then
+paired by column, so that the write data that both banks of a column share and
+bank 0's read data to the drain's select stay in one channel. That cut the
+edges over capacity at global route from 581 to 123 and raised the worst slack
+there to +73.7 ps. The runs are in the run record *Deep-window derivative*.
 The macros block M1 to M4 only, so the partition pins under the south-east
 pair are reached over it on M5 to M7, with M6 the only horizontal layer
 there. The retransmit loop (ack pins, scoreboard, retry macros, write pins)
