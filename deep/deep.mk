@@ -65,6 +65,12 @@ DEEP_OWN_TAKEN := $(DEEP_OWN_READ) $(foreach level,mse_core mse_top,$(DEEP_OWN)/
 DEEP_SIGNOFF_RUNS := mse_core:mse_core_deep mse_top:mse_top_deep
 DEEP_OWN_CHECKS = $(ECO1_OWN_CHECKS) $(POWER_ON_CHECKS)
 
+# The floor checks of both levels (placement, pins, bumps) and their planted faults, run in the derivative's
+# own folder, where the placed databases are
+.PHONY: deep-floor-checks
+deep-floor-checks: deep-sources
+	$(DEEP_MAKE) check-floorplan check-floorplan-fails check-top check-top-fails
+
 .PHONY: own-checks-deep deep-own-mirror
 deep-own-mirror:
 	@for file in $(patsubst $(DEEP_OWN)/%,$(DEEP)/%,$(DEEP_OWN_READ)); do \
@@ -75,7 +81,7 @@ deep-own-mirror:
 	@for run in $(DEEP_SIGNOFF_RUNS); do ln -sfn ../../../signoff/$${run#*:} $(DEEP_OWN)/signoff/$${run%:*}; done
 
 own-checks-deep: FLAT_SIGNOFF_DIR = $(DEEP_OWN)/signoff
-own-checks-deep: deep-own-mirror deep-sources
+own-checks-deep: deep-own-mirror deep-sources deep-floor-checks
 	@for run in $(DEEP_SIGNOFF_RUNS); do \
 	  for corner in SS FF; do \
 	    test -f $(FLAT_SIGNOFF_DIR)/$${run%:*}/parasitics/$$corner.spef || { \

@@ -22,8 +22,9 @@ check-sram-models:
 
 # Sign-off: every level from its sources to GDS, the 1.2 GHz grade with its own checks first, then the release
 # 1.1 base, functional ECO 1 on it, the spare cells on ECO 1, functional ECO 2 on the spares and functional
-# ECO 3 on ECO 2's top, the sign-off command on each of the twelve, one run at a time, and the project's own
-# checks on the spare-cell, ECO 2 and ECO 3 designs. Each level's runs follow the one it starts from; a top's
+# ECO 3 on ECO 2's top, the sign-off command on each of the fourteen, one run at a time, and the project's own
+# checks on the spare-cell, ECO 2 and ECO 3 designs, and last the deep-window derivative's two levels and their
+# own checks. Each level's runs follow the one it starts from; a top's
 # levels check reads its partition's report.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -33,7 +34,8 @@ signoff: signoff-core-fast signoff-top-fast own-checks-fast check-fast-floor-fai
 	signoff-core-eco2 signoff-top-eco2 check-spares check-spares-fails check-eco2-bench-fails check-eco2-next-states \
 	check-eco2-next-states-fails check-eco2-top-unchanged check-eco2-top-unchanged-fails own-checks-spares own-checks-eco2 \
 	signoff-core-eco3 signoff-top-eco3 check-eco3-core-unchanged check-eco3-core-unchanged-fails check-eco3-bench-fails \
-	check-eco3-reset-split check-eco3-reset-split-fails check-model-cdc-fails own-checks-eco3
+	check-eco3-reset-split check-eco3-reset-split-fails check-model-cdc-fails own-checks-eco3 \
+	signoff-core-deep signoff-top-deep own-checks-deep
 own-checks: FLAT_SIGNOFF_DIR = $(BUILD)/signoff
 
 .PHONY: signoff-core signoff-top signoff-core-eco1 signoff-top-eco1 signoff-core-spares signoff-top-spares \
