@@ -682,10 +682,13 @@ shown in a directed RTL simulation, with the released ``mse_cdc`` beside it.
        reset, and IRQ_STATUS stays unknown after a clear.
      - medium
      - A requirement on the chip, stated in the interface and the integration
-       notes: ``presetn`` stays asserted for at least 3 clk cycles with clk
-       running.
-     - none; the bench and the four-state run start both clocks before the
-       resets' release
+       notes: ``presetn`` is still asserted at clk's first rising edge. The
+       rule first asked for 3 clk cycles. The power-on check showed that the
+       synchronizer needs the one edge, and the rule was corrected to it.
+     - ``make check-power-on`` on the routed netlists (four states, clk
+       started late, ``presetn`` released just after clk's first edge) and
+       ``check-power-on-fails`` (``presetn`` released 30 ns before clk
+       starts), among ECO 3's own checks
    * - E4
      - In test mode the clamps stay open while ``rst_n`` resets the strip,
        and the partition runs on until its own reset lands. A finished
@@ -722,3 +725,203 @@ shown in a directed RTL simulation, with the released ``mse_cdc`` beside it.
        flops are on the scan chains and the tester loads them like any
        other.
      - the documents
+
+Review of the deep-window derivative
+====================================
+
+The *Deep-window derivative* plan's design review found D1 and D2 before the
+derivative was specified, and the plan was fixed. The derivative as specified
+(*Migration stream engine specification*, section Deep-window derivative, and
+the derivative's sections of the interface and the integration notes) was then
+reviewed against its RTL patch, the trial synthesis of both levels and the
+partition's floorplan script, by working the cases of each section with
+numbers. D1 and D2 were checked again on those figures, and D3 to D7 are new.
+The derivative had no bench patch, no recorded layout run and no sign-off run
+at the time, so each row that needs one says not yet run. Figures marked as
+from a trial placement were timed at SS with ideal clocks on a placement of
+the partition made while its floorplan was being written, and are no run
+record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - A north row of ten macros (x = 0 to 261.2 um) and a south-east group
+       of the second retry pair and the metadata macro (x = 196.9 to
+       284.6 um) stand 2.4 um apart where they overlap, so nothing fits
+       between the two halves of the retry window. At a 0.270 um pitch,
+       318 pins lie under the group (every acknowledgment bit and the upper
+       251 write bits). With M1 to M4 blocked, they and the group's own buses
+       need about 970 of the 1,312 M6 tracks across its west edge before any
+       strap. The retransmit loop has no spare stage, so a flop forced by
+       that crossing breaks the 8-cycle NAK bound.
+     - high
+     - The metadata macro stands at the north row's east end, facing a
+       6.8 um channel, and only the second retry pair stands in the corner
+       (x = 232.4 to 284.6 um, 1.25 um below the row). The sender and ack
+       tracker sit at the band's east end. This needs a die at least
+       191.3 um tall, so at least 8,793 um² of cells, and the trial
+       synthesis gives 9,159 um². Checked again on the trial floorplan: 211
+       of the partition's 1,171 pins lie under the pair (65 acknowledgment
+       and 146 write pins), and 189 of the 1,048 ports. With both corner
+       macros facing west, about 477 nets cross the pair's west edge (those
+       pins and the east macro's 266 signals), nearly all on M6 over the west
+       macro. That is half of the about 950 M6 tracks that the straps leave
+       of 1,313, or 65% if the metadata macro's 138 signals also leave
+       through the pocket below it.
+     - global route of the trial floorplan, 123 edges over capacity and
+       +73.7 ps at SS by the specification, whose run record is not yet
+       in *Runs*. The retransmit loop's worst paths in a recorded
+       placement and ``nak_latency_cycles`` in the derivative's workload:
+       not yet run
+   * - D2
+     - The plan kept 16 partition chains. Thirty-two more tags (about 41
+       flops each), 256 more filled bits and 261 more bits of drain order take the
+       partition from 13,194 to at least 15,023 flops, so a chain holds 939
+       and a load takes 9.39 us against the released 8.32 us. Chains of at
+       most 832 flops need 19, which widens ``scan_in`` and ``scan_out`` from
+       19 to 22 bits and gives 1,048 ports, not 1,042. Found after the pin
+       order was written, it would move every pin east of the test group and
+       every view that follows that order.
+     - high
+     - 19 partition chains (``CORE_CHAINS`` 19), 22 scan bits each way and
+       1,048 ports, set in the port table before the pin order. Checked
+       again: the trial synthesis gives 15,124 partition flops, so 796 a
+       chain and a 7.96 us load (946 and 9.46 us with 16 chains). Traced by
+       connection in the routed partition of a layout in progress, the 19
+       chains hold exactly 796 flops each. The synthesized top has 1,048
+       ports, and the top's trial floorplan sets them 0.240 or 0.288 um
+       apart, 0.268 um on average.
+     - scan shift through every chain on the derivative's routed netlists,
+       with the longest chain reported, and the floor check's pin count and
+       order: not yet run
+   * - D3
+     - The chunker takes the lowest free tag, so tags 32 to 63, and with
+       them bank 1, are used only while more than 32 reads are in flight,
+       which needs a port-to-port round trip above about 500 cycles. The
+       released bench runs its directed tests at round trips of 4 to 400
+       cycles, or with 25 reads held in flight, and its sustained workload
+       has no failed read. A mutant of ``mse_cpl_rx`` that compares
+       ``line_slot[7:3]`` with ``cpl_tag[4:0]`` for a status-3 line waiting
+       for its write slot agrees with the RTL on every tag below 32, so it
+       survives every status-3 case. So does a mutant that sets the ended,
+       failed or quarantine mark of a tag by its low five bits.
+     - medium
+     - The derivative's bench runs its status-3, timeout, quarantine, reset
+       and edge cases with tags 0 to 31 held busy (a read whose lines are
+       held back, or a round trip above 512 cycles), so that each case
+       reaches a tag in bank 1 as well as one in bank 0. Sign-off's mutants
+       sample the derivative's RTL.
+     - the derivative's bench and sign-off ``mutants`` of ``mse_core_deep``:
+       not yet run, because the derivative has no bench patch yet
+   * - D4
+     - The workload runs at a port-to-port round trip of 980 cycles, 24
+       cycles inside the derived shuffled bound of about 1,004 and 33 inside
+       1,013 in order, and neither bound was simulated on the derivative. An
+       engine share 20 cycles longer, or a shuffle that costs 30 cycles
+       instead of 10, still passes at 980, while the interface gives the
+       switch about 1,013 cycles in order and 1,004 shuffled. The released
+       bench ran 2 cycles inside its shuffled bound (490 against 492), with
+       simulated rates on both sides of both bounds.
+     - medium
+     - The derivative's rate table is simulated as Latency budgets gives the
+       released one (in order at 1,013 to 1,016 cycles, shuffled at 1,000 to
+       1,008), and the judged workload runs 2 cycles inside the simulated
+       shuffled bound. Otherwise the interface gives the switch the tested
+       980 cycles. The run at 1,023 ns gets a test and figure name.
+     - ``read_rate_980_pct`` and ``write_rate_980_pct`` in the derivative's
+       workload, and its rate table: not yet run
+   * - D5
+     - The bank select flop (``data_bank``) is loaded by the edge that
+       launches the macros' read data, not before it, and drives about 1,024
+       select inputs. Synthesis merges the select into the output buffer's
+       two AO32 levels behind three INVx8 of about 342 loads each. Its buffer
+       tree therefore reaches the multiplexers after the macro outputs, and
+       the drain's worst path can start at this flop, which the specification
+       does not name among the paths to judge. On a trial placement the
+       select arrived 474 ps after the edge and its path to ``out0_data`` had
+       377 ps of slack, against 240 ps and 535 ps for the macro data.
+     - low
+     - The specification names both starts of the drain's read path, the
+       macros and the select flop with its fanout, and the report of the
+       drain's worst paths at placement includes paths from ``data_bank``.
+       The RTL is unchanged, since both paths have more than 350 ps in hand.
+     - the drain's worst paths at placement and sign-off ``slack`` of
+       ``mse_core_deep``: not yet run
+   * - D6
+     - The new logic between the macros and the flops (the banks' chip
+       enables, ``data_bank`` and the 512-bit select) is reached by no test.
+       MBIST drives the macros from the wrappers' BIST side and compares each
+       macro's own output, and a scan pattern masks the macro outputs unless
+       it writes them first. A fault that holds the root of ``data_bank``'s
+       tree at its bank-0 value passes both, and in use every line of bank 1
+       then drains with the data of bank 0's line at its address.
+       The realigner takes the CRC after the select, so the far side finds
+       the CRC right.
+     - low
+     - The integration notes ask for test patterns that write a line into
+       each bank through the functional path, with different words, and read
+       both back through the select, as the Test section's rule on written
+       macros allows. The RTL is unchanged.
+     - not yet run; no such pattern exists, and neither MBIST nor the bench
+       is a manufacturing test
+   * - D7
+     - Neither the derivative's section nor its layout flow mentions spare
+       cells. The derivative is laid out afresh without release 1.3's spare
+       step, and ``make check-spares`` is not among its own checks, so a
+       fault found after its base layers are released needs new base layers.
+       The released grid does not carry over either. Its columns follow the
+       released 52.27 um pair pitch, its cell band is 58.4 um tall with two
+       rows of ten groups, and one point moves below the metadata macro at
+       x = 209 um, where the derivative has an 85 um band, a corner pair
+       around an enclosed channel and a pocket at the east edge.
+     - low
+     - The specification says whether the derivative carries spare cells. If
+       it does, the grid is derived again for the derivative's floorplan and
+       ``make check-spares`` runs on its levels.
+     - ``make check-spares`` on the derivative's levels: not yet run
+
+Checked and holding: the outline, (8,348.9 + 810.1 + 17,556) / 0.48 =
+55,656 um², gives a 288.904 x 192.370 um die around a 284.904 x 170.370 um
+partition (48.1%). The north row is 5 x 52.144 + 5 x 0.128 + 16.72 =
+278.08 um with 18.70 um pair channels and a 6.82 um east channel, and the
+corner pair lies at x = 232.416 to 284.560 um and y = 1.104 to 85.104 um,
+1.248 um below the row. The least partition height of 169.29 um gives a
+191.3 um die and needs 8,793 um² of cells. At that die the partition is
+282.9 um wide with 18.27 um channels, so the height binds and not the width.
+Twelve fabric bands take 96 of the 288.9 um (33%), and the 24 bumps give
+``VDD`` 3, ``VDDM`` 9 and ``VSS`` 12.
+
+The round trip holds as counted. 64 x 16 = 1,024 cycles, and E stays at 10 or
+11 cycles because the patch changes only widths in the issue, the lookup, the
+probe, the decision and the release, so E + P is at most 991 at 980 cycles
+and the 1,023 ns report should give about 1,024 / 1,033 = 99.1% in order.
+The drain's read path meets 1 ns. Even with bank 0 west of bank 1, as first
+planned, its data arrives by about 500 ps at SS against about 930 ps
+required after 30 ps of uncertainty and up to 44 ps of setup. That is 240 ps
+from the macro (the kit's typical-only 218 ps with the 10% derate), 60 to
+150 ps of wire from the farther bank's macro 104.5 um away, and two AO32
+levels of about 55 ps each. With the pairs holding one column of both banks,
+as now specified, the trial placement gave it 535 ps of slack, and the
+metadata macro's read into ``addr_q`` on the retransmit loop 68 ps. A read timeout of 65 or more lets
+every read through at full rate (none fails while P <= 16T - 19 cycles), and
+the reset value gives 4,096 cycles.
+
+``rst_n``, ``presetn``, both, and a power-down in mid-traffic with lines and
+tags in both banks hold as released. The partition's reset clears the 64
+tags, the 512 filled bits and the 69-entry drain order in one cycle, its
+2-cycle tree fits in the 16 cycles of ``core_rst_n`` with the clock running,
+no line is read before it is written, and ``data_bank`` needs no reset
+because each read loads it. MBIST runs the 13 macros in parallel, 2,560
+operations with done at 2,563 cycles, with a compare for each macro, so a
+fault in any macro of either bank or in the metadata macro sets mbist_fail.
+Scan holds 796 flops a chain (7.96 us) and 1,814 strip flops in three chains,
+and the derivative's top layout places the clamps on the strip's scan
+outputs itself. Power counts 63 mW of macros at sign-off, about 85 mW in the
+partition and 88 mW in the block, and ``VDDM`` drops about 1.1% of the 2.4%.

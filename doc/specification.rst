@@ -1911,7 +1911,7 @@ port-to-port round trip of 980 cycles with completions out of order, and
 ``read_rate_980_pct`` and ``write_rate_980_pct`` must each be at least 99. E + P
 is then at most 991 cycles, 33 below 1,024, and the round trip lies about 24
 cycles inside the shuffled bound. The bench also reports the rate at 1,023 ns, past both bounds,
-with no goal. In order, 1,024 / (10 + 1,023) gives 99.1%, and a shuffle costs
+with no goal (``+test=rate1023``, ``read_rate_1023_pct`` and ``write_rate_1023_pct``). In order, 1,024 / (10 + 1,023) gives 99.1%, and a shuffle costs
 more, as it took the released block from 512 / 521 = 98.3% to the measured
 96.9% at 511 ns.
 
@@ -1939,7 +1939,7 @@ the macro address, exactly the released slot.
      - line index, source address bits 8:6
      - macro address bits 2:0
 
-A bank is four 256x128 macros side by side with a line across them at one
+A bank is four 256x128 macros with a line across them at one
 address (bytes 16k to 16k+15 in macro k), so a line is written and read whole
 in one bank. Both banks keep the released phase, a write slot and a read slot
 alternating every cycle from reset. In a write slot a completion line goes to
@@ -1951,10 +1951,13 @@ enable each, and an assertion in ``mse_reorder`` checks that no write and read
 of the window fall in one cycle.
 
 The drain's read data passes a 2:1 select of 512 bits. The select is a flop
-loaded with the bank in the cycle of the read, so it is settled before the
-macro outputs change, and the path from the macros to the drain's output
-registers gains one multiplexer level and the wire from the farther bank.
-Whether that path meets 1 ns is judged at placement, on its worst paths. If
+loaded at the edge that launches the read data. It drives 1,024 select inputs
+through a buffer tree and reaches them after the macro outputs, so the drain's
+read path is judged from both starts, the macros and the select flop.
+Synthesis merges the select into the existing multiplexer levels, and with
+the reorder pairs formed by column (Floorplan of the derivative) the farther
+bank is only across one 18.7 um channel. Whether that path meets 1 ns is
+judged at placement, on its worst paths. If
 timing asks for a register, it goes on the drain side, behind the select, and
 E stays as counted above.
 
@@ -2049,7 +2052,7 @@ are the trial synthesis's. The outline is derived again from the frozen
 netlist at RTL freeze.
 
 Thirteen macros in the released single row would need 13 x 16.72 + 6 x 18.70
-+ 20 = 349 um, and the partition is 285 um wide. We therefore place eleven
++ 20 = 350 um, and the partition is 285 um wide. We therefore place eleven
 macros in the north row and one pair below it.
 
 .. list-table:: Partition floorplan at the trial outline
@@ -2081,8 +2084,8 @@ macros in the north row and one pair below it.
      - below the north row and west of the south-east pair
 
 The logic band holds the read side at the west, the realigner in the middle,
-and the sender and ack tracker at its east end, under the first retry pair and
-beside the second.
+and the sender and ack tracker at its east end, under the west half of the
+first retry pair (x = 209.1 to 232.4 um) and beside the second.
 
 The plan stood bank 0's four macros west of bank 1's and turned the
 south-east pair to face each other. At global route that layout missed setup
@@ -2134,8 +2137,13 @@ The static-drop target and its shares are those of Power grid and static drop,
 0.6% for ``mse_core`` and 1.8% for ``mse_top`` at the workload's power at SS.
 The requirement counts 5 mW for a 256x128 macro and 3 mW for a 256x64 macro
 at full access, as the released reorder macros are accessed, with one write
-slot and one read slot per line. A reorder macro of the derivative takes every
-other line, so it is accessed in half the cycles.
+slot and one read slot per line. A reorder macro of the derivative takes the
+lines of its bank's tags. With more than 32 reads in flight, as at the 980 ns
+workload (about 62), each bank takes about every other line, so a reorder macro
+is accessed in about half the cycles. Below about 500 cycles of round trip the
+chunker's lowest free tag keeps all reads in bank 0, which is then accessed at
+the full rate and bank 1 not at all. The sign-off count of 5 mW for every
+macro covers both cases.
 
 .. list-table:: Macro power
    :header-rows: 1
