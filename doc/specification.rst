@@ -2130,6 +2130,11 @@ x = 19.45 um and four rows, 24 bumps. The south row alternates ``VDD`` and
 shifted by one column from row to row. That gives ``VDD`` 3 bumps (x = 19.45,
 119.45 and 219.45 um), ``VDDM`` 9 and ``VSS`` 12.
 
+The derivative's first layout carries no spare cells. The released groups
+(Spare cells) were placed for the released floorplan, and their grid is
+derived again for this one before the derivative's base layers are released.
+Until then a fault found after release needs new base layers.
+
 Power and drop of the derivative
 --------------------------------
 
