@@ -65,17 +65,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=rate511,end_sustained",
+      "+test=rate511,rate1023,workload490,end_sustained",
       "+test=reset_clk,end_reset,cut_reset",
       "+test=reset_pclk,first_alone,reset_done",
       "+test=reset_sweep",
-      "+test=power,end_power,cut_power",
+      "+test=power,end_power,cut_power,bank_resets",
       "+test=protocol,end_quarantine",
       "+test=errors,end_order,end_prefix,end_two,end_late",
       "+test=edges,end_zero",
       "+test=mbist",
       "+test=apb,end_max",
-      "+test=timeout,end_timeout"
+      "+test=timeout,end_timeout,bank_tags"
     ]
   },
   "spec": "doc/specification.rst",
