@@ -60,7 +60,7 @@
       "+test=reset_sweep",
       "+test=power,end_power,cut_power,bank_resets",
       "+test=protocol,end_quarantine",
-      "+test=errors,end_order,end_prefix,end_two,end_late,bank_ends",
+      "+test=errors,end_order,end_prefix,end_two,end_late,bank_ends,end_behind",
       "+test=edges,end_zero",
       "+test=mbist",
       "+test=apb,end_max",
