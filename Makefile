@@ -304,5 +304,6 @@ include tests/spares.mk
 include tests/eco2_bench.mk
 include tests/fast_bench.mk
 include tests/deep_ci.mk
+include tests/deep_bench.mk
 
 FORCE:

@@ -281,4 +281,56 @@ foreach net [list $power_net $ground_net] {
   }
 }
 
+# The router reaches a macro pin with M4 that starts 24 nm inside the macro's edge. Where a strap crosses
+# that edge, the M4 of its via on a rail stands nearer than M4's 40 nm end-to-end spacing, so the vias
+# within 64 nm of a pin edge are removed. Each rail keeps the vias under the straps further in.
+set pin_clearance [expr {round(0.064 * $dbu)}]
+set pin_edges {}
+foreach inst [$db_block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set outline [$inst getBBox]
+  set signal_pins [lmap iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set iterm
+  }]
+  set pin_box [[lindex $signal_pins 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
+    set low [$outline xMin]
+    set high [expr {[$outline xMin] + $pin_clearance}]
+  } else {
+    set low [expr {[$outline xMax] - $pin_clearance}]
+    set high [$outline xMax]
+  }
+  lappend pin_edges [list $low $high [$outline yMin] [$outline yMax]]
+}
+set removed 0
+foreach net [list $power_net $ground_net] {
+  foreach swire [[$db_block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      lassign [$box getViaXY] x y
+      foreach shape [$via getBoxes] {
+        if {[[$shape getTechLayer] getName] ne "M4"} continue
+        set left [expr {$x + [$shape xMin]}]
+        set right [expr {$x + [$shape xMax]}]
+        foreach edge $pin_edges {
+          lassign $edge low high bottom top
+          if {$left < $high && $right > $low && $y > $bottom && $y < $top} {
+            odb::dbSBox_destroy $box
+            incr removed
+            break
+          }
+        }
+        break
+      }
+    }
+  }
+}
+puts "macro grid: $removed vias at macro pin edges removed"
+
 save_stage
