@@ -1168,8 +1168,9 @@ accept up to 64 reads of the engine in flight, one for each tag, and the
 engine still counts at most 63 request credits. A tag is issued again only
 after the last line of its previous read has drained, and 7 or 8 cycles after
 beat 1 of a status-3 line at the earliest, as before. For full rate the far
-side's port-to-port read round trip must stay within about 1,013 cycles,
-or about 1,004 with completions out of order.
+side's port-to-port read round trip must stay within 1,014 cycles where it
+returns each read's lines in order, and within about 1,000 cycles where it
+returns them in any order (specification, section *Round trip at 64 tags*).
 
 The register map, the fields and the reset values are those of Registers. ID
 reads 0x4D530100 as on the released block, so software cannot tell the two

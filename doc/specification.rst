@@ -1902,18 +1902,50 @@ or 1,014 where the write slot costs nothing, as in the released block's
 in-order runs, which kept full rate up to 512 - 10 = 502 cycles. Beyond that
 the read rate is about 1,024 / (E + P). With completions shuffled across
 reads, a read's lines also wait for older reads in the drain order. That cost
-the released block 10 cycles (492 against 502), and the same shuffle should
-leave about 1,004 cycles here. These bounds are derived and were not
-simulated on the derivative.
+the released block 10 cycles (492 against 502), which would leave about 1,004
+cycles here.
+
+The count above assumes that the line to arrive last is also the last by index.
+The drain takes a read's lines in index order, so when line 0 arrives last the
+tag is freed only when the drain has passed all eight, 16 cycles after it, and
+E is then about 24 cycles. The bench's rate table (``make deep-rate-table``,
+the workload over a 20,000-cycle window without NAKs, with the table's setting
+N placing the last beat N - 1 cycles after the request) measured these bounds:
+
+.. list-table:: Measured full-rate bounds of the derivative
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Completions
+     - Derived P
+     - Measured P
+     - Rate at P = 1,015
+   * - Reads and lines in order
+     - 1,013 or 1,014
+     - 1,014
+     - 99.81%
+   * - Reads in order, a read's lines in any order
+     - not derived
+     - 1,000
+     - 98.57%
+   * - Shuffled as in the workload
+     - about 1,004
+     - about 999
+     - 98.89%
+
+The switch therefore gets 1,014 cycles where it returns a read's lines in
+order, and about 1,000 cycles where it may return them in any order. The
+interface states both. The released block's count (Latency budgets) makes the
+same assumption and was not measured this way.
 
 The bench runs the sustained workload of Rate and the two windows at a
 port-to-port round trip of 980 cycles with completions out of order, and
 ``read_rate_980_pct`` and ``write_rate_980_pct`` must each be at least 99. E + P
-is then at most 991 cycles, 33 below 1,024, and the round trip lies about 24
-cycles inside the shuffled bound. The bench also reports the rate at 1,023 ns, past both bounds,
-with no goal (``+test=rate1023``, ``read_rate_1023_pct`` and ``write_rate_1023_pct``). In order, 1,024 / (10 + 1,023) gives 99.1%, and a shuffle costs
-more, as it took the released block from 512 / 521 = 98.3% to the measured
-96.9% at 511 ns.
+is then at most 991 cycles, and the round trip lies about 20 cycles inside the
+measured shuffled bound. The bench also reports the rate at 1,023 ns, past
+every bound, with no goal (``+test=rate1023``, ``read_rate_1023_pct`` and
+``write_rate_1023_pct``). In order, 1,024 / (10 + 1,023) gives 99.1%, and the
+workload measured 98.44% and 98.56%.
 
 Reorder window banks
 --------------------
