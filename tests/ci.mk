@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: test test-function
 test: test-function ci-flow ci-flow-fails ci-equivalence check-floorplan check-floorplan-fails check-spares-placed \
-	check-spares-fails check-sram-models check-scan-en-fails check-vt-share-fails early
+	check-spares-fails check-sram-models check-scan-en-fails check-vt-share-fails early test-deep
 	@echo "test: all steps passed"
 
 # The bench runs on the release's RTL: release 1.1 with the three functional ECOs' patches applied
@@ -35,7 +35,7 @@ signoff: signoff-core-fast signoff-top-fast own-checks-fast check-fast-floor-fai
 	check-eco2-next-states-fails check-eco2-top-unchanged check-eco2-top-unchanged-fails own-checks-spares own-checks-eco2 \
 	signoff-core-eco3 signoff-top-eco3 check-eco3-core-unchanged check-eco3-core-unchanged-fails check-eco3-bench-fails \
 	check-eco3-reset-split check-eco3-reset-split-fails check-model-cdc-fails own-checks-eco3 \
-	signoff-core-deep signoff-top-deep own-checks-deep
+	signoff-core-deep signoff-top-deep own-checks-deep check-deep-mbist-faults
 own-checks: FLAT_SIGNOFF_DIR = $(BUILD)/signoff
 
 .PHONY: signoff-core signoff-top signoff-core-eco1 signoff-top-eco1 signoff-core-spares signoff-top-spares \

@@ -1,11 +1,12 @@
-# CI on the deep-window derivative: the sign-off command's lock, design and bench on the derivative's RTL, the
-# partition's flow through placement with the same fault patterns and equivalence as the released partition,
-# and the early run on both levels
+# CI on the deep-window derivative: the sign-off command's lock, design, bench, coverage and mutants on its RTL,
+# the partition's flow through placement with the released partition's fault patterns, equivalence and floor
+# check, and the early run on both levels
 
 .PHONY: test-deep test-deep-function test-deep-flow test-deep-early
-test-deep: test-deep-function test-deep-flow test-deep-early
+test-deep: test-deep-function test-deep-flow test-deep-early check-deep-mbist-faults
 
-DEEP_SIGNOFF_ONLY ?= lock,design,bench
+# Coverage joins from the derivative's RTL freeze on
+DEEP_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 
 test-deep-function: deep-sources
 	signoff run signoff/mse_core_deep.toml --only $(DEEP_SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-core-deep
