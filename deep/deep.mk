@@ -90,7 +90,7 @@ own-checks-deep: deep-own-mirror deep-sources deep-floor-checks
 	done
 	@echo "own-checks-deep: $(words $(DEEP_OWN_CHECKS)) checks in $(DEEP_OWN), parasitics from $(FLAT_SIGNOFF_DIR)"
 	$(MAKE) --no-print-directory -k own-checks BUILD=$(DEEP_OWN) $(DEEP_SETTINGS) OWN_CHECKS="$(DEEP_OWN_CHECKS)" \
-	  FLAT_SIGNOFF_DIR=$(FLAT_SIGNOFF_DIR) NETLIST_DESIGN=designs/mse_top_deep.json NETLIST_SCAN_GATE=scan_clamp1 \
+	  FLAT_SIGNOFF_DIR=$(FLAT_SIGNOFF_DIR) NETLIST_DESIGN=designs/mse_top_deep.json NETLIST_SCAN_GATE=scan_clamp1 NETLIST_MACROS=13 \
 	  SCAN_PACKAGE=$(DEEP)/src/rtl/mse_pkg.sv MIXED_RAILS_LOGS=$(DEEP_OWN)/mixed_rails \
 	  $(foreach file,$(DEEP_OWN_TAKEN),-o $(file))
 

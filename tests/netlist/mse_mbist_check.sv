@@ -4,7 +4,12 @@
 module mse_mbist_check;
   import mse_ref_pkg::*;
 
-  localparam int EXPECTED_MACROS = 9;
+  // The released block has nine macros and the deep-window derivative thirteen
+  int EXPECTED_MACROS = 9;
+
+  initial begin
+    void'($value$plusargs("expected_macros=%d", EXPECTED_MACROS));
+  end
 
   mse_macro_probe probe ();
 

@@ -8,6 +8,9 @@ NETLIST_CORE ?= $(BUILD)/mse_core/final.v
 # Targets that bring both netlists up to date. Empty takes them as they are.
 NETLIST_DEPS ?= mse_core-final mse_top-final
 
+# Macros that the MBIST check must find in the partition
+NETLIST_MACROS ?= 9
+
 # Planted faults: the clamp on one partition output bit tied open, and one macro cell stuck at 0
 NETLIST_BYPASS ?= wr_data[0]
 NETLIST_STUCK_MACRO ?= u_sender.g_data[2].u_data.u_macro
@@ -95,7 +98,7 @@ check-netlist-mbist: $(NETLIST_DEPS) $(NETLIST_DIR)/cells.v
 	$(NETLIST_GEN) macro-probe $(NETLIST_TOP) $(NETLIST_CORE) $(NETLIST_DIR)/mbist/mse_macro_probe.sv
 	@$(call netlist_files,$(NETLIST_TOP),$(NETLIST_CORE),$(NETLIST_DIR)/mbist/mse_macro_probe.sv \
 	  tests/netlist/mse_macro_watch.sv tests/netlist/mse_mbist_check.sv) > $(NETLIST_DIR)/mbist/files.f
-	@$(call netlist_run,$(NETLIST_DIR)/mbist,mse_tb mse_mbist_check,mbist,netlist mbist); \
+	@$(call netlist_run,$(NETLIST_DIR)/mbist,mse_tb mse_mbist_check,mbist +expected_macros=$(NETLIST_MACROS),netlist mbist); \
 	  test $$status -eq 0 && grep -q '^netlist mbist: PASS' $(NETLIST_DIR)/mbist/sim.log
 
 # The same with one macro given a model with a stuck cell, which MBIST must find on that macro
@@ -108,7 +111,7 @@ check-netlist-mbist-fails: $(NETLIST_DEPS) $(NETLIST_DIR)/cells.v
 	@$(call netlist_files,$(NETLIST_TOP),$(NETLIST_DIR)/mbist-fails/mse_core_stuck.v $(NETLIST_DIR)/mbist-fails/macro_stuck.v,\
 	  $(NETLIST_DIR)/mbist-fails/mse_macro_probe.sv tests/netlist/mse_macro_watch.sv tests/netlist/mse_mbist_check.sv) \
 	  > $(NETLIST_DIR)/mbist-fails/files.f
-	@$(call netlist_run,$(NETLIST_DIR)/mbist-fails,mse_tb mse_mbist_check,mbist,netlist mbist); \
+	@$(call netlist_run,$(NETLIST_DIR)/mbist-fails,mse_tb mse_mbist_check,mbist +expected_macros=$(NETLIST_MACROS),netlist mbist); \
 	  if test $$status -ne 0 && grep -qF "macros failed ($(NETLIST_STUCK_MACRO))" $(NETLIST_DIR)/mbist-fails/sim.log \
 	    && grep -F "mbist $(NETLIST_STUCK_MACRO): " $(NETLIST_DIR)/mbist-fails/sim.log | grep -q "compare flag set: FAIL" \
 	    && grep -q "MBIST reports a failure" $(NETLIST_DIR)/mbist-fails/sim.log; then \
