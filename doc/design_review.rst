@@ -737,10 +737,11 @@ reviewed against its RTL patch, the trial synthesis of both levels and the
 partition's floorplan script, by working the cases of each section with
 numbers. D1 and D2 were checked again on those figures, and D3 to D7 are new.
 The derivative had no bench patch, no recorded layout run and no sign-off run
-at the time, so each row that needs one says not yet run. Figures marked as
-from a trial placement were timed at SS with ideal clocks on a placement of
-the partition made while its floorplan was being written, and are no run
-record.
+at the time. The Covered by column names the runs made since, from the run
+record *Deep-window derivative*, and says not yet run where none was made.
+Figures marked as from a trial placement were timed at SS with ideal clocks
+on a placement of the partition made while its floorplan was being written,
+and are no run record.
 
 .. list-table::
    :header-rows: 1
@@ -775,11 +776,11 @@ record.
        macro. That is half of the about 950 M6 tracks that the straps leave
        of 1,313, or 65% if the metadata macro's 138 signals also leave
        through the pocket below it.
-     - global route of the trial floorplan, 123 edges over capacity and
-       +73.7 ps at SS by the specification, whose run record is not yet
-       in *Runs*. The retransmit loop's worst paths in a recorded
-       placement and ``nak_latency_cycles`` in the derivative's workload:
-       not yet run
+     - global route of run deep-fp3, 123 edges over adjusted capacity, no
+       overflow and +73.7 ps at SS; the retransmit loop's worst paths at
+       its placement, +63.6 ps at worst (metadata macro to the sender's
+       address flops); ``nak_latency_cycles`` 8 in the workload at 980 ns;
+       sign-off ``slack`` of both derivative levels
    * - D2
      - The plan kept 16 partition chains. Thirty-two more tags (about 41
        flops each), 256 more filled bits and 261 more bits of drain order take the
@@ -798,9 +799,10 @@ record.
        chains hold exactly 796 flops each. The synthesized top has 1,048
        ports, and the top's trial floorplan sets them 0.240 or 0.288 um
        apart, 0.268 um on average.
-     - scan shift through every chain on the derivative's routed netlists,
-       with the longest chain reported, and the floor check's pin count and
-       order: not yet run
+     - the floor checks of both levels (``make deep-floor-checks``: pin
+       count, sides and order, chains), and scan shift through every chain
+       on the derivative's routed netlists (``make own-checks-deep``), 19
+       chains of 796 flops
    * - D3
      - The chunker takes the lowest free tag, so tags 32 to 63, and with
        them bank 1, are used only while more than 32 reads are in flight,
@@ -818,8 +820,12 @@ record.
        held back, or a round trip above 512 cycles), so that each case
        reaches a tag in bank 1 as well as one in bank 0. Sign-off's mutants
        sample the derivative's RTL.
-     - the derivative's bench and sign-off ``mutants`` of ``mse_core_deep``:
-       not yet run, because the derivative has no bench patch yet
+     - the derivative's bench (``bank_tags``, ``bank_ends``,
+       ``bank_resets``, ``end_behind``), each seen to fail on a planted
+       fault, the twin-tag part of ``bank_tags`` on the low-five-bit
+       mutant; sign-off ``mutants`` of ``mse_core_deep``, 28 of 30 with
+       the released partition's two survivors. The line-cut cases,
+       ``first_alone`` and ``edges_tag_in_flight`` still reach bank 0 alone
    * - D4
      - The workload runs at a port-to-port round trip of 980 cycles, 24
        cycles inside the derived shuffled bound of about 1,004 and 33 inside
@@ -835,8 +841,12 @@ record.
        1,008), and the judged workload runs 2 cycles inside the simulated
        shuffled bound. Otherwise the interface gives the switch the tested
        980 cycles. The run at 1,023 ns gets a test and figure name.
-     - ``read_rate_980_pct`` and ``write_rate_980_pct`` in the derivative's
-       workload, and its rate table: not yet run
+     - ``read_rate_980_pct`` 99.80 and ``write_rate_980_pct`` 99.76 in the
+       workload; the rate table (``make deep-rate-table``) measured 1,014
+       cycles in order and about 1,000 with a read's lines in any order or
+       shuffled, which the specification and interface now give the
+       switch; ``+test=rate1023`` with ``read_rate_1023_pct`` 98.44. The
+       locked goals keep the workload at 980 ns, 20 cycles inside
    * - D5
      - The bank select flop (``data_bank``) is loaded by the edge that
        launches the macros' read data, not before it, and drives about 1,024
@@ -852,8 +862,9 @@ record.
        macros and the select flop with its fanout, and the report of the
        drain's worst paths at placement includes paths from ``data_bank``.
        The RTL is unchanged, since both paths have more than 350 ps in hand.
-     - the drain's worst paths at placement and sign-off ``slack`` of
-       ``mse_core_deep``: not yet run
+     - the drain's worst paths at deep-fp3's placement (+534.5 ps from the
+       macros) and sign-off ``slack`` of ``mse_core_deep`` (54 of 54); the
+       paths from ``data_bank`` were not reported apart
    * - D6
      - The new logic between the macros and the flops (the banks' chip
        enables, ``data_bank`` and the 512-bit select) is reached by no test.
@@ -885,7 +896,8 @@ record.
      - The specification says whether the derivative carries spare cells. If
        it does, the grid is derived again for the derivative's floorplan and
        ``make check-spares`` runs on its levels.
-     - ``make check-spares`` on the derivative's levels: not yet run
+     - the specification now says that the first layout carries no spare
+       cells; ``make check-spares`` on the derivative's levels: not yet run
 
 Checked and holding: the outline, (8,348.9 + 810.1 + 17,556) / 0.48 =
 55,656 um², gives a 288.904 x 192.370 um die around a 284.904 x 170.370 um

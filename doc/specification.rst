@@ -2079,9 +2079,11 @@ area is
 
 and a 3:2 rectangle of that area is sqrt(1.5 x 55,656) = 288.9 um wide and
 192.6 um tall. On its row and site grid the partition is then 284.904 x
-170.370 um, and the die around it 288.904 x 192.370 um (48.1%). These figures
-are the trial synthesis's. The outline is derived again from the frozen
-netlist at RTL freeze.
+170.370 um, and the die around it 288.904 x 192.370 um = 55,576 um² (48.1%).
+The derivative's RTL was frozen at commit ``7865288`` (``deep/rtl.patch``)
+after its first full pass called for no change, so these trial figures are
+the frozen netlist's: 8,348.9 um² of cells in ``mse_core`` and 810.1 um² in
+``mse_top``, and the outline above.
 
 Thirteen macros in the released single row would need 13 x 16.72 + 6 x 18.70
 + 20 = 350 um, and the partition is 285 um wide. We therefore place eleven

@@ -821,3 +821,56 @@ top's areas before top-boundary.
      - 0
      - not recorded
      - eco3.rst
+   * - deep-fp1
+     - ``mse_core_deep``
+     - global route, the plan's floorplan as written
+     - -80.2
+     - -157.7
+     - +1.1
+     - 0
+     - not run
+     - not recorded
+     - deep.rst
+   * - deep-fp2
+     - ``mse_core_deep``
+     - global route, both corner macros facing west
+     - +36.2
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - not recorded
+     - deep.rst
+   * - deep-fp3
+     - ``mse_core_deep``
+     - global route, reorder pairs by column
+     - +73.7
+     - 0
+     - +13.0
+     - 0
+     - not run
+     - 28,180
+     - deep.rst
+   * - deep-1
+     - both
+     - both derivative levels to GDS in 4 min 41 s, then sign-off: ``mse_core_deep`` FAIL on the released
+       bench, then PASS (27) with the derivative's bench; ``mse_top_deep`` FAIL on ``drc`` alone (M4.S.2 at
+       two macros' pin edges)
+     - +88.8
+     - 0
+     - +11.1
+     - 0
+     - 40
+     - 28,184
+     - deep.rst
+   * - deep-2
+     - both
+     - the macro grid's vias at pin edges left out, both levels to GDS in 5 min 9 s, sign-off at ``0b393ef``:
+       ``mse_core_deep`` PASS (27), ``mse_top_deep`` PASS (29); own checks pass
+     - +88.8
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 28,184
+     - deep.rst

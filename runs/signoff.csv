@@ -20,6 +20,36 @@ mse_core,setup_slack_ns,0.119966
 mse_core,synth_cells,44316
 mse_core,timed_endpoints,125487
 mse_core,wire_length_um,536777
+mse_core_deep,bench_cycles,12158
+mse_core_deep,bench_end_least_share_pct,23.47
+mse_core_deep,bench_end_read_rate_pct,99.09
+mse_core_deep,bench_end_request_rate_base_pct,99.9
+mse_core_deep,bench_end_request_rate_pct,99.9
+mse_core_deep,bench_end_write_rate_pct,95.94
+mse_core_deep,bench_nak_latency_cycles,8
+mse_core_deep,bench_read_rate_1023_pct,98.44
+mse_core_deep,bench_read_rate_511_pct,100
+mse_core_deep,bench_read_rate_980_pct,99.8
+mse_core_deep,bench_read_rate_pct,99.87
+mse_core_deep,bench_steady_end_ns,5139
+mse_core_deep,bench_steady_start_ns,2639
+mse_core_deep,bench_write_rate_1023_pct,98.56
+mse_core_deep,bench_write_rate_511_pct,100
+mse_core_deep,bench_write_rate_980_pct,99.76
+mse_core_deep,bench_write_rate_pct,99.74
+mse_core_deep,cell_area_um2,10439.3
+mse_core_deep,core_area_um2,48231.4
+mse_core_deep,die_area_um2,48539.1
+mse_core_deep,excepted_endpoints,62152
+mse_core_deep,exceptions,5
+mse_core_deep,hold_slack_ns,0.011091
+mse_core_deep,multicycles,19
+mse_core_deep,period_ns,1
+mse_core_deep,power_mw,85.5602
+mse_core_deep,setup_slack_ns,0.088757
+mse_core_deep,synth_cells,52112
+mse_core_deep,timed_endpoints,145426
+mse_core_deep,wire_length_um,663996
 mse_core_eco1,bench_cycles,6508
 mse_core_eco1,bench_end_least_share_pct,22.93
 mse_core_eco1,bench_end_read_rate_pct,97.46
@@ -172,6 +202,37 @@ mse_top,setup_slack_ns,0.241572
 mse_top,synth_cells,5450
 mse_top,timed_endpoints,25707
 mse_top,wire_length_um,55281.7
+mse_top_deep,bench_cycles,12158
+mse_top_deep,bench_end_least_share_pct,23.47
+mse_top_deep,bench_end_read_rate_pct,99.09
+mse_top_deep,bench_end_request_rate_base_pct,99.9
+mse_top_deep,bench_end_request_rate_pct,99.9
+mse_top_deep,bench_end_write_rate_pct,95.94
+mse_top_deep,bench_nak_latency_cycles,8
+mse_top_deep,bench_read_rate_1023_pct,98.44
+mse_top_deep,bench_read_rate_511_pct,100
+mse_top_deep,bench_read_rate_980_pct,99.8
+mse_top_deep,bench_read_rate_pct,99.87
+mse_top_deep,bench_steady_end_ns,5139
+mse_top_deep,bench_steady_start_ns,2639
+mse_top_deep,bench_write_rate_1023_pct,98.56
+mse_top_deep,bench_write_rate_511_pct,100
+mse_top_deep,bench_write_rate_980_pct,99.76
+mse_top_deep,bench_write_rate_pct,99.74
+mse_top_deep,cell_area_um2,1238.92
+mse_top_deep,core_area_um2,3978.15
+mse_top_deep,die_area_um2,55576.5
+mse_top_deep,excepted_endpoints,21678
+mse_top_deep,exceptions,13
+mse_top_deep,hold_slack_ns,0.010864
+mse_top_deep,max_delays_ns,1
+mse_top_deep,multicycles,19
+mse_top_deep,period_ns,1
+mse_top_deep,power_mw,88.723
+mse_top_deep,setup_slack_ns,0.226303
+mse_top_deep,synth_cells,5461
+mse_top_deep,timed_endpoints,25382
+mse_top_deep,wire_length_um,56260.4
 mse_top_eco1,bench_cycles,6508
 mse_top_eco1,bench_end_least_share_pct,22.93
 mse_top_eco1,bench_end_read_rate_pct,97.46

@@ -20,6 +20,23 @@ seen). The gaps in the M7 routing over the partition are the fabric bands.
 
 ## Status
 
+**Deep-window derivative, in progress.** The derivative (`mse_core_deep`, `mse_top_deep`) doubles the
+reorder window to 512 lines in two banks of four macros and the tags to 64, so that full rate holds to a
+1,024 ns read round trip (specification, section *Deep-window derivative*). It is built from the released
+function with one RTL patch and one bench patch (`deep/`), into `build/deep`, and every released
+configuration builds as before. Its first full pass reached **SIGNOFF PASS at both levels** (27 and 29
+checks passed, run record *Deep-window derivative*, runs deep-1 and deep-2), and its own checks pass. The
+workload at 980 ns gives 99.80% read and 99.76% write with a NAK latency of 8 cycles. Its **RTL freeze** is
+declared at commit `7865288`, with 8,348.9 um² of cells in `mse_core` and 810.1 um² in `mse_top`, which 3:2
+at 48% with the 13 macros draws as a die of 288.904 x 192.370 um. Open: the outline's goal joins the locked
+limits at this freeze; the top's two surviving mutants and one control survivor want tests; the derivative
+has no spare cells and no hand-off views yet; the full-rate bound with a read's lines in any order is about
+1,000 cycles, not the derived 1,013 (the interface now says so); and the review's row D6 (the bank select
+reached by no manufacturing test) stays open. Closure to a release, the hand-off views and the spare cells
+come next.
+
+![mse_core_deep, the derivative's routed partition: the north row of eleven macros (the reorder banks paired by column, the first retry pair and the metadata macro), the second retry pair in the south-east corner, and the fabric bands](doc/images/mse_core_deep.png)
+
 Release 1.5 is **built and recorded, and signed off in part**: the 1.2 GHz grade and the six released
 1.0 GHz configurations reach SIGNOFF PASS, and the ECO 2 and ECO 3 configurations end open on ECO 2's
 equivalence row alone (a `tool:` row in `signoff/pending`) and the top's `levels`, which follows it. Release
@@ -424,6 +441,21 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
   levels.
 - The DRC deck ran on sampled windows, the kit has no antenna rules, and every figure through an SRAM
   rests on typical-only macro views. No power-aware tool has read the UPF.
+- Release 1.5's partition (and so every 1.0 GHz configuration built on it) breaks M4's 40 nm end-to-end
+  spacing (M4.S.2) at the pin edges of the macros at x = 104.544 and 156.816 um, 68 and 66 markers: the
+  macro grid's via on a rail sits 24 to 33 nm from the router's pin access wire where an M5 strap crosses
+  the edge. Sign-off's DRC sampled no window there. A probe with the kit's deck on windows over every pin
+  edge found them while the derivative's top failed on the same fault (run record *Deep-window
+  derivative*). The derivative's floorplan leaves those vias out; the released layouts are not changed.
+- The full-rate bound counts the engine's share with the last line to arrive also last by index. The drain
+  takes a read's lines in index order, so a read whose line 0 arrives last holds its tag about 14 cycles
+  longer. On the derivative the bench measured about 1,000 cycles port to port with a read's lines in any
+  order, against 1,014 in order. The released block's 502 cycles rest on the same count and were not
+  measured that way.
+- The derivative's line-cut cases (`cut_reset`, `cut_power`), `first_alone` and `edges_tag_in_flight` run on
+  bank 0's tags alone, because they restart the link, which clears the quarantine that steers reads to bank 1.
+- The derivative's bank select and the banks' chip enables are reached by no manufacturing test: MBIST
+  compares each macro's own output and scan masks the macro outputs (review row D6).
 
 ## Documents
 
@@ -433,7 +465,7 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
 - `doc/design_review.rst`: the faults found in the plan and the test or run that covers each.
 - `doc/handoff.rst`: the views handed to the chip team, how they are checked and their limits.
 - `runs/`: the table of layout runs and a record of each run that decided something; `runs/fast.rst` is
-  the 1.2 GHz grade's.
+  the 1.2 GHz grade's and `runs/deep.rst` the deep-window derivative's.
 - `tools/README.rst`: which tool runs each step, with versions.
 
 ## Layout of the repository
@@ -448,8 +480,9 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
 | `constraints/` | SDC of both levels, every mode |
 | `flow/` | Floorplan, power grid, scan, placement, clock tree, routing and ECO scripts; `flow/eco1/` holds functional ECO 1's steps, `flow/spares/` the spare-cell plan and step, `flow/eco2/` ECO 2's metal-only edit, `flow/eco3/` ECO 3's cone-copy stage, `flow/fast/` the 1.2 GHz grade's settings |
 | `eco/` | The three functional ECOs: the RTL and bench patches (`rtl.patch`, `tb.patch`, then `rtl2.patch`, `tb2.patch`, then `rtl3.patch`, `tb3.patch`) and the make includes that apply them to copies and build ECO 3's stage |
-| `designs/`, `signoff/` | Design descriptions and sign-off configurations of both levels, for release 1.1, ECO 1 (`*_eco1`), the spare cells (`*_spares`), ECO 2 (`*_eco2`), ECO 3 (`*_eco3`) and the 1.2 GHz grade (`*_fast`), and the pending list |
+| `designs/`, `signoff/` | Design descriptions and sign-off configurations of both levels, for release 1.1, ECO 1 (`*_eco1`), the spare cells (`*_spares`), ECO 2 (`*_eco2`), ECO 3 (`*_eco3`), the 1.2 GHz grade (`*_fast`) and the deep-window derivative (`*_deep`), and the pending list |
 | `fast/` | The 1.2 GHz grade: its make include, bench patch, hand-off list and the synthesis-by-unit run |
+| `deep/` | The deep-window derivative: its RTL and bench patches and its make include; its layout settings and floorplan are in `flow/deep/` |
 | `scripts/`, `tests/` | The project's own checks and their test inputs |
 | `tools/` | Tool-specific make include, synthesis script and notes |
 
@@ -474,7 +507,15 @@ outside CI; release 1.5's run of the twelve configurations took 262 minutes on a
 8 sign-off threads and the layout steps on 4.
 `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`. `make hold-census` sums up each 1.1
 level's hold cells on such a build, and `make spare-census` counts the spare cells that the spare step
-added. `make model` runs the four protocol models (Debian package `rumur`), outside CI.
+added.
+
+The deep-window derivative has targets of its own: `make deep` builds both of its levels to GDS (about
+5 minutes on 4 threads), `make signoff-core-deep` and `signoff-top-deep` sign them off, `make
+own-checks-deep` runs the project's own checks on them, `make check-deep-mbist-faults` plants a stuck cell
+in each of its 13 macros, and `make deep-rate-table` simulates the workload's rate around the full-rate
+bounds. `make signoff` runs the first four after the released configurations, and `make test` runs the
+derivative's bench, coverage and mutants, its partition's flow through placement with equivalence and the
+floor check, and the early runs of both its levels. `make model` runs the four protocol models (Debian package `rumur`), outside CI.
 
 `make handoff` writes the views for the chip team into `build/handoff/` from ECO 3's final databases (its
 top, and ECO 2's partition) and their runs' sign-off extraction, checks them and lists them in `MANIFEST.tsv`. `make handoff-fails` runs the
