@@ -59,7 +59,7 @@
       "+test=reset_pclk,first_alone,reset_done",
       "+test=reset_sweep",
       "+test=power,end_power,cut_power,bank_resets",
-      "+test=protocol,end_quarantine",
+      "+test=protocol,end_quarantine,ack_expiry",
       "+test=errors,end_order,end_prefix,end_two,end_late,bank_ends,end_behind",
       "+test=edges,end_zero",
       "+test=mbist",
