@@ -2284,6 +2284,13 @@ drain's probe, decision or release, or the chunker's choice of tag would
 change the cycles of the read tag's pipeline, and the model would have to take
 it before sign-off.
 
+The derivative's bench adds ``+test=ack_expiry``, which sends one line into an
+empty window and times its ACK to meet the ack timer's expiry, at two
+ACK_TIMEOUT values, and requires that nothing is retransmitted. It is the
+second case of the table under Protocol models, which the released bench does
+not run, and it catches the timeout queuing a line that an ACK retires in the
+same cycle.
+
 Known deviations
 ================
 

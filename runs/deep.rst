@@ -345,10 +345,20 @@ With the via fix (a change of the floorplan stage alone; placement is unchanged)
 The goals hold: ``read_rate_980_pct`` 99.80, ``write_rate_980_pct`` 99.76, ``nak_latency_cycles`` 8. The
 ``record`` check is not applicable under ``--record``, which wrote both runs' figures to ``runs/signoff.csv``.
 The top's drop on ``VDDM`` (1.63%) is twice the estimate of the specification's section *Power and drop of the
-derivative* (0.77%), worst at (144.8, 105.9) um over the partition, and within its share. The top's mutants left two survivors and one
-control survivor, at ``u_pwr_ctrl``'s clock gate, the chunker's ``free_now`` bit of tag 56 and the ack tracker's
-``timeout_push``. They pass the limits. Tests for them were being written when this record was made, and the
-README lists them until then.
+derivative* (0.77%), worst at (144.8, 105.9) um over the partition, and within its share.
+
+The top's mutants left two survivors and one control survivor. The control survivor (``mse_ack_tracker.sv:144``)
+let the ack timer queue the base line in the cycle in which an ACK retires it. ``+test=ack_expiry`` now times the
+ACK of a lone line to meet the timer's expiry at two ACK_TIMEOUT values and requires no retransmission. It fails
+on the mutated copy ("seq 1 retransmitted 8 cycles after its ACK met the ack timer's expiry") and passes on the
+RTL, and a rerun of the top's mutants (``--only lock,design,bench,coverage,mutants``) caught 20 of 20 control
+mutants. The other two change no output, by the bench's reasoning. Survivor 20 holds the test enable of
+``u_pwr_ctrl``'s clock gate at 1. That gate closes only in the off, settle and gate states, in which the clamps
+hold every partition output and ``core_rst_n`` is asserted, so the extra clock edges give the partition only more
+reset cycles behind closed clamps. Survivor 21 leaves tag 56 in ``free_now`` in the cycle after its issue. No
+read can issue in that cycle (each issue waits at least one cycle), and by the next one the drain-order push has
+cleared the tag. A scratch copy that compared the mutated choice with the design's on every issue found no
+difference in three runs. Neither has a formal proof.
 
 Own checks
 ----------

@@ -29,7 +29,7 @@ checks passed, run record *Deep-window derivative*, runs deep-1 and deep-2), and
 workload at 980 ns gives 99.80% read and 99.76% write with a NAK latency of 8 cycles. Its **RTL freeze** is
 declared at commit `7865288`, with 8,348.9 um² of cells in `mse_core` and 810.1 um² in `mse_top`, which 3:2
 at 48% with the 13 macros draws as a die of 288.904 x 192.370 um. Open: the outline's goal joins the locked
-limits at this freeze; the top's two surviving mutants and one control survivor want tests; the derivative
+limits at this freeze; two of the top's mutants survive, reasoned to change no output; the derivative
 has no spare cells and no hand-off views yet; the full-rate bound with a read's lines in any order is about
 1,000 cycles, not the derived 1,013 (the interface now says so); and the review's row D6 (the bank select
 reached by no manufacturing test) stays open. Closure to a release, the hand-off views and the spare cells
@@ -456,6 +456,9 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
   bank 0's tags alone, because they restart the link, which clears the quarantine that steers reads to bank 1.
 - The derivative's bank select and the banks' chip enables are reached by no manufacturing test: MBIST
   compares each macro's own output and scan masks the macro outputs (review row D6).
+- Two of the derivative top's 30 sampled mutants survive: the power controller's clock-gate test enable held
+  at 1, and tag 56 left free in the cycle after its issue. The run record *Deep-window derivative* gives the
+  reasoning that neither changes an output; no formal proof backs it.
 
 ## Documents
 
