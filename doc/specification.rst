@@ -2266,6 +2266,13 @@ beyond its last ``VDD`` bump, against 24.8 um in the released die, which makes
 abstract SRAM model and on scaling, and are estimates until the derivative's
 sign-off runs give the figures.
 
+The first pass's sign-off runs (run record *Deep-window derivative*) gave
+85.56 mW in ``mse_core_deep`` (63.24 mW of it in the macros) and 88.72 mW in
+all, with drops of 0.33% on ``VDDM`` in the partition, and 1.63% on ``VDDM``,
+1.45% on ``VSS`` and 0.32% on ``VDD`` at the top. The top's ``VDDM`` and ``VSS``
+figures are about twice the scaled estimates and stay within the 1.8% share.
+``VDD`` came out below its estimate. These too rest on the abstract SRAM model.
+
 Protocol models and the derivative
 ----------------------------------
 
