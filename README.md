@@ -492,7 +492,7 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
 ## Building and testing
 
 The sign-off command `signoff` must be installed, together with the design tools listed in
-`tools/README.rst`. `make test` is the test command that CI runs (13.4 minutes from a clean clone at `966aad2` on 8 cores, with an empty HOME): the
+`tools/README.rst`. `make test` is the test command that CI runs (20.1 minutes from a clean clone at `595c290` on a 15-core machine, with an empty HOME; 13.4 minutes at `966aad2`, before the derivative joined): the
 bench, coverage and mutants through the sign-off command at both levels of ECO 3 (the copies with the three
 ECOs' patches), the grade's bench on `mse_core_fast`, synthesis and release 1.1's partition flow through
 global placement, equivalence of that netlist with the RTL, the early constraint checks of both levels, the
