@@ -360,6 +360,11 @@ read can issue in that cycle (each issue waits at least one cycle), and by the n
 cleared the tag. A scratch copy that compared the mutated choice with the design's on every issue found no
 difference in three runs. Neither has a formal proof.
 
+Both levels were signed off again at commit ``3b4fff1``, with the bench's ``ack_expiry``: ``SIGNOFF PASS
+mse_core_deep: 27 passed`` (34 min 37 s) and ``SIGNOFF PASS mse_top_deep: 29 passed`` (14 min 20 s), the top's
+mutants now 28 of 30 and 20 of 20. Their ``--record`` wrote ``runs/signoff.csv`` byte for byte as committed, so
+every figure above holds at that commit. The excerpts in ``runs/excerpts/`` are from these runs.
+
 Own checks
 ----------
 

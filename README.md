@@ -25,7 +25,8 @@ reorder window to 512 lines in two banks of four macros and the tags to 64, so t
 1,024 ns read round trip (specification, section *Deep-window derivative*). It is built from the released
 function with one RTL patch and one bench patch (`deep/`), into `build/deep`, and every released
 configuration builds as before. Its first full pass reached **SIGNOFF PASS at both levels** (27 and 29
-checks passed, run record *Deep-window derivative*, runs deep-1 and deep-2), and its own checks pass. The
+checks passed, run record *Deep-window derivative*, runs deep-1 and deep-2), again at commit `3b4fff1`, and
+its own checks pass. The
 workload at 980 ns gives 99.80% read and 99.76% write with a NAK latency of 8 cycles. Its **RTL freeze** is
 declared at commit `7865288`, with 8,348.9 um² of cells in `mse_core` and 810.1 um² in `mse_top`, which 3:2
 at 48% with the 13 macros draws as a die of 288.904 x 192.370 um. Open: the outline's goal joins the locked
