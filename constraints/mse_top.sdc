@@ -26,15 +26,19 @@ set_clock_uncertainty -hold 10 [get_clocks pclk]
 
 # Clock crossings
 # clk and pclk are asynchronous. Every crossing between their registers is a handshake in the strip that holds
-# its data while the request is synchronized, so each path is bounded to one core cycle and has no hold check.
+# its data while the request is synchronized, so each path is bounded to one core cycle.
 # The bound names registers, not clocks, because scan_en is no crossing: it is timed on clk and reaches the
 # pclk flops too, which in shift run with clk at the same 100 MHz, in phase.
 set clk_registers [all_registers -clock clk]
 set pclk_registers [all_registers -clock pclk]
 set_max_delay $core_cycle -ignore_clock_latency -from $clk_registers -to $pclk_registers
 set_max_delay $core_cycle -ignore_clock_latency -from $pclk_registers -to $clk_registers
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+if {$mode ne "shift"} {
+  # Asynchronous clocks: a crossing has no hold check. In shift both clocks come from one tester clock in
+  # phase and a capture pulses both, so there a path between them keeps its hold check.
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95
