@@ -831,7 +831,7 @@ C-. It needs the link states high and the engine idle.
      - mbist_busy (bit 4) while the test runs, then mbist_done (bit 5). Done
        rises 2,563 ``clk`` cycles after the start is accepted.
    * - 3
-     - Read STATUS.mbist_fail (bit 6)
+     - Read STATUS again, for mbist_fail (bit 6)
      - 0 when every macro passed
 
 The contents of both windows are undefined after a run, which needs no
@@ -909,7 +909,7 @@ the section of the interface named in the last column.
      - Send a line only with a credit in hand, as two beats in consecutive
        cycles. A line that a power-down or ``rst_n`` cuts between its beats is
        dropped without protocol_error since release 1.3, and a first beat
-       that is not followed by its second for any other reason still sets it. Return every line that a read touches, as two beats, even where
+       that is not followed by its second for any other reason still sets it. Send each line of a read once, and return every line that a read touches, as two beats, even where
        the read covers part of the line and even after an error line of
        status 1 or 2. To end a failed read early, send one line of status 3
        on a line index not yet sent, and no line of that read after it; the

@@ -547,8 +547,10 @@ A line is two beats in consecutive cycles, ``wr_beat`` 0 and then 1, with
 ``wr_valid`` high in both. The header fields (``wr_seq``, ``wr_addr``,
 ``wr_func``, ``wr_first``, ``wr_last``, ``wr_retry`` and the three ``wr_crc``
 fields) are the same on both beats. While ``wr_valid`` is low, ``wr_data``,
-``wr_be`` and ``wr_parity`` are 0 and the header fields hold the last line's
-values (0 after reset). The engine sends a line only with a write credit in
+``wr_be`` and ``wr_parity`` are 0, and the header fields hold the last line's
+values (0 after reset). In the first four cycles of a power-down the header
+fields show the lines that the partition still sends without ``wr_valid``, and
+once the clamps close they read 0 until the next line. The engine sends a line only with a write credit in
 hand, and each line, retransmissions included, uses one.
 
 ``wr_be[i]`` enables byte 32 x ``wr_beat`` + i of the line. The enabled bytes of
@@ -619,7 +621,7 @@ returns 0, both without an error.
 
 An event reaches IRQ_STATUS 3 to 4 pclk cycles after it happens in the
 engine. Events of one kind that happen while one of them is still crossing
-are merged into one. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is
+are merged into one event, which crosses after the first. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is
 nonzero, one pclk cycle behind the registers.
 
 Power handshake
@@ -736,7 +738,7 @@ read 0 and ignore writes.
      - DESC_LEN
      - RW
      - 0
-     - Length in bytes
+     - Length in bytes, bits 31:0
    * - 0x034
      - DESC_FUNC
      - RW
@@ -785,7 +787,8 @@ any order.
        partition reset
    * - 6
      - mbist_fail
-     - The last finished run found an error. Valid with mbist_done
+     - The last finished run found an error. Valid in reads after the one
+       that first shows mbist_done
 
 IRQ_STATUS and IRQ_ENABLE
 -------------------------
@@ -847,8 +850,9 @@ READ_TIMEOUT = 0 does not disable the read timeout. It fails every oldest read
 that waits for a line, in the first write slot 4 or more cycles after its
 request is on ``rreq_valid`` (7 or 8 cycles after issue). A status-3 line whose
 beat 0 is on the port 1 or 2 cycles after the request (3 at an even slot phase)
-still ends the read without a flag. From 4 cycles on the read has timed out,
-and the line sets protocol_error as any line for a quarantined tag. A read timeout must exceed the read round
+is taken without a flag and changes nothing, because the read has already
+timed out and its tag is quarantined. From 4 cycles on, the line sets
+protocol_error as any line for a quarantined tag. A read timeout must exceed the read round
 trip, so values below 33 (528 cycles) can fail reads at full rate.
 
 MBIST_CTRL
@@ -931,7 +935,8 @@ outcomes.
    * - ``presetn``
      - The command is loaded whole or not at all. Its report is lost if it
        comes while the reset holds the handshakes, which on the core side
-       lasts until the second ``clk`` edge after the APB reset is released.
+       lasts until the second ``clk`` edge after the register block's reset
+       ends, at the second rising ``pclk`` edge at which ``presetn`` is high.
    * - ``rst_n``, before the core side takes the command
      - Rejected
    * - ``rst_n``, after the take
@@ -970,6 +975,10 @@ resource, or says that the order is free.
        credit. The first copy stands.
    * - A line for a tag that is not outstanding
      - Dropped, sets protocol_error and returns its credit.
+   * - A line of a read that arrives again after the tag's next request is
+       on ``rreq_valid``
+     - Taken as a line of the new read if its index lies in that read and has
+       not arrived. The far side must never do this.
    * - A line for a quarantined tag
      - Dropped, sets protocol_error and returns its credit.
    * - A line outside the range that its read touches
@@ -1091,7 +1100,8 @@ resource, or says that the order is free.
        sequence.
    * - ``pwr_off_req`` falls before ``pwr_off_ack`` rises
      - The power-down finishes with ``pwr_off_ack`` low, and the engine
-       powers up again once ``pwr_good`` is high.
+       powers up again once ``pwr_good`` is high. If ``pwr_off_req`` falls at
+       E30 or later, ``pwr_off_ack`` is high from E31 until E3 after the fall.
    * - A power-down or ``rst_n`` during MBIST
      - The run stops without a done event, and the MBIST status reads 0 after
        the partition's reset.

@@ -593,8 +593,8 @@ gives each case.
   they drain, but each still waits for its lines, its status-3 line or its
   timeout before its tag is freed.
 * The realigner puts the stream in error at the first poisoned line and drops
-  the stream's later lines. At the end marker it writes the held bytes, marked
-  last, if they end a chunk, so that chunk's end and CRC go out, and discards
+  the stream's later lines. At the end marker it writes the held bytes, without
+  the last flag, if they end a chunk, so that chunk's end and CRC go out, and discards
   them otherwise. The writes already made stand, and the token that follows
   carries the error flag.
 * The stream goes idle with its error bit set once its last written line is
@@ -759,7 +759,9 @@ power-down, which gives a running descriptor its stream's error, a load behind
 a running descriptor of the same stream rejected, and any other load its
 stream's error. A report pulse may stand for several outcomes of its bit, but
 must be owed by at least one. Outcomes decided while ``presetn`` holds the
-handshakes, or at the first clk edge after it rises, may be lost. The model
+handshakes, or at the first clk edge after it rises, may be lost. The model's
+``presetn`` is the register block's synchronized reset, which ends at the
+second rising pclk edge at which the ``presetn`` port is high. The model
 checks, when the crossings are at rest, that every outcome was reported and
 every command taken once, that no report is owed by nothing, that no command
 is loaded torn, and that the crossings can always return to rest. It leaves
@@ -791,8 +793,8 @@ The models found two hazards, which became rules.
        ACK(0) is taken and the base reaches 2. Lines 2 and 3 are sent, 2 is
        ACKed and the base reaches 3. Line 4 goes out with sequence number 0,
        and the old copy of ACK(0) retires it before it is delivered.
-     - After a line's last copy the sender sends at least 3,841 new lines
-       (4,096 - 255, or 7,682 cycles) before it uses the number again. The
+     - After a line's last copy the sender sends at least 3,840 new lines
+       (4,096 - 256, or 7,680 cycles) before it uses the number again. The
        far side must therefore bound the time a message stays on the link
        below that, as the *Migration stream engine interface* states in
        section Acknowledgment timing.
