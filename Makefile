@@ -158,8 +158,8 @@ endef
 # scan stitches by clock relation, and the scan flops' clock-to-QN and SI hold time at FF from the Liberty
 HOLD_CENSUS_LIB = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_*.lib*)
 HOLD_CENSUS_STAGES_mse_core := 4_cts 5_grt 7_eco
-HOLD_CENSUS_STAGES_mse_top := 4_cts 5_route 6_eco 7_boundary
-HOLD_CENSUS_CELLS_mse_top := hold* eco_hold* boundary_hold*
+HOLD_CENSUS_STAGES_mse_top := 4_cts 5_route 6_eco 6_shift 7_boundary
+HOLD_CENSUS_CELLS_mse_top := hold* eco_hold* shift_hold* boundary_hold*
 define hold_census
 $(BUILD)/$(1)/hold_census/report.txt: $(BUILD)/$(1)/final.def scripts/hold_census.tcl scripts/hold_census.py
 	$$(call layout,$(1),hold_census,scripts/hold_census.tcl,SOURCE_STAGE=final OUT=$$(@D) HOLD_PATTERN="$$(or $$(HOLD_CENSUS_CELLS_$(1)),hold*)")
@@ -224,12 +224,12 @@ views-early: mse_core-views-early
 image: doc/images/mse_core.png doc/images/mse_top_block.png
 
 # Layout picture for the README, from the final DEF
-CORE_PICTURE_DEF ?= $(BUILD)/mse_core/final.def
+CORE_PICTURE_DEF ?= $(BUILD)/eco4/spares/mse_core/final.def
 doc/images/mse_core.png: $(CORE_PICTURE_DEF) flow/image.tcl
-	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(BUILD)/mse_core/image.png $(PIN) openroad -no_splash -exit flow/image.tcl \
-	  > $(BUILD)/mse_core/logs/image.log 2>&1 || { tail -20 $(BUILD)/mse_core/logs/image.log; exit 1; }
-	magick $(BUILD)/mse_core/image.png -resize 900x -colors 64 $@
+	@mkdir -p $(@D) $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(BUILD)/pictures/mse_core.png $(PIN) openroad -no_splash -exit flow/image.tcl \
+	  > $(BUILD)/pictures/mse_core.log 2>&1 || { tail -20 $(BUILD)/pictures/mse_core.log; exit 1; }
+	magick $(BUILD)/pictures/mse_core.png -resize 900x -colors 64 $@
 
 # Constraints and taps before routing: the partition on its placed layout, the top on its netlist
 early: $(BUILD)/mse_core/3_place.odb $(BUILD)/mse_top/synth.v
@@ -292,16 +292,13 @@ include tests/eco1.mk
 include flow/spares/spares.mk
 include eco/eco2.mk
 include eco/eco3.mk
-include eco/eco3_layout.mk
 include tests/eco3_bench.mk
 include tests/eco3_split.mk
+include eco/eco4.mk
 include fast/fast.mk
 include fast/units.mk
 include deep/deep.mk
-include tests/own_levels.mk
-include tests/eco3.mk
 include tests/spares.mk
-include tests/eco2_bench.mk
 include tests/fast_bench.mk
 include tests/deep_ci.mk
 include tests/deep_bench.mk

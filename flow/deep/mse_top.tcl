@@ -13,3 +13,7 @@ set strip_scan_outputs {0 1 2}
 set bump_map flow/deep/bumps.csv
 set bump_sources flow/deep/bump_sources.toml
 set power_config signoff/mse_top_deep.toml
+
+# The clk tree is longer over the larger die, and the clk to pclk paths of a capture in shift have about
+# 125 ps of hold slack at the fast corner, so pclk's root takes more delay
+set pclk_root_delay 110

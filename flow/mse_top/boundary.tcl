@@ -15,7 +15,7 @@ foreach {corner suffix partition_suffix} {strip_fast FF SS strip_slow SS FF} {
   }
   read_liberty -corner $corner $partition_views/${partition}_$partition_suffix.lib
 }
-read_db $build/6_eco.odb
+read_db $build/6_shift.odb
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -13,6 +13,34 @@ set_wire_rc -clock -layer M5
 # clocked with the partition's own edge flops. pclk gets a tree of its own.
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -max_skew $clock_skew -max_sink_slew $clock_slew
 
+# In shift both clocks come from the tester in phase, and a capture pulses both. pclk's tree is about 65 ps
+# shorter than clk's at the fast corner, so every path from a pclk flop to a clk flop would need that much in
+# delay cells. Buffers at pclk's root take up part of it. The clk to pclk paths give up the same margin.
+proc mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
+    set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/$block.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set pclk_start [mean_arrival pclk]
+set pclk_buffers 0
+while {[mean_arrival pclk] < $pclk_start + $pclk_root_delay} {
+  if {[incr pclk_buffers] > 10} {
+    error "pclk root: ten buffers did not add $pclk_root_delay ps"
+  }
+  insert_buffer -buffer_cell $pclk_root_buffer -net [get_nets pclk] -buffer_name pclk_delay -net_name pclk_delay
+  estimate_parasitics -placement
+}
+puts [format "pclk root: mean arrival at the fast corner %.1f ps, was %.1f ps" [mean_arrival pclk] $pclk_start]
+
 # Chains follow the tree's leaves where the settings ask for it
 if {[info exists restitch_chains] && $restitch_chains} {
   source flow/$block/restitch.tcl
@@ -22,7 +50,6 @@ if {[info exists strip_scan_outputs]} {
 }
 
 # Port budgets against the tree's mean arrival
-set ::clock_tree_built 1
 read_sdc constraints/$block.sdc
 set_propagated_clock [all_clocks]
 

@@ -55,6 +55,10 @@ set clock_root BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew 30
 set clock_slew 60
+# Delay at pclk's root (ps at the fast corner). The clk to pclk paths of a capture in shift have about 90 ps
+# of hold slack there, and the margin is kept.
+set pclk_root_delay 75
+set pclk_root_buffer BUFx4_ASAP7_75t_L
 set setup_margin 0
 # Hold repair aims at +10 ps at the fast corner, the release's margin, plus 3 ps for the scatter of the
 # placement's estimates against extracted wires (1st percentile -1.7 ps, worst -3.8 ps over the strip's

@@ -31,8 +31,11 @@ $(TOP_BUILD)/5_route.hash: $(TOP_BUILD)/4_cts.odb FORCE
 $(TOP_BUILD)/6_eco.hash: $(TOP_BUILD)/5_route.odb FORCE
 	$(call stamp,$(TOP_BUILD)/5_route.odb $(PARTITION_VIEW_FILES) $(SETUP_TOP) flow/mse_top/eco.tcl,)
 
-$(TOP_BUILD)/7_boundary.hash: $(TOP_BUILD)/6_eco.odb FORCE
-	$(call stamp,$(TOP_BUILD)/6_eco.odb $(PARTITION_VIEW_FILES) $(SETUP_TOP) flow/mse_top/boundary.tcl,)
+$(TOP_BUILD)/6_shift.hash: $(TOP_BUILD)/6_eco.odb FORCE
+	$(call stamp,$(TOP_BUILD)/6_eco.odb $(PARTITION_VIEW_FILES) $(SETUP_TOP) flow/mse_top/shift_hold.tcl,)
+
+$(TOP_BUILD)/7_boundary.hash: $(TOP_BUILD)/6_shift.odb FORCE
+	$(call stamp,$(TOP_BUILD)/6_shift.odb $(PARTITION_VIEW_FILES) $(SETUP_TOP) flow/mse_top/boundary.tcl,)
 
 $(TOP_BUILD)/final.hash: $(TOP_BUILD)/7_boundary.odb FORCE
 	$(call stamp,$(TOP_BUILD)/7_boundary.odb $(SETUP_TOP) flow/mse_top/final.tcl,)
@@ -54,6 +57,9 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.hash
 
 $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/6_eco.hash
 	$(call layout,mse_top,6_eco,flow/mse_top/eco.tcl,$(TOP_ENV))
+
+$(TOP_BUILD)/6_shift.odb: $(TOP_BUILD)/6_shift.hash
+	$(call layout,mse_top,6_shift,flow/mse_top/shift_hold.tcl,$(TOP_ENV))
 
 $(TOP_BUILD)/7_boundary.odb: $(TOP_BUILD)/7_boundary.hash
 	$(call layout,mse_top,7_boundary,flow/mse_top/boundary.tcl,$(TOP_ENV))
@@ -95,10 +101,10 @@ doc/images/mse_top.png: $(TOP_PICTURE_DEF) flow/mse_top/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< PARTITION_LEF=$(PARTITION_LEF) IMAGE=$@ \
 	  $(PIN) openroad -no_splash -exit flow/mse_top/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1
 
-# Picture of the whole block for the README, from the release's merged GDS (functional ECO 2's since release
-# 1.3): the partition's routed layout in place, the SRAM outlines drawn from their LEF and the spare groups
+# Picture of the whole block for the README, from the release's merged GDS (its spare step's since release
+# 1.6): the partition's routed layout in place, the SRAM outlines drawn from their LEF and the spare groups
 # from both levels' DEFs
-PICTURE_LEVELS ?= $(BUILD)/eco2
+PICTURE_LEVELS ?= $(BUILD)/eco4/spares
 doc/images/mse_top_block.png: $(PICTURE_LEVELS)/mse_top/final.gds flow/mse_top/picture.py
 	@mkdir -p $(@D) $(PICTURE_LEVELS)/mse_top/logs
 	QT_QPA_PLATFORM=offscreen $(PIN) klayout -zz -rd gds=$< -rd png=$(PICTURE_LEVELS)/mse_top/block.png \
@@ -126,13 +132,14 @@ check-top-fails: $(TOP_BUILD)/3_place.odb tests/cases/top_floorplan_faults.tcl
 	done
 	@echo "check-top-fails: every planted fault was reported"
 
-.PHONY: mse_top-floorplan mse_top-scan mse_top-place mse_top-cts mse_top-route mse_top-eco mse_top-boundary mse_top-final mse_top-gds mse_top-image
+.PHONY: mse_top-floorplan mse_top-scan mse_top-place mse_top-cts mse_top-route mse_top-eco mse_top-shift mse_top-boundary mse_top-final mse_top-gds mse_top-image
 mse_top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 mse_top-scan: $(TOP_BUILD)/2_scan.odb
 mse_top-place: $(TOP_BUILD)/3_place.odb
 mse_top-cts: $(TOP_BUILD)/4_cts.odb
 mse_top-route: $(TOP_BUILD)/5_route.odb
 mse_top-eco: $(TOP_BUILD)/6_eco.odb
+mse_top-shift: $(TOP_BUILD)/6_shift.odb
 mse_top-boundary: $(TOP_BUILD)/7_boundary.odb
 mse_top-final: $(TOP_BUILD)/final.def
 mse_top-gds: $(TOP_BUILD)/final.gds
