@@ -4,7 +4,7 @@
 # (flow/deep/LEVEL.tcl). rtl/, tb/ and every released configuration build as before.
 
 DEEP := $(BUILD)/deep
-DEEP_PATCHES := $(ECO3_PATCHES) $(wildcard deep/rtl.patch deep/tb.patch)
+DEEP_PATCHES := $(ECO4_PATCHES) $(wildcard deep/rtl.patch deep/tb.patch)
 
 # Sources: copies of rtl/ and tb/ with the patches applied
 $(DEEP)/src/sources.hash: FORCE

@@ -6,7 +6,7 @@
 FAST := $(BUILD)/fast
 FAST_PERIOD := 833
 # The grade's bench is the released bench with one more patch: the rate floor at 99% of what the link carries
-FAST_PATCHES := $(ECO3_PATCHES) $(wildcard fast/tb.patch)
+FAST_PATCHES := $(ECO4_PATCHES) $(wildcard fast/tb.patch)
 
 # Sources: copies of rtl/ and tb/ with the patches applied, never rtl/ or tb/ themselves
 $(FAST)/src/sources.hash: FORCE

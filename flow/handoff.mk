@@ -1,7 +1,6 @@
 # Hand-off views of the engine for the chip team, from both levels' final databases, with their checks
 # and a manifest. The signed-off databases and GDS are read, never remade here. They are the release's:
-# since release 1.5 those of functional ECO 3, whose top is ECO 3's and whose partition is ECO 2's
-# (HANDOFF_LEVELS, a folder of links to both, with sign-off's runs named LEVEL_eco3).
+# since release 1.6 those of its spare step (HANDOFF_LEVELS), with sign-off's runs named LEVEL_eco4.
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff-work
@@ -10,10 +9,9 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(shell cut -f1 $(HANDOFF_LIST)))
 HANDOFF_MODES := func off shift mbist
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_CHECKED_CORNERS := SS FF
-HANDOFF_LEVELS ?= $(BUILD)/eco3/levels
-# Sign-off's report names each input by the path it read, which for ECO 3's top is not the linked one
-HANDOFF_TOP_DEF ?= $(if $(filter $(BUILD)/eco3/levels,$(HANDOFF_LEVELS)),$(BUILD)/eco3/mse_top/final.def,$(HANDOFF_LEVELS)/mse_top/final.def)
-HANDOFF_RUN ?= _eco3
+HANDOFF_LEVELS ?= $(BUILD)/eco4/spares
+HANDOFF_TOP_DEF ?= $(HANDOFF_LEVELS)/mse_top/final.def
+HANDOFF_RUN ?= _eco4
 HANDOFF_SIGNOFF := $(BUILD)/signoff/mse_top$(HANDOFF_RUN)
 HANDOFF_ENV = PARTITION_VIEWS=$(HANDOFF_LEVELS)/mse_core/views
 

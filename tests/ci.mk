@@ -4,15 +4,23 @@ SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 8
 
 .PHONY: test test-function
-test: test-function ci-flow ci-flow-fails ci-equivalence check-floorplan check-floorplan-fails check-spares-placed \
-	check-spares-fails check-sram-models check-scan-en-fails check-vt-share-fails early test-deep
+test: test-function test-flow check-sram-models check-scan-en-fails check-vt-share-fails test-deep
 	@echo "test: all steps passed"
 
-# The bench runs on the release's RTL: release 1.1 with the three functional ECOs' patches applied
-test-function: eco3-sources fast-sources
-	signoff run signoff/mse_core_eco3.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-core
-	signoff run signoff/mse_top_eco3.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top
+# The bench runs on the release's RTL: release 1.1 with the four functional ECOs' patches applied
+test-function: eco4-sources fast-sources
+	signoff run signoff/mse_core_eco4.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-core
+	signoff run signoff/mse_top_eco4.toml --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top
 	signoff run signoff/mse_core_fast.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-core-fast
+
+# The release's partition flow through placement, which fails on the faults that the tools report, its
+# equivalence, floor check and spare step, and the early runs of both levels
+.PHONY: test-flow
+test-flow: eco4-sources
+	$(ECO4_MAKE) ci-flow ci-flow-fails ci-equivalence check-floorplan check-floorplan-fails check-spares-placed check-spares-fails
+	$(ECO4_MAKE) $(ECO4)/mse_core/3_place.odb $(ECO4)/mse_top/synth.v
+	signoff run signoff/mse_core_eco4.toml --early $(ECO4)/mse_core/3_place.def
+	signoff run signoff/mse_top_eco4.toml --early $(ECO4)/mse_top/synth.v
 
 # The macro models: ours must pass, and the kit's (which ORs writes and keeps its array) must fail
 .PHONY: check-sram-models
@@ -20,56 +28,17 @@ check-sram-models:
 	SIMULATOR="$(SIMULATOR)" tests/sram/check.sh sram/fakeram_256x128.v
 	! SIMULATOR="$(SIMULATOR)" tests/sram/check.sh $(PLATFORM_DIR)/verilog/fakeram_256x128.v
 
-# Sign-off: every level from its sources to GDS, the 1.2 GHz grade with its own checks first, then the release
-# 1.1 base, functional ECO 1 on it, the spare cells on ECO 1, functional ECO 2 on the spares and functional
-# ECO 3 on ECO 2's top, the sign-off command on each of the fourteen, one run at a time, and the project's own
-# checks on the spare-cell, ECO 2 and ECO 3 designs, and last the deep-window derivative's two levels and their
-# own checks. Each level's runs follow the one it starts from; a top's
-# levels check reads its partition's report.
-# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+# Sign-off: every level that is handed off, from its sources to GDS, one sign-off run at a time: the 1.2 GHz grade
+# with its own checks first, then release 1.6 (the RTL with the four functional ECOs' patches, laid out afresh)
+# with its own checks and ECO 4's bench run on release 1.5's RTL, then the deep-window derivative. A top's levels
+# check reads its partition's report. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff own-checks check-mixed-rails check-mixed-rails-fails
 signoff: signoff-core-fast signoff-top-fast own-checks-fast check-fast-floor-fails fast-synth-units fast-synth-units-fails \
-	signoff-core signoff-top signoff-core-eco1 signoff-top-eco1 signoff-core-spares signoff-top-spares \
-	signoff-core-eco2 signoff-top-eco2 check-spares check-spares-fails check-eco2-bench-fails check-eco2-next-states \
-	check-eco2-next-states-fails check-eco2-top-unchanged check-eco2-top-unchanged-fails own-checks-spares own-checks-eco2 \
-	signoff-core-eco3 signoff-top-eco3 check-eco3-core-unchanged check-eco3-core-unchanged-fails check-eco3-bench-fails \
-	check-eco3-reset-split check-eco3-reset-split-fails check-model-cdc-fails own-checks-eco3 \
+	signoff-core-eco4 signoff-top-eco4 own-checks-eco4 check-eco4-bench-fails check-eco3-bench-fails \
+	check-eco3-reset-split check-eco3-reset-split-fails check-model-cdc-fails \
 	signoff-core-deep signoff-top-deep own-checks-deep check-deep-mbist-faults
 own-checks: FLAT_SIGNOFF_DIR = $(BUILD)/signoff
-
-.PHONY: signoff-core signoff-top signoff-core-eco1 signoff-top-eco1 signoff-core-spares signoff-top-spares \
-	signoff-core-eco2 signoff-top-eco2
-signoff-core: mse_core-gds mse_core-views
-	signoff run signoff/mse_core.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_core
-
-signoff-top: signoff-core mse_top-gds
-	signoff run signoff/mse_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_top
-
-signoff-core-eco1: eco1-core eco1-core-views eco1-synth
-	signoff run signoff/mse_core_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_core_eco1
-
-signoff-top-eco1: eco1-top eco1-synth
-	signoff run signoff/mse_top_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_top_eco1
-
-signoff-core-spares: spares-core spares-core-views eco1-synth
-	signoff run signoff/mse_core_spares.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_core_spares
-
-signoff-top-spares: spares-top eco1-synth
-	signoff run signoff/mse_top_spares.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_top_spares
-
-signoff-core-eco2: eco2-core eco2-core-views eco2-synth
-	signoff run signoff/mse_core_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_core_eco2
-
-signoff-top-eco2: eco2-top eco2-synth
-	signoff run signoff/mse_top_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_top_eco2
-
-.PHONY: signoff-core-eco3 signoff-top-eco3
-signoff-core-eco3: eco2-core eco2-core-views eco3-synth
-	signoff run signoff/mse_core_eco3.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_core_eco3
-
-signoff-top-eco3: signoff-core-eco3 eco3
-	signoff run signoff/mse_top_eco3.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mse_top_eco3
 
 OWN_CHECKS := check-mixed-rails check-mixed-rails-fails check-sram-models check-top check-top-fails check-scan \
 	check-scan-fails check-flat-timing check-flat-timing-fails check-port-clocks check-port-clocks-fails \
@@ -105,11 +74,11 @@ ci-flow-fails: $(BUILD)/mse_core/files.f
 	else echo "ci-flow-fails: the planted constraint went unreported"; exit 1; fi
 
 # The bench's scan_en check must catch scan_en raised while test_mode is low
-BENCH_FILES = $(call design_files,designs/mse_top.json) sram/fakeram_256x128.v sram/fakeram_256x64.v \
-	tb/cells/ICGx1_ASAP7_75t_L.v $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/mse_top.json)
+BENCH_FILES = $(call design_files,designs/mse_top_eco4.json) sram/fakeram_256x128.v sram/fakeram_256x64.v \
+	tb/cells/ICGx1_ASAP7_75t_L.v $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/mse_top_eco4.json)
 
 .PHONY: check-scan-en-fails
-check-scan-en-fails:
+check-scan-en-fails: eco4-sources
 	@mkdir -p $(BUILD)/bench
 	@printf '%s\n' $(BENCH_FILES) > $(BUILD)/bench/files.f
 	! $(PIN) $(SIMULATOR) -f $(BUILD)/bench/files.f --top mse_tb +test=apb +plant_scan_en=300 > $(BUILD)/bench/plant_scan_en.log 2>&1
