@@ -302,5 +302,6 @@ include tests/spares.mk
 include tests/fast_bench.mk
 include tests/deep_ci.mk
 include tests/deep_bench.mk
+include tests/eco4_bench.mk
 
 FORCE:

@@ -58,12 +58,12 @@
       "+test=reset_clk,end_reset,cut_reset",
       "+test=reset_pclk,first_alone,reset_done",
       "+test=reset_sweep",
-      "+test=power,end_power,cut_power,bank_resets",
+      "+test=power,end_power,cut_power,bank_resets,wr_fall",
       "+test=protocol,end_quarantine,ack_expiry",
       "+test=errors,end_order,end_prefix,end_two,end_late,bank_ends,end_behind",
-      "+test=edges,end_zero",
+      "+test=edges,end_zero,early_line",
       "+test=mbist",
-      "+test=apb,end_max",
+      "+test=apb,end_max,bank_early",
       "+test=timeout,end_timeout,bank_tags"
     ]
   },

@@ -69,9 +69,9 @@
       "+test=reset_clk,end_reset,cut_reset",
       "+test=reset_pclk,first_alone,reset_done",
       "+test=reset_sweep",
-      "+test=power,end_power,cut_power",
+      "+test=power,end_power,cut_power,wr_fall",
       "+test=protocol,end_quarantine",
-      "+test=errors,end_order,end_prefix,end_two,end_late",
+      "+test=errors,end_order,end_prefix,end_two,end_late,early_line",
       "+test=edges,end_zero",
       "+test=mbist",
       "+test=apb,end_max",
