@@ -11,8 +11,9 @@ NETLIST_DEPS ?= mse_core-final mse_top-final
 # Macros that the MBIST check must find in the partition
 NETLIST_MACROS ?= 9
 
-# Planted faults: the clamp on one partition output bit tied open, and one macro cell stuck at 0
-NETLIST_BYPASS ?= wr_data[0]
+# Planted faults: the clamp on one partition output bit tied open (one that the strip registers unmasked), and
+# one macro cell stuck at 0
+NETLIST_BYPASS ?= wr_seq[0]
 NETLIST_STUCK_MACRO ?= u_sender.g_data[2].u_data.u_macro
 NETLIST_STUCK_WORD ?= 77
 NETLIST_STUCK_BIT ?= 5
