@@ -76,6 +76,9 @@ set route_top M7
 # ECO on the routed database: endpoints under this hold slack (ps) on extracted wires get a delay cell
 # (the +10 ps margin and 1 ps for the difference between this extraction and sign-off's)
 set eco_hold_margin 11
+# The shift stage's margin between the clocks: sign-off's extraction read a crossing 1.3 ps below this
+# extraction's, so 3 ps are added to the +10 ps kept
+set shift_hold_margin 13
 
 # Partition boundary with the rails apart (boundary.tcl). Unrepaired, the worst hold slack is -7.5 ps into
 # the partition with the strip fast and -64.4 ps out of it with the strip slow. A margin of 15 ps adds about

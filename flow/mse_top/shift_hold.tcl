@@ -32,11 +32,11 @@ extract_corners
 
 # Paths between the clocks under the margin, worst first
 proc crossing_misses {} {
-  global eco_hold_margin
+  global shift_hold_margin
   set misses {}
   foreach {from to} {pclk clk clk pclk} {
     lappend misses {*}[find_timing_paths -path_delay min -from [get_clocks $from] -to [get_clocks $to] \
-      -slack_max $eco_hold_margin -group_path_count 5000 -endpoint_path_count 1]
+      -slack_max $shift_hold_margin -group_path_count 5000 -endpoint_path_count 1]
   }
   return $misses
 }
@@ -71,8 +71,8 @@ proc branch_pin {path} {
 # The delay cells for a miss: the largest cell as often as the miss takes at about 30 ps each at the fast
 # corner, and a smaller one for the rest
 proc hold_chain {slack} {
-  global hold_cells eco_hold_margin
-  set deficit [expr {$eco_hold_margin - $slack}]
+  global hold_cells shift_hold_margin
+  set deficit [expr {$shift_hold_margin - $slack}]
   set largest [lindex $hold_cells end]
   set chain [lrepeat [expr {int($deficit / 30.0)}] $largest]
   set rest [expr {$deficit - 30.0 * [llength $chain]}]
@@ -98,7 +98,7 @@ for {set round 1} {$round <= 6} {incr round} {
       dict set branches $name [list $pin $slack]
     }
   }
-  puts "shift hold round $round: [dict size $branches] branches under $eco_hold_margin ps"
+  puts "shift hold round $round: [dict size $branches] branches under $shift_hold_margin ps"
   if {![dict size $branches]} break
   global_route -start_incremental
   dict for {name entry} $branches {
