@@ -1,5 +1,5 @@
-# The 1.2 GHz grade's rate floor. At 833 ps the 490 ns workload keeps about 85% of the line rate, above
-# the floor of 82.47% (99% of the link's 32 GB/s). Moved to the 511 ns round trip of +test=rate511, which is
+# The 1.2 GHz grade's rate floor, judged in the run (+judge_rate). At 833 ps the 490 ns workload keeps about
+# 84% of the line rate, above the floor of 82.47% (99% of the link's 32 GB/s). Moved to the 511 ns round trip of +test=rate511, which is
 # 613 cycles, the same workload must fail on both rates with the floor's own messages and nothing else.
 # fast-bench-passes runs the grade's workload as it stands, which must pass.
 
@@ -32,7 +32,7 @@ $(FAST_BENCH_DIR)/as_built/files.f: $(FAST)/src/sources.done tests/fast_bench.mk
 
 check-fast-floor-fails: $(FAST_BENCH_DIR)/slow/files.f
 	@log=$(FAST_BENCH_DIR)/slow/sim.log; start=$$(date +%s); \
-	$(PIN) $(SIMULATOR) -f $< --top mse_tb +test=workload +period_ns=$(FAST_BENCH_PERIOD) > $$log 2>&1; \
+	$(PIN) $(SIMULATOR) -f $< --top mse_tb +test=workload +judge_rate +period_ns=$(FAST_BENCH_PERIOD) > $$log 2>&1; \
 	status=$$?; \
 	grep -E '^(ERROR|FIGURE (read|write)_rate|summary|BENCH)' $$log; \
 	echo "$$log: exit $$status after $$(( $$(date +%s) - start )) s"; \
@@ -47,7 +47,7 @@ check-fast-floor-fails: $(FAST_BENCH_DIR)/slow/files.f
 
 fast-bench-passes: $(FAST_BENCH_DIR)/as_built/files.f
 	@log=$(FAST_BENCH_DIR)/as_built/sim.log; \
-	$(PIN) $(SIMULATOR) -f $< --top mse_tb +test=workload +period_ns=$(FAST_BENCH_PERIOD) > $$log 2>&1; \
+	$(PIN) $(SIMULATOR) -f $< --top mse_tb +test=workload +judge_rate +period_ns=$(FAST_BENCH_PERIOD) > $$log 2>&1; \
 	status=$$?; \
 	grep -E '^(ERROR|FIGURE|summary|BENCH)' $$log; \
 	if test $$status -eq 0 && grep -q '^BENCH PASS' $$log && ! grep -q '^ERROR' $$log; then \
