@@ -91,3 +91,7 @@ $(ECO4_SPARES)/mse_top/model.sdc: constraints/mse_top.sdc
 
 $(ECO4_SPARES)/mse_top/views/mse_top_%.lib: $(ECO4_SPARES)/mse_top/final.def $(ECO4_SPARES)/mse_top/model.sdc flow/timing_model.tcl
 	$(call eco_layout,mse_top,$(ECO4_SPARES)/mse_top,views_$*,flow/timing_model.tcl,SOURCE_STAGE=final CORNER=$* SDC=$(ECO4_SPARES)/mse_top/model.sdc LIB=$@ PARTITION_VIEWS=$(ECO4_SPARES)/mse_core/views)
+
+# The top's early views, from its clock-tree database, for the hand-off's planted model fault
+$(ECO4)/mse_top/views/early/mse_top_%.lib: eco4-sources
+	$(ECO4_MAKE) $@

@@ -89,7 +89,7 @@ own-checks-fast: fast-own-mirror fast-sources
 # Hand-off views of the grade: the base's hand-off rules on the grade's spare-step levels and sign-off runs,
 # then copied to a folder of their own under names that carry the grade (fast/views.tsv)
 FAST_HANDOFF := $(BUILD)/handoff-fast
-FAST_HANDOFF_MAKE = $(FAST_MAKE) HANDOFF_LEVELS=$(FAST_SPARES) HANDOFF_RUN=_fast
+FAST_HANDOFF_MAKE = $(FAST_MAKE) HANDOFF_LEVELS=$(FAST_SPARES) HANDOFF_RUN=_fast HANDOFF_EARLY_TOP=$(FAST)/mse_top
 
 # The spare-step top's timing models, one corner a session, as for ECO 2's top
 $(BUILD)/spares/mse_top/model.sdc: constraints/mse_top.sdc

@@ -12,6 +12,8 @@ HANDOFF_CHECKED_CORNERS := SS FF
 HANDOFF_LEVELS ?= $(BUILD)/eco4/spares
 HANDOFF_TOP_DEF ?= $(HANDOFF_LEVELS)/mse_top/final.def
 HANDOFF_RUN ?= _eco4
+# The top whose clock-tree database gives the planted model fault's early view
+HANDOFF_EARLY_TOP ?= $(BUILD)/eco4/mse_top
 HANDOFF_SIGNOFF := $(BUILD)/signoff/mse_top$(HANDOFF_RUN)
 HANDOFF_ENV = PARTITION_VIEWS=$(HANDOFF_LEVELS)/mse_core/views
 
@@ -111,7 +113,7 @@ $(MODEL_RUNS): handoff-model-%: $(HANDOFF_WORK)/flat_ports_%.tsv $(HANDOFF_WORK)
 	$(call handoff_step,compare_model_$*,tclsh scripts/compare_model.tcl $* $(word 1,$^) $(word 2,$^) $(HANDOFF)/mse_top_func.sdc)
 
 # Planted: the SS model made from the clock tree's database, before routing
-$(HANDOFF_WORK)/early_ports_SS.tsv: $(BUILD)/mse_top/views/early/mse_top_SS.lib $(HANDOFF)/mse_top_func.sdc scripts/model_ports.tcl
+$(HANDOFF_WORK)/early_ports_SS.tsv: $(HANDOFF_EARLY_TOP)/views/early/mse_top_SS.lib $(HANDOFF)/mse_top_func.sdc scripts/model_ports.tcl
 	$(call handoff_step,early_ports_SS,VIEW=model CORNER=SS MODEL=$< SDC=$(HANDOFF)/mse_top_func.sdc TABLE=$@ $(MODEL_PORTS))
 
 .PHONY: handoff-model-fails
