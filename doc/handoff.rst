@@ -4,11 +4,10 @@ Migration stream engine hand-off views
 
 The chip places four copies of ``mse_top`` as a hard block. ``make handoff`` writes everything the chip
 team needs into ``build/handoff/``: the layout, its abstract, timing models, netlists, parasitics,
-constraints, power intent and the bump map. Since release 1.5 every view comes from the final databases
-of functional ECO 3: its top (``build/eco3/mse_top``), the cell-adding change of ``mse_cdc`` on ECO 2's
-routed top, and ECO 2's partition (``build/eco2/mse_core``), which ECO 3 leaves as it is. Sign-off ran them
-as ``mse_top_eco3`` and ``mse_core_eco3``, and no layout stage runs again. Up to release 1.4 the views were
-ECO 2's (``mse_top_eco2``, ``mse_core_eco2``), whose top is the spare-cell top unchanged. The netlists and the GDS
+constraints, power intent and the bump map. Since release 1.6 every view comes from the final databases
+of its spare step (``build/eco4/spares``), the levels laid out afresh from the RTL with the four functional
+ECOs' patches. Sign-off ran them as ``mse_core_eco4`` and ``mse_top_eco4``, and no layout stage runs again.
+Up to release 1.5 the views were those of ECO 3's top and ECO 2's partition. The netlists and the GDS
 hold the spare cells (``spare_g<group>_<cell>``), as the integration notes describe them. The folder's ``MANIFEST.tsv`` names each file with
 its size, SHA-256, the make target that wrote it and a note, under the commit that built it.
 
@@ -96,13 +95,12 @@ fault that it must report.
        hold within 1 ps
      - far-side input budgets 5 ps longer
 
-On ECO 3's levels (``make handoff`` on the development build after the ECO 3 sign-off runs at
-``74a265c``, run record *Functional ECO 3*), the models' largest differences were the same as in the table
-below, +2.0 ps and -2.6 ps at SS and +1.2 ps and -1.5 ps at FF, every mode's SDC read back within 1 ps of
-sign-off, and ``make handoff-fails`` saw every planted fault fail. Release 1.5's run at ``b74c2af``
-(section *Release run* of the same record) built the views again from a clean checkout and read the same
-largest differences, +2.0 ps and -2.6 ps at SS and +1.2 ps and -1.5 ps at FF; ``make handoff-fast`` on
-that build read at most 2.3 ps, and both planted-fault runs passed.
+On release 1.6's levels (``make handoff`` on the sign-off build at ``51ad1c4``, run record *Release
+1.6*), the models' largest differences were +1.6 ps and -2.0 ps at SS and +1.5 ps and -1.8 ps at FF, every
+mode's SDC read back within 0.08 ps of sign-off's setup and exactly its hold, and ``make handoff-fails``
+saw every planted fault fail. ``make handoff-fast`` on the same build read at most 2.1 ps, and its
+planted-fault run passed. Release 1.5's run at ``b74c2af`` read +2.0 ps and -2.6 ps at SS and +1.2 ps and
+-1.5 ps at FF on ECO 3's levels.
 
 Results of the release 1.3 run at commit ``4a48e62`` (the ECO 2 top's sign-off repeated at ``3776a1d`` on
 the same build), which release 1.3.1's run at ``8a6fbf5`` repeated (its SDC read-back differences and

@@ -406,27 +406,27 @@ flops, so the chip needs the block's insertion delay to those flops.
      - Spread of the port registers (port-clock check, same build)
    * - ``clk``
      - SS
-     - 225.6 ps
-     - 223.3 to 227.6 ps over 912 registers
+     - 255.1 ps
+     - 250.5 to 260.5 ps over 912 registers
    * - ``clk``
      - FF
-     - 134.0 ps
-     - 131.5 to 136.5 ps
+     - 149.8 ps
+     - 147.4 to 153.0 ps
    * - ``pclk``
      - SS
-     - 89.9 ps
-     - 84.7 to 92.5 ps over 434 registers
+     - 234.9 ps
+     - 231.4 to 238.6 ps over 429 registers
    * - ``pclk``
      - FF
-     - 52.4 ps
-     - 46.5 to 55.3 ps
+     - 137.9 ps
+     - 135.5 to 140.8 ps
 
-The mean arrivals come from sign-off's clock checks in release-1.1-top and are the
-same in all four modes. The spreads come from the port-clock check
-(``make check-port-clocks``) of the same build, which held every port
-register within 30 ps of its level's mean. The Liberty models are written with
-propagated clocks, so their arcs carry these delays and the chip's timing sees
-them without further constraints.
+The mean arrivals come from sign-off's clock checks of release 1.6's top (``mse_top_eco4``) and are the same
+in all four modes. The spreads come from the port-clock check (``make check-port-clocks``) of the same
+build, which held every port register within 30 ps of its level's mean. ``pclk``'s tree carries about
+80 ps of buffers at its root, so that it arrives within about 12 ps of ``clk`` at FF and a capture in
+shift meets hold between the two domains. The Liberty models are written with propagated clocks, so
+their arcs carry these delays and the chip's timing sees them without further constraints.
 
 Port budgets
 ============
@@ -767,35 +767,26 @@ chain.
    * - bit 0
      - strip
      - clk
-     - 654
+     - 658
    * - bit 1
      - strip
      - clk
-     - 655
+     - 657
    * - bit 2
      - strip
      - pclk
-     - 545
-   * - bits 3 and 6
+     - 497
+   * - bits 3 to 17
      - partition
      - clk
      - 831 each
-   * - bits 4 and 5
-     - partition
-     - clk
-     - 832 each
-   * - bits 7 to 17
-     - partition
-     - clk
-     - 823 each
    * - bit 18
      - partition
      - clk
-     - 815
+     - 829
 
-That is 13,194 flops in the partition and 1,854 in the strip. Release 1.2's
-ECO added the partition's 34 newest flops to bits 3 to 6, so the patterns
-made for release 1.1 no longer fit. The four flops of
+That is 13,294 flops in the partition and 1,812 in the strip, stitched afresh in
+release 1.6, so patterns made for earlier releases do not fit. The four flops of
 the two reset synchronizers have an asynchronous reset and are not scanned,
 and neither are the SRAM macros, so a pattern that captures their outputs must
 write them first or mask them. The ASAP7 scan flop has only an inverted output,
@@ -803,9 +794,11 @@ so a chain may invert from ``scan_in`` to ``scan_out``. The polarity follows
 the layout and must be taken from the hand-off netlist.
 
 During the whole test ``test_mode`` stays high, which opens the partition's
-clock gate and its clamps, and both clocks run at 100 MHz in phase.
+clock gate and its clamps, and both clocks run at 100 MHz in phase, from one
+tester edge. A capture pulses both, and every path between the two domains
+holds by at least +11 ps at FF with the clocks in phase at the ports.
 ``scan_en`` is high while shifting and must stay low whenever ``test_mode`` is
-low. At 10 ns a flop, a full load of the longest chain takes 8.32 us. Outside
+low. At 10 ns a flop, a full load of the longest chain takes 8.31 us. Outside
 test mode all 19 bits of ``scan_out`` are held low: the partition's chains by
 the strip's clamp, and since release 1.2 the strip's three chains by an AND
 gate on ``test_mode`` ahead of each port.
@@ -930,10 +923,14 @@ the section of the interface named in the last column.
      - Acknowledgment timing
 
 Full rate also needs the far side to keep its loops short: a port-to-port read
-round trip of at most 502 cycles (492 with completions out of order), a line's
-first beat within 10 cycles of a completion credit, and each ACK within 503
-cycles of its line's first beat. These bounds and the two credit loops are
-derived in the specification, sections Read round trip and Credit loops.
+round trip of at most 476 cycles with a read's lines in order and 462 with
+them in any order, a line's first beat within 10 cycles of a completion
+credit, and each ACK within 503 cycles of its line's first beat. The round
+trips are those at which the sustained workload, with its NAKs and a lost line,
+still runs at 99% each way. Without NAKs or losses they are 488 and 476 cycles.
+The block misses 99% at the 490 cycles that the requirements name (98.2% read,
+98.6% write). These bounds and the two credit loops are given in the
+specification, sections Read round trip and Credit loops.
 
 What was not checked
 ====================
@@ -1018,8 +1015,9 @@ A chip team that changes an engine to the derivative must:
 
 * widen the switch's read tag to 6 bits and let it hold 64 reads of the
   engine in flight,
-* keep the port-to-port read round trip within about 1,013 cycles (about
-  1,004 with completions out of order) for full rate, and program
+* keep the port-to-port read round trip within 988 cycles (976 with a read's
+  lines in any order) for 99% of full rate with streams that start and end,
+  with NAKs and a lost line as in the sustained workload, and program
   READ_TIMEOUT to 65 or more,
 * connect 22 scan bits each way and constrain bits 1:0 and 21:3 on ``clk``
   and bit 2 on ``pclk``, as for the released bits,

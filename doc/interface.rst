@@ -973,7 +973,8 @@ resource, or says that the order is free.
    * - A line that is already filled arrives again
      - The second copy is dropped, sets protocol_error and returns its
        credit. The first copy stands.
-   * - A line for a tag that is not outstanding
+   * - A line for a tag that is not outstanding. A tag is outstanding from
+       the cycle in which its request is on ``rreq_valid``.
      - Dropped, sets protocol_error and returns its credit.
    * - A line of a read that arrives again after the tag's next request is
        on ``rreq_valid``
@@ -1113,8 +1114,8 @@ Deep-window derivative
 
 The deep-window derivative, ``mse_top_deep``, has the ports, registers and
 behaviour given above, with the differences in this section. It carries 64
-reads in flight instead of 32, so that full rate holds to a read round trip
-of 1,024 ns. The *Migration stream engine specification*, section Deep-window
+reads in flight instead of 32, so that full rate holds to about twice the
+read round trip of the released block. The *Migration stream engine specification*, section Deep-window
 derivative, derives the figures.
 
 .. list-table:: Ports that differ
@@ -1178,9 +1179,11 @@ accept up to 64 reads of the engine in flight, one for each tag, and the
 engine still counts at most 63 request credits. A tag is issued again only
 after the last line of its previous read has drained, and 7 or 8 cycles after
 beat 1 of a status-3 line at the earliest, as before. For full rate the far
-side's port-to-port read round trip must stay within 1,014 cycles where it
-returns each read's lines in order, and within about 1,000 cycles where it
-returns them in any order (specification, section *Round trip at 64 tags*).
+side's port-to-port read round trip must stay within 988 cycles where it
+returns each read's lines in order, and within 976 cycles where it returns
+them in any order, for 99% with streams that start and end and the NAKs and
+losses of the sustained workload (specification, section *Round trip at 64
+tags*).
 
 The register map, the fields and the reset values are those of Registers. ID
 reads 0x4D530100 as on the released block, so software cannot tell the two

@@ -254,7 +254,12 @@ one chunk.
 
 The line index of a completion is source address bits 8:6, and the line's slot
 in the reorder window is tag x 8 + line index. The chunker takes the lowest
-free tag that is not quarantined. A read of n lines holds the issue slot for
+free tag that is not quarantined. The window opens the tag to the completion
+receiver three cycles after the issue: the request reaches ``rreq_valid`` one
+cycle after the tag is marked busy, and a beat reaches the receiver's lookup
+two cycles after the port. The first line that the read can take therefore has
+its beat 0 on the port in the request's cycle, and an earlier line finds the
+tag not outstanding. A read of n lines holds the issue slot for
 2n cycles, so full chunks leave one every 16 cycles, which is the port's rate.
 Streams are served round-robin, so the chunks of different streams interleave
 on both ports. The pick takes three stages and skips the streams already in
@@ -698,7 +703,8 @@ register once its load has been checked.
 ``mse_read_tag`` models the completion receiver and the reorder window in the
 same way: the lookup on beat 0, the line register and its write slot, the
 filled bits, each tag's busy, failed, ended and quarantine marks, the drain's
-probe, and the release and issue of tags. Every read touches both lines, so a
+probe, and the release and issue of tags. Its issue of a tag stands for the
+cycle in which the window opens the tag to the receiver (section Chunking). Every read touches both lines, so a
 line of one read always falls inside the tag's next read. The far side sends
 each line of a read once, in any order and after any delay, with status 0, a
 failing status or status 3, and nothing after the status-3 line. Beyond these
@@ -927,9 +933,38 @@ The rates below were simulated on the RTL.
      - 502
      - 99.5%
 
-The bench runs the sustained workload at a round trip of 490 cycles with
-completions out of order (``+test=workload``), and reports the rate at 511
-cycles as well (``+test=rate511``).
+These rates count reads of 512 bytes, in the middle of long streams. A stream
+at an unaligned source offset starts with a read up to the next 512-byte
+boundary and ends with a short read, and each holds a tag and its eight window
+lines as long as a full read does. The write side also loses a little at each
+stream's end, to its partial last line and its token. The sustained workload
+(``+test=workload``) keeps five streams of 32 to 34 KB going, each loaded again
+as soon as it ends, so that streams start and end inside its 20,000-cycle count.
+Measured that way on the RTL, the rate stays at 99% or more each way up to the
+port-to-port round trips below (``make sustained-rate-table``, the lowest rate
+over three seeds, P being the longest time from a request to its read's last
+beat).
+
+.. list-table:: Longest round trip with 99% sustained, each way
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - A read's lines
+     - Without NAKs or losses
+     - With the workload's NAKs and lost line
+   * - In order
+     - 488
+     - 476
+   * - Shuffled as in the workload
+     - 478
+     - 466
+   * - In any order
+     - 476
+     - 462
+
+At the workload's 490 cycles the read rate is 98.2% and the write rate 98.6%,
+below the 99% target (Known deviations). The bench reports the mid-stream rate
+at 511 cycles as well (``+test=rate511``).
 
 Credit loops
 ------------
@@ -1330,20 +1365,22 @@ together.
    * - 16 in the partition
      - bits 18:3
      - clk
-     - 823 (11 chains), 831 and 832 (two each, ``scan_in[6:3]``, with the
-       34 flops of functional ECO 1) and 815 (``scan_in[18]``), 13,194 in all
+     - 831 (15 chains) and 829 (``scan_in[18]``), 13,294 in all
    * - 2 in the strip
      - bits 1:0
      - clk
-     - 654 and 655
+     - 658 and 657
    * - 1 in the strip
      - bit 2
      - pclk
-     - 545
+     - 497
 
 A shift at 100 MHz takes 10 ns per flop of the longest chain, so a full load
-takes 8.32 us (8.23 us before functional ECO 1). During the whole test
-``test_mode`` stays high and both clocks run at 100 MHz in phase. ``scan_en`` must stay low whenever ``test_mode`` is
+takes 8.31 us. During the whole test ``test_mode`` stays high and both clocks
+run at 100 MHz in phase. A capture pulses both, so hold is met between them in
+shift: ``pclk``'s tree takes a delay at its root that brings it within about
+12 ps of ``clk``'s at FF, and the crossings that still miss take delay cells
+right after their launching ``pclk`` flop. ``scan_en`` must stay low whenever ``test_mode`` is
 low, which the timing of ``scan_en`` outside shift relies on. The ASAP7 scan
 flop has only an inverted output, so a chain may invert from ``scan_in`` to
 ``scan_out``. The polarity follows the layout and is traced from the routed
@@ -1935,10 +1972,30 @@ N placing the last beat N - 1 cycles after the request) measured these bounds:
      - about 999
      - 98.89%
 
-The switch therefore gets 1,014 cycles where it returns a read's lines in
-order, and about 1,000 cycles where it may return them in any order. The
-interface states both. The released block's count (Latency budgets) makes the
-same assumption and was not measured this way.
+These bounds hold in the middle of long streams. With streams that start and
+end inside the count, as in the sustained workload (Read round trip), 99% each
+way holds up to the round trips below (``make sustained-rate-table``).
+
+.. list-table:: Longest round trip of the derivative with 99% sustained, each way
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - A read's lines
+     - Without NAKs or losses
+     - With the workload's NAKs and lost line
+   * - In order
+     - 1,000
+     - 988
+   * - Shuffled as in the workload
+     - 989
+     - 979
+   * - In any order
+     - 988
+     - 976
+
+The switch therefore gets 988 cycles where it returns a read's lines in order,
+and 976 cycles where it may return them in any order, with the workload's NAKs
+and lost line. The interface states both.
 
 The bench runs the sustained workload of Rate and the two windows at a
 port-to-port round trip of 980 cycles with completions out of order, and
@@ -2306,3 +2363,8 @@ Known deviations
 * Short streams run below one line every two cycles, because each stream ends
   with a partial line and a token (see Rate and the two windows). The
   requirement's rate holds for streams of 8 KB and more.
+* The sustained workload, with streams that start and end while it is counted,
+  runs at 98.2% read and 98.6% write at a 490-cycle port-to-port round trip,
+  below the 99% target. The 32 tags of eight lines keep 99% each way only up to
+  462 cycles with the workload's NAKs, lost line and completions in any order,
+  and 488 cycles with neither and a read's lines in order (Read round trip).
