@@ -874,3 +874,48 @@ top's areas before top-boundary.
      - 0
      - 28,184
      - deep.rst
+   * - r16-shift-1
+     - ``mse_top`` (release 1.6, grade, derivative)
+     - the first tops on ECO 4's RTL, routed; the shift stage sized to each miss, no delay at pclk's root:
+       978, 894 and 1,463 delay cells, 10,659 and 10,882 cells on two tops
+     - +249.6
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - not recorded
+     - eco4.rst
+   * - r16-shift-2
+     - ``mse_top`` (release 1.6, derivative)
+     - 50 ps at pclk's root: 437 and 745 delay cells
+     - +249.6
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - not recorded
+     - eco4.rst
+   * - r16-shift-3
+     - ``mse_top`` (release 1.6, grade, derivative)
+     - 75 ps at pclk's root (110 ps on the derivative): 160, 99 and 59 delay cells; sign-off of
+       ``mse_top_eco4`` read +9.7 ps of hold in shift at FF
+     - +236.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 1,285.6
+     - eco4.rst
+   * - r16-1
+     - both (release 1.6, grade, derivative)
+     - the shift stage's margin raised to 13 ps (194, 137 and 78 delay cells), sign-off with
+       ``--record``: ``mse_core_eco4`` PASS (29), ``mse_top_eco4`` OPEN on the sustained rate goals
+       (29 passed), ``mse_core_fast`` PASS (29), ``mse_top_fast`` PASS (30), ``mse_core_deep``
+       PASS (27), ``mse_top_deep`` PASS (29)
+     - +155.8
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 21,147.5
+     - eco4.rst

@@ -20,36 +20,36 @@ mse_core,setup_slack_ns,0.119966
 mse_core,synth_cells,44316
 mse_core,timed_endpoints,125487
 mse_core,wire_length_um,536777
-mse_core_deep,bench_cycles,12158
+mse_core_deep,bench_cycles,26258
 mse_core_deep,bench_end_least_share_pct,23.47
-mse_core_deep,bench_end_read_rate_pct,99.09
+mse_core_deep,bench_end_read_rate_pct,99.17
 mse_core_deep,bench_end_request_rate_base_pct,99.9
 mse_core_deep,bench_end_request_rate_pct,99.9
-mse_core_deep,bench_end_write_rate_pct,95.94
+mse_core_deep,bench_end_write_rate_pct,96.1
 mse_core_deep,bench_nak_latency_cycles,8
 mse_core_deep,bench_read_rate_1023_pct,98.44
 mse_core_deep,bench_read_rate_511_pct,100
-mse_core_deep,bench_read_rate_980_pct,99.8
-mse_core_deep,bench_read_rate_pct,99.87
-mse_core_deep,bench_steady_end_ns,5139
-mse_core_deep,bench_steady_start_ns,2639
+mse_core_deep,bench_read_rate_980_pct,99.01
+mse_core_deep,bench_read_rate_pct,99.81
+mse_core_deep,bench_steady_end_ns,24259
+mse_core_deep,bench_steady_start_ns,4259
 mse_core_deep,bench_write_rate_1023_pct,98.56
 mse_core_deep,bench_write_rate_511_pct,100
-mse_core_deep,bench_write_rate_980_pct,99.76
-mse_core_deep,bench_write_rate_pct,99.74
-mse_core_deep,cell_area_um2,10439.3
-mse_core_deep,core_area_um2,48231.4
-mse_core_deep,die_area_um2,48539.1
-mse_core_deep,excepted_endpoints,62152
+mse_core_deep,bench_write_rate_980_pct,99.22
+mse_core_deep,bench_write_rate_pct,99.3
+mse_core_deep,cell_area_um2,10494.3
+mse_core_deep,core_area_um2,48381.6
+mse_core_deep,die_area_um2,48689.7
+mse_core_deep,excepted_endpoints,62492
 mse_core_deep,exceptions,5
-mse_core_deep,hold_slack_ns,0.011091
+mse_core_deep,hold_slack_ns,0.011242
 mse_core_deep,multicycles,19
 mse_core_deep,period_ns,1
-mse_core_deep,power_mw,85.5602
-mse_core_deep,setup_slack_ns,0.088757
-mse_core_deep,synth_cells,52112
-mse_core_deep,timed_endpoints,145426
-mse_core_deep,wire_length_um,663996
+mse_core_deep,power_mw,86.7137
+mse_core_deep,setup_slack_ns,0.095453
+mse_core_deep,synth_cells,52563
+mse_core_deep,timed_endpoints,146189
+mse_core_deep,wire_length_um,658265
 mse_core_eco1,bench_cycles,6508
 mse_core_eco1,bench_end_least_share_pct,22.93
 mse_core_eco1,bench_end_read_rate_pct,97.46
@@ -128,7 +128,33 @@ mse_core_eco3,setup_slack_ns,0.119737
 mse_core_eco3,synth_cells,44465
 mse_core_eco3,timed_endpoints,125793
 mse_core_eco3,wire_length_um,541859
-mse_core_fast,bench_cycles,7587
+mse_core_eco4,bench_cycles,28178
+mse_core_eco4,bench_end_least_share_pct,22.93
+mse_core_eco4,bench_end_read_rate_pct,97.46
+mse_core_eco4,bench_end_request_rate_base_pct,98.83
+mse_core_eco4,bench_end_request_rate_pct,98.03
+mse_core_eco4,bench_end_write_rate_pct,93.77
+mse_core_eco4,bench_nak_latency_cycles,8
+mse_core_eco4,bench_read_rate_511_pct,96.88
+mse_core_eco4,bench_read_rate_pct,98.23
+mse_core_eco4,bench_steady_end_ns,24259
+mse_core_eco4,bench_steady_start_ns,4259
+mse_core_eco4,bench_write_rate_511_pct,96.8
+mse_core_eco4,bench_write_rate_pct,98.55
+mse_core_eco4,cell_area_um2,9209.4
+mse_core_eco4,core_area_um2,35272.5
+mse_core_eco4,die_area_um2,35538.2
+mse_core_eco4,excepted_endpoints,54576
+mse_core_eco4,exceptions,5
+mse_core_eco4,hold_slack_ns,0.011177
+mse_core_eco4,multicycles,19
+mse_core_eco4,period_ns,1
+mse_core_eco4,power_mw,64.5969
+mse_core_eco4,setup_slack_ns,0.155831
+mse_core_eco4,synth_cells,45881
+mse_core_eco4,timed_endpoints,126898
+mse_core_eco4,wire_length_um,556084
+mse_core_fast,bench_cycles,27959
 mse_core_fast,bench_end_least_share_pct,20
 mse_core_fast,bench_end_read_rate_pct,83.56
 mse_core_fast,bench_end_request_rate_base_pct,84.4
@@ -136,24 +162,24 @@ mse_core_fast,bench_end_request_rate_pct,84.67
 mse_core_fast,bench_end_write_rate_pct,80.59
 mse_core_fast,bench_nak_latency_cycles,8
 mse_core_fast,bench_read_rate_511_pct,81.48
-mse_core_fast,bench_read_rate_pct,84.8
-mse_core_fast,bench_steady_end_ns,4164
-mse_core_fast,bench_steady_start_ns,2079
+mse_core_fast,bench_read_rate_pct,83.63
+mse_core_fast,bench_steady_end_ns,20254
+mse_core_fast,bench_steady_start_ns,3574
 mse_core_fast,bench_write_rate_511_pct,81.68
-mse_core_fast,bench_write_rate_pct,85.44
-mse_core_fast,cell_area_um2,9771.02
+mse_core_fast,bench_write_rate_pct,83.96
+mse_core_fast,cell_area_um2,9775.54
 mse_core_fast,core_area_um2,35272.5
 mse_core_fast,die_area_um2,35538.2
-mse_core_fast,excepted_endpoints,54376
+mse_core_fast,excepted_endpoints,54576
 mse_core_fast,exceptions,5
-mse_core_fast,hold_slack_ns,0.015883
+mse_core_fast,hold_slack_ns,0.018146
 mse_core_fast,multicycles,19
 mse_core_fast,period_ns,0.833
-mse_core_fast,power_mw,72.5636
-mse_core_fast,setup_slack_ns,0.05032
-mse_core_fast,synth_cells,45862
-mse_core_fast,timed_endpoints,126451
-mse_core_fast,wire_length_um,534031
+mse_core_fast,power_mw,74.8435
+mse_core_fast,setup_slack_ns,0.05749
+mse_core_fast,synth_cells,46016
+mse_core_fast,timed_endpoints,126903
+mse_core_fast,wire_length_um,553207
 mse_core_spares,bench_cycles,6508
 mse_core_spares,bench_end_least_share_pct,22.93
 mse_core_spares,bench_end_read_rate_pct,97.46
@@ -202,37 +228,37 @@ mse_top,setup_slack_ns,0.241572
 mse_top,synth_cells,5450
 mse_top,timed_endpoints,25707
 mse_top,wire_length_um,55281.7
-mse_top_deep,bench_cycles,12158
+mse_top_deep,bench_cycles,26258
 mse_top_deep,bench_end_least_share_pct,23.47
-mse_top_deep,bench_end_read_rate_pct,99.09
+mse_top_deep,bench_end_read_rate_pct,99.17
 mse_top_deep,bench_end_request_rate_base_pct,99.9
 mse_top_deep,bench_end_request_rate_pct,99.9
-mse_top_deep,bench_end_write_rate_pct,95.94
+mse_top_deep,bench_end_write_rate_pct,96.1
 mse_top_deep,bench_nak_latency_cycles,8
 mse_top_deep,bench_read_rate_1023_pct,98.44
 mse_top_deep,bench_read_rate_511_pct,100
-mse_top_deep,bench_read_rate_980_pct,99.8
-mse_top_deep,bench_read_rate_pct,99.87
-mse_top_deep,bench_steady_end_ns,5139
-mse_top_deep,bench_steady_start_ns,2639
+mse_top_deep,bench_read_rate_980_pct,99.01
+mse_top_deep,bench_read_rate_pct,99.81
+mse_top_deep,bench_steady_end_ns,24259
+mse_top_deep,bench_steady_start_ns,4259
 mse_top_deep,bench_write_rate_1023_pct,98.56
 mse_top_deep,bench_write_rate_511_pct,100
-mse_top_deep,bench_write_rate_980_pct,99.76
-mse_top_deep,bench_write_rate_pct,99.74
-mse_top_deep,cell_area_um2,1238.92
-mse_top_deep,core_area_um2,3978.15
-mse_top_deep,die_area_um2,55576.5
-mse_top_deep,excepted_endpoints,21678
+mse_top_deep,bench_write_rate_980_pct,99.22
+mse_top_deep,bench_write_rate_pct,99.3
+mse_top_deep,cell_area_um2,1270.49
+mse_top_deep,core_area_um2,3984.1
+mse_top_deep,die_area_um2,55737.7
+mse_top_deep,excepted_endpoints,22848
 mse_top_deep,exceptions,13
-mse_top_deep,hold_slack_ns,0.010864
+mse_top_deep,hold_slack_ns,0.010322
 mse_top_deep,max_delays_ns,1
 mse_top_deep,multicycles,19
 mse_top_deep,period_ns,1
-mse_top_deep,power_mw,88.723
-mse_top_deep,setup_slack_ns,0.226303
-mse_top_deep,synth_cells,5461
+mse_top_deep,power_mw,90.0096
+mse_top_deep,setup_slack_ns,0.197185
+mse_top_deep,synth_cells,5783
 mse_top_deep,timed_endpoints,25382
-mse_top_deep,wire_length_um,56260.4
+mse_top_deep,wire_length_um,56968.2
 mse_top_eco1,bench_cycles,6508
 mse_top_eco1,bench_end_least_share_pct,22.93
 mse_top_eco1,bench_end_read_rate_pct,97.46
@@ -314,7 +340,34 @@ mse_top_eco3,setup_slack_ns,0.24084
 mse_top_eco3,synth_cells,5346
 mse_top_eco3,timed_endpoints,25190
 mse_top_eco3,wire_length_um,56407.7
-mse_top_fast,bench_cycles,7587
+mse_top_eco4,bench_cycles,28178
+mse_top_eco4,bench_end_least_share_pct,22.93
+mse_top_eco4,bench_end_read_rate_pct,97.46
+mse_top_eco4,bench_end_request_rate_base_pct,98.83
+mse_top_eco4,bench_end_request_rate_pct,98.03
+mse_top_eco4,bench_end_write_rate_pct,93.77
+mse_top_eco4,bench_nak_latency_cycles,8
+mse_top_eco4,bench_read_rate_511_pct,96.88
+mse_top_eco4,bench_read_rate_pct,98.23
+mse_top_eco4,bench_steady_end_ns,24259
+mse_top_eco4,bench_steady_start_ns,4259
+mse_top_eco4,bench_write_rate_511_pct,96.8
+mse_top_eco4,bench_write_rate_pct,98.55
+mse_top_eco4,cell_area_um2,1287.59
+mse_top_eco4,core_area_um2,3442.78
+mse_top_eco4,die_area_um2,41616.5
+mse_top_eco4,excepted_endpoints,22836
+mse_top_eco4,exceptions,13
+mse_top_eco4,hold_slack_ns,0.011371
+mse_top_eco4,max_delays_ns,1
+mse_top_eco4,multicycles,19
+mse_top_eco4,period_ns,1
+mse_top_eco4,power_mw,67.9963
+mse_top_eco4,setup_slack_ns,0.236415
+mse_top_eco4,synth_cells,5775
+mse_top_eco4,timed_endpoints,25340
+mse_top_eco4,wire_length_um,56996.9
+mse_top_fast,bench_cycles,27959
 mse_top_fast,bench_end_least_share_pct,20
 mse_top_fast,bench_end_read_rate_pct,83.56
 mse_top_fast,bench_end_request_rate_base_pct,84.4
@@ -322,25 +375,25 @@ mse_top_fast,bench_end_request_rate_pct,84.67
 mse_top_fast,bench_end_write_rate_pct,80.59
 mse_top_fast,bench_nak_latency_cycles,8
 mse_top_fast,bench_read_rate_511_pct,81.48
-mse_top_fast,bench_read_rate_pct,84.8
-mse_top_fast,bench_steady_end_ns,4164
-mse_top_fast,bench_steady_start_ns,2079
+mse_top_fast,bench_read_rate_pct,83.63
+mse_top_fast,bench_steady_end_ns,20254
+mse_top_fast,bench_steady_start_ns,3574
 mse_top_fast,bench_write_rate_511_pct,81.68
-mse_top_fast,bench_write_rate_pct,85.44
-mse_top_fast,cell_area_um2,1225.42
+mse_top_fast,bench_write_rate_pct,83.96
+mse_top_fast,cell_area_um2,1238.82
 mse_top_fast,core_area_um2,3442.78
 mse_top_fast,die_area_um2,41616.5
-mse_top_fast,excepted_endpoints,21666
+mse_top_fast,excepted_endpoints,22838
 mse_top_fast,exceptions,13
-mse_top_fast,hold_slack_ns,0.011534
+mse_top_fast,hold_slack_ns,0.011373
 mse_top_fast,max_delays_ns,0.833
 mse_top_fast,multicycles,19
 mse_top_fast,period_ns,0.833
-mse_top_fast,power_mw,76.0624
-mse_top_fast,setup_slack_ns,0.076561
-mse_top_fast,synth_cells,5479
-mse_top_fast,timed_endpoints,25340
-mse_top_fast,wire_length_um,56389.5
+mse_top_fast,power_mw,78.579
+mse_top_fast,setup_slack_ns,0.058358
+mse_top_fast,synth_cells,5800
+mse_top_fast,timed_endpoints,25341
+mse_top_fast,wire_length_um,55818.6
 mse_top_spares,bench_cycles,6508
 mse_top_spares,bench_end_least_share_pct,22.93
 mse_top_spares,bench_end_read_rate_pct,97.46
