@@ -14,152 +14,141 @@ what each copy needs. The same design also comes as a 1.2 GHz speed grade for th
 
 ![mse_top, the whole block: the partition's routed layout above, the strip along the south edge, the nine SRAM outlines in white and the spare-cell groups in yellow](doc/images/mse_top_block.png)
 
-The picture is drawn from ECO 2's merged GDS of the release 1.3 run (`make image`): signal layers M2 to M7,
+The picture is drawn from release 1.6's merged GDS, its spare-step levels (`make image`): signal layers M2 to M7,
 the M8 and M9 straps left out, and a yellow box around each of the 42 spare-cell groups (enlarged to be
 seen). The gaps in the M7 routing over the partition are the fabric bands.
 
 ## Status
 
-**Deep-window derivative, in progress.** The derivative (`mse_core_deep`, `mse_top_deep`) doubles the
-reorder window to 512 lines in two banks of four macros and the tags to 64, so that full rate holds to a
-1,024 ns read round trip (specification, section *Deep-window derivative*). It is built from the released
-function with one RTL patch and one bench patch (`deep/`), into `build/deep`, and every released
-configuration builds as before. Its first full pass reached **SIGNOFF PASS at both levels** (27 and 29
-checks passed, run record *Deep-window derivative*, runs deep-1 and deep-2), again at commit `3b4fff1`, and
-its own checks pass. The
-workload at 980 ns gives 99.80% read and 99.76% write with a NAK latency of 8 cycles. Its **RTL freeze** is
-declared at commit `7865288`, with 8,348.9 um² of cells in `mse_core` and 810.1 um² in `mse_top`, which 3:2
-at 48% with the 13 macros draws as a die of 288.904 x 192.370 um. Open: the outline's goal joins the locked
-limits at this freeze; two of the top's mutants survive, reasoned to change no output; the derivative
-has no spare cells and no hand-off views yet; the full-rate bound with a read's lines in any order is about
-1,000 cycles, not the derived 1,013 (the interface now says so); and the review's row D6 (the bank select
-reached by no manufacturing test) stays open. Closure to a release, the hand-off views and the spare cells
-come next.
+**Release 1.6** mends three faults of release 1.5: completion lines taken before their tag's request, the
+write port's data with `wr_valid` low when the link states fall, and hold between `clk` and `pclk` in
+shift (section *Release 1.6*). It lays out the 1.0 GHz design afresh from the RTL with the four functional
+ECOs' patches, and the 1.2 GHz grade and the deep-window derivative again on the same RTL. Each
+configuration was signed off from one build, one `signoff run --record` at a time (run record *Release
+1.6*, `runs/eco4.rst`):
+
+| Configuration | Verdict |
+|---|---|
+| `mse_core_eco4`, `mse_top_eco4` (release 1.6, 1.0 GHz) | PASS, 29 passed; **OPEN**, 29 passed, on `goals` alone: the sustained workload's read and write rates (98.23% and 98.55% against 99%), listed in `signoff/pending` |
+| `mse_core_fast`, `mse_top_fast` (1.2 GHz grade) | PASS, 29 and 30 passed |
+| `mse_core_deep`, `mse_top_deep` (deep-window derivative) | PASS, 27 and 29 passed |
+
+Release 1.6 is therefore **not signed off in full**: the 1.0 GHz top misses the requirement's rate on the
+sustained workload, in which streams start and end while the rate is counted. The miss lies in the plan's
+32 tags of eight window lines, not in this release's changes, and no change within the release's function
+meets it (section *Release 1.6*). The grade is signed off, and so is the derivative. The project's own
+checks of all three passed on sign-off's parasitics, each planted fault failing, and so did ECO 4's bench
+against release 1.5's RTL (`make check-eco4-bench-fails`); `make check-sustained-rate`, the workload
+judged in the run, fails as listed. `make handoff` and `make handoff-fast` built and checked their views
+from these runs, and their planted faults failed. Release 1.2 stays the last release signed off in full.
+
+**Deep-window derivative.** The derivative (`mse_core_deep`, `mse_top_deep`) doubles the reorder window
+to 512 lines in two banks of four macros and the tags to 64, so that full rate holds to about twice the
+released read round trip (specification, section *Deep-window derivative*). It is built from the released
+function with one RTL patch and one bench patch (`deep/`), applied after ECO 4's, into `build/deep`. Its
+**RTL freeze** was declared at commit `7865288`, with 8,348.9 um² of cells in `mse_core` and 810.1 um² in
+`mse_top` at that freeze, which 3:2 at 48% with the 13 macros draws as a die of 288.904 x
+192.370 um. The sustained workload at 980 ns gives 99.01% read and 99.22% write, with no margin: 99% holds
+to 988 cycles with a read's lines in order and 976 in any order. Open: the outline's goal is not yet
+among the locked limits; the derivative has no spare cells and no hand-off views yet; and the review's row
+D6 (the bank select reached by no manufacturing test) stays open.
 
 ![mse_core_deep, the derivative's routed partition: the north row of eleven macros (the reorder banks paired by column, the first retry pair and the metadata macro), the second retry pair in the south-east corner, and the fabric bands](doc/images/mse_core_deep.png)
 
-Release 1.5 is **built and recorded, and signed off in part**: the 1.2 GHz grade and the six released
-1.0 GHz configurations reach SIGNOFF PASS, and the ECO 2 and ECO 3 configurations end open on ECO 2's
-equivalence row alone (a `tool:` row in `signoff/pending`) and the top's `levels`, which follows it. Release
-1.2 stays the last release signed off in full.
-
-Release 1.5 is functional ECO 3, a change of `mse_cdc` that moves the abort reports of a core reset from
-the pclk side to the clk side (specification, section *Reports across a reset*). It closes the two reset
-corners that left release 1.4's 1.2 GHz grade open, and the grade is rebuilt on it. Its run is one `make -k
-signoff SIGNOFF_FLAGS=--record` from a clean checkout at `b74c2af`, then `make handoff`, `make
-handoff-fast` and their planted-fault runs on the same build (run record *Functional ECO 3*, section
-*Release run*):
-
-| Configuration | Verdict of release 1.5's run |
-|---|---|
-| `mse_core_fast`, `mse_top_fast` (1.2 GHz grade) | PASS, 29 and 30 passed |
-| `mse_core`, `mse_top` (release 1.1) | PASS, 27 and 29 passed |
-| `mse_core_eco1`, `mse_top_eco1` | PASS, 29 and 30 passed |
-| `mse_core_spares`, `mse_top_spares` | PASS, 29 and 30 passed |
-| `mse_core_eco2`, `mse_top_eco2` | OPEN, 28 and 28 passed; `equiv` (the `tool:` row) and `levels` |
-| `mse_core_eco3`, `mse_top_eco3` | OPEN, 28 and 29 passed; `equiv` (ECO 2's row, carried over) and `levels` |
-
-The run took 262 minutes. Its `--record` wrote `runs/signoff.csv` byte for byte as committed, so every
-recorded figure of the twelve configurations came out unchanged. The project's own checks of the grade
-and of the spare-cell, ECO 2 and ECO 3 levels passed on sign-off's parasitics, each planted fault failing,
-and so did ECO 3's bench on releases 1.3.1 and 1.4, the split-reset run and the model's planted corners.
-`make handoff` (from ECO 3's databases) and `make handoff-fast` built and checked their views, and their
-planted-fault runs passed. `make model` passes on that checkout. Records: `runs/eco3.rst`,
-`runs/fast.rst`; figures in `runs/signoff.csv`; report excerpts in `runs/excerpts/`.
-
 **RTL freeze** is declared at commit `82de104`, the last change to `rtl/`, which the lock has held since
-release 1.1; the three ECOs' RTL changes are patches in `eco/`. The lock holds ECO 1's and ECO 2's patches and, as at release 1.4, `constraints/`. The die outline of the frozen
-netlist is 250.024 x 166.45 um, 3:2 at 48.1% of the synthesized cells and the macros, as derived in the
-specification's section *Floorplan*.
+release 1.1; the four ECOs' RTL changes are patches in `eco/`, and the lock holds the first three with
+their bench patches and, as at release 1.4, `constraints/`. The die outline of the frozen netlist is
+250.024 x 166.45 um, 3:2 at 48.1% of the synthesized cells and the macros, as derived in the
+specification's section *Floorplan*, and release 1.6 keeps it.
 
-The reading of the round-trip requirement is derived in the specification's section *Read round trip*.
-In short, we read the 512 ns read round trip as the time a read holds its window lines; the engine's own
-stages take 10 to 11 cycles of it, so the switch may take up to 502 cycles port to port at full rate.
+The reading of the round-trip requirement is derived in the specification's section *Read round trip*. We
+read the 512 ns read round trip as the time a read holds its window lines; the engine's own stages take 10
+to 11 cycles of it. Reads of 512 bytes then keep full rate to 502 cycles port to port, but with streams that
+start and end, as in the sustained workload, 99% each way holds only to 476 cycles with a read's lines in
+order and 462 in any order, with the workload's NAKs and lost line.
 
-Targets of the 1.0 GHz design against results. Every 1.3 figure comes from release 1.3.1's run at
-`8a6fbf5` (eight sign-off runs, the own checks on the spare-cell and ECO 2 levels and the hand-off on one
-build), which repeated release 1.3's run at `4a48e62` figure for figure; release 1.4's run at `67e5f32`
-and release 1.5's at `b74c2af` repeated it again (their `--record` left those rows of `runs/signoff.csv`
-as they were). ECO 3's figures, where its top differs, are in section *Release 1.5*. A 1.3 figure is ECO 2's level's
-where the levels differ; its bench runs are those of the RTL and bench with both ECOs' patches. The 1.2
-column is release 1.2's run at `c4ee335` (`runs/eco1.rst`), whose levels the 1.3 run rebuilt with the same
-figures.
+Targets of the 1.0 GHz design against results. The 1.6 column comes from release 1.6's runs: sign-off of
+`mse_core_eco4` and `mse_top_eco4`, `make own-checks-eco4` and `make handoff` on one build. The 1.5 column
+is release 1.5's (ECO 2's partition and ECO 3's top, the same figures as release 1.3.1's run at `8a6fbf5`;
+`runs/eco2.rst`, `runs/eco3.rst`), with the bench of its time.
 
-| Target | Limit | 1.3 | 1.2 | Run |
+| Target | Limit | 1.6 | 1.5 | Run |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +119.7 ps (`mse_core_eco2`), +241.4 ps (`mse_top_eco2`) | +119.7 ps, +241.7 ps | sign-off, both levels |
-| Setup margin at SS | +100 ps kept, both levels and flat | held (+119.3 ps flat) | held (+119.3 ps flat) | as above |
-| Hold at FF | at least 0, and +10 ps kept for the chip's own timing | +10.4 ps (`mse_core_eco2`), +12.1 ps (`mse_top_eco2`) | +10.4 ps, +12.1 ps | sign-off, both levels |
-| Flat timing across both levels, every mode | at least 0 | worst setup +119.3 ps (SS), worst hold +11.2 ps (FF), TNS 0 | +119.3 ps, +11.2 ps | `make own-checks-eco2` (flat timing) |
-| Hold with the rails at opposite limits | at least 0, +10 ps kept | +13.9 ps into, +15.2 ps out of the partition | +13.9 ps, +15.1 ps | `make own-checks-eco2` (mixed rails) |
-| Port registers' insertion delay | within 30 ps of the level's mean | within 2.3 ps (strip) and 8.8 ps (partition) at SS | 2.3 ps, 8.8 ps | `make own-checks-eco2` (port clocks) |
-| Read rate (completion bytes) | at least 99% | 99.64% | 99.64% | bench `+test=workload` |
-| Write rate (write bytes, retransmits included) | at least 99% | 99.76% | 99.76% | bench `+test=workload` |
-| Rate at a 511 ns port-to-port round trip | reported only | 96.9% read, 96.8% write | the same | bench `+test=rate511` |
-| A line cut between its beats by a power-down | no protocol_error (ECO 2) | clear at every offset from 3 before to 3 after the fall, both slot phases; 1.2's netlists fail it | set 3 cycles before the fall | bench `+test=cut_power`, `make check-eco2-bench-fails` |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +155.8 ps (`mse_core_eco4`), +236.4 ps (`mse_top_eco4`) | +119.7 ps, +240.8 ps | sign-off, both levels |
+| Setup margin at SS | +100 ps kept, both levels and flat | held (flat +165.6 ps) | held (+119.3 ps flat) | as above |
+| Hold at FF | at least 0, and +10 ps kept for the chip's own timing | +11.2 ps (`mse_core_eco4`), +11.4 ps (`mse_top_eco4`) | +10.4 ps, +12.6 ps | sign-off, both levels |
+| Hold between `clk` and `pclk` in shift | at least 0, +10 ps kept | +11.4 ps at FF, +35.4 ps at SS | not checked (cut by the constraints) | sign-off `slack`, the top |
+| Flat timing across both levels, every mode | at least 0 | worst setup +165.6 ps (SS), worst hold +11.3 ps (FF), TNS 0 | +119.3 ps, +11.2 ps | `make own-checks-eco4` (flat timing) |
+| Hold with the rails at opposite limits | at least 0, +10 ps kept | +13.0 ps into, +16.5 ps out of the partition | +13.8 ps, +14.4 ps | `make own-checks-eco4` (mixed rails) |
+| Port registers' insertion delay | within 30 ps of the level's mean | within 5.4 ps (strip) and 13.5 ps (partition) at SS | 2.3 ps, 8.8 ps | `make own-checks-eco4` (port clocks) |
+| Read rate (completion bytes) | at least 99% on the sustained workload | **98.23%, missed** (streams start and end in the count) | 99.64% (counted mid-stream) | bench `+test=workload`, sign-off `goals` |
+| Write rate (write bytes, retransmits included) | at least 99% | **98.55%, missed** | 99.76% (mid-stream) | as above |
+| Longest round trip with 99% sustained | reported | 476 cycles, a read's lines in order; 462 in any order (NAKs and a lost line) | not measured | `make sustained-rate-table` |
+| Rate at a 511 ns port-to-port round trip | reported only | 96.88% read, 96.80% write (mid-stream) | 96.9%, 96.8% | bench `+test=rate511` |
+| A line before its tag's request | dropped with protocol_error | dropped, at every lead from 10 cycles to 1, both slot phases, on unused, drained, ended and awaited tags | taken from 3 cycles before | bench `+test=early_line`, `make check-eco4-bench-fails` |
+| Write data with `wr_valid` low | 0 | 0 in every cycle of every run, 12 link falls included | data for 4 cycles after a power-down, 1 after `rst_n` | bench (every run), `+test=wr_fall` |
+| A line cut between its beats by a power-down | no protocol_error | clear at every offset, both slot phases | the same | bench `+test=cut_power` |
 | NAK to first retransmitted beat | at most 8 cycles | 8 cycles | 8 cycles | bench `+test=workload` |
-| Read timeout | at the cycle that the specification gives | every timeout at its cycle, at all 16 tick phases, also with status-3 lines, READ_TIMEOUT 0 and 0xFFFF (to 20,000 cycles) | without READ_TIMEOUT 0 and 0xFFFF | bench `+test=timeout`, `end_timeout`, `end_zero`, `end_max` |
-| Cells (synthesis, both levels) | about 50,000 | 44,465 + 5,450 = 49,915 at 5 streams (both patches) | 49,959 | sign-off `size` |
-| Cells placed and routed | at most 90,000 and 10,000 | 52,614 (`mse_core_eco2`), 8,960 (`mse_top_eco2`), spares included | 52,002, 8,858 | sign-off `size` |
-| Spare cells | about 1% of each level, every cell within reach | 612 (1.18%) and 102 (1.15%), worst reach 29.9 and 29.2 um of 32 | none | `make check-spares` |
-| Spare step | no 1.2 cell moved or removed | 0 moved, 0 removed; 576 and 96 counted added; 75 and 6 nets routed | not in 1.2 | sign-off `frozen`, `goals` (`*_spares`) |
-| ECO 2 | metal only: nothing added, removed, resized or moved | 0, 0, 0, 0; 4 nets routed again on M1 to M6, M8 and M9 unchanged (partition); the top unchanged byte for byte | not in 1.2 | sign-off `frozen`, `goals` (`mse_core_eco2`); `make check-eco2-top-unchanged` (the top, which has no edit to freeze) |
-| Equivalence of ECO 2 | proved | 13,192 of 13,194 registers proved; two CRC registers undecided after five attempts (pending, `tool:`), every next state equal on 16,384 random states | proved | sign-off `equiv`, `make check-eco2-next-states` |
-| Hold cells, partition | at most 6,100 (release 1.1's target) | 3,341 | 3,341 | the routed netlist |
-| Partition utilization after routing | below 1.0's | 60.1% | 59.9% | sign-off `size` |
-| SLVT share | at most 28% of cells | 0.7% (`mse_core_eco2`), 0.1% (`mse_top_eco2`), routed | 0.7%, 0.1% | `scripts/vt_share.tcl` |
+| Read timeout | at the cycle that the specification gives | every timeout at its cycle, at all 16 tick phases, also with status-3 lines, READ_TIMEOUT 0 and 0xFFFF (to 20,000 cycles) | the same | bench `+test=timeout`, `end_timeout`, `end_zero`, `end_max` |
+| Cells (synthesis, both levels) | about 50,000 | 45,881 + 5,775 = 51,656, by unit | 44,465 + 5,346 | sign-off `size` |
+| Cells placed and routed | at most 90,000 and 10,000 | 53,857 (`mse_core_eco4`), 9,944 (`mse_top_eco4`), spares included | 52,614, 8,894 | the layout, sign-off `size` |
+| Spare cells | about 1% of each level, every cell within reach | 612 and 102, worst reach 29.6 and 28.8 um of 32 | 612 and 102, 29.9 and 29.2 um | `make own-checks-eco4` (spares) |
+| Spare step | no cell of the routed level moved or removed | 0 moved, 0 removed; 576 and 96 counted added | the same | sign-off `frozen`, `goals` |
+| Equivalence | proved | proved at both levels | 13,192 of 13,194 registers (`tool:` row) | sign-off `equiv`, `rtl` |
+| Partition utilization after routing | below 1.0's 61.9% | 60.3% | 60.1% | sign-off `size` |
+| SLVT share | at most 28% of cells | 1.1% (`mse_core_eco4`), 0.1% (`mse_top_eco4`), routed | 0.7%, 0.1% | `scripts/vt_share.tcl` |
 | Die outline | 41,500 to 41,700 um², 3:2 at 48% | 41,616 um², 250.024 x 166.45 um | the same | sign-off `goals` |
 | Signal layers | M1 to M7, a third of M7 kept for fabric buses | no net above M7, bands of 8 um in every 24 um free, open in the abstract | the same | sign-off routing, floorplan and abstract checks |
-| Power at SS on the workload | reported | 61.78 mW (`mse_core_eco2`, macros 43.09 mW), 64.88 mW in all | 61.78 mW, 64.87 mW | sign-off `power` |
-| Leakage at SS | reported | 1.871 mW (`mse_core_eco2`), 0.095 mW (strip) | 1.865 mW, 0.094 mW | sign-off `power` |
+| Power at SS on the workload | reported | 64.60 mW (`mse_core_eco4`, macros 43.43 mW), 68.00 mW in all | 61.78 mW, 64.88 mW | sign-off `power` |
+| Leakage at SS | reported | 1.888 mW (`mse_core_eco4`), 0.098 mW (strip) | 1.871 mW, 0.095 mW | sign-off `power` |
 | Static drop, `mse_core` | 0.6% | `VDDM` 0.33%, `VSS` 0.25% | the same | sign-off `ir` |
-| Static drop, `mse_top` | 1.8% per rail | `VDD` 0.35%, `VDDM` 0.63%, `VSS` 0.51% | the same | sign-off `ir` |
+| Static drop, `mse_top` | 1.8% per rail | `VDD` 0.38%, `VDDM` 0.66%, `VSS` 0.49% | `VDD` 0.35%, `VDDM` 0.63%, `VSS` 0.51% | sign-off `ir` |
 | DRC and LVS | no class beyond a stock block's | pass at both levels, no router violation (DRC on sampled windows) | the same | sign-off `drc`, `lvs` |
-| Coverage | 90% of lines and branches | 100% / 99.8% (`mse_core_eco2`), 99.1% / 98.8% (`mse_top_eco2`) | the same | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 27/30 and 20/20 (`mse_core_eco2`; four drawn in `mse_cpl_rx`, the same three survivors as 1.1), 30/30 and 20/20 (`mse_top_eco2`) | the same | sign-off `mutants` |
-| Scan shift | every chain | 19 chains shifted and captured, longest 832; spare flops in no chain | the same | `make own-checks-eco2` (scan) |
-| Rail off, four states | outputs and strip flops known, traffic resumes; `scan_out` low outside test mode | held at every edge, two power-ups; all 19 `scan_out` bits low | the same | `make own-checks-eco2` (rail off) |
-| MBIST on the routed netlists | all nine macros | 9 of 9 pass | the same | `make own-checks-eco2` (MBIST) |
-| Liberty models against flat timing | within 10 ps at every port | within 2.6 ps at SS and FF | 2.6 ps | `make handoff` |
-| Hand-off SDC read back | sign-off's worst slacks within 1 ps | setup within 0.37 ps, hold exact, every mode at SS and FF | 0.22 ps, exact | `make handoff` |
+| Coverage | 90% of lines and branches | 100% / 99.8% (`mse_core_eco4`), 99.1% / 98.8% (`mse_top_eco4`) | 100% / 99.8%, 99.1% / 98.8% | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 27/30 and 20/20 (`mse_core_eco4`; the same three survivors as 1.1), 30/30 and 20/20 (`mse_top_eco4`) | 27/30 and 20/20, 30/30 and 20/20 | sign-off `mutants` |
+| Scan shift | every chain | 19 chains shifted and captured, longest 831; spare flops in no chain | 19 chains, longest 832 | `make own-checks-eco4` (scan) |
+| Rail off, four states | outputs and strip flops known, traffic resumes; `scan_out` low outside test mode | held at every edge, two power-ups; all 19 `scan_out` bits low | the same | `make own-checks-eco4` (rail off) |
+| MBIST on the routed netlists | all nine macros | 9 of 9 pass | the same | `make own-checks-eco4` (MBIST) |
+| Power-on with clk started late | outputs and strip flops known | known from the first edge after the resets; the run with `presetn` released 30 cycles early fails on `mse_cdc` | passed | `make own-checks-eco4` (power-on) |
+| Liberty models against flat timing | within 10 ps at every port | within 2.0 ps at SS and FF | 2.6 ps | `make handoff` |
+| Hand-off SDC read back | sign-off's worst slacks within 1 ps | setup within 0.08 ps, hold exact, every mode at SS and FF | 0.37 ps, exact | `make handoff` |
 
 Estimates: power, drop and every path through an SRAM rest on the kit's typical-only fakeram views.
 
 The static-drop requirement is 3% per rail at 1.25 times the workload, which is 2.4% at the workload's own
 power; the specification shares it out as 0.6% to the partition and 1.8% to the top.
 
-Targets of the 1.2 GHz speed grade against results, from release 1.5's run: `mse_core_fast` and
-`mse_top_fast`, the grade's own checks and `make handoff-fast` on one build (section *Status*), with the
-grade built from ECO 3's RTL. The limits are the grade's (specification, section
-*1.2 GHz speed grade*); where a target is the 1.0 GHz design's, it stays. Release 1.4's figure follows
-where it differs.
+Targets of the 1.2 GHz speed grade against results, from release 1.6's runs: `mse_core_fast` and
+`mse_top_fast`, the grade's own checks and `make handoff-fast` on one build, with the grade built from
+ECO 4's RTL. The limits are the grade's (specification, section *1.2 GHz speed grade*); where a target is
+the 1.0 GHz design's, it stays. Release 1.5's figure follows where it differs.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock | 1.2 GHz (833 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +50.3 ps (`mse_core_fast`), +76.6 ps (`mse_top_fast`; 1.4: +71.9 ps) | sign-off, both levels |
-| Setup margin at SS | +25 ps kept, both levels and flat | held (flat +76.6 ps) | as above, `make own-checks-fast` |
-| Hold at FF | at least 0, +10 ps kept | +15.9 ps (`mse_core_fast`), +11.5 ps (`mse_top_fast`; 1.4: +10.1 ps), flat +11.6 ps | sign-off, `make own-checks-fast` |
-| Hold with the rails at opposite limits | at least 0, +10 ps kept | +15.1 ps into, +18.5 ps out of the partition (1.4: +13.6 ps, +17.6 ps) | `make own-checks-fast` (mixed rails) |
-| Port registers' insertion delay | within 30 ps of the level's mean | within 3.5 ps (strip) and 12.9 ps (partition) at SS | `make own-checks-fast` (port clocks) |
-| Read rate | at least 82.5% (99% of 32 GB/s) | 84.80% | bench `+test=workload` |
-| Write rate | at least 82.5% | 85.44% | bench `+test=workload` |
+| Core clock | 1.2 GHz (833 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +57.5 ps (`mse_core_fast`), +58.4 ps (`mse_top_fast`); 1.5: +50.3 ps, +76.6 ps | sign-off, both levels |
+| Setup margin at SS | +25 ps kept, both levels and flat | held (flat +57.4 ps) | as above, `make own-checks-fast` |
+| Hold at FF | at least 0, +10 ps kept | +18.1 ps (`mse_core_fast`), +11.4 ps (`mse_top_fast`), flat +11.4 ps; 1.5: +15.9 ps, +11.5 ps, +11.6 ps | sign-off, `make own-checks-fast` |
+| Hold between `clk` and `pclk` in shift | at least 0, +10 ps kept | every path at least +11.4 ps at FF; 1.5: not checked | sign-off `slack`, the top |
+| Hold with the rails at opposite limits | at least 0, +10 ps kept | +14.7 ps into, +14.8 ps out of the partition (1.5: +15.1 ps, +18.5 ps) | `make own-checks-fast` (mixed rails) |
+| Port registers' insertion delay | within 30 ps of the level's mean | within 5.3 ps (strip) and 7.9 ps (partition) at SS | `make own-checks-fast` (port clocks) |
+| Read rate | at least 82.5% (99% of 32 GB/s) | 83.63% on the sustained workload (1.5: 84.80% mid-stream) | bench `+test=workload` |
+| Write rate | at least 82.5% | 83.96% (1.5: 85.44%) | bench `+test=workload` |
 | Rate at a 511 ns round trip | reported only | 81.48% read, 81.68% write | bench `+test=rate511` |
 | NAK to first retransmitted beat | at most 8 cycles | 8 cycles | bench `+test=workload` |
-| Bench runs | every run passes | 12 of 12 at both levels, and on the netlists (`gatesim` 24 of 24); 1.4: 10 of 12 | sign-off `bench`, `gatesim` |
-| Coverage and mutants | as at 1.0 GHz | lines and branches 100% / 99.8% (`mse_core_fast`), 99.1% / 98.8% (`mse_top_fast`); mutants 27/30 and 20/20 (partition, the three survivors of every 1.x partition), 30/30 and 20/20 (top); 1.4: not run | sign-off `coverage`, `mutants` |
-| Cells (synthesis, both levels) | about 50,000 | 45,862 + 5,479, by unit (1.4: 5,677 at the top) | sign-off `size` |
-| Cells placed and routed | at most 90,000 and 10,000 | 62,796 (`mse_core_fast`), 9,104 (`mse_top_fast`; 1.4: 8,967), spares included | sign-off `size` |
-| SLVT share | at most 28% of each level's cells | 1.2% and 0.1%, routed | `scripts/vt_share.tcl` |
+| Bench runs | every run passes | 12 of 12 at both levels, and on the netlists (`gatesim` 24 of 24) | sign-off `bench`, `gatesim` |
+| Coverage and mutants | as at 1.0 GHz | lines and branches 100% / 99.8% (`mse_core_fast`), 99.1% / 98.8% (`mse_top_fast`); mutants 27/30 and 20/20 (partition, the three survivors of every 1.x partition), 30/30 and 20/20 (top) | sign-off `coverage`, `mutants` |
+| Cells (synthesis, both levels) | about 50,000 | 46,016 + 5,800, by unit | sign-off `size` |
+| Cells placed and routed | at most 90,000 and 10,000 | 62,833 (`mse_core_fast`), 9,015 (`mse_top_fast`), spares included | sign-off `size` |
+| SLVT share | at most 28% of each level's cells | 2.9% and 0.1%, routed | `scripts/vt_share.tcl` |
 | Die outline | the 1.0 GHz design's | 41,616 um², 250.024 x 166.45 um | sign-off `goals` |
 | Spare step | the plan's groups; no cell of the routed grade moved or removed | 576 and 96 counted added, 0 moved, 0 removed | sign-off `frozen`, `goals`; `make own-checks-fast` (spares) |
-| Synthesis by unit | a change inside one unit leaves the others' gates | one term in `mse_cpl_rx`: every other unit the same gate for gate; +1.8% cells (partition), +4.3% (strip) against flat | `make fast-synth-units` |
-| The top's chains along its clock leaves | fewer hold cells than 1.x's 328 | 50 stitches across leaves with 36 hold cells; 1,948 hold cells in all (release 1.4's top; not counted again) | hold census |
-| Power at SS on the workload | reported | 72.56 mW (`mse_core_fast`, macros 51.43 mW), 76.06 mW in all | sign-off `power` |
-| Static drop | 0.6% (partition), 1.8% per rail (top) | `VDDM` 0.39%, `VSS` 0.30% (partition); `VDDM` 0.74%, `VDD` 0.43%, `VSS` 0.57% (top) | sign-off `ir` |
+| Synthesis by unit | a change inside one unit leaves the others' gates | one term in `mse_cpl_rx`: every other unit the same gate for gate (release 1.5's run; `make fast-synth-units` was not run again) | `make fast-synth-units` |
+| Power at SS on the workload | reported | 74.84 mW (`mse_core_fast`, macros 51.80 mW), 78.58 mW in all | sign-off `power` |
+| Static drop | 0.6% (partition), 1.8% per rail (top) | `VDDM` 0.40%, `VSS` 0.30% (partition); `VDDM` 0.76%, `VDD` 0.43%, `VSS` 0.57% (top) | sign-off `ir` |
 | DRC and LVS | no class beyond a stock block's | pass at both levels, no router violation (DRC on sampled windows) | sign-off `drc`, `lvs` |
 | Scan shift | every chain | 19 chains shifted and captured | `make own-checks-fast` (scan) |
 | Rail off and MBIST on the routed netlists | as at 1.0 GHz | rail off held, all 19 `scan_out` bits low outside test mode; MBIST 9 of 9 | `make own-checks-fast` |
-| Hand-off views | checked as the 1.0 GHz block's | 17 views; models within 2.3 ps of flat timing at SS and FF, every SDC read back within 1 ps of sign-off, every planted fault failing | `make handoff-fast` |
+| Hand-off views | checked as the 1.0 GHz block's | 17 views; models within 2.1 ps of flat timing at SS and FF, every SDC read back within 1 ps of sign-off, every planted fault failing | `make handoff-fast` |
 
 ## Releases
 
@@ -174,16 +163,60 @@ A release is named by its commit; the repository holds no tags.
 | 1.3.1 (not signed off: `mse_core_eco2` open on its row, `mse_top_eco2` on `levels`) | `1cf43cf` | `8a6fbf5` | `runs/eco2.rst` |
 | 1.4, with the 1.2 GHz grade (not signed off: the grade open on its reset runs, ECO 2 as in 1.3.1) | `aa0093e` | `67e5f32` | `runs/fast.rst` |
 | 1.5, functional ECO 3 and the grade signed off (ECO 2 and ECO 3 open on ECO 2's equivalence row and the top's `levels`) | `d2fdb2d` | `b74c2af` | `runs/eco3.rst`, `runs/fast.rst` |
+| 1.6, functional ECO 4 and hold in shift, laid out afresh; the grade and the derivative signed off (`mse_top_eco4` open on the sustained rate goals) | `51ad1c4` | sign-off at `9d55d3e`, own checks and hand-off on the same build at `51ad1c4` | `runs/eco4.rst` |
 
 In each release the commits after the build change only documentation (`runs/`, `doc/`,
 `tools/README.rst` and this README); the commit after each release's own commit only writes its name into
 this table. In release 1.3 one commit after the build, `3776a1d`, also adds two pending rows and the check that
-stands in for them, and `mse_top_eco2`'s run was repeated on it (section *Status*).
+stands in for them, and `mse_top_eco2`'s run was repeated on it (run record *Functional ECO 2*).
+
+### Release 1.6
+
+Release 1.6 mends three faults of release 1.5, each in every configuration that carries it, and lays out
+the 1.0 GHz design, the 1.2 GHz grade and the deep-window derivative once more (run record *Release 1.6*,
+`runs/eco4.rst`):
+
+- **A completion line before its tag's request** (`mse_core`, ECO 4). The reorder window opened a tag to
+  the completion receiver when the chunker issued it, three cycles before the request is on `rreq_valid`,
+  so a line on the port up to three cycles before the request was written as a line of the new read,
+  under a CRC that matched its wrong bytes. A tag now opens in the cycle in which a line sent at its
+  request reaches the receiver, and an earlier line is dropped with protocol_error, as *Requests that
+  meet* says for a tag that is not outstanding.
+- **The write port with `wr_valid` low** (`mse_top`, ECO 4). When the link states fell, the strip's port
+  flops still showed the beats that the partition went on sending, for up to four cycles after a
+  power-down and one after `rst_n`. `wr_data`, `wr_be` and `wr_parity` are now registered through the term
+  that gates `wr_valid`.
+- **Hold between `clk` and `pclk` in shift** (`mse_top`). The constraints cut hold between the clocks in
+  every mode, while a capture pulses both on one tester edge. The locked constraints now keep the check in
+  shift, and the top's flow meets it: buffers at `pclk`'s root bring its tree within about 12 ps of
+  `clk`'s at FF, and a stage on the routed top puts delay cells right after each launching `pclk` flop
+  that still misses.
+
+ECO 4's RTL and bench changes are patches in `eco/` on a copy, as the earlier ECOs' are. The 1.0 GHz levels
+are no longer ECOs on release 1.1's databases: both are synthesized unit by unit from the RTL with the four
+patches and laid out afresh at the released outline, with the spare step on top (`mse_core_eco4`,
+`mse_top_eco4`, built by `make eco4` into `build/eco4`). The scripts of ECO 2's metal edit and ECO 3's cone
+copy, their own checks and the release 1.1 to 1.5 configurations stay in the tree outside the build and CI,
+and run at commit `a9f17cb`.
+
+The bench's workload now runs sustained, with its streams loaded again as they end, so that streams start
+and end while it counts. The release then misses the 99% target at a 490-cycle round trip, with 98.23% read
+and 98.55% write (the window without stream ends gave 99.64% and 99.76%). The cause is in the plan: each
+read holds a tag and its eight window lines however short it is, and a stream at an unaligned offset
+starts and ends with a short read. The miss is listed in `signoff/pending`, and the specification, the
+interface and the integration notes give the round trips at which 99% holds, as measured (`make
+sustained-rate-table`): 476 cycles with a read's lines in order and 462 in any order, with the workload's
+NAKs and lost line. The derivative keeps 99% at its 980 cycles (99.01% read, 99.22% write), with no
+margin: its bounds are 988 and 976 cycles.
 
 ### Release 1.5
 
 Release 1.5 is functional ECO 3, one change of `mse_cdc` for both grades, made by patches on copies as
-the earlier ECOs were (`eco/rtl3.patch`, `eco/tb3.patch`). A core reset no longer loses a stream's report:
+the earlier ECOs were (`eco/rtl3.patch`, `eco/tb3.patch`). Its run, one `make -k signoff
+SIGNOFF_FLAGS=--record` from a clean checkout at `b74c2af` (262 minutes), signed off the 1.2 GHz grade and
+the six 1.0 GHz configurations of releases 1.1 to 1.3, and left `mse_core_eco2`, `mse_top_eco2`,
+`mse_core_eco3` and `mse_top_eco3` open on ECO 2's equivalence row (a `tool:` row) and the tops' `levels`.
+Those configurations and their rows run at `a9f17cb`. A core reset no longer loses a stream's report:
 
 - **Reports across a reset** (`mse_top`). The clk halves of the command and event handshakes are reset
   by `presetn`, through a clk synchronizer, and not by `rst_n`, and the clk side keeps each stream that
@@ -378,14 +411,6 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
 
 ## Known weak points
 
-- ECO 2's `equiv` leaves the next states of two CRC registers of the realigner (`u_realign.u_crc.low_term[5]`
-  and `[18]`) undecided at the proof's conflict limit, so `mse_core_eco2` and with it `mse_top_eco2` end
-  open, with a `tool:` row in `signoff/pending`. The routed partition keeps release 1.1's XOR trees; ECO 2's
-  one-term change in `u_cpl_rx` alone makes synthesis group them otherwise, and the operator choices that
-  synthesis can follow do not hold XOR networks, so building like ECO 1's synthesis (the fifth attempt)
-  left three undecided, against two built like 1.1's. A base synthesis built module by module would keep
-  them; 1.1's was flat. The five attempts are in the run record *Functional ECO 2*. Our stand-in compares
-  every register's next state on 16,384 random states and is no proof.
 - A far side that fails a read with a line of status 1 or 2 must still send every other line of that
   read, or end it with a line of status 3. A status-3 line must name a line index that the far side has
   not sent, and no line of the read may follow it: a late line is dropped only until the drain frees the
@@ -398,33 +423,23 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
   before a power-down is not flagged either.
 - READ_TIMEOUT = 0xFFFF is run only up to 20,000 cycles: a timeout of 1,048,560 cycles and the tick's wrap
   lie beyond the bench's watchdog.
-- ECO 2's link-state leg is 61 um long, past the spares' 32 um reach, because `link_up_q` sits by its port
-  50 um from the completion receiver. It costs `u_cpl_rx.protocol_error` 140 ps of setup (+400 ps left)
-  and moves no worst path of the level.
 - A fix that needs a flop must hang the spare flop on a clock leaf, which changes the clock tree; the
   spare flops are tied off and in no chain.
 - Sign-off counts 576 and 96 added cells for the 612 and 102 spare cells placed, one a group fewer. The
   difference is exactly the groups' free tie-high cells, the only spare cells that no net reaches (`make
   spare-census`); the report does not name the cells it counts, so the rule is inferred from the counts.
-- ECO 1 copies each changed register's cone whole, back to registers, macros and ports: 700 cells where
-  about 200 would do the change, and 1,358 nets routed again. Cutting the cones at nets that matched on
-  random simulation was tried, and sign-off's equivalence failed it (run record *Functional ECO 1*).
-- The 34 flops that ECO 1 adds lengthen four of the partition's chains to 831 and 832 flops, so a full
-  load takes 8.32 us instead of 8.23 us, and the patterns made for release 1.1 no longer fit.
+- Release 1.6's chains are stitched afresh, with up to 831 flops in the partition's, so patterns made for
+  earlier releases do not fit them.
 - Three of the partition's 30 sampled mutants survive: a clock inversion at the metadata macro, which no
   zero-delay simulation can see but sign-off timing would fail, a compared constant that `merge_phase`
   never takes, and a reset value that the sender never reads before it is rewritten. The bench's notes
   (`tb/README.rst`) give the reasoning, which no formal proof backs.
 - The NAK-to-beat latency is exactly the 8-cycle limit, with no margin.
 - A newly ready stream can be picked ahead of one that was already waiting, by at most two reads.
-- The top holds 8,960 cells against its limit of 10,000. Its 391 scan stitches across leaves carry 328
-  hold cells; its chains are not stitched along the leaves as the partition's are. The 1.2 GHz grade's top
-  stitches its chains along its clock leaves: 50 stitches across leaves, with 36 hold cells.
-- The grade's synthesis by unit keeps 50 unloaded port flops (`ack_data_q[14..63]`) that the flat build
-  dropped.
-- ECO 3 adds 233 cells at the top, so unlike ECO 2 it is not a metal-only change, and the strip's spare
-  cells stay unused. Its `[frozen]` table names the gates it removes by their generated names, which
-  `make eco3-frozen-except` prints; a change of the ECO's synthesis needs the list written again.
+- The top holds 9,944 cells against its 10,000, among them 194 delay cells for hold between the clocks in
+  shift and the 102 spare cells.
+- Synthesis by unit keeps 50 unloaded port flops (`ack_data_q[14..63]`) that a flat build drops, in
+  release 1.6 as in the grade.
 - At power-on `presetn` must still be asserted at clk's first rising edge, because the clk halves of
   the handshakes are reset only through it. The power-on check (`make check-power-on`, one of ECO 3's own
   checks) starts clk late on the routed netlists and passes at that minimum. The rule was 3 clk cycles
@@ -433,33 +448,42 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
 - The model of `mse_cdc` leaves out MBIST, test mode, stream numbers of 5 and more, and a reset taken by
   flops one edge apart, and assumes at least two clk edges between pclk edges. The split reset has its
   own forced RTL run; the other cases rest on the bench.
-- The partition's worst hold at FF is +10.4 ps, 0.4 ps above the +10 ps kept for the chip, on a path of
-  1.1's that neither ECO touched. With the rails at opposite limits, hold into the partition is +13.9 ps,
-  down from +15.1 ps in 1.1; the run record *Spare cells* traces it to ECO 1 (a reference clock pin and a
-  rerouted input net), and neither the spares nor ECO 2 moved it.
-- The top's 1.1 flow times on the layout tool's own extraction, which put about 10% more capacitance on
-  the strip's nets than sign-off's. The ECOs' and the spare step's read OpenROAD's extraction at both
-  levels.
+- Hold keeps little over the +10 ps kept for the chip: +11.2 ps in the partition and +11.4 ps at the top at
+  FF, +11.3 ps flat, and +13.0 ps into the partition with the rails at opposite limits.
+- The top's flow times on the layout tool's own extraction, which put about 10% more capacitance on the
+  strip's nets than sign-off's; the spare step reads OpenROAD's extraction. The shift stage aims 3 ps above
+  the +10 ps kept, since sign-off read one crossing 1.3 ps below the stage.
 - The DRC deck ran on sampled windows, the kit has no antenna rules, and every figure through an SRAM
   rests on typical-only macro views. No power-aware tool has read the UPF.
-- Release 1.5's partition (and so every 1.0 GHz configuration built on it) breaks M4's 40 nm end-to-end
-  spacing (M4.S.2) at the pin edges of the macros at x = 104.544 and 156.816 um, 68 and 66 markers: the
-  macro grid's via on a rail sits 24 to 33 nm from the router's pin access wire where an M5 strap crosses
-  the edge. Sign-off's DRC sampled no window there. A probe with the kit's deck on windows over every pin
-  edge found them while the derivative's top failed on the same fault (run record *Deep-window
-  derivative*). The derivative's floorplan leaves those vias out; the released layouts are not changed.
-- The full-rate bound counts the engine's share with the last line to arrive also last by index. The drain
-  takes a read's lines in index order, so a read whose line 0 arrives last holds its tag about 14 cycles
-  longer. On the derivative the bench measured about 1,000 cycles port to port with a read's lines in any
-  order, against 1,014 in order. The released block's 502 cycles rest on the same count and were not
-  measured that way.
+- Release 1.5's partition broke M4's 40 nm end-to-end spacing (M4.S.2) at the pin edges of the macros at x =
+  104.544 and 156.816 um, 68 and 66 markers: the macro grid's via on a rail sits 24 to 33 nm from the
+  router's pin access wire where an M5 strap crosses the edge. Sign-off's DRC sampled no window there. A
+  probe with the kit's deck found them while the derivative's top failed on the same fault (run record
+  *Deep-window derivative*). Release 1.6's partition and the grade's keep the released floorplan and grid,
+  so by that reasoning they carry the same vias; no probe was run on them, and only the derivative's
+  floorplan leaves those vias out.
+- The plan's full-rate bounds (502 cycles port to port, 1,014 on the derivative) count reads of 512 bytes.
+  With streams that start and end, 99% each way holds only to 476 cycles with a read's lines in order and
+  462 in any order (988 and 976 on the derivative), with the workload's NAKs and lost line, so release
+  1.6 misses the 99% target at 490 cycles (98.23% read, 98.55% write), a listed miss. The derivative's
+  workload passes at 980 cycles with sign-off's seed (99.01%), and reads 98.98% with another seed.
 - The derivative's line-cut cases (`cut_reset`, `cut_power`), `first_alone` and `edges_tag_in_flight` run on
   bank 0's tags alone, because they restart the link, which clears the quarantine that steers reads to bank 1.
 - The derivative's bank select and the banks' chip enables are reached by no manufacturing test: MBIST
   compares each macro's own output and scan masks the macro outputs (review row D6).
-- Two of the derivative top's 30 sampled mutants survive: the power controller's clock-gate test enable held
-  at 1, and tag 56 left free in the cycle after its issue. The run record *Deep-window derivative* gives the
-  reasoning that neither changes an output; no formal proof backs it.
+- One of the derivative top's 30 sampled mutants survives: the power controller's clock-gate test enable
+  held at 1. The run record *Deep-window derivative* gives the reasoning that it changes no output; no
+  formal proof backs it.
+- A tag opens to the completion receiver a fixed three cycles after its issue, the count of the request's
+  and the completions' flops between the chunker and the receiver. A stage added on either path must
+  change the count, and `+test=early_line`, which sends lines from 10 cycles before the request to one
+  after it, fails if the count is one off either way.
+- Hold between the clocks in shift rests on the delay at `pclk`'s root, which leaves `pclk`'s tree about
+  12 ps shorter than `clk`'s at FF and takes the same from the paths from `clk` to `pclk`, and on delay
+  cells on the crossings that still miss. A chip that clocks a capture's two domains from skewed tester
+  edges must keep them within that margin.
+- In the first four cycles of a power-down the write header fields show the lines that the partition
+  still sends without `wr_valid` (the interface says so); only data, byte enables and parity are masked.
 
 ## Documents
 
@@ -482,9 +506,9 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
 | `tb/` | Top-level testbench, far-side models and reference model |
 | `model/` | Murphi models of the link protocol, the ack tracker pipeline, the read tag's life and `mse_cdc`'s crossings (`make model`) |
 | `constraints/` | SDC of both levels, every mode |
-| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing and ECO scripts; `flow/eco1/` holds functional ECO 1's steps, `flow/spares/` the spare-cell plan and step, `flow/eco2/` ECO 2's metal-only edit, `flow/eco3/` ECO 3's cone-copy stage, `flow/fast/` the 1.2 GHz grade's settings |
-| `eco/` | The three functional ECOs: the RTL and bench patches (`rtl.patch`, `tb.patch`, then `rtl2.patch`, `tb2.patch`, then `rtl3.patch`, `tb3.patch`) and the make includes that apply them to copies and build ECO 3's stage |
-| `designs/`, `signoff/` | Design descriptions and sign-off configurations of both levels, for release 1.1, ECO 1 (`*_eco1`), the spare cells (`*_spares`), ECO 2 (`*_eco2`), ECO 3 (`*_eco3`), the 1.2 GHz grade (`*_fast`) and the deep-window derivative (`*_deep`), and the pending list |
+| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing and ECO scripts; `flow/spares/` the spare-cell plan and step, `flow/eco4/` release 1.6's settings, `flow/fast/` the 1.2 GHz grade's, `flow/deep/` the derivative's; `flow/eco1/` holds functional ECO 1's steps, which the spare step still uses, and `flow/eco2/` and `flow/eco3/` the metal edit and cone copy of ECOs 2 and 3, outside the build |
+| `eco/` | The four functional ECOs: the RTL and bench patches (`rtl.patch` and `tb.patch` to `rtl4.patch` and `tb4.patch`) and the make includes that apply them to copies; `eco4.mk` builds release 1.6 |
+| `designs/`, `signoff/` | Design descriptions and sign-off configurations of both levels, for release 1.6 (`*_eco4`), the 1.2 GHz grade (`*_fast`) and the deep-window derivative (`*_deep`), and the pending list; those of release 1.1, ECO 1 (`*_eco1`), the spare cells (`*_spares`), ECO 2 (`*_eco2`) and ECO 3 (`*_eco3`) run at `a9f17cb` |
 | `fast/` | The 1.2 GHz grade: its make include, bench patch, hand-off list and the synthesis-by-unit run |
 | `deep/` | The deep-window derivative: its RTL and bench patches and its make include; its layout settings and floorplan are in `flow/deep/` |
 | `scripts/`, `tests/` | The project's own checks and their test inputs |
@@ -493,36 +517,35 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
 ## Building and testing
 
 The sign-off command `signoff` must be installed, together with the design tools listed in
-`tools/README.rst`. `make test` is the test command that CI runs (20.1 minutes from a clean clone at `595c290` on a 15-core machine, with an empty HOME; 13.4 minutes at `966aad2`, before the derivative joined): the
-bench, coverage and mutants through the sign-off command at both levels of ECO 3 (the copies with the three
-ECOs' patches), the grade's bench on `mse_core_fast`, synthesis and release 1.1's partition flow through
-global placement, equivalence of that netlist with the RTL, the early constraint checks of both levels, the
-floorplan check, the spare step on the placed partition with its check and planted faults, and the planted
-faults of the SLVT and `scan_en` checks. `make -k signoff` rebuilds every level from a clean checkout to
-GDS: first the 1.2 GHz grade (`make fast`) with its sign-off (`mse_core_fast`, `mse_top_fast`), its own
-checks (`make own-checks-fast`), the floor check and the synthesis-by-unit runs, then release 1.1, ECO 1 on
-it, the spare cells on ECO 1, ECO 2 on them and ECO 3 on ECO 2's top, the sign-off command on those ten
-configurations one at a time (`mse_core`, `mse_top`, `mse_core_eco1`, `mse_top_eco1`, `mse_core_spares`,
-`mse_top_spares`, `mse_core_eco2`, `mse_top_eco2`, `mse_core_eco3`, `mse_top_eco3`), and then the spare
-check, ECO 2's and ECO 3's benches on the releases before them, the pending row's stand-in, the top's
-identity check, the split-reset run, the model's planted corners and the project's own checks on the
-spare-cell, ECO 2 and ECO 3 levels (`make own-checks-spares`, `own-checks-eco2`, `own-checks-eco3`). It runs
-outside CI; release 1.5's run of the twelve configurations took 262 minutes on a 15-core machine, with
-8 sign-off threads and the layout steps on 4.
-`SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`. `make hold-census` sums up each 1.1
-level's hold cells on such a build, and `make spare-census` counts the spare cells that the spare step
-added.
+`tools/README.rst`. `make test` is the test command that CI runs (15.8 minutes from a clean clone at
+`40885b9` on a 15-core machine, with an empty HOME): the bench, coverage and mutants through the
+sign-off command at both levels of release 1.6, the grade's bench on `mse_core_fast`, release 1.6's
+synthesis and partition flow through global placement, equivalence of that netlist with the RTL, the early
+constraint checks of both levels, the floorplan check, the spare step on the placed partition with its
+check and planted faults, the planted faults of the SLVT and `scan_en` checks, and the same function, flow
+and early runs of the derivative.
 
-The deep-window derivative has targets of its own: `make deep` builds both of its levels to GDS (about
-5 minutes on 4 threads), `make signoff-core-deep` and `signoff-top-deep` sign them off, `make
-own-checks-deep` runs the project's own checks on them, `make check-deep-mbist-faults` plants a stuck cell
-in each of its 13 macros, and `make deep-rate-table` simulates the workload's rate around the full-rate
-bounds. `make signoff` runs the first four after the released configurations, and `make test` runs the
-derivative's bench, coverage and mutants, its partition's flow through placement with equivalence and the
-floor check, and the early runs of both its levels. `make model` runs the four protocol models (Debian package `rumur`), outside CI.
+`make -k signoff` rebuilds every level that is handed off from a clean checkout to GDS and signs it off, one
+sign-off run at a time: first the 1.2 GHz grade (`make fast`, `mse_core_fast`, `mse_top_fast`) with its own
+checks, floor check and synthesis-by-unit runs, then release 1.6 (`make eco4`, `mse_core_eco4`,
+`mse_top_eco4`) with its own checks (`make own-checks-eco4`), ECO 4's and ECO 3's benches on the releases
+before them, the split-reset run and the model's planted corners, and last the derivative (`make deep`,
+`mse_core_deep`, `mse_top_deep`) with its own checks and MBIST faults. It runs outside CI; release 1.6's
+six sign-off runs took about 125 minutes on a 15-core machine, with 8 sign-off threads and the layout steps on 4,
+and each configuration's layout about 10 minutes. `SIGNOFF_FLAGS=--record` writes the figures to
+`runs/signoff.csv`. `make check-sustained-rate` runs the release's workload judged against 99% in the run
+itself, and fails (a listed miss). `make sustained-rate-table` measures the rates around the round trips
+at which 99% holds, for the release and the derivative. `make hold-census` and `make spare-census` read the
+levels of releases 1.1 to 1.5 and run at `a9f17cb`.
 
-`make handoff` writes the views for the chip team into `build/handoff/` from ECO 3's final databases (its
-top, and ECO 2's partition) and their runs' sign-off extraction, checks them and lists them in `MANIFEST.tsv`. `make handoff-fails` runs the
-planted faults of those checks (`doc/handoff.rst`). Both need a finished `make signoff` build. `make
-handoff-fast` and `handoff-fast-fails` do the same for the grade, into `build/handoff-fast/`, with each
-file named for the grade (`mse_top_fast.gds` and so on).
+The deep-window derivative has targets of its own: `make deep` builds both of its levels to GDS, `make
+signoff-core-deep` and `signoff-top-deep` sign them off, `make own-checks-deep` runs the project's own
+checks on them, `make check-deep-mbist-faults` plants a stuck cell in each of its 13 macros, and `make
+deep-rate-table` simulates the workload's rate around the full-rate bounds in the middle of long streams.
+`make model` runs the four protocol models (Debian package `rumur`), outside CI.
+
+`make handoff` writes the views for the chip team into `build/handoff/` from release 1.6's spare-step
+levels and their runs' sign-off extraction, checks them and lists them in `MANIFEST.tsv`. `make
+handoff-fails` runs the planted faults of those checks (`doc/handoff.rst`). Both need a finished `make
+signoff` build. `make handoff-fast` and `handoff-fast-fails` do the same for the grade, into
+`build/handoff-fast/`, with each file named for the grade (`mse_top_fast.gds` and so on).
