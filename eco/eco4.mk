@@ -3,7 +3,7 @@
 # own stages in $(ECO4), synthesized unit by unit, with the settings of flow/eco4/ and the spare step.
 
 ECO4 := $(BUILD)/eco4
-ECO4_PATCHES := $(ECO3_PATCHES) $(wildcard eco/rtl4.patch eco/tb4.patch)
+ECO4_PATCHES := $(ECO3_PATCHES) $(wildcard eco/rtl4.patch eco/tb4.patch eco/tb5.patch)
 
 $(ECO4)/src/sources.hash: FORCE
 	$(call stamp,$(wildcard rtl/*.sv tb/*.sv tb/*.rst tb/cells/*.v) $(ECO4_PATCHES),)
