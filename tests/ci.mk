@@ -4,7 +4,8 @@ SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 8
 
 .PHONY: test test-function
-test: test-function test-flow check-sram-models check-scan-en-fails check-vt-share-fails test-deep
+test: test-function test-flow check-sram-models check-scan-en-fails check-vt-share-fails test-deep \
+	check-sustained-figures check-sustained-figures-fails
 	@echo "test: all steps passed"
 
 # The bench runs on the release's RTL: release 1.1 with the four functional ECOs' patches applied

@@ -13,12 +13,12 @@ $(DEEP_BENCH_DIR)/files.f: $(DEEP)/src/sources.done designs/mse_top_deep.json
 $(DEEP_BENCH_DIR)/fault_files.f: $(DEEP_BENCH_DIR)/files.f
 	@{ cat $<; echo $(DEEP)/src/tb/mse_sram_fault.sv; } > $@
 
-# Rate table. Each run is the workload at one port-to-port round trip with one completion order, its rate
-# counted over a window of DEEP_RATE_WINDOW cycles. "ordered" sends reads and the lines of each read in
-# order, "lines" sends reads in order and each read's lines in any order, and "shuffled" spreads the lines'
-# deadlines as the workload does. DEEP_RATE_NAKS=0 takes the NAKs and the lost answer out of the workload.
-# A round trip of N cycles puts a read's last beat on the port N - 1 cycles after its request, so the
-# specification's P is one cycle less than the table's figure.
+# Rate table. Each run is the workload at one port-to-port round trip with one completion order, its streams
+# loaded once and its rate counted over a window of DEEP_RATE_WINDOW cycles. "ordered" and "lines" answer
+# at a constant round trip, every read's last beat exactly N cycles after its request, with each read's
+# lines in index order and in any order. "shuffled" uses the far side of the directed tests, each line due
+# up to 64 cycles before its read's bound, so that reads also end out of order and no read ends later than
+# N cycles after its request. DEEP_RATE_NAKS=0 takes the NAKs and the lost answer out of the workload.
 DEEP_RATE_TRIPS := 980 990 1000 1004 1008 1010 1012 1013 1014 1016 1023
 DEEP_RATE_ORDERS := ordered lines shuffled
 DEEP_RATE_ARGS_ordered := +shuffle=0 +lines_in_order

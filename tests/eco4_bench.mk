@@ -137,25 +137,20 @@ $(foreach run,early bankearly wrfall,$(eval $(call eco4_bench_fail,deep15,$(run)
 $(foreach copy,eco4 eco4fast,$(foreach run,$(ECO4_BENCH_RUNS),$(eval $(call eco4_bench_pass,$(copy),$(run)))))
 $(foreach run,early bankearly wrfall,$(eval $(call eco4_bench_pass,deep,$(run))))
 
-# Sustained workload rate table. Each run is the sustained workload (+test=rate +sustained) at one round
-# trip with one completion order, with NAKs and a lost answer or without them: "ordered" sends reads and
-# the lines of each read in order, "lines" sends reads in order and each read's lines in any order, and
-# "shuffled" spreads the lines' deadlines over 64 cycles as the workload does. A run at round trip N sends
-# no read's last beat later than N cycles after its request, and the table gives beside each pair of rates
-# the longest round trip P that the run measured. The released RTL comes from eco4-sources, the
-# derivative's from deep-sources. Each rate is the lowest over SUSTAINED_SEEDS, and the trips bracket the
-# longest P at which both rates reach 99% in each column.
+# Sustained workload rate table. Each run is the sustained workload (+test=rate +sustained) at one constant
+# round trip, every read's last beat exactly that many cycles after its request, with each read's lines in
+# index order ("ordered") or in a random order ("any"), and with the workload's NAKs and lost answer or
+# without them. Each cell runs SUSTAINED_SEEDS workloads, and scripts/sustained_table.py gives the lowest,
+# mean and standard deviation of each rate and, for each column, the longest round trip on the grid up to
+# which every cell keeps 99% each way with a margin: the lowest of the workloads and the mean less four
+# standard deviations both at 99% or more. The released RTL comes from eco4-sources, the derivative's from
+# deep-sources.
 SUSTAINED_DIR := $(ECO4)/sustained
-SUSTAINED_SEEDS ?= 1 2 3
-SUSTAINED_TRIPS_eco4 := 460 463 464 466 467 470 477 478 479 480 489 490 495 502
-SUSTAINED_TRIPS_deep := 960 970 976 977 978 979 980 988 989 990 1000 1001 1002 1004 1014
-SUSTAINED_ORDERS := ordered lines shuffled
-SUSTAINED_NAKS := naks no_naks
-SUSTAINED_ARGS_ordered := +shuffle=0 +lines_in_order
-SUSTAINED_ARGS_lines := +shuffle=0
-SUSTAINED_ARGS_shuffled := +shuffle=64
-SUSTAINED_ARGS_naks :=
-SUSTAINED_ARGS_no_naks := +no_naks
+SUSTAINED_SEEDS ?= $(shell seq 1 40)
+SUSTAINED_TRIPS_eco4 := 340 380 400 420 440 450 460 470 480 490
+SUSTAINED_TRIPS_deep := 840 880 900 920 940 950 960 970 980 990 1000
+SUSTAINED_ORDERS := ordered any
+SUSTAINED_NAKS := naks nonaks
 SUSTAINED_TB := $(foreach file,$(ECO4_BENCH_TB),tb/$(file).sv)
 SUSTAINED_FILES_eco4 = $(NETLIST_ICG) sram/fakeram_256x128.v sram/fakeram_256x64.v \
 	$(call design_files,designs/mse_top_eco4.json) $(addprefix $(ECO4)/src/,$(SUSTAINED_TB))
@@ -170,45 +165,31 @@ $(SUSTAINED_DIR)/deep/files.f: $(DEEP)/src/sources.done designs/mse_top_deep.jso
 	@mkdir -p $(@D)
 	@printf '%s\n' $(SUSTAINED_FILES_deep) > $@
 
-# LEVEL/NAKS_ORDER_TRIP_SEED.log
-$(SUSTAINED_DIR)/%.log: tests/eco4_bench.mk
-	@level=$(firstword $(subst /, ,$*)); set -- $(subst _, ,$(notdir $*)); \
-	if test $$1 = no; then naks=no_naks; shift 2; else naks=naks; shift; fi; \
-	case $$1 in ordered) order='$(SUSTAINED_ARGS_ordered)' ;; lines) order='$(SUSTAINED_ARGS_lines)' ;; \
-	  *) order='$(SUSTAINED_ARGS_shuffled)' ;; esac; \
-	test $$naks = no_naks && extra=+no_naks; \
-	$(PIN) $(SIMULATOR) -f $(SUSTAINED_DIR)/$$level/files.f --top mse_tb +test=rate +sustained +rtt_ns=$$2 $$order \
-	  $$extra +seed=$$3 +period_ns=1.0 > $@.run 2>&1; \
+# $(call sustained_sim,LOG,EXTRA): one run with the shell's level, naks, order, trip and seed, kept only when
+# the bench passes
+define sustained_sim
+	case $$order in ordered) args=+lines_in_order ;; shuffled) args=+shuffle=64 ;; *) args= ;; esac; \
+	test $$naks = nonaks && args="$$args +no_naks"; \
+	$(PIN) $(SIMULATOR) -f $(SUSTAINED_DIR)/$$level/files.f --top mse_tb +test=rate +sustained +rtt_ns=$$trip $$args \
+	  +seed=$$seed +period_ns=1.0 $(2) > $(1).run 2>&1; \
 	status=$$?; \
-	if test $$status -ne 0 || ! grep -q '^BENCH PASS' $@.run; then \
-	  grep -E '^(ERROR|BENCH)' $@.run; echo "$@.run: exit $$status"; exit 1; \
-	fi
-	@mv $@.run $@
+	if test $$status -ne 0 || ! grep -q '^BENCH PASS' $(1).run; then \
+	  grep -E '^(ERROR|BENCH)' $(1).run | sed 's|^|$(notdir $(1)): |'; echo "$(1).run: exit $$status"; exit 1; \
+	fi; \
+	mv $(1).run $(1)
+endef
+
+# table/LEVEL/NAKS_ORDER_TRIP_SEED.log
+$(SUSTAINED_DIR)/table/eco4/%.log: $(SUSTAINED_DIR)/eco4/files.f
+	@mkdir -p $(@D)
+	@level=eco4; set -- $(subst _, ,$*); naks=$$1; order=$$2; trip=$$3; seed=$$4; $(call sustained_sim,$@,)
+
+$(SUSTAINED_DIR)/table/deep/%.log: $(SUSTAINED_DIR)/deep/files.f
+	@mkdir -p $(@D)
+	@level=deep; set -- $(subst _, ,$*); naks=$$1; order=$$2; trip=$$3; seed=$$4; $(call sustained_sim,$@,)
 
 sustained_logs = $(foreach naks,$(SUSTAINED_NAKS),$(foreach order,$(SUSTAINED_ORDERS),$(foreach trip,$(SUSTAINED_TRIPS_$(1)),\
-	$(foreach seed,$(SUSTAINED_SEEDS),$(SUSTAINED_DIR)/$(1)/$(naks)_$(order)_$(trip)_$(seed).log))))
-
-$(foreach level,eco4 deep,$(foreach log,$(call sustained_logs,$(level)),$(eval $(log): $(SUSTAINED_DIR)/$(level)/files.f)))
-
-# $(call sustained_table,LEVEL,NAKS): read / write rate in percent and, in parentheses, the longest round
-# trip P in cycles
-define sustained_table
-{ echo "$(1), sustained workload, $(if $(filter naks,$(2)),with,without) NAKs and the lost answer: read / write (%) and P"; \
-	printf '%-10s %-24s %-24s %-24s\n' 'trip' 'in order' 'lines in any order' 'shuffled'; \
-	for trip in $(SUSTAINED_TRIPS_$(1)); do \
-	  line=$$(printf '%-10s' "$$trip"); \
-	  for order in $(SUSTAINED_ORDERS); do \
-	    cell=$$(for seed in $(SUSTAINED_SEEDS); do \
-	      awk '/^FIGURE read_rate_table_pct/ { read = $$3 } /^FIGURE write_rate_table_pct/ { write = $$3 } \
-	        /^round trips of the reads/ { most = $$(NF - 6) } END { print read, write, most }' \
-	        $(SUSTAINED_DIR)/$(1)/$(2)_$${order}_$${trip}_$$seed.log; \
-	    done | awk 'NR == 1 || $$1 < read { read = $$1 } NR == 1 || $$2 < write { write = $$2 } \
-	      NR == 1 || $$3 > most { most = $$3 } END { printf "%s / %s (%s)", read, write, most }'); \
-	    line="$$line $$(printf '%-24s' "$$cell")"; \
-	  done; \
-	  echo "$$line"; \
-	done; }
-endef
+	$(foreach seed,$(SUSTAINED_SEEDS),$(SUSTAINED_DIR)/table/$(1)/$(naks)_$(order)_$(trip)_$(seed).log))))
 
 .PHONY: sustained-rate-table sustained-rate-table-eco4 sustained-rate-table-deep
 sustained-rate-table: sustained-rate-table-eco4 sustained-rate-table-deep
@@ -217,20 +198,122 @@ sustained-rate-table: sustained-rate-table-eco4 sustained-rate-table-deep
 define sustained_target
 sustained-rate-table-$(1): $(2)
 	@$$(MAKE) --no-print-directory $$(call sustained_logs,$(1))
-	@$$(call sustained_table,$(1),naks) > $(SUSTAINED_DIR)/$(1)/table.txt
-	@$$(call sustained_table,$(1),no_naks) >> $(SUSTAINED_DIR)/$(1)/table.txt
-	@cat $(SUSTAINED_DIR)/$(1)/table.txt
+	@python3 scripts/sustained_table.py --level $(1) --dir $(SUSTAINED_DIR)/table/$(1) --naks '$(SUSTAINED_NAKS)' \
+	  --orders '$(SUSTAINED_ORDERS)' --trips '$(SUSTAINED_TRIPS_$(1))' --seeds '$(SUSTAINED_SEEDS)' \
+	  > $(SUSTAINED_DIR)/table/$(1).txt
+	@cat $(SUSTAINED_DIR)/table/$(1).txt
 endef
 $(eval $(call sustained_target,eco4,eco4-sources))
 $(eval $(call sustained_target,deep,deep-sources))
 
-# The release's sustained workload judged against the requirements' 99% in the run itself. It fails at the
-# 490-cycle round trip (a miss listed in signoff/pending).
-.PHONY: check-sustained-rate
-check-sustained-rate: $(ECO4_BENCH_DIR)/eco4/files.f
-	@log=$(ECO4_BENCH_DIR)/eco4/sustained.log; \
-	$(PIN) $(SIMULATOR) -f $< --top mse_tb +test=workload +judge_rate +period_ns=1.0 > $$log 2>&1; \
+# Mid-stream rate table of the release, as the derivative's (tests/deep_bench.mk): the workload without NAKs
+# or losses, its streams loaded once and long enough that every read in the 20,000-cycle window is a whole
+# block, at a constant round trip with a read's lines in index order ("ordered") or in any order ("any"),
+# and with the far side of the directed tests ("shuffled", each line due up to 64 cycles before its read's
+# bound, so that reads also end out of order and the round trip is at most the setting).
+MIDSTREAM_DIR := $(SUSTAINED_DIR)/midstream
+MIDSTREAM_TRIPS := 470 480 485 490 492 497 502 503 516
+MIDSTREAM_ORDERS := ordered any shuffled
+
+# ORDER_TRIP.log
+$(MIDSTREAM_DIR)/%.log: $(SUSTAINED_DIR)/eco4/files.f
+	@mkdir -p $(@D)
+	@set -- $(subst _, ,$*); order=$$1; trip=$$2; \
+	case $$order in ordered) args=+lines_in_order ;; shuffled) args=+shuffle=64 ;; *) args= ;; esac; \
+	$(PIN) $(SIMULATOR) -f $< --top mse_tb +test=rate +rtt_ns=$$trip $$args +window=20000 +no_naks +period_ns=1.0 \
+	  > $@.run 2>&1; \
 	status=$$?; \
-	grep -E '^(FIGURE (read|write)_rate_pct|ERROR|BENCH)' $$log; \
-	if test $$status -eq 0 && grep -q '^BENCH PASS' $$log; then echo "check-sustained-rate: 99% each way"; \
-	else echo "check-sustained-rate: below 99% or the run failed"; exit 1; fi
+	if test $$status -ne 0 || ! grep -q '^BENCH PASS' $@.run; then \
+	  grep -E '^(ERROR|BENCH)' $@.run; echo "$@.run: exit $$status"; exit 1; \
+	fi; \
+	mv $@.run $@
+
+.PHONY: midstream-rate-table
+midstream-rate-table: eco4-sources
+	@$(MAKE) --no-print-directory $(foreach order,$(MIDSTREAM_ORDERS),$(foreach trip,$(MIDSTREAM_TRIPS),\
+	  $(MIDSTREAM_DIR)/$(order)_$(trip).log))
+	@{ echo "Release, mid-stream: read / write rate (%), 20,000-cycle window, without NAKs"; \
+	printf '%-12s %-20s %-20s %-20s\n' 'round trip' 'in order' 'lines in any order' 'shuffled'; \
+	for trip in $(MIDSTREAM_TRIPS); do \
+	  line=$$(printf '%-12s' "$$trip"); \
+	  for order in $(MIDSTREAM_ORDERS); do \
+	    rates=$$(awk '/^FIGURE (read|write)_rate_table_pct/ { printf "%s%s", sep, $$3; sep = " / " }' \
+	      $(MIDSTREAM_DIR)/$${order}_$$trip.log); \
+	    line="$$line $$(printf '%-20s' "$$rates")"; \
+	  done; \
+	  echo "$$line"; \
+	done; } > $(MIDSTREAM_DIR)/table.txt
+	@cat $(MIDSTREAM_DIR)/table.txt
+
+# The figures that the specification states, judged on workloads that the table did not run: each bound of
+# the tables of 99% sustained at 99% each way, and each lowest rate at the round trips that sign-off's goals
+# name, every one on SUSTAINED_CHECK_SEEDS workloads (+rate_min). check-sustained-figures-fails judges
+# release 1.6's figures (tests/cases/sustained_figures_r16.rst) the same way and must fail.
+SUSTAINED_CHECK_SEEDS ?= $(shell seq 2001 2020)
+SUSTAINED_SPEC ?= doc/specification.rst
+SUSTAINED_JOBS ?= 4
+
+# check/NAME/LEVEL_NAKS_ORDER_TRIP_SEED_READ_WRITE.log: the bench judges both rates against the lower of the
+# two figures, and the log each against its own
+$(SUSTAINED_DIR)/check/%.log: $(SUSTAINED_DIR)/eco4/files.f $(SUSTAINED_DIR)/deep/files.f
+	@mkdir -p $(@D)
+	@set -- $(subst _, ,$(notdir $*)); level=$$1; naks=$$2; order=$$3; trip=$$4; seed=$$5; read=$$6; write=$$7; \
+	least=$$(awk -v r=$$read -v w=$$write 'BEGIN { print (r < w) ? r : w }'); \
+	$(call sustained_sim,$@.bench,+rate_min=$$least); \
+	if awk -v r=$$read -v w=$$write '/^FIGURE read_rate_table_pct/ { got_r = $$3; nr++ } \
+	    /^FIGURE write_rate_table_pct/ { got_w = $$3; nw++ } \
+	    END { exit !(nr == 1 && nw == 1 && got_r + 0 >= r + 0 && got_w + 0 >= w + 0) }' $@.bench; then \
+	  mv $@.bench $@; \
+	else \
+	  grep -E '^FIGURE (read|write)_rate_table_pct' $@.bench | sed 's|^|$(notdir $@): |'; \
+	  echo "$(notdir $@): below $$read% read or $$write% write"; mv $@.bench $@.run; exit 1; \
+	fi
+
+# $(call sustained_check_logs,SPEC,NAME): the runs that judge the figures of SPEC
+sustained_check_logs = $(shell python3 scripts/sustained_figures.py $(1) --logs $(SUSTAINED_DIR)/check/$(2) \
+	--seeds '$(SUSTAINED_CHECK_SEEDS)')
+
+.PHONY: check-sustained-figures check-sustained-figures-fails
+check-sustained-figures: eco4-sources deep-sources
+	@python3 scripts/sustained_figures.py $(SUSTAINED_SPEC)
+	@logs="$(call sustained_check_logs,$(SUSTAINED_SPEC),spec)"; test -n "$$logs" || exit 1; \
+	$(MAKE) --no-print-directory -k -j $(SUSTAINED_JOBS) $$logs; status=$$?; \
+	if test $$status -eq 0; then echo "check-sustained-figures: $$(echo $$logs | wc -w) runs meet the stated figures"; \
+	else echo "check-sustained-figures: runs below the stated figures, or runs that failed"; exit 1; fi
+
+# Release 1.6's figures must fail, each failing run on a rate alone: a bench that fails with rate errors and
+# no other, or a bench that passes with a rate below the figure that the log is judged against
+check-sustained-figures-fails: eco4-sources deep-sources
+	@python3 scripts/sustained_figures.py tests/cases/sustained_figures_r16.rst
+	@rm -rf $(SUSTAINED_DIR)/check/r16
+	@logs="$(call sustained_check_logs,tests/cases/sustained_figures_r16.rst,r16)"; test -n "$$logs" || exit 1; \
+	if $(MAKE) --no-print-directory -k -j $(SUSTAINED_JOBS) $$logs > $(SUSTAINED_DIR)/check_r16.log 2>&1; then \
+	  echo "check-sustained-figures-fails: release 1.6's figures passed"; exit 1; fi; \
+	failed=0; other=0; \
+	for run in $$(ls $(SUSTAINED_DIR)/check/r16/*.run); do \
+	  failed=$$((failed + 1)); \
+	  if grep -q '^BENCH FAIL' $$run; then \
+	    grep '^ERROR' $$run | grep -qvE '^ERROR [0-9]+ ns: (read|write) rate [0-9.]+% below [0-9.]+%$$' && other=$$((other + 1)); \
+	  elif ! grep -q '^BENCH PASS' $$run; then other=$$((other + 1)); fi; \
+	done; \
+	if test $$failed -gt 0 && test $$other -eq 0; then \
+	  echo "check-sustained-figures-fails: $$failed of $$(echo $$logs | wc -w) runs below release 1.6's figures, by figure:"; \
+	  for run in $(SUSTAINED_DIR)/check/r16/*.run; do basename $$run | sed 's/\.log.*//'; done | \
+	    awk -F_ '{ print "  " $$1, $$2, $$3, $$4, $$6 "/" $$7 }' | sort | uniq -c; \
+	else echo "check-sustained-figures-fails: $$failed failed runs, $$other of them on something other than a rate"; exit 1; fi
+
+# The sustained workloads judged against the requirements' 99% each way in the run itself: the release's at its
+# constant 490-cycle round trip and the derivative's at 980 cycles. Both fail (misses listed in signoff/pending).
+.PHONY: check-sustained-rate
+check-sustained-rate: $(ECO4_BENCH_DIR)/eco4/files.f $(SUSTAINED_DIR)/deep/files.f
+	@status=0; \
+	for level in eco4 deep; do \
+	  files=$(ECO4_BENCH_DIR)/eco4/files.f; test $$level = deep && files=$(SUSTAINED_DIR)/deep/files.f; \
+	  log=$(SUSTAINED_DIR)/$$level/judged.log; \
+	  $(PIN) $(SIMULATOR) -f $$files --top mse_tb +test=workload +judge_rate +period_ns=1.0 > $$log 2>&1; \
+	  run=$$?; \
+	  grep -E '^(FIGURE (read|write)_rate(_980)?_pct|ERROR|BENCH)' $$log | sed "s/^/$$level: /"; \
+	  if test $$run -eq 0 && grep -q '^BENCH PASS' $$log; then echo "check-sustained-rate: $$level 99% each way"; \
+	  else echo "check-sustained-rate: $$level below 99% or the run failed"; status=1; fi; \
+	done; \
+	exit $$status
