@@ -923,14 +923,18 @@ the section of the interface named in the last column.
      - Acknowledgment timing
 
 Full rate also needs the far side to keep its loops short: a port-to-port read
-round trip of at most 476 cycles with a read's lines in order and 462 with
-them in any order, a line's first beat within 10 cycles of a completion
-credit, and each ACK within 503 cycles of its line's first beat. The round
-trips are those at which the sustained workload, with its NAKs and a lost line,
-still runs at 99% each way. Without NAKs or losses they are 488 and 476 cycles.
-The block misses 99% at the 490 cycles that the requirements name (98.2% read,
-98.6% write). These bounds and the two credit loops are given in the
-specification, sections Read round trip and Credit loops.
+round trip of at most 470 cycles, with a read's lines in order or in any
+order, a line's first beat within 10 cycles of a completion credit, and each
+ACK within 503 cycles of its line's first beat. 470 cycles is the longest round
+trip at which 40 sustained workloads without NAKs, each answered at a constant
+round trip, keep 99% each way with a margin of four standard deviations. With
+the workload's NAKs, one line in 300, and a lost acknowledgment, no round trip
+keeps that margin: the write rate stays about 99.2% (the lowest of the 40
+workloads 99.05%) up to 470 cycles, and at 470 cycles the block gives at least
+98.4% read and 98.8% write. The block misses 99% at the 490 cycles that the
+requirements name (97.8% to 98.2% read, 98.1% to 98.6% write). These bounds
+and the two credit loops are given in the specification, sections Read round
+trip and Credit loops.
 
 What was not checked
 ====================
@@ -1015,9 +1019,9 @@ A chip team that changes an engine to the derivative must:
 
 * widen the switch's read tag to 6 bits and let it hold 64 reads of the
   engine in flight,
-* keep the port-to-port read round trip within 988 cycles (976 with a read's
-  lines in any order) for 99% of full rate with streams that start and end,
-  with NAKs and a lost line as in the sustained workload, and program
+* keep the port-to-port read round trip within 920 cycles for 99% of full rate
+  with streams that start and end and no NAKs (with the sustained workload's
+  NAKs and lost line, at least 98.9% each way at 900 cycles), and program
   READ_TIMEOUT to 65 or more,
 * connect 22 scan bits each way and constrain bits 1:0 and 21:3 on ``clk``
   and bit 2 on ``pclk``, as for the released bits,

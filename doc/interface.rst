@@ -1178,12 +1178,15 @@ timing and Requests that meet hold with tags 0 to 63. The far side must
 accept up to 64 reads of the engine in flight, one for each tag, and the
 engine still counts at most 63 request credits. A tag is issued again only
 after the last line of its previous read has drained, and 7 or 8 cycles after
-beat 1 of a status-3 line at the earliest, as before. For full rate the far
-side's port-to-port read round trip must stay within 988 cycles where it
-returns each read's lines in order, and within 976 cycles where it returns
-them in any order, for 99% with streams that start and end and the NAKs and
-losses of the sustained workload (specification, section *Round trip at 64
-tags*).
+beat 1 of a status-3 line at the earliest, as before. For 99% of full rate
+each way with streams that start and end, the far side's port-to-port read
+round trip must stay within 920 cycles, with a read's lines in order or in any
+order: the longest round trip at which 40 workloads without NAKs, each answered
+at a constant round trip, keep 99% with a margin of four standard deviations.
+With the NAKs and the lost line of the sustained workload no round trip keeps
+that margin, and at 900 cycles the derivative gives at least 98.9% each way
+(specification, section *Round trip at 64 tags*). At 980 cycles it gives 98.1%
+to 99.1% read.
 
 The register map, the fields and the reset values are those of Registers. ID
 reads 0x4D530100 as on the released block, so software cannot tell the two

@@ -185,8 +185,8 @@ A 64-byte line is two 256-bit beats, so one line every two cycles fills a data
 port. At 1 GHz that is 32 bytes a cycle, or 32 GB/s each way, which matches
 eight lanes at 32 GT/s. Full rate is measured by the bench as
 ``read_rate_pct`` (completion bytes) and ``write_rate_pct`` (written bytes
-counted by byte enable, retransmissions included), and each must be at least
-99 on the sustained workload.
+counted by byte enable, retransmissions included). The target is 99 for each
+on the sustained workload, which the release misses (Known deviations).
 
 Both windows are built of single-port macros. Each window alternates a write
 slot and a read slot on every cycle, with a fixed phase set by reset. A line of
@@ -238,9 +238,10 @@ beat 1 in the next cycle, and lines can follow each other without a gap.
 The rate falls for short streams, because each stream ends with a partial line
 and a token. Simulated on the RTL, streams of 512 to 1,024 bytes give 0.481
 lines a cycle, 2 to 4 KB give 0.495 and 8 to 16 KB give 0.4998. The sustained
-workload, five streams of 32 to 34 KB at unaligned offsets with NAKs and a lost
-line, gives 99.64% of full rate on the completion port and 99.76% on the write
-port (``+test=workload`` in the whole sign-off runs).
+workload, five streams of 32 to 34 KB at unaligned offsets that start and end
+while it counts, with NAKs and a lost line, at a constant round trip, is
+measured under Read round trip (``+test=workload`` in the whole sign-off
+runs).
 
 Chunking
 ========
@@ -903,9 +904,16 @@ RTL, are below.
 
 Full rate holds while E + P <= 512 cycles, which leaves the switch a
 port-to-port round trip of 502 cycles. Beyond that the read rate is about
-512 / (E + P). With completions shuffled across reads, a read's lines also
-wait for older reads in the drain order, and full rate holds to 492 cycles.
-The rates below were simulated on the RTL.
+512 / (E + P). Where a read's lines come in any order, the drain takes them in
+index order, so the tag is freed only when the drain has passed the read's last
+line by index, and full rate holds to 485 cycles. The rates below were
+simulated on the RTL (``make midstream-rate-table``): at a constant round trip,
+every read's last beat exactly P cycles after its request, with the streams
+loaded once and long enough that every read counted is a whole block, over
+20,000 cycles without NAKs. The shuffled rows come from the far side of the
+directed tests, which sends each line by a deadline drawn up to 64 cycles
+before its read's bound, so that reads also end out of order; its round trip
+is at most P.
 
 .. list-table:: Read rate against the port-to-port round trip
    :header-rows: 1
@@ -923,27 +931,51 @@ The rates below were simulated on the RTL.
    * - In order
      - 516
      - 97.3%
-   * - Shuffled
-     - 492
+   * - A read's lines in any order
+     - 485
      - 100%
+   * - A read's lines in any order
+     - 492
+     - 99.4%
+   * - A read's lines in any order
+     - 502
+     - 97.6%
+   * - Shuffled
+     - 490
+     - 99.8%
    * - Shuffled
      - 497
-     - 99.9%
+     - 98.9%
    * - Shuffled
      - 502
-     - 99.5%
+     - 98.2%
 
 These rates count reads of 512 bytes, in the middle of long streams. A stream
 at an unaligned source offset starts with a read up to the next 512-byte
 boundary and ends with a short read, and each holds a tag and its eight window
-lines as long as a full read does. The write side also loses a little at each
-stream's end, to its partial last line and its token. The sustained workload
-(``+test=workload``) keeps five streams of 32 to 34 KB going, each loaded again
-as soon as it ends, so that streams start and end inside its 20,000-cycle count.
-Measured that way on the RTL, the rate stays at 99% or more each way up to the
-port-to-port round trips below (``make sustained-rate-table``, the lowest rate
-over three seeds, P being the longest time from a request to its read's last
-beat).
+lines for the whole round trip, as a full read does. The write side also loses
+a little at each stream's end, to its partial last line and its token. The
+sustained workload (``+test=workload``) keeps five streams of 32 to 34 KB going,
+each loaded again as soon as it ends, so that streams start and end inside its
+20,000-cycle count. Its far side answers at a constant round trip P: the last
+beat of every read is on the port exactly P cycles after its request, the
+read's lines back to back before it, and a later read's lines that would
+collide with an earlier read's go earlier, so that no read ends after P.
+Request and write credits come back 1 to 6 cycles after use, ACKs 50 to 150
+cycles after their line and NAKs 5 to 30.
+
+``make sustained-rate-table`` runs 40 such workloads (seeds 1 to 40) at each
+round trip of a grid, 340 to 490 cycles here, and gives for each rate the
+lowest, the mean and the standard deviation. A round trip keeps 99% with a
+margin where the lowest of the 40 and the mean less four standard deviations
+both reach 99% each way, so that a workload not measured keeps it too. The
+bounds below are the longest round trips of the grid up to which that holds.
+``make check-sustained-figures`` runs 20 further workloads (seeds 2001 to 2020)
+at each figure of this table, of the next and of the derivative's bounds, and
+every one must meet it. Three standard deviations were not enough: a further
+workload (seed 1007) read 99.19% at 340 cycles with the NAKs, below the 99.2%
+that three gave, because the rates fall further below their mean than above
+it.
 
 .. list-table:: Longest round trip with 99% sustained, each way
    :header-rows: 1
@@ -953,18 +985,78 @@ beat).
      - Without NAKs or losses
      - With the workload's NAKs and lost line
    * - In order
-     - 488
-     - 476
-   * - Shuffled as in the workload
-     - 478
-     - 466
+     - 470
+     - none
    * - In any order
-     - 476
-     - 462
+     - 470
+     - none
 
-At the workload's 490 cycles the read rate is 98.2% and the write rate 98.6%,
-below the 99% target (Known deviations). The bench reports the mid-stream rate
-at 511 cycles as well (``+test=rate511``).
+Without NAKs some workloads fall below 99% between 470 and 480 cycles. With
+the workload's NAKs, one line in 300 and a lost acknowledgment, the write rate
+is about 99.2% at every round trip up to 470 cycles (the lowest of the 40
+workloads 99.05%), less than four standard deviations above 99%, so no round
+trip keeps 99% each way with the margin. The read rate alone keeps it to 340
+cycles. The lowest rates that the margin gives (the mean less four standard
+deviations, rounded down) are these:
+
+.. list-table:: Lowest sustained rate at a round trip
+   :header-rows: 1
+   :widths: 16 14 18 16 18 18
+
+   * - Block
+     - Round trip (cycles)
+     - A read's lines
+     - NAKs and lost line
+     - Read rate
+     - Write rate
+   * - Released
+     - 340
+     - In any order
+     - With
+     - 99.1%
+     - 98.8%
+   * - Released
+     - 470
+     - In order
+     - With
+     - 98.5%
+     - 98.8%
+   * - Released
+     - 470
+     - In any order
+     - With
+     - 98.4%
+     - 98.8%
+   * - Released
+     - 490
+     - In any order
+     - With
+     - 97.4%
+     - 97.7%
+   * - Derivative
+     - 900
+     - In order
+     - With
+     - 99.0%
+     - 98.9%
+   * - Derivative
+     - 900
+     - In any order
+     - With
+     - 98.9%
+     - 98.9%
+   * - Derivative
+     - 980
+     - In any order
+     - With
+     - 97.9%
+     - 98.2%
+
+At the workload's 490 cycles, with a read's lines in any order, the 40
+workloads give 97.76% to 98.23% read (mean 97.98%) and 98.09% to 98.58% write
+(mean 98.30%), below the 99% target (Known deviations). Sign-off's workload,
+seed 1, gives 97.94% and 98.27%. The bench reports the mid-stream rate at 511
+cycles as well (``+test=rate511``).
 
 Credit loops
 ------------
@@ -1792,11 +1884,15 @@ goals are 82.5% read and write rate (99% of 32 GB/s) and at most 8 cycles from
 a NAK to the first retransmitted beat, which is counted in cycles and does not
 change. The bench's floor for the sustained workload is 99% of the lesser of
 the line rate and 32 GB/s, 0.99 x min(100, 100 x period in ns) percent, which is
-82.47% at 833 ps and stays 99% at 1 ns. In the bench runs of both grade
-configurations (groups design and bench, RTL at 833 ps) the workload gave
-84.80% read, 85.44% write and 8 cycles, and the 511 ns run gave 81.48% and
-81.68%, below the floor as predicted. Shuffled completions cost about a point
-against the in-order estimate, as at 1 GHz.
+82.47% at 833 ps and stays 99% at 1 ns. The sustained workload at its
+constant round trip of 588 cycles, with a read's lines in any order, gives
+82.42% to 83.05% read (mean 82.76%) and 82.66% to 83.44% write (mean 83.06%)
+over 40 workloads (seeds 1 to 40), so some workloads fall just below the 82.5%
+goals and the floor. Sign-off's workload, seed 1, gives 82.88% and 83.16% and
+8 cycles. The 511 ns run, with the streams loaded once, gives 80.00% and
+80.32%, below the floor as predicted. Short reads at the streams' starts and
+ends and a read's lines in any order cost about three points against the
+in-order estimate.
 
 Power and drop
 --------------
@@ -1947,9 +2043,10 @@ cycles here.
 The count above assumes that the line to arrive last is also the last by index.
 The drain takes a read's lines in index order, so when line 0 arrives last the
 tag is freed only when the drain has passed all eight, 16 cycles after it, and
-E is then about 24 cycles. The bench's rate table (``make deep-rate-table``,
-the workload over a 20,000-cycle window without NAKs, with the table's setting
-N placing the last beat N - 1 cycles after the request) measured these bounds:
+E is then about 24 cycles. The bench's rate table (``make deep-rate-table
+DEEP_RATE_NAKS=0``, the workload over a 20,000-cycle window without NAKs, its
+streams loaded once) measured these bounds, at a constant round trip and with
+the shuffled far side of Read round trip:
 
 .. list-table:: Measured full-rate bounds of the derivative
    :header-rows: 1
@@ -1958,7 +2055,7 @@ N placing the last beat N - 1 cycles after the request) measured these bounds:
    * - Completions
      - Derived P
      - Measured P
-     - Rate at P = 1,015
+     - Rate at P = 1,016
    * - Reads and lines in order
      - 1,013 or 1,014
      - 1,014
@@ -1966,15 +2063,17 @@ N placing the last beat N - 1 cycles after the request) measured these bounds:
    * - Reads in order, a read's lines in any order
      - not derived
      - 1,000
-     - 98.57%
-   * - Shuffled as in the workload
+     - 98.54%
+   * - Shuffled
      - about 1,004
-     - about 999
-     - 98.89%
+     - 99.98% to 1,000
+     - 98.83%
 
 These bounds hold in the middle of long streams. With streams that start and
-end inside the count, as in the sustained workload (Read round trip), 99% each
-way holds up to the round trips below (``make sustained-rate-table``).
+end inside the count, as in the sustained workload at a constant round trip,
+99% each way holds with the margin of Read round trip (the lowest of 40
+workloads and the mean less four standard deviations) up to the round trips
+below (``make sustained-rate-table``, a grid of 840 to 1,000 cycles).
 
 .. list-table:: Longest round trip of the derivative with 99% sustained, each way
    :header-rows: 1
@@ -1984,27 +2083,32 @@ way holds up to the round trips below (``make sustained-rate-table``).
      - Without NAKs or losses
      - With the workload's NAKs and lost line
    * - In order
-     - 1,000
-     - 988
-   * - Shuffled as in the workload
-     - 989
-     - 979
+     - 920
+     - none
    * - In any order
-     - 988
-     - 976
+     - 920
+     - none
 
-The switch therefore gets 988 cycles where it returns a read's lines in order,
-and 976 cycles where it may return them in any order, with the workload's NAKs
-and lost line. The interface states both.
+The switch therefore gets 920 cycles without NAKs, whatever the order of a
+read's lines. With the workload's NAKs and lost line, as on the released block,
+the write rate stays about 99.3% from 840 to 920 cycles, less than four standard
+deviations above 99%, and at 900 cycles the derivative gives at least 98.9%
+each way (Read round trip, table Lowest sustained rate at a round trip). The
+interface states both. Past its bound the derivative's
+rate spreads more between workloads than the released block's (a standard
+deviation of about 0.2 point at 980 cycles, against 0.13 at the release's 490).
 
-The bench runs the sustained workload of Rate and the two windows at a
-port-to-port round trip of 980 cycles with completions out of order, and
-``read_rate_980_pct`` and ``write_rate_980_pct`` must each be at least 99. E + P
-is then at most 991 cycles, and the round trip lies about 20 cycles inside the
-measured shuffled bound. The bench also reports the rate at 1,023 ns, past
-every bound, with no goal (``+test=rate1023``, ``read_rate_1023_pct`` and
-``write_rate_1023_pct``). In order, 1,024 / (10 + 1,023) gives 99.1%, and the
-workload measured 98.44% and 98.56%.
+The bench runs the sustained workload at a constant port-to-port round trip
+of 980 cycles with a read's lines in any order, and sign-off's goals hold
+``read_rate_980_pct`` and ``write_rate_980_pct`` to 99. The derivative misses
+them (Known deviations): 980 cycles lies 80 cycles past its bound, and the 40
+workloads of the rate table give 98.08% to 99.10% read (mean 98.86%) and
+98.36% to 99.37% write (mean 99.12%). Sign-off's workload, seed 1, gives 98.83%
+and 99.04%. The bench also reports the rate at 1,023 ns, past every bound,
+with no goal (``+test=rate1023``, ``read_rate_1023_pct`` and
+``write_rate_1023_pct``, the streams loaded once). In order, 1,024 / (10 +
+1,023) gives 99.1%, and the run, with a read's lines in any order and the
+workload's NAKs, measured 98.08% and 98.24%.
 
 Reorder window banks
 --------------------
@@ -2364,7 +2468,13 @@ Known deviations
   with a partial line and a token (see Rate and the two windows). The
   requirement's rate holds for streams of 8 KB and more.
 * The sustained workload, with streams that start and end while it is counted,
-  runs at 98.2% read and 98.6% write at a 490-cycle port-to-port round trip,
-  below the 99% target. The 32 tags of eight lines keep 99% each way only up to
-  462 cycles with the workload's NAKs, lost line and completions in any order,
-  and 488 cycles with neither and a read's lines in order (Read round trip).
+  runs at 97.8% to 98.2% read and 98.1% to 98.6% write at a constant 490-cycle
+  port-to-port round trip (40 workloads), below the 99% target. The 32 tags of
+  eight lines keep 99% each way, with the margin of Read round trip, only up to
+  470 cycles without NAKs; with the workload's NAKs and lost line the write rate
+  stays about 99.2% at any round trip, too close to 99% for the margin (Read
+  round trip).
+* The derivative's sustained workload at its 980 cycles runs at 98.1% to 99.1%
+  read and 98.4% to 99.4% write (40 workloads), below the 99% target. Its 64
+  tags keep 99% each way with the margin up to 920 cycles without NAKs, and with
+  the workload's NAKs at no round trip (Round trip at 64 tags).
