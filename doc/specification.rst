@@ -972,10 +972,8 @@ both reach 99% each way, so that a workload not measured keeps it too. The
 bounds below are the longest round trips of the grid up to which that holds.
 ``make check-sustained-figures`` runs 20 further workloads (seeds 2001 to 2020)
 at each figure of this table, of the next and of the derivative's bounds, and
-every one must meet it. Three standard deviations were not enough: a further
-workload (seed 1007) read 99.19% at 340 cycles with the NAKs, below the 99.2%
-that three gave, because the rates fall further below their mean than above
-it.
+every one must meet it. Four standard deviations rather than three, because
+the rates fall further below their mean than above it.
 
 .. list-table:: Longest round trip with 99% sustained, each way
    :header-rows: 1
