@@ -1877,7 +1877,8 @@ still keeps full rate.
      - 82.2%
      - 98.7%
 
-At the bench's 490 ns the window still carries the link's 32 GB/s. The grade's
+By that estimate the window still carries the link's 32 GB/s at the bench's
+490 ns; the sustained workload comes only close to it (below). The grade's
 goals are 82.5% read and write rate (99% of 32 GB/s) and at most 8 cycles from
 a NAK to the first retransmitted beat, which is counted in cycles and does not
 change. The bench's floor for the sustained workload is 99% of the lesser of

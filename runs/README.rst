@@ -919,3 +919,16 @@ top's areas before top-boundary.
      - 0
      - 21,147.5
      - eco4.rst
+   * - r161-1
+     - both (release 1.6.1, grade, derivative)
+     - release 1.6's layouts with the bench at a constant round trip, sign-off with ``--record``:
+       ``mse_core_eco4`` PASS (29), ``mse_top_eco4`` OPEN on the sustained rate goals (29 passed),
+       ``mse_core_fast`` PASS (29), ``mse_top_fast`` PASS (30), ``mse_core_deep`` PASS (27),
+       ``mse_top_deep`` OPEN on its read rate goal (28 passed)
+     - +155.8
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 21,147.5
+     - sustained.rst

@@ -20,23 +20,23 @@ mse_core,setup_slack_ns,0.119966
 mse_core,synth_cells,44316
 mse_core,timed_endpoints,125487
 mse_core,wire_length_um,536777
-mse_core_deep,bench_cycles,26258
+mse_core_deep,bench_cycles,27558
 mse_core_deep,bench_end_least_share_pct,23.47
-mse_core_deep,bench_end_read_rate_pct,99.17
+mse_core_deep,bench_end_read_rate_pct,99.15
 mse_core_deep,bench_end_request_rate_base_pct,99.9
 mse_core_deep,bench_end_request_rate_pct,99.9
 mse_core_deep,bench_end_write_rate_pct,96.1
 mse_core_deep,bench_nak_latency_cycles,8
-mse_core_deep,bench_read_rate_1023_pct,98.44
+mse_core_deep,bench_read_rate_1023_pct,98.08
 mse_core_deep,bench_read_rate_511_pct,100
-mse_core_deep,bench_read_rate_980_pct,99.01
-mse_core_deep,bench_read_rate_pct,99.81
+mse_core_deep,bench_read_rate_980_pct,98.83
+mse_core_deep,bench_read_rate_pct,99.82
 mse_core_deep,bench_steady_end_ns,24259
 mse_core_deep,bench_steady_start_ns,4259
-mse_core_deep,bench_write_rate_1023_pct,98.56
-mse_core_deep,bench_write_rate_511_pct,100
-mse_core_deep,bench_write_rate_980_pct,99.22
-mse_core_deep,bench_write_rate_pct,99.3
+mse_core_deep,bench_write_rate_1023_pct,98.24
+mse_core_deep,bench_write_rate_511_pct,99.84
+mse_core_deep,bench_write_rate_980_pct,99.04
+mse_core_deep,bench_write_rate_pct,99.25
 mse_core_deep,cell_area_um2,10494.3
 mse_core_deep,core_area_um2,48381.6
 mse_core_deep,die_area_um2,48689.7
@@ -45,7 +45,7 @@ mse_core_deep,exceptions,5
 mse_core_deep,hold_slack_ns,0.011242
 mse_core_deep,multicycles,19
 mse_core_deep,period_ns,1
-mse_core_deep,power_mw,86.7137
+mse_core_deep,power_mw,86.6097
 mse_core_deep,setup_slack_ns,0.095453
 mse_core_deep,synth_cells,52563
 mse_core_deep,timed_endpoints,146189
@@ -128,19 +128,19 @@ mse_core_eco3,setup_slack_ns,0.119737
 mse_core_eco3,synth_cells,44465
 mse_core_eco3,timed_endpoints,125793
 mse_core_eco3,wire_length_um,541859
-mse_core_eco4,bench_cycles,28178
-mse_core_eco4,bench_end_least_share_pct,22.93
-mse_core_eco4,bench_end_read_rate_pct,97.46
+mse_core_eco4,bench_cycles,28298
+mse_core_eco4,bench_end_least_share_pct,23.2
+mse_core_eco4,bench_end_read_rate_pct,98.11
 mse_core_eco4,bench_end_request_rate_base_pct,98.83
-mse_core_eco4,bench_end_request_rate_pct,98.03
-mse_core_eco4,bench_end_write_rate_pct,93.77
+mse_core_eco4,bench_end_request_rate_pct,98.57
+mse_core_eco4,bench_end_write_rate_pct,94.79
 mse_core_eco4,bench_nak_latency_cycles,8
-mse_core_eco4,bench_read_rate_511_pct,96.88
-mse_core_eco4,bench_read_rate_pct,98.23
+mse_core_eco4,bench_read_rate_511_pct,96
+mse_core_eco4,bench_read_rate_pct,97.94
 mse_core_eco4,bench_steady_end_ns,24259
 mse_core_eco4,bench_steady_start_ns,4259
-mse_core_eco4,bench_write_rate_511_pct,96.8
-mse_core_eco4,bench_write_rate_pct,98.55
+mse_core_eco4,bench_write_rate_511_pct,96.48
+mse_core_eco4,bench_write_rate_pct,98.27
 mse_core_eco4,cell_area_um2,9209.4
 mse_core_eco4,core_area_um2,35272.5
 mse_core_eco4,die_area_um2,35538.2
@@ -149,24 +149,24 @@ mse_core_eco4,exceptions,5
 mse_core_eco4,hold_slack_ns,0.011177
 mse_core_eco4,multicycles,19
 mse_core_eco4,period_ns,1
-mse_core_eco4,power_mw,64.5969
+mse_core_eco4,power_mw,64.5256
 mse_core_eco4,setup_slack_ns,0.155831
 mse_core_eco4,synth_cells,45881
 mse_core_eco4,timed_endpoints,126898
 mse_core_eco4,wire_length_um,556084
-mse_core_fast,bench_cycles,27959
-mse_core_fast,bench_end_least_share_pct,20
-mse_core_fast,bench_end_read_rate_pct,83.56
-mse_core_fast,bench_end_request_rate_base_pct,84.4
-mse_core_fast,bench_end_request_rate_pct,84.67
-mse_core_fast,bench_end_write_rate_pct,80.59
+mse_core_fast,bench_cycles,28319
+mse_core_fast,bench_end_least_share_pct,19.73
+mse_core_fast,bench_end_read_rate_pct,83.41
+mse_core_fast,bench_end_request_rate_base_pct,84.67
+mse_core_fast,bench_end_request_rate_pct,84.2
+mse_core_fast,bench_end_write_rate_pct,80.33
 mse_core_fast,bench_nak_latency_cycles,8
-mse_core_fast,bench_read_rate_511_pct,81.48
-mse_core_fast,bench_read_rate_pct,83.63
+mse_core_fast,bench_read_rate_511_pct,80
+mse_core_fast,bench_read_rate_pct,82.88
 mse_core_fast,bench_steady_end_ns,20254
 mse_core_fast,bench_steady_start_ns,3574
-mse_core_fast,bench_write_rate_511_pct,81.68
-mse_core_fast,bench_write_rate_pct,83.96
+mse_core_fast,bench_write_rate_511_pct,80.32
+mse_core_fast,bench_write_rate_pct,83.16
 mse_core_fast,cell_area_um2,9775.54
 mse_core_fast,core_area_um2,35272.5
 mse_core_fast,die_area_um2,35538.2
@@ -175,7 +175,7 @@ mse_core_fast,exceptions,5
 mse_core_fast,hold_slack_ns,0.018146
 mse_core_fast,multicycles,19
 mse_core_fast,period_ns,0.833
-mse_core_fast,power_mw,74.8435
+mse_core_fast,power_mw,74.6468
 mse_core_fast,setup_slack_ns,0.05749
 mse_core_fast,synth_cells,46016
 mse_core_fast,timed_endpoints,126903
@@ -228,23 +228,23 @@ mse_top,setup_slack_ns,0.241572
 mse_top,synth_cells,5450
 mse_top,timed_endpoints,25707
 mse_top,wire_length_um,55281.7
-mse_top_deep,bench_cycles,26258
+mse_top_deep,bench_cycles,27558
 mse_top_deep,bench_end_least_share_pct,23.47
-mse_top_deep,bench_end_read_rate_pct,99.17
+mse_top_deep,bench_end_read_rate_pct,99.15
 mse_top_deep,bench_end_request_rate_base_pct,99.9
 mse_top_deep,bench_end_request_rate_pct,99.9
 mse_top_deep,bench_end_write_rate_pct,96.1
 mse_top_deep,bench_nak_latency_cycles,8
-mse_top_deep,bench_read_rate_1023_pct,98.44
+mse_top_deep,bench_read_rate_1023_pct,98.08
 mse_top_deep,bench_read_rate_511_pct,100
-mse_top_deep,bench_read_rate_980_pct,99.01
-mse_top_deep,bench_read_rate_pct,99.81
+mse_top_deep,bench_read_rate_980_pct,98.83
+mse_top_deep,bench_read_rate_pct,99.82
 mse_top_deep,bench_steady_end_ns,24259
 mse_top_deep,bench_steady_start_ns,4259
-mse_top_deep,bench_write_rate_1023_pct,98.56
-mse_top_deep,bench_write_rate_511_pct,100
-mse_top_deep,bench_write_rate_980_pct,99.22
-mse_top_deep,bench_write_rate_pct,99.3
+mse_top_deep,bench_write_rate_1023_pct,98.24
+mse_top_deep,bench_write_rate_511_pct,99.84
+mse_top_deep,bench_write_rate_980_pct,99.04
+mse_top_deep,bench_write_rate_pct,99.25
 mse_top_deep,cell_area_um2,1270.49
 mse_top_deep,core_area_um2,3984.1
 mse_top_deep,die_area_um2,55737.7
@@ -254,7 +254,7 @@ mse_top_deep,hold_slack_ns,0.010322
 mse_top_deep,max_delays_ns,1
 mse_top_deep,multicycles,19
 mse_top_deep,period_ns,1
-mse_top_deep,power_mw,90.0096
+mse_top_deep,power_mw,89.8959
 mse_top_deep,setup_slack_ns,0.197185
 mse_top_deep,synth_cells,5783
 mse_top_deep,timed_endpoints,25382
@@ -340,19 +340,19 @@ mse_top_eco3,setup_slack_ns,0.24084
 mse_top_eco3,synth_cells,5346
 mse_top_eco3,timed_endpoints,25190
 mse_top_eco3,wire_length_um,56407.7
-mse_top_eco4,bench_cycles,28178
-mse_top_eco4,bench_end_least_share_pct,22.93
-mse_top_eco4,bench_end_read_rate_pct,97.46
+mse_top_eco4,bench_cycles,28298
+mse_top_eco4,bench_end_least_share_pct,23.2
+mse_top_eco4,bench_end_read_rate_pct,98.11
 mse_top_eco4,bench_end_request_rate_base_pct,98.83
-mse_top_eco4,bench_end_request_rate_pct,98.03
-mse_top_eco4,bench_end_write_rate_pct,93.77
+mse_top_eco4,bench_end_request_rate_pct,98.57
+mse_top_eco4,bench_end_write_rate_pct,94.79
 mse_top_eco4,bench_nak_latency_cycles,8
-mse_top_eco4,bench_read_rate_511_pct,96.88
-mse_top_eco4,bench_read_rate_pct,98.23
+mse_top_eco4,bench_read_rate_511_pct,96
+mse_top_eco4,bench_read_rate_pct,97.94
 mse_top_eco4,bench_steady_end_ns,24259
 mse_top_eco4,bench_steady_start_ns,4259
-mse_top_eco4,bench_write_rate_511_pct,96.8
-mse_top_eco4,bench_write_rate_pct,98.55
+mse_top_eco4,bench_write_rate_511_pct,96.48
+mse_top_eco4,bench_write_rate_pct,98.27
 mse_top_eco4,cell_area_um2,1287.59
 mse_top_eco4,core_area_um2,3442.78
 mse_top_eco4,die_area_um2,41616.5
@@ -362,24 +362,24 @@ mse_top_eco4,hold_slack_ns,0.011371
 mse_top_eco4,max_delays_ns,1
 mse_top_eco4,multicycles,19
 mse_top_eco4,period_ns,1
-mse_top_eco4,power_mw,67.9963
+mse_top_eco4,power_mw,67.9191
 mse_top_eco4,setup_slack_ns,0.236415
 mse_top_eco4,synth_cells,5775
 mse_top_eco4,timed_endpoints,25340
 mse_top_eco4,wire_length_um,56996.9
-mse_top_fast,bench_cycles,27959
-mse_top_fast,bench_end_least_share_pct,20
-mse_top_fast,bench_end_read_rate_pct,83.56
-mse_top_fast,bench_end_request_rate_base_pct,84.4
-mse_top_fast,bench_end_request_rate_pct,84.67
-mse_top_fast,bench_end_write_rate_pct,80.59
+mse_top_fast,bench_cycles,28319
+mse_top_fast,bench_end_least_share_pct,19.73
+mse_top_fast,bench_end_read_rate_pct,83.41
+mse_top_fast,bench_end_request_rate_base_pct,84.67
+mse_top_fast,bench_end_request_rate_pct,84.2
+mse_top_fast,bench_end_write_rate_pct,80.33
 mse_top_fast,bench_nak_latency_cycles,8
-mse_top_fast,bench_read_rate_511_pct,81.48
-mse_top_fast,bench_read_rate_pct,83.63
+mse_top_fast,bench_read_rate_511_pct,80
+mse_top_fast,bench_read_rate_pct,82.88
 mse_top_fast,bench_steady_end_ns,20254
 mse_top_fast,bench_steady_start_ns,3574
-mse_top_fast,bench_write_rate_511_pct,81.68
-mse_top_fast,bench_write_rate_pct,83.96
+mse_top_fast,bench_write_rate_511_pct,80.32
+mse_top_fast,bench_write_rate_pct,83.16
 mse_top_fast,cell_area_um2,1238.82
 mse_top_fast,core_area_um2,3442.78
 mse_top_fast,die_area_um2,41616.5
@@ -389,7 +389,7 @@ mse_top_fast,hold_slack_ns,0.011373
 mse_top_fast,max_delays_ns,0.833
 mse_top_fast,multicycles,19
 mse_top_fast,period_ns,0.833
-mse_top_fast,power_mw,78.579
+mse_top_fast,power_mw,78.3687
 mse_top_fast,setup_slack_ns,0.058358
 mse_top_fast,synth_cells,5800
 mse_top_fast,timed_endpoints,25341

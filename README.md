@@ -14,33 +14,32 @@ what each copy needs. The same design also comes as a 1.2 GHz speed grade for th
 
 ![mse_top, the whole block: the partition's routed layout above, the strip along the south edge, the nine SRAM outlines in white and the spare-cell groups in yellow](doc/images/mse_top_block.png)
 
-The picture is drawn from release 1.6's merged GDS, its spare-step levels (`make image`): signal layers M2 to M7,
+The picture is drawn from release 1.6's merged GDS, its spare-step levels, which release 1.6.1 keeps (`make image`): signal layers M2 to M7,
 the M8 and M9 straps left out, and a yellow box around each of the 42 spare-cell groups (enlarged to be
 seen). The gaps in the M7 routing over the partition are the fabric bands.
 
 ## Status
 
-**Release 1.6** mends three faults of release 1.5: completion lines taken before their tag's request, the
-write port's data with `wr_valid` low when the link states fall, and hold between `clk` and `pclk` in
-shift (section *Release 1.6*). It lays out the 1.0 GHz design afresh from the RTL with the four functional
-ECOs' patches, and the 1.2 GHz grade and the deep-window derivative again on the same RTL. Each
-configuration was signed off from one build, one `signoff run --record` at a time (run record *Release
-1.6*, `runs/eco4.rst`):
+**Release 1.6.1** changes the bench and the documents, not the design. The bench's sustained workload now
+answers at a constant round trip, every read's last beat exactly the round trip after its request, so
+that sign-off's rate goals measure the rate at the round trip that they name; the rate is measured over 40
+workloads, and the documents give the bounds at which 99% holds with a margin (section *Release 1.6.1*).
+The layouts are release 1.6's. Each configuration was signed off again on them with the new bench, one
+`signoff run --record` at a time (run record *Release 1.6.1*, `runs/sustained.rst`):
 
 | Configuration | Verdict |
 |---|---|
-| `mse_core_eco4`, `mse_top_eco4` (release 1.6, 1.0 GHz) | PASS, 29 passed; **OPEN**, 29 passed, on `goals` alone: the sustained workload's read and write rates (98.23% and 98.55% against 99%), listed in `signoff/pending` |
+| `mse_core_eco4`, `mse_top_eco4` (release 1.6.1, 1.0 GHz) | PASS, 29 passed; **OPEN**, 29 passed, on `goals` alone: the sustained workload's read and write rates at a constant 490-cycle round trip (97.94% and 98.27% against 99%), listed in `signoff/pending` |
 | `mse_core_fast`, `mse_top_fast` (1.2 GHz grade) | PASS, 29 and 30 passed |
-| `mse_core_deep`, `mse_top_deep` (deep-window derivative) | PASS, 27 and 29 passed |
+| `mse_core_deep`, `mse_top_deep` (deep-window derivative) | PASS, 27 passed; **OPEN**, 28 passed, on `goals` alone: the read rate at a constant 980-cycle round trip (98.83% against 99%), listed in `signoff/pending` |
 
-Release 1.6 is therefore **not signed off in full**: the 1.0 GHz top misses the requirement's rate on the
-sustained workload, in which streams start and end while the rate is counted. The miss lies in the plan's
-32 tags of eight window lines, not in this release's changes, and no change within the release's function
-meets it (section *Release 1.6*). The grade is signed off, and so is the derivative. The project's own
-checks of all three passed on sign-off's parasitics, each planted fault failing, and so did ECO 4's bench
-against release 1.5's RTL (`make check-eco4-bench-fails`); `make check-sustained-rate`, the workload
-judged in the run, fails as listed. `make handoff` and `make handoff-fast` built and checked their views
-from these runs, and their planted faults failed. Release 1.2 stays the last release signed off in full.
+Release 1.6.1 is therefore **not signed off in full**. At 1.0 GHz the top misses the requirement's rate on
+the sustained workload, a miss that lies in the plan's 32 tags of eight window lines and that no change
+within the release's function meets. The derivative misses its own 99% at 980 cycles, short reads again
+holding a tag each for the whole round trip; why its margin ends 94 cycles short of its mid-stream bound,
+against 32 on the release, was not looked into. The grade is signed off.
+Release 1.2 stays the last release signed off in full. Release 1.6's own checks and hand-off views stand,
+since they read only the layouts, which did not change; they were not run again.
 
 **Deep-window derivative.** The derivative (`mse_core_deep`, `mse_top_deep`) doubles the reorder window
 to 512 lines in two banks of four macros and the tags to 64, so that full rate holds to about twice the
@@ -48,8 +47,9 @@ released read round trip (specification, section *Deep-window derivative*). It i
 function with one RTL patch and one bench patch (`deep/`), applied after ECO 4's, into `build/deep`. Its
 **RTL freeze** was declared at commit `7865288`, with 8,348.9 um² of cells in `mse_core` and 810.1 um² in
 `mse_top` at that freeze, which 3:2 at 48% with the 13 macros draws as a die of 288.904 x
-192.370 um. The sustained workload at 980 ns gives 99.01% read and 99.22% write, with no margin: 99% holds
-to 988 cycles with a read's lines in order and 976 in any order. Open: the outline's goal is not yet
+192.370 um. At its constant 980-cycle round trip the sustained workload misses 99%: 98.83% read at
+sign-off (a listed miss), 98.08% to 99.10% over 40 workloads. 99% each way holds with the margin to 920
+cycles without NAKs, and with the workload's NAKs at no round trip. Open: the outline's goal is not yet
 among the locked limits; the derivative has no spare cells and no hand-off views yet; and the review's row
 D6 (the bank select reached by no manufacturing test) stays open.
 
@@ -64,15 +64,16 @@ specification's section *Floorplan*, and release 1.6 keeps it.
 The reading of the round-trip requirement is derived in the specification's section *Read round trip*. We
 read the 512 ns read round trip as the time a read holds its window lines; the engine's own stages take 10
 to 11 cycles of it. Reads of 512 bytes then keep full rate to 502 cycles port to port, but with streams that
-start and end, as in the sustained workload, 99% each way holds only to 476 cycles with a read's lines in
-order and 462 in any order, with the workload's NAKs and lost line.
+start and end, as in the sustained workload, 99% each way holds with a margin only to 470 cycles, and with
+the workload's NAKs and lost line at no round trip.
 
-Targets of the 1.0 GHz design against results. The 1.6 column comes from release 1.6's runs: sign-off of
-`mse_core_eco4` and `mse_top_eco4`, `make own-checks-eco4` and `make handoff` on one build. The 1.5 column
+Targets of the 1.0 GHz design against results. The 1.6.1 column comes from release 1.6.1's sign-off of
+`mse_core_eco4` and `mse_top_eco4` on release 1.6's build, and from release 1.6's `make own-checks-eco4`
+and `make handoff` on that build, whose layouts 1.6.1 keeps. The 1.5 column
 is release 1.5's (ECO 2's partition and ECO 3's top, the same figures as release 1.3.1's run at `8a6fbf5`;
 `runs/eco2.rst`, `runs/eco3.rst`), with the bench of its time.
 
-| Target | Limit | 1.6 | 1.5 | Run |
+| Target | Limit | 1.6.1 | 1.5 | Run |
 |---|---|---|---|---|
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +155.8 ps (`mse_core_eco4`), +236.4 ps (`mse_top_eco4`) | +119.7 ps, +240.8 ps | sign-off, both levels |
 | Setup margin at SS | +100 ps kept, both levels and flat | held (flat +165.6 ps) | held (+119.3 ps flat) | as above |
@@ -81,10 +82,10 @@ is release 1.5's (ECO 2's partition and ECO 3's top, the same figures as release
 | Flat timing across both levels, every mode | at least 0 | worst setup +165.6 ps (SS), worst hold +11.3 ps (FF), TNS 0 | +119.3 ps, +11.2 ps | `make own-checks-eco4` (flat timing) |
 | Hold with the rails at opposite limits | at least 0, +10 ps kept | +13.0 ps into, +16.5 ps out of the partition | +13.8 ps, +14.4 ps | `make own-checks-eco4` (mixed rails) |
 | Port registers' insertion delay | within 30 ps of the level's mean | within 5.4 ps (strip) and 13.5 ps (partition) at SS | 2.3 ps, 8.8 ps | `make own-checks-eco4` (port clocks) |
-| Read rate (completion bytes) | at least 99% on the sustained workload | **98.23%, missed** (streams start and end in the count) | 99.64% (counted mid-stream) | bench `+test=workload`, sign-off `goals` |
-| Write rate (write bytes, retransmits included) | at least 99% | **98.55%, missed** | 99.76% (mid-stream) | as above |
-| Longest round trip with 99% sustained | reported | 476 cycles, a read's lines in order; 462 in any order (NAKs and a lost line) | not measured | `make sustained-rate-table` |
-| Rate at a 511 ns port-to-port round trip | reported only | 96.88% read, 96.80% write (mid-stream) | 96.9%, 96.8% | bench `+test=rate511` |
+| Read rate (completion bytes) | at least 99% on the sustained workload | **97.94%, missed** at a constant 490-cycle round trip; 97.76% to 98.23% over 40 workloads | 99.64% (counted mid-stream, another far side) | bench `+test=workload`, sign-off `goals`; `make sustained-rate-table` |
+| Write rate (write bytes, retransmits included) | at least 99% | **98.27%, missed**; 98.09% to 98.58% over 40 workloads | 99.76% (mid-stream) | as above |
+| Longest round trip with 99% sustained | reported | 470 cycles without NAKs, in either order; with the workload's NAKs none, the write rate staying about 99.2% (40 workloads, a margin of four standard deviations) | not measured | `make sustained-rate-table`, `make check-sustained-figures` |
+| Rate at a 511 ns port-to-port round trip | reported only | 96.00% read, 96.48% write (mid-stream, constant round trip) | 96.9%, 96.8% | bench `+test=rate511` |
 | A line before its tag's request | dropped with protocol_error | dropped, at every lead from 10 cycles to 1, both slot phases, on unused, drained, ended and awaited tags | taken from 3 cycles before | bench `+test=early_line`, `make check-eco4-bench-fails` |
 | Write data with `wr_valid` low | 0 | 0 in every cycle of every run, 12 link falls included | data for 4 cycles after a power-down, 1 after `rst_n` | bench (every run), `+test=wr_fall` |
 | A line cut between its beats by a power-down | no protocol_error | clear at every offset, both slot phases | the same | bench `+test=cut_power` |
@@ -99,8 +100,8 @@ is release 1.5's (ECO 2's partition and ECO 3's top, the same figures as release
 | SLVT share | at most 28% of cells | 1.1% (`mse_core_eco4`), 0.1% (`mse_top_eco4`), routed | 0.7%, 0.1% | `scripts/vt_share.tcl` |
 | Die outline | 41,500 to 41,700 um², 3:2 at 48% | 41,616 um², 250.024 x 166.45 um | the same | sign-off `goals` |
 | Signal layers | M1 to M7, a third of M7 kept for fabric buses | no net above M7, bands of 8 um in every 24 um free, open in the abstract | the same | sign-off routing, floorplan and abstract checks |
-| Power at SS on the workload | reported | 64.60 mW (`mse_core_eco4`, macros 43.43 mW), 68.00 mW in all | 61.78 mW, 64.88 mW | sign-off `power` |
-| Leakage at SS | reported | 1.888 mW (`mse_core_eco4`), 0.098 mW (strip) | 1.871 mW, 0.095 mW | sign-off `power` |
+| Power at SS on the workload | reported | 64.53 mW (`mse_core_eco4`, macros 43.43 mW), 67.92 mW in all | 61.78 mW, 64.88 mW | sign-off `power` |
+| Leakage at SS | reported | 1.887 mW (`mse_core_eco4`), 0.098 mW (strip) | 1.871 mW, 0.095 mW | sign-off `power` |
 | Static drop, `mse_core` | 0.6% | `VDDM` 0.33%, `VSS` 0.25% | the same | sign-off `ir` |
 | Static drop, `mse_top` | 1.8% per rail | `VDD` 0.38%, `VDDM` 0.66%, `VSS` 0.49% | `VDD` 0.35%, `VDDM` 0.63%, `VSS` 0.51% | sign-off `ir` |
 | DRC and LVS | no class beyond a stock block's | pass at both levels, no router violation (DRC on sampled windows) | the same | sign-off `drc`, `lvs` |
@@ -118,9 +119,9 @@ Estimates: power, drop and every path through an SRAM rest on the kit's typical-
 The static-drop requirement is 3% per rail at 1.25 times the workload, which is 2.4% at the workload's own
 power; the specification shares it out as 0.6% to the partition and 1.8% to the top.
 
-Targets of the 1.2 GHz speed grade against results, from release 1.6's runs: `mse_core_fast` and
-`mse_top_fast`, the grade's own checks and `make handoff-fast` on one build, with the grade built from
-ECO 4's RTL. The limits are the grade's (specification, section *1.2 GHz speed grade*); where a target is
+Targets of the 1.2 GHz speed grade against results, from release 1.6.1's sign-off of `mse_core_fast` and
+`mse_top_fast` on release 1.6's build, and release 1.6's own checks and `make handoff-fast` on that build,
+with the grade built from ECO 4's RTL. The limits are the grade's (specification, section *1.2 GHz speed grade*); where a target is
 the 1.0 GHz design's, it stays. Release 1.5's figure follows where it differs.
 
 | Target | Limit | Result | Run |
@@ -131,9 +132,9 @@ the 1.0 GHz design's, it stays. Release 1.5's figure follows where it differs.
 | Hold between `clk` and `pclk` in shift | at least 0, +10 ps kept | every path at least +11.4 ps at FF; 1.5: not checked | sign-off `slack`, the top |
 | Hold with the rails at opposite limits | at least 0, +10 ps kept | +14.7 ps into, +14.8 ps out of the partition (1.5: +15.1 ps, +18.5 ps) | `make own-checks-fast` (mixed rails) |
 | Port registers' insertion delay | within 30 ps of the level's mean | within 5.3 ps (strip) and 7.9 ps (partition) at SS | `make own-checks-fast` (port clocks) |
-| Read rate | at least 82.5% (99% of 32 GB/s) | 83.63% on the sustained workload (1.5: 84.80% mid-stream) | bench `+test=workload` |
-| Write rate | at least 82.5% | 83.96% (1.5: 85.44%) | bench `+test=workload` |
-| Rate at a 511 ns round trip | reported only | 81.48% read, 81.68% write | bench `+test=rate511` |
+| Read rate | at least 82.5% (99% of 32 GB/s) | 82.88% on the sustained workload at a constant 588-cycle round trip; 82.42% to 83.05% over 40 workloads, so some fall below (1.5: 84.80% mid-stream) | bench `+test=workload`, sign-off `goals` |
+| Write rate | at least 82.5% | 83.16%; 82.66% to 83.44% over 40 workloads (1.5: 85.44%) | as above |
+| Rate at a 511 ns round trip | reported only | 80.00% read, 80.32% write (mid-stream) | bench `+test=rate511` |
 | NAK to first retransmitted beat | at most 8 cycles | 8 cycles | bench `+test=workload` |
 | Bench runs | every run passes | 12 of 12 at both levels, and on the netlists (`gatesim` 24 of 24) | sign-off `bench`, `gatesim` |
 | Coverage and mutants | as at 1.0 GHz | lines and branches 100% / 99.8% (`mse_core_fast`), 99.1% / 98.8% (`mse_top_fast`); mutants 27/30 and 20/20 (partition, the three survivors of every 1.x partition), 30/30 and 20/20 (top) | sign-off `coverage`, `mutants` |
@@ -143,8 +144,8 @@ the 1.0 GHz design's, it stays. Release 1.5's figure follows where it differs.
 | Die outline | the 1.0 GHz design's | 41,616 um², 250.024 x 166.45 um | sign-off `goals` |
 | Spare step | the plan's groups; no cell of the routed grade moved or removed | 576 and 96 counted added, 0 moved, 0 removed | sign-off `frozen`, `goals`; `make own-checks-fast` (spares) |
 | Synthesis by unit | a change inside one unit leaves the others' gates | one term in `mse_cpl_rx`: every other unit the same gate for gate (release 1.5's run; `make fast-synth-units` was not run again) | `make fast-synth-units` |
-| Power at SS on the workload | reported | 74.84 mW (`mse_core_fast`, macros 51.80 mW), 78.58 mW in all | sign-off `power` |
-| Static drop | 0.6% (partition), 1.8% per rail (top) | `VDDM` 0.40%, `VSS` 0.30% (partition); `VDDM` 0.76%, `VDD` 0.43%, `VSS` 0.57% (top) | sign-off `ir` |
+| Power at SS on the workload | reported | 74.65 mW (`mse_core_fast`, macros 51.79 mW), 78.37 mW in all | sign-off `power` |
+| Static drop | 0.6% (partition), 1.8% per rail (top) | `VDDM` 0.40%, `VSS` 0.30% (partition); `VDDM` 0.76%, `VDD` 0.42%, `VSS` 0.57% (top) | sign-off `ir` |
 | DRC and LVS | no class beyond a stock block's | pass at both levels, no router violation (DRC on sampled windows) | sign-off `drc`, `lvs` |
 | Scan shift | every chain | 19 chains shifted and captured | `make own-checks-fast` (scan) |
 | Rail off and MBIST on the routed netlists | as at 1.0 GHz | rail off held, all 19 `scan_out` bits low outside test mode; MBIST 9 of 9 | `make own-checks-fast` |
@@ -164,11 +165,34 @@ A release is named by its commit; the repository holds no tags.
 | 1.4, with the 1.2 GHz grade (not signed off: the grade open on its reset runs, ECO 2 as in 1.3.1) | `aa0093e` | `67e5f32` | `runs/fast.rst` |
 | 1.5, functional ECO 3 and the grade signed off (ECO 2 and ECO 3 open on ECO 2's equivalence row and the top's `levels`) | `d2fdb2d` | `b74c2af` | `runs/eco3.rst`, `runs/fast.rst` |
 | 1.6, functional ECO 4 and hold in shift, laid out afresh; the grade and the derivative signed off (`mse_top_eco4` open on the sustained rate goals) | `51ad1c4` | sign-off at `9d55d3e`, own checks and hand-off on the same build at `51ad1c4` | `runs/eco4.rst` |
+| 1.6.1, the sustained rate at a constant round trip (bench and documents); the grade signed off (`mse_top_eco4` and `mse_top_deep` open on their rate goals) | `337289e` | sign-off at `04a60e7`, `809cfe6` and `3b55699` on release 1.6's build | `runs/sustained.rst` |
 
 In each release the commits after the build change only documentation (`runs/`, `doc/`,
 `tools/README.rst` and this README); the commit after each release's own commit only writes its name into
 this table. In release 1.3 one commit after the build, `3776a1d`, also adds two pending rows and the check that
 stands in for them, and `mse_top_eco2`'s run was repeated on it (run record *Functional ECO 2*).
+
+### Release 1.6.1
+
+Release 1.6.1 measures the sustained rate again, at the round trips that the goals name, and changes no
+logic (run record *Release 1.6.1*, `runs/sustained.rst`):
+
+- **A constant round trip.** The bench's far side (`eco/tb5.patch`) puts the last beat of every read on the
+  port exactly the round trip after its request, with the read's lines back to back before it, and fails a
+  run in which a read ends at another round trip. Release 1.6's far side answered each line by a deadline
+  drawn up to 64 cycles before the bound, so most reads ended early and the rates were higher.
+- **Bounds with a margin.** `make sustained-rate-table` runs 40 workloads at each round trip of a grid, and a
+  bound is the longest round trip at which the lowest of them and the mean less four standard deviations
+  both reach 99% each way. `make check-sustained-figures` runs 20 further workloads at every figure that
+  the specification states and passes; on release 1.6's figures it fails (`make
+  check-sustained-figures-fails`, part of `make test`).
+- **The misses, listed.** Both tops' rate goals are rows of `signoff/pending`, with the figures of the
+  targets above; the specification (sections *Read round trip*, *Round trip at 64 tags* and *Known
+  deviations*), the interface and the integration notes give the bounds. With the workload's NAKs, one line
+  in 300, and a lost acknowledgment, the write rate stays about 99.2% at every round trip, too close to 99%
+  for the margin, so no round trip keeps 99% each way with them.
+- The derivative's workload is judged by sign-off's goals, and in the run only with `+judge_rate`, as the
+  release's is, because a failing run leaves sign-off's coverage and mutants without a clean bench.
 
 ### Release 1.6
 
@@ -200,14 +224,10 @@ copy, their own checks and the release 1.1 to 1.5 configurations stay in the tre
 and run at commit `a9f17cb`.
 
 The bench's workload now runs sustained, with its streams loaded again as they end, so that streams start
-and end while it counts. The release then misses the 99% target at a 490-cycle round trip, with 98.23% read
-and 98.55% write (the window without stream ends gave 99.64% and 99.76%). The cause is in the plan: each
-read holds a tag and its eight window lines however short it is, and a stream at an unaligned offset
-starts and ends with a short read. The miss is listed in `signoff/pending`, and the specification, the
-interface and the integration notes give the round trips at which 99% holds, as measured (`make
-sustained-rate-table`): 476 cycles with a read's lines in order and 462 in any order, with the workload's
-NAKs and lost line. The derivative keeps 99% at its 980 cycles (99.01% read, 99.22% write), with no
-margin: its bounds are 988 and 976 cycles.
+and end while it counts. The release then misses the 99% target at a 490-cycle round trip. The cause is in
+the plan: each read holds a tag and its eight window lines however short it is, and a stream at an
+unaligned offset starts and ends with a short read. Release 1.6.1 measures the miss again at a constant
+round trip.
 
 ### Release 1.5
 
@@ -463,17 +483,22 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
   so by that reasoning they carry the same vias; no probe was run on them, and only the derivative's
   floorplan leaves those vias out.
 - The plan's full-rate bounds (502 cycles port to port, 1,014 on the derivative) count reads of 512 bytes.
-  With streams that start and end, 99% each way holds only to 476 cycles with a read's lines in order and
-  462 in any order (988 and 976 on the derivative), with the workload's NAKs and lost line, so release
-  1.6 misses the 99% target at 490 cycles (98.23% read, 98.55% write), a listed miss. The derivative's
-  workload passes at 980 cycles with sign-off's seed (99.01%), and reads 98.98% with another seed.
+  With streams that start and end, at a constant round trip, 99% each way holds with a margin of four
+  standard deviations over 40 workloads only to 470 cycles (920 on the derivative) without NAKs, and at no
+  round trip with the workload's NAKs and lost line, so the release misses the 99% target at 490 cycles and
+  the derivative at 980, both listed. The bounds rest on one far side's credit and acknowledgment timing (1
+  to 6 cycles, 50 to 150 cycles) and one NAK rate; other timing was not measured.
+- The 1.2 GHz grade's sign-off workload reads 82.88% against its 82.5% goal, but over 40 workloads the read
+  rate runs from 82.42%, so some workloads fall below the goal; the grade's sign-off passes on its one
+  workload.
 - The derivative's line-cut cases (`cut_reset`, `cut_power`), `first_alone` and `edges_tag_in_flight` run on
   bank 0's tags alone, because they restart the link, which clears the quarantine that steers reads to bank 1.
 - The derivative's bank select and the banks' chip enables are reached by no manufacturing test: MBIST
   compares each macro's own output and scan masks the macro outputs (review row D6).
-- One of the derivative top's 30 sampled mutants survives: the power controller's clock-gate test enable
-  held at 1. The run record *Deep-window derivative* gives the reasoning that it changes no output; no
-  formal proof backs it.
+- Two of the derivative top's 30 sampled mutants survive: the power controller's clock-gate test enable
+  held at 1, and bit 56 of the chunker's issue mask held set, which release 1.6.1's run drew for the first
+  time. The bench's notes give the reasoning that neither changes an output, and a scratch run of the
+  second beside the design's logic; no formal proof backs either.
 - A tag opens to the completion receiver a fixed three cycles after its issue, the count of the request's
   and the completions' flops between the chunker and the receiver. A stage added on either path must
   change the count, and `+test=early_line`, which sends lines from 10 cycles before the request to one
@@ -493,7 +518,8 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
 - `doc/design_review.rst`: the faults found in the plan and the test or run that covers each.
 - `doc/handoff.rst`: the views handed to the chip team, how they are checked and their limits.
 - `runs/`: the table of layout runs and a record of each run that decided something; `runs/fast.rst` is
-  the 1.2 GHz grade's and `runs/deep.rst` the deep-window derivative's.
+  the 1.2 GHz grade's, `runs/deep.rst` the deep-window derivative's and `runs/sustained.rst` release
+  1.6.1's measurement of the sustained rate.
 - `tools/README.rst`: which tool runs each step, with versions.
 
 ## Layout of the repository
@@ -507,7 +533,7 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
 | `model/` | Murphi models of the link protocol, the ack tracker pipeline, the read tag's life and `mse_cdc`'s crossings (`make model`) |
 | `constraints/` | SDC of both levels, every mode |
 | `flow/` | Floorplan, power grid, scan, placement, clock tree, routing and ECO scripts; `flow/spares/` the spare-cell plan and step, `flow/eco4/` release 1.6's settings, `flow/fast/` the 1.2 GHz grade's, `flow/deep/` the derivative's; `flow/eco1/` holds functional ECO 1's steps, which the spare step still uses, and `flow/eco2/` and `flow/eco3/` the metal edit and cone copy of ECOs 2 and 3, outside the build |
-| `eco/` | The four functional ECOs: the RTL and bench patches (`rtl.patch` and `tb.patch` to `rtl4.patch` and `tb4.patch`) and the make includes that apply them to copies; `eco4.mk` builds release 1.6 |
+| `eco/` | The four functional ECOs: the RTL and bench patches (`rtl.patch` and `tb.patch` to `rtl4.patch` and `tb4.patch`), release 1.6.1's bench patch (`tb5.patch`) and the make includes that apply them to copies; `eco4.mk` builds release 1.6 |
 | `designs/`, `signoff/` | Design descriptions and sign-off configurations of both levels, for release 1.6 (`*_eco4`), the 1.2 GHz grade (`*_fast`) and the deep-window derivative (`*_deep`), and the pending list; those of release 1.1, ECO 1 (`*_eco1`), the spare cells (`*_spares`), ECO 2 (`*_eco2`) and ECO 3 (`*_eco3`) run at `a9f17cb` |
 | `fast/` | The 1.2 GHz grade: its make include, bench patch, hand-off list and the synthesis-by-unit run |
 | `deep/` | The deep-window derivative: its RTL and bench patches and its make include; its layout settings and floorplan are in `flow/deep/` |
@@ -522,8 +548,9 @@ The sign-off command `signoff` must be installed, together with the design tools
 sign-off command at both levels of release 1.6, the grade's bench on `mse_core_fast`, release 1.6's
 synthesis and partition flow through global placement, equivalence of that netlist with the RTL, the early
 constraint checks of both levels, the floorplan check, the spare step on the placed partition with its
-check and planted faults, the planted faults of the SLVT and `scan_en` checks, and the same function, flow
-and early runs of the derivative.
+check and planted faults, the planted faults of the SLVT and `scan_en` checks, the same function, flow
+and early runs of the derivative, and the sustained-rate figures of the specification judged on 20
+workloads that the table did not run, with release 1.6's figures, which must fail.
 
 `make -k signoff` rebuilds every level that is handed off from a clean checkout to GDS and signs it off, one
 sign-off run at a time: first the 1.2 GHz grade (`make fast`, `mse_core_fast`, `mse_top_fast`) with its own
@@ -533,9 +560,11 @@ before them, the split-reset run and the model's planted corners, and last the d
 `mse_core_deep`, `mse_top_deep`) with its own checks and MBIST faults. It runs outside CI; release 1.6's
 six sign-off runs took about 125 minutes on a 15-core machine, with 8 sign-off threads and the layout steps on 4,
 and each configuration's layout about 10 minutes. `SIGNOFF_FLAGS=--record` writes the figures to
-`runs/signoff.csv`. `make check-sustained-rate` runs the release's workload judged against 99% in the run
-itself, and fails (a listed miss). `make sustained-rate-table` measures the rates around the round trips
-at which 99% holds, for the release and the derivative. `make hold-census` and `make spare-census` read the
+`runs/signoff.csv`. `make check-sustained-rate` runs the release's workload at 490 cycles and the
+derivative's at 980 judged against 99% in the run itself, and fails (listed misses). `make
+sustained-rate-table` runs 40 workloads at each round trip of a grid, at a constant round trip, for the
+release and the derivative (3,360 runs, about 25 minutes with 7 at a time), and `make midstream-rate-table`
+the release's rate in the middle of long streams. `make hold-census` and `make spare-census` read the
 levels of releases 1.1 to 1.5 and run at `a9f17cb`.
 
 The deep-window derivative has targets of its own: `make deep` builds both of its levels to GDS, `make
