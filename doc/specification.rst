@@ -993,8 +993,8 @@ Without NAKs some workloads fall below 99% between 470 and 480 cycles. With
 the workload's NAKs, one line in 300 and a lost acknowledgment, the write rate
 is about 99.2% at every round trip up to 470 cycles (the lowest of the 40
 workloads 99.05%), less than four standard deviations above 99%, so no round
-trip keeps 99% each way with the margin. The read rate alone keeps it to 340
-cycles. The lowest rates that the margin gives (the mean less four standard
+trip keeps 99% each way with the margin. The read rate alone keeps it at 340
+cycles, the grid's shortest, and not at 380. The lowest rates that the margin gives (the mean less four standard
 deviations, rounded down) are these:
 
 .. list-table:: Lowest sustained rate at a round trip

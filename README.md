@@ -543,8 +543,8 @@ SHA-256 in `MANIFEST.tsv` (`doc/handoff.rst`):
 ## Building and testing
 
 The sign-off command `signoff` must be installed, together with the design tools listed in
-`tools/README.rst`. `make test` is the test command that CI runs (15.8 minutes from a clean clone at
-`40885b9` on a 15-core machine, with an empty HOME): the bench, coverage and mutants through the
+`tools/README.rst`. `make test` is the test command that CI runs (23.9 minutes from a clean clone at
+`641be4d` on a 15-core machine, with an empty HOME): the bench, coverage and mutants through the
 sign-off command at both levels of release 1.6, the grade's bench on `mse_core_fast`, release 1.6's
 synthesis and partition flow through global placement, equivalence of that netlist with the RTL, the early
 constraint checks of both levels, the floorplan check, the spare step on the placed partition with its
