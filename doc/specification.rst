@@ -2034,9 +2034,13 @@ Full rate holds while E + P <= 1,024 cycles, where P is the port-to-port round
 trip as defined under Latency budgets. That leaves the switch 1,013 cycles,
 or 1,014 where the write slot costs nothing, as in the released block's
 in-order runs, which kept full rate up to 512 - 10 = 502 cycles. Beyond that
-the read rate is about 1,024 / (E + P). With completions shuffled across
-reads, a read's lines also wait for older reads in the drain order. That cost
-the released block 10 cycles (492 against 502), which would leave about 1,004
+the read rate is about 1,024 / (E + P). A read's lines in any order cost the
+released block 17 cycles (full rate to 485 cycles against 502 in order, Read
+round trip, table Read rate against the port-to-port round trip), which would
+leave about 997 cycles here. With completions shuffled across reads, a read's
+lines also wait for older reads in the drain order. The released block fell
+below full rate at the shortest such round trip measured (99.8% at 490
+cycles), a cost of more than 12 cycles, which would leave fewer than 1,002
 cycles here.
 
 The count above assumes that the line to arrive last is also the last by index.
@@ -2060,11 +2064,11 @@ the shuffled far side of Read round trip:
      - 1,014
      - 99.81%
    * - Reads in order, a read's lines in any order
-     - not derived
+     - about 997
      - 1,000
      - 98.54%
    * - Shuffled
-     - about 1,004
+     - fewer than 1,002
      - 99.98% to 1,000
      - 98.83%
 
